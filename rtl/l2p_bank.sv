@@ -25,6 +25,7 @@ module l2p_bank
   input  logic [REP_IN_W-1:0] req_rep_data,
 
   // refill data and write responses
+  input  logic fill_restart,
   input  logic fill_valid,
   input  logic fill_write_ack,
   input  logic [MEM_TAG_W-1:0] fill_tag,

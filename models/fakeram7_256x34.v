@@ -1,0 +1,20 @@
+module fakeram7_256x34 (
+  output reg [34-1:0] rd_out,
+  input [8-1:0] addr_in,
+  input we_in,
+  input [34-1:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [34-1:0] mem [0:256-1];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
