@@ -1,0 +1,256 @@
+Quelea-L2P implementation plan
+==============================
+
+Quelea-L2P is the snapshot copy-on-write map engine of an all-flash array
+controller. It maps a namespace and a logical block address (LBA) to a
+physical extent through a shared base map and one delta tree for each
+snapshot version, walking the versions of a namespace from the newest to the
+base map. The block is one top level, ``l2p``, with four instances of one
+hardened map bank, ``l2p_bank``, on ASAP7 at 1.15 GHz (SS, 0.63 V, 100 C).
+The behaviour at the ports is specified in the Quelea-L2P interface document;
+this document covers the structure, the clocking, the floorplan and the
+budgets behind it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ingress
+     - top
+     - 128-bit request parser, configuration packets, hold state
+   * - namespace table
+     - top
+     - 16 entries in flops: valid and newest version
+   * - version table
+     - top
+     - 128 entries of eight 16-bit path steps in two 128x64 SRAMs
+   * - dispatch
+     - top
+     - bank hash, version path, extent reservation for each CoW write,
+       credits to the banks
+   * - CoW unit
+     - top
+     - routes context requests to the bank that owns a physical extent and
+       replies back, counts the CoW writes in flight per namespace
+   * - free-extent list
+     - top
+     - ring of 1,024 extent numbers in two 256x64 SRAMs, spilled to and
+       refilled from a stack in map memory
+   * - AXI bridge
+     - top
+     - AXI4 master on clk_mem, eight two-clock 64x64 FIFOs
+   * - egress
+     - top
+     - merges bank and top results into the 96-bit result port
+   * - map bank (x4)
+     - partition
+     - input queue, walk contexts, lock table, node cache, count cache,
+       update pipeline, writeback buffer
+
+The map in memory is made of version trees of at most two levels. A root node
+lies at a slot computed from the version, the bank and the LBA, so a request
+carries only its path of version numbers (and the size of each version's root
+table) and a bank walks without returning to the top. A node is 256 bits with
+four entries, and one probe compares the LBA with all four in parallel. A
+mapping in the newest version is found by one probe (a direct entry in the
+root) or two (a child entry, then the child node), which bounds the hit
+latency below.
+
+Bank pipeline
+-------------
+
+Cycle numbers count clk_core cycles after the request transfer at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - ingress register, decode, namespace table read, bank hash, version
+       table address
+   * - 2
+     - version table read into the dispatch register
+   * - 3
+     - bank input register, after the wire along the west column
+   * - 4
+     - lock check and grant, context allocation, root set index
+   * - 5
+     - first probe: tag and data read of both ways, tag compare
+   * - 6
+     - way select, key compare of four entries, child set index
+   * - 7, 8
+     - second probe
+   * - 9
+     - bank result register at the east edge
+   * - 10
+     - result merge and egress register, rsp_valid
+   * - 11, 12
+     - reserve for relay stages
+
+A two-probe hit presents its result in cycle 10 and a one-probe hit in cycle
+8, against the specification's 12. The SRAM read and the tag compare share
+cycle 5, and the 4 x 64-bit key compare with the way select and the next set
+index share cycle 6, so each of these must fit one period with the SRAM's
+clock-to-output at SS.
+
+Sizing
+------
+
+**Walk contexts.** Each bank sees a quarter of the lookups, 0.25 per cycle at
+the full rate. A lookup probes twice on average, so with 90% node hits it
+misses at least once with probability 1 - 0.9^2 = 0.19, and each miss costs
+a 290-cycle refill. Its mean lifetime is about 8 + 0.19 x 290 = 63 cycles, or
+about 70 with queueing, and Little's law gives 0.25 x 70 = 18 contexts busy
+on average in each bank. WALK_CONTEXTS is 24 to cover bursts of misses, and
+the 16-entry input queue lets the in-order dispatch pass a bank that is
+briefly full. At 8 contexts a bank completes at most 8 / 70 = 0.11 lookups
+per cycle, so four banks give about 0.46 per cycle, which halves the rate. At
+32 the port limits the rate. The measured rate is the workload run's figure,
+not this estimate.
+
+**Update entries.** At one CoW write every four cycles each bank receives
+about 0.19 update operations per cycle. Sixteen entries per bank hold the
+operations that miss the count cache or wait for a physical lock, and four
+of them are kept for cache misses alone, so that lock waits cannot block the
+operations that would release them.
+
+**Scan chains.** A chain holds at most 1,500 flops. A bank has 16 chains
+(24,000 flops of capacity against about 18,000 flops), and the top's own
+logic has 12 chains on clk_core and 4 on clk_mem, so the top has 80 scan
+inputs and outputs.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - clk_core
+     - 0.869 ns
+     - everything but the AXI side of the bridge
+   * - clk_mem
+     - 1.25 ns
+     - AXI4 side of the bridge, asynchronous to clk_core
+
+The modes are ``func`` and ``shift``. In shift both clock ports carry the
+200 MHz scan clock (5.0 ns) and scan_en is 1. Every crossing between the two
+clocks goes through a two-flop synchronizer or through a two-clock FIFO
+whose Gray-coded pointers are synchronized, and is bounded by a maximum
+delay of one clk_core period in the constraints. Each domain has its own
+reset synchronizer, whose flops are the only ones off the scan chains. No
+scan flop in the kit has an asynchronous reset, so every other flop resets
+synchronously. Clock gates are ICG cells in a wrapper whose test enable is
+scan_en. A chain never mixes the two clocks and never ends on the first stage
+of a synchronizer.
+
+Floorplan
+---------
+
+**Bank.** The outline is set from the synthesized cell area plus about 15%
+for scan, the clock tree and repair, so that the routed partition is at 62%
+utilization. With about 68,000 cells and its nine macros (8,124 um2) a bank
+comes to about 250 x 125 um. The macros stand in one row along the north
+edge in mirrored pairs that share pin channels: node tags, node data for way
+0 and way 1, then the count tag and count data. The band below the row is
+about 35 um tall and cannot hold the context flops, so the contexts and the
+input queue take the west end at full height next to the request and fill
+pins, and the compare, update and result logic the east end, where results
+leave. Every input is on the west edge and every output on the east edge.
+Signals route on M1 to M6.
+
+**Top.** About 310 x 620 um, twice as tall as wide. The four banks stand in
+one column with plain channels of at most 12 um. A west column holds the
+ingress, the namespace and version tables at mid-height and the dispatch and
+fill relays. An east column holds the result relays and the egress at
+mid-height. A north band holds the AXI bridge with its eight FIFO macros
+along the north edge, the free-extent list and the CoW unit. Data circulates
+west to east through the banks and back through the north band, and nothing
+crosses a bank at the top but power and the top's M7 wires. Requests enter
+on the west edge, results leave on the east edge and AXI4 is on the north
+edge. Signals route on M1 to M7, and M8 and M9 carry power only.
+
+Power
+-----
+
+Banks have M1 and M2 rails and M5 and M6 straps, and their supply pins are
+the M6 straps. The top carries power on M7, M8 and M9 and is fed from bump
+sites on M9.
+
+The specification's 3% static drop on each rail is shared out as 2.5% for the
+top, from the bumps to the bank pins, and 0.5% inside a bank, because the two
+drops add. SRAM power for the analysis is 6 mW per 256x128, 3 mW per other
+single-port macro and 2 mW per two-clock macro. The data SRAMs of the four
+banks line up in one strip at about 2.5 W/mm2 from SRAM power alone. A mesh
+that dropped 1.3% at 1.6 W/mm2 with 50 um bumps scales with the power
+density and the square of the pitch, so at 2.5 W/mm2 a 50 um pitch gives
+about 2.0% and a 40 um pitch 1.3 x (2.5 / 1.6) x (40 / 50)^2 = 1.3%. The bump
+pitch over the bank column is therefore 40 um, which leaves margin within
+the top's 2.5%.
+
+At most 25% of the cells at each level are SLVT.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Level
+     - Use
+   * - fakeram7_128x64
+     - 2
+     - top
+     - version table, low and high word
+   * - fakeram_256x64
+     - 2
+     - top
+     - free-extent ring
+   * - fakeregfile_64x64
+     - 8
+     - top
+     - AXI FIFOs: one command, two write data, four read data, one response
+   * - fakeram_256x128
+     - 4 per bank
+     - bank
+     - node cache data, two per way
+   * - fakeram7_256x34
+     - 2 per bank
+     - bank
+     - node cache tags, one per way
+   * - fakeram_256x64
+     - 2 per bank
+     - bank
+     - count cache data, one per way
+   * - fakeram7_256x32
+     - 1 per bank
+     - bank
+     - count cache tags, both ways
+
+That is 12 macros at the top and 9 in each bank, 48 in all, each inside a
+wrapper module. The kit's macro views are typical only, so every figure that
+rests on their timing or power is an estimate. A miss chooses its victim and
+moves a dirty victim to the writeback buffer at once, so a returning refill
+never waits for a buffer entry, and a refill whose block matches a buffered
+writeback is served from the buffer.
+
+Kit update
+----------
+
+The baseline is built on the kit as installed and excludes from synthesis
+only the platform's x1p and xp cells. A script writes an updated copy of the
+platform views into the build area, banning INVxp33, INVxp67 and every
+four-input AOI and OAI cell in all Vts and raising wire capacitance by 10% on
+M1 to M7. The ECO swaps the banned cells on each level's routed database and
+repairs timing with the outline, macro placement and pins frozen, changing
+fewer than 15% of the instances of each level.
