@@ -1,0 +1,18 @@
+# synthesis
+SYNTH := gatesyn
+SYNTH_THREADS ?= 2
+# $(call synthesize,TOP,OUT_DIR,SDC,FILE_LIST)
+synthesize = $(SYNTH) tools/synth.tcl top $(1) out $(2) sdc $(3) files $(4) threads $(SYNTH_THREADS) \
+	macros "$($(1)_MACROS)" resets "$($(1)_RESETS)" $(if $($(1)_BLACKBOX),blackbox $($(1)_BLACKBOX))
+
+# place and route
+PNR := laypnr -exit -no_splash
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+
+# simulation
+SIM := poppy
+
+# equivalence
+EQUIV_THREADS ?= 2
+# $(call prove_equal,TOP,NETLIST,STAGES_DIR,WORK_DIR,FILE_LIST)
+prove_equal = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) $(5) "$($(1)_MACROS) $($(1)_INNER_MACROS)" $($(1)_BLACKBOX)
