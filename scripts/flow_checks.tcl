@@ -1,0 +1,86 @@
+# Holds the last checkpoint of a level to the flow's bars: constrained endpoints, legal
+# macros, connected supplies, routed nets, router DRC and slack. Misses that signoff/pending
+# lists under DESIGN-flow-CHECK are printed but do not fail.
+source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_DIR)/settings.tcl
+load_design $corners
+read_constraints
+set stage $::env(STAGE)
+
+set pending {}
+foreach line [split [read [open signoff/pending]] \n] {
+    lappend pending [lindex $line 0]
+}
+set failed 0
+proc judge {check ok text} {
+    global design pending failed
+    if {$ok} {
+        puts "pass $check: $text"
+    } elseif {"$design-flow-$check" in $pending} {
+        puts "open $check: $text (listed in signoff/pending)"
+    } else {
+        puts "FAIL $check: $text"
+        incr failed
+    }
+}
+
+# constraints
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
+set unconstrained [llength [regexp -all -inline -line {^\s+\S+$} $text]]
+judge unconstrained [expr {$unconstrained == 0}] "$unconstrained unconstrained or unclocked endpoints"
+
+# macros
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set outside {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]
+            || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend outside [$inst getName]
+    }
+}
+judge macros [expr {[llength $outside] == 0}] "[llength $outside] macros outside the die or not fixed: [lrange $outside 0 4]"
+set overlaps [catch {check_placement -verbose} message]
+judge placement [expr {!$overlaps}] [expr {$overlaps ? $message : "legal"}]
+
+# supplies
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr loose
+        }
+    }
+}
+judge supplies [expr {$loose == 0}] "$loose supply pins on no net"
+
+# routing
+if {$stage in {route finish}} {
+    set open_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            incr open_nets
+        }
+    }
+    judge unrouted [expr {$open_nets == 0}] "$open_nets signal nets without wires"
+    set markers 0
+    set report $::env(RESULTS_DIR)/reports/route_drc.rpt
+    if {[file exists $report]} {
+        set markers [regexp -all {violation type} [read [open $report]]]
+    }
+    judge drc [expr {[file exists $report] && $markers == 0}] "$markers router DRC markers"
+}
+
+# slack
+foreach corner $corners {
+    set setup [worst_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
+    judge setup [expr {$setup >= 0}] "worst setup slack [format %.1f $setup] ps at $corner"
+    judge hold [expr {$hold >= 0}] "worst hold slack [format %.1f $hold] ps at $corner"
+}
+
+puts "$design $stage: [expr {$failed ? "$failed checks failed" : "all checks passed"}]"
+exit [expr {$failed ? 1 : 0}]

@@ -1,0 +1,150 @@
+include = "signoff/l2p.limits.toml"
+design = "designs/l2p.json"
+patience = 2
+
+[files]
+synth = "build/l2p/synth/l2p.v"
+def = "build/l2p/l2p.def"
+gds = "build/l2p/l2p.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2p_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2p_shift.sdc"]
+
+# Port budgets beside the specification's: the scan ports in functional mode, every port
+# in shift mode, and the drivers and loads. The locked entries bind first.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.174]
+output_ns = [0.0, 0.174]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "l2p_bank"
+lef = "build/l2p_bank/l2p_bank.lef"
+gds = "build/l2p_bank/l2p_bank.gds"
+lib = { slow = "build/l2p_bank/l2p_bank_ss.lib", typical = "build/l2p_bank/l2p_bank_tt.lib", fast = "build/l2p_bank/l2p_bank_ff.lib" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# memories inside the banks
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mem_n"]
+reason = "asynchronous resets, each released through the two-flop reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_*_fifo.write_gray*", "u_*_fifo.read_gray*"]
+reason = "FIFO pointers in Gray code, so that one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2", "u_mem_reset.stage2", "drain_busy*"]
+reason = "level signals: each domain out of reset, and the mem side draining after a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_*_fifo.g_macro*.u_regfile.u_macro"]
+reason = "FIFO words, read only behind the synchronized write pointer, which passes a word only after its write"
+
+# Bumps on M9 at a 40 um pitch for each rail, with the two rails 20 um apart, over the
+# whole die and so over the bank column.
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9", 20.0, 20.0], ["M9", 60.0, 20.0], ["M9", 100.0, 20.0], ["M9", 140.0, 20.0], ["M9", 180.0, 20.0],
+    ["M9", 220.0, 20.0], ["M9", 260.0, 20.0], ["M9", 20.0, 60.0], ["M9", 60.0, 60.0], ["M9", 100.0, 60.0],
+    ["M9", 140.0, 60.0], ["M9", 180.0, 60.0], ["M9", 220.0, 60.0], ["M9", 260.0, 60.0], ["M9", 20.0, 100.0],
+    ["M9", 60.0, 100.0], ["M9", 100.0, 100.0], ["M9", 140.0, 100.0], ["M9", 180.0, 100.0], ["M9", 220.0, 100.0],
+    ["M9", 260.0, 100.0], ["M9", 20.0, 140.0], ["M9", 60.0, 140.0], ["M9", 100.0, 140.0], ["M9", 140.0, 140.0],
+    ["M9", 180.0, 140.0], ["M9", 220.0, 140.0], ["M9", 260.0, 140.0], ["M9", 20.0, 180.0], ["M9", 60.0, 180.0],
+    ["M9", 100.0, 180.0], ["M9", 140.0, 180.0], ["M9", 180.0, 180.0], ["M9", 220.0, 180.0], ["M9", 260.0, 180.0],
+    ["M9", 20.0, 220.0], ["M9", 60.0, 220.0], ["M9", 100.0, 220.0], ["M9", 140.0, 220.0], ["M9", 180.0, 220.0],
+    ["M9", 220.0, 220.0], ["M9", 260.0, 220.0], ["M9", 20.0, 260.0], ["M9", 60.0, 260.0], ["M9", 100.0, 260.0],
+    ["M9", 140.0, 260.0], ["M9", 180.0, 260.0], ["M9", 220.0, 260.0], ["M9", 260.0, 260.0], ["M9", 20.0, 300.0],
+    ["M9", 60.0, 300.0], ["M9", 100.0, 300.0], ["M9", 140.0, 300.0], ["M9", 180.0, 300.0], ["M9", 220.0, 300.0],
+    ["M9", 260.0, 300.0], ["M9", 20.0, 340.0], ["M9", 60.0, 340.0], ["M9", 100.0, 340.0], ["M9", 140.0, 340.0],
+    ["M9", 180.0, 340.0], ["M9", 220.0, 340.0], ["M9", 260.0, 340.0], ["M9", 20.0, 380.0], ["M9", 60.0, 380.0],
+    ["M9", 100.0, 380.0], ["M9", 140.0, 380.0], ["M9", 180.0, 380.0], ["M9", 220.0, 380.0], ["M9", 260.0, 380.0],
+    ["M9", 20.0, 420.0], ["M9", 60.0, 420.0], ["M9", 100.0, 420.0], ["M9", 140.0, 420.0], ["M9", 180.0, 420.0],
+    ["M9", 220.0, 420.0], ["M9", 260.0, 420.0], ["M9", 20.0, 460.0], ["M9", 60.0, 460.0], ["M9", 100.0, 460.0],
+    ["M9", 140.0, 460.0], ["M9", 180.0, 460.0], ["M9", 220.0, 460.0], ["M9", 260.0, 460.0], ["M9", 20.0, 500.0],
+    ["M9", 60.0, 500.0], ["M9", 100.0, 500.0], ["M9", 140.0, 500.0], ["M9", 180.0, 500.0], ["M9", 220.0, 500.0],
+    ["M9", 260.0, 500.0], ["M9", 20.0, 540.0], ["M9", 60.0, 540.0], ["M9", 100.0, 540.0], ["M9", 140.0, 540.0],
+    ["M9", 180.0, 540.0], ["M9", 220.0, 540.0], ["M9", 260.0, 540.0], ["M9", 20.0, 580.0], ["M9", 60.0, 580.0],
+    ["M9", 100.0, 580.0], ["M9", 140.0, 580.0], ["M9", 180.0, 580.0], ["M9", 220.0, 580.0], ["M9", 260.0, 580.0],
+]
+sources.VSS = [
+    ["M9", 40.0, 20.0], ["M9", 80.0, 20.0], ["M9", 120.0, 20.0], ["M9", 160.0, 20.0], ["M9", 200.0, 20.0],
+    ["M9", 240.0, 20.0], ["M9", 280.0, 20.0], ["M9", 40.0, 60.0], ["M9", 80.0, 60.0], ["M9", 120.0, 60.0],
+    ["M9", 160.0, 60.0], ["M9", 200.0, 60.0], ["M9", 240.0, 60.0], ["M9", 280.0, 60.0], ["M9", 40.0, 100.0],
+    ["M9", 80.0, 100.0], ["M9", 120.0, 100.0], ["M9", 160.0, 100.0], ["M9", 200.0, 100.0], ["M9", 240.0, 100.0],
+    ["M9", 280.0, 100.0], ["M9", 40.0, 140.0], ["M9", 80.0, 140.0], ["M9", 120.0, 140.0], ["M9", 160.0, 140.0],
+    ["M9", 200.0, 140.0], ["M9", 240.0, 140.0], ["M9", 280.0, 140.0], ["M9", 40.0, 180.0], ["M9", 80.0, 180.0],
+    ["M9", 120.0, 180.0], ["M9", 160.0, 180.0], ["M9", 200.0, 180.0], ["M9", 240.0, 180.0], ["M9", 280.0, 180.0],
+    ["M9", 40.0, 220.0], ["M9", 80.0, 220.0], ["M9", 120.0, 220.0], ["M9", 160.0, 220.0], ["M9", 200.0, 220.0],
+    ["M9", 240.0, 220.0], ["M9", 280.0, 220.0], ["M9", 40.0, 260.0], ["M9", 80.0, 260.0], ["M9", 120.0, 260.0],
+    ["M9", 160.0, 260.0], ["M9", 200.0, 260.0], ["M9", 240.0, 260.0], ["M9", 280.0, 260.0], ["M9", 40.0, 300.0],
+    ["M9", 80.0, 300.0], ["M9", 120.0, 300.0], ["M9", 160.0, 300.0], ["M9", 200.0, 300.0], ["M9", 240.0, 300.0],
+    ["M9", 280.0, 300.0], ["M9", 40.0, 340.0], ["M9", 80.0, 340.0], ["M9", 120.0, 340.0], ["M9", 160.0, 340.0],
+    ["M9", 200.0, 340.0], ["M9", 240.0, 340.0], ["M9", 280.0, 340.0], ["M9", 40.0, 380.0], ["M9", 80.0, 380.0],
+    ["M9", 120.0, 380.0], ["M9", 160.0, 380.0], ["M9", 200.0, 380.0], ["M9", 240.0, 380.0], ["M9", 280.0, 380.0],
+    ["M9", 40.0, 420.0], ["M9", 80.0, 420.0], ["M9", 120.0, 420.0], ["M9", 160.0, 420.0], ["M9", 200.0, 420.0],
+    ["M9", 240.0, 420.0], ["M9", 280.0, 420.0], ["M9", 40.0, 460.0], ["M9", 80.0, 460.0], ["M9", 120.0, 460.0],
+    ["M9", 160.0, 460.0], ["M9", 200.0, 460.0], ["M9", 240.0, 460.0], ["M9", 280.0, 460.0], ["M9", 40.0, 500.0],
+    ["M9", 80.0, 500.0], ["M9", 120.0, 500.0], ["M9", 160.0, 500.0], ["M9", 200.0, 500.0], ["M9", 240.0, 500.0],
+    ["M9", 280.0, 500.0], ["M9", 40.0, 540.0], ["M9", 80.0, 540.0], ["M9", 120.0, 540.0], ["M9", 160.0, 540.0],
+    ["M9", 200.0, 540.0], ["M9", 240.0, 540.0], ["M9", 280.0, 540.0], ["M9", 40.0, 580.0], ["M9", 80.0, 580.0],
+    ["M9", 120.0, 580.0], ["M9", 160.0, 580.0], ["M9", 200.0, 580.0], ["M9", 240.0, 580.0], ["M9", 280.0, 580.0],
+]
