@@ -335,8 +335,9 @@ nothing. Otherwise it walks the path like a lookup and acts on what it finds.
 The new entry goes into the newest version's tree in the node where the walk
 would look for x: into the child node if the root holds a child entry that
 covers x, and into the root otherwise. It takes the lowest invalid entry of
-that node at the moment the entry is written. If a count is decreased to 0,
-the PEN returns to the free list. Counts that would pass 65,535 saturate and
+that node at the moment the entry is written. A count is only decreased from above 1, so with counts kept as stated it
+never reaches 0. If host software left a count too low and it reaches 0, the
+PEN returns to the free list. Counts that would pass 65,535 saturate and
 are reported nowhere; host software must keep counts below that.
 
 A COW on an invalid namespace returns BAD and reserves nothing.
@@ -400,17 +401,22 @@ Ordering
    * - COW that lowers count(P), with an earlier LOOKUP of the same LBA whose
        result (PEN P) has not left rsp_data
      - The count is not decreased until that lookup's result has left the
-       result port, so P cannot be given to another write before the flash
-       back end has seen the lookup.
+       result port. A later COW of another LBA that holds P can complete in
+       place on P only after the decrement, so the flash back end sees the
+       lookup's result before any result that lets P be overwritten.
    * - Refill of a block and writeback of the same block
      - The refill returns the written data: a refill whose address matches a
        writeback that has not had its write response is served on chip.
    * - Free stack refill and spill
      - A block is read back only after its write response; the ring never
        reads a block that is still being written.
+   * - Writebacks of one block
+     - A second write of a block is issued only after the first has its
+       write response, so map memory keeps the newer data.
    * - Results of different requests
-     - Free, except that a COW result follows the results of every earlier
-       request on the same LBA.
+     - Free, except that a COW result other than NO_SPACE follows the results
+       of every earlier request on the same LBA. NO_SPACE leaves from the
+       dispatch and is not ordered with other results.
 
 Resets
 ------
