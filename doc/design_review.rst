@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, and concrete cases were worked through it step by step: budgets across
+the boundaries, the floorplan and power figures, and the hazards of the CoW
+protocol and the bank pipeline. A second review did the same for the
+specification and the revised plan. Each row gives a failing case that was
+shown, its severity, the fix or the reason for none, and the test or run that
+covers it. Testbench runs are named by their plusargs.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write after a snapshot copies an inherited entry and decrements its
+       extent to zero, so the extent is reused while the snapshot maps it.
+     - serious
+     - A count is the number of map entries that hold the extent. A snapshot
+       changes no count, an inherited entry is never decremented, and only a
+       replaced entry of the newest version with a count above one is.
+     - test=cow, CoW protocol model
+   * - R2
+     - A snapshot packet passes a COW that waits on a refill, and the write
+       lands in a version that has become a snapshot.
+     - serious
+     - A packet that changes a namespace's newest version waits at the
+       ingress until every COW of that namespace accepted before it has its
+       result.
+     - test=collide, CoW protocol model
+   * - R3
+     - A newest-version hit that descends one level reaches rsp_valid in
+       cycle 13 to 15.
+     - serious
+     - A probe takes two cycles, the version read feeds the dispatch
+       register, and the node format bounds such a hit to two probes, which
+       reach rsp_valid in cycle 10.
+     - test=latency, placed timing of the probe loop at SS
+   * - R4
+     - Roots of older versions cannot be found, because eight 40-bit roots do
+       not fit in a 128-bit version entry.
+     - serious
+     - A root lies at a slot computed from version, bank and upper LBA bits,
+       so the path of version numbers is enough.
+     - test=workload, test=cow
+   * - R5
+     - Bursts of misses fill one bank's contexts and stall the in-order
+       dispatch, giving 0.93 to 0.965 lookups per cycle.
+     - serious
+     - A 16-entry input queue in each bank, sizing by simulation of the
+       workload, and 290 core cycles from refill request to fill.
+     - test=workload (980 lookups per 1,000 cycles)
+   * - R6
+     - An update that misses the count cache blocks its whole class, so the
+       class serves one COW per 22 cycles.
+     - serious
+     - Sixteen update entries per bank hold misses and lock waits, and later
+       updates pass a parked one except on the same line or extent.
+     - test=cow, bank pipeline model
+   * - R7
+     - A lock request for a held extent at the head of the update channel
+       blocks the holder's release behind it.
+     - serious
+     - A lock request that cannot be granted parks in an update entry, and a
+       release never waits behind a parked update.
+     - test=collide, CoW protocol model, bank pipeline model
+   * - R8
+     - A COW that holds its logical lock waits for a free extent that only a
+       later decrement could return.
+     - serious
+     - The dispatch reserves the extent at acceptance, before any lock, and
+       answers NO_SPACE when none is left.
+     - test=collide, CoW protocol model
+   * - R9
+     - A core reset alone loses dirty count lines and the free-list ring,
+       and the core can leave reset while the mem side still drains.
+     - serious
+     - FLUSH covers nodes, count lines and the free-list state. The map is
+       inconsistent after a core reset without a finished FLUSH, and
+       req_ready stays 0 until the drain is done.
+     - test=reset_core
+   * - R10
+     - A mem reset alone loses writebacks that sit only in the cleared FIFOs.
+     - serious
+     - Each bank and the top keep every writeback until its write response
+       and replay it after a mem reset.
+     - test=reset_mem
+   * - R11
+     - A refill of a count line or free-list block returns the old data
+       because AXI does not order the read behind its writeback.
+     - serious
+     - Every refill is matched against the writeback buffers and served from
+       them on a match.
+     - test=cow, bank pipeline model
+   * - R12
+     - The platform's dont-use list also removes every scan flop and clock
+       gate.
+     - serious
+     - Synthesis excludes only the x1p and xp cells. Scan flops come from the
+       scan swap and clock gates from their wrappers.
+     - layout run: first scan-inserted placement
+   * - R13
+     - A 2% share of IR drop for the top leaves no margin under the strip of
+       bank data SRAMs.
+     - serious
+     - The limit is shared as 2.5% for the top and 0.5% for a bank, with the
+       bump pitch over the banks at most 40 um.
+     - layout run: static IR drop at both levels
+   * - R14
+     - A bank outline at 62% of synthesized area leaves no room for scan, the
+       clock tree and repair.
+     - minor
+     - The outline is sized from synthesized area plus about 15%.
+     - layout run: utilization at each stage
+   * - R15
+     - The band below the macro row cannot hold the context flops.
+     - minor
+     - Contexts and the input queue take the west end at full height.
+     - layout run: first bank placement
+   * - R16
+     - With synchronous reset a ready register can still show 1 at the first
+       edge after reset asserts.
+     - minor
+     - Every port's ready and valid are gated by the reset synchronizer
+       output.
+     - test=reset_core, test=reset_both
+   * - R17
+     - The plan promised grants to one extent on consecutive cycles, but a
+       copying write holds its lock for its whole update sequence.
+     - minor
+     - A waiting write is granted in the cycle after the release, and the
+       interface specification states the real serialization.
+     - test=collide
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Host edits of map memory are hidden by the bank caches, so a write can
+       overwrite an extent that a new clone shares.
+     - serious
+     - FLUSH also invalidates both caches, and the engine is held from FLUSH
+       until RESUME. Every host edit must be made while it is held.
+     - test=cow
+   * - 2
+     - Two COW writes to different LBAs of one node each write back their
+       own copy of the node, and one mapping is lost.
+     - serious
+     - The entry write is an atomic read-modify-write of the current node in
+       the update pipeline. It chooses the free entry at that moment and
+       parks for a node refill, and NODE_FULL is decided there.
+     - test=collide, bank pipeline model
+   * - 3
+     - Writers waiting for one physical lock fill the update entries and
+       block the holder's own operations.
+     - serious
+     - A lock request that finds no update entry free for a lock wait is
+       answered REP_BUSY and the context retries. Some entries are kept for
+       cache misses, and the holder's DEC_RELEASE never waits behind a parked
+       lock wait.
+     - test=collide, bank pipeline model
+   * - 4
+     - An extent can be reused before an earlier lookup's result naming it
+       has left the result port.
+     - serious
+     - A COW's decrement waits until no earlier result of its LBA from its
+       bank is in flight, and the top returns a result credit only when the
+       result leaves the port.
+     - test=collide, CoW protocol model
+   * - 5
+     - Replay after a mem reset alone can accept stale AXI responses from
+       before the reset.
+     - serious
+     - rst_mem_n must also reset the AXI interconnect and memory port, as
+       the interface specification states.
+     - test=reset_mem
+   * - 6
+     - A refill that evicts a dirty line can wait for a writeback buffer
+       entry that only a later refill would free.
+     - serious
+     - The victim is chosen and moved to the writeback buffer at miss time,
+       so every returning refill is accepted.
+     - test=workload, bank pipeline model
