@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in
-it, and concrete cases were worked through it step by step: budgets across
+The plan was read against the requirements, and concrete cases were worked
+through it step by step: budgets across
 the boundaries, the floorplan and power figures, and the hazards of the CoW
 protocol and the bank pipeline. A second review did the same for the
 specification and the revised plan. Each row gives a failing case that was
