@@ -1,0 +1,283 @@
+module bank_writeback
+  import l2p_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+  input  logic [ADDR_W-6:0] base_node,
+  input  logic [ADDR_W-6:0] base_count,
+
+  input  logic node_push,
+  input  logic [ADDR_W-6:0] node_push_line,
+  input  logic [LINE_W-1:0] node_push_data,
+  input  logic count_push,
+  input  logic [ADDR_W-6:0] count_push_line,
+  input  logic [1:0] count_push_lane,
+  input  logic [LINE_W-1:0] count_push_data,
+  output logic push_ok,
+  output logic empty,
+
+  input  logic node_refill_valid,
+  input  logic [MEM_TAG_W-1:0] node_refill_tag,
+  input  logic [NODE_W-1:0] node_refill_node,
+  output logic node_refill_accept,
+  input  logic count_refill_valid,
+  input  logic [MEM_TAG_W-1:0] count_refill_tag,
+  input  logic [PEN_W-1:2] count_refill_pen,
+  output logic count_refill_accept,
+
+  input  logic fill_valid,
+  input  logic fill_write_ack,
+  input  logic [MEM_TAG_W-1:0] fill_tag,
+  input  logic [LINE_W-1:0] fill_data,
+  input  logic restart,
+  output logic event_valid,
+  output logic [MEM_TAG_W-1:0] event_tag,
+  output logic [LINE_W-1:0] event_data,
+
+  output logic mem_valid,
+  output mem_t mem_data,
+  output logic [LINE_W-1:0] mem_wdata,
+  input  logic mem_credit
+);
+
+  localparam int ENTRIES = 8;
+  localparam int EW = 3;
+  localparam int MEM_CREDITS_W = $clog2(MEM_CREDITS) + 1;
+
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+  end
+
+  // buffer entries
+  logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] send;
+  logic [ENTRIES-1:0] acked;
+  logic [ENTRIES-1:0] serve;
+  logic [ENTRIES-1:0] lane_only;
+  logic [1:0] lane [ENTRIES];
+  logic [ADDR_W-6:0] line [ENTRIES];
+  logic [MEM_TAG_W-1:0] serve_tag [ENTRIES];
+  logic [LINE_W-1:0] data [ENTRIES];
+  logic [ENTRIES-1:0] load_node;
+  logic [ENTRIES-1:0] load_count;
+
+  logic [EW:0] free_count;
+  logic [EW-1:0] low_free;
+  logic [EW-1:0] high_free;
+
+  always_comb begin
+    free_count = '0;
+    low_free = '0;
+    high_free = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_count = free_count + (EW+1)'(!valid[e]);
+      if (!valid[e]) begin
+        high_free = EW'(e);
+      end
+    end
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!valid[e]) begin
+        low_free = EW'(e);
+      end
+    end
+    load_node = '0;
+    load_count = '0;
+    if (node_push) begin
+      load_node[low_free] = 1'b1;
+    end
+    if (count_push) begin
+      load_count[high_free] = 1'b1;
+    end
+  end
+
+  // both caches may push in this cycle and the next before the count is seen again
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      push_ok <= 1'b0;
+    end else begin
+      push_ok <= (free_count >= (EW+1)'(4));
+    end
+  end
+  assign empty = (valid == '0);
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    bank_gated_reg #(.WIDTH(LINE_W)) u_data (
+      .clk(clk),
+      .scan_en(scan_en),
+      .enable(load_node[e] || load_count[e]),
+      .d(load_node[e] ? node_push_data : count_push_data),
+      .q(data[e])
+    );
+  end
+
+  // refill address and buffer match
+  logic refill_valid;
+  logic refill_count;
+  logic [MEM_TAG_W-1:0] refill_tag;
+  logic [ADDR_W-6:0] refill_line;
+  logic [1:0] refill_lane;
+  logic refill_prefer_count;
+  logic [ENTRIES-1:0] refill_match;
+  logic refill_hit;
+  logic refill_send;
+  logic refill_done;
+
+  assign node_refill_accept = node_refill_valid && (!refill_valid || refill_done)
+                              && !(count_refill_valid && refill_prefer_count);
+  assign count_refill_accept = count_refill_valid && (!refill_valid || refill_done) && !node_refill_accept;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      refill_match[e] = valid[e] && !acked[e] && (line[e] == refill_line) && (lane_only[e] == refill_count)
+                        && (!refill_count || lane[e] == refill_lane);
+    end
+    refill_hit = refill_valid && (|refill_match);
+  end
+
+  // memory requests
+  logic [MEM_CREDITS_W-1:0] mem_credits;
+  logic send_found;
+  logic [EW-1:0] send_index;
+  logic write_send;
+
+  always_comb begin
+    send_found = |send;
+    send_index = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (send[e]) begin
+        send_index = EW'(e);
+      end
+    end
+  end
+
+  assign refill_send = refill_valid && !refill_hit && (mem_credits != '0);
+  assign refill_done = refill_hit || refill_send;
+  assign write_send = send_found && !refill_send && (mem_credits != '0);
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      refill_valid <= 1'b0;
+      refill_prefer_count <= 1'b0;
+      mem_credits <= MEM_CREDITS_W'(MEM_CREDITS);
+      mem_valid <= 1'b0;
+    end else begin
+      if (node_refill_accept) begin
+        refill_valid <= 1'b1;
+        refill_count <= 1'b0;
+        refill_tag <= node_refill_tag;
+        refill_line <= base_node + (ADDR_W-5)'(node_refill_node);
+        refill_lane <= 2'b00;
+        refill_prefer_count <= 1'b1;
+      end else if (count_refill_accept) begin
+        refill_valid <= 1'b1;
+        refill_count <= 1'b1;
+        refill_tag <= count_refill_tag;
+        refill_line <= base_count + (ADDR_W-5)'(count_refill_pen[PEN_W-1:4]);
+        refill_lane <= count_refill_pen[3:2];
+        refill_prefer_count <= 1'b0;
+      end else if (refill_done) begin
+        refill_valid <= 1'b0;
+      end
+      mem_credits <= mem_credits + MEM_CREDITS_W'(mem_credit) - MEM_CREDITS_W'(refill_send || write_send);
+      mem_valid <= refill_send || write_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill_send) begin
+      mem_data.write <= 1'b0;
+      mem_data.lane_only <= 1'b0;
+      mem_data.lane <= refill_lane;
+      mem_data.tag <= refill_tag;
+      mem_data.line <= refill_line;
+      mem_wdata <= '0;
+    end else begin
+      mem_data.write <= 1'b1;
+      mem_data.lane_only <= lane_only[send_index];
+      mem_data.lane <= lane[send_index];
+      mem_data.tag <= MEM_TAG_W'(send_index);
+      mem_data.line <= line[send_index];
+      mem_wdata <= data[send_index];
+    end
+  end
+
+  // fills served from the buffer take the cycles that memory leaves free
+  logic serve_found;
+  logic [EW-1:0] serve_index;
+  logic serve_go;
+
+  always_comb begin
+    serve_found = |serve;
+    serve_index = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (serve[e]) begin
+        serve_index = EW'(e);
+      end
+    end
+  end
+
+  assign serve_go = serve_found && !fill_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      event_valid <= 1'b0;
+    end else begin
+      event_valid <= fill_valid || serve_go;
+    end
+    event_tag <= fill_valid ? fill_tag : serve_tag[serve_index];
+  end
+
+  bank_gated_reg #(.WIDTH(LINE_W)) u_event_data (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(fill_valid || serve_go),
+    .d(fill_valid ? fill_data : data[serve_index]),
+    .q(event_data)
+  );
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      valid <= '0;
+      send <= '0;
+      acked <= '0;
+      serve <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (load_node[e] || load_count[e]) begin
+          valid[e] <= 1'b1;
+          send[e] <= 1'b1;
+          acked[e] <= 1'b0;
+          serve[e] <= 1'b0;
+          lane_only[e] <= load_count[e];
+          lane[e] <= load_count[e] ? count_push_lane : 2'b00;
+          line[e] <= load_count[e] ? count_push_line : node_push_line;
+        end else begin
+          if (write_send && send_index == EW'(e)) begin
+            send[e] <= 1'b0;
+          end
+          if (fill_write_ack && fill_tag[EW-1:0] == EW'(e) && valid[e]) begin
+            acked[e] <= 1'b1;
+          end
+          if (refill_hit && refill_match[e]) begin
+            serve[e] <= 1'b1;
+            serve_tag[e] <= refill_tag;
+          end
+          if (serve_go && serve_index == EW'(e)) begin
+            serve[e] <= 1'b0;
+          end
+          if (valid[e] && acked[e] && !serve[e]) begin
+            valid[e] <= 1'b0;
+          end
+          if (restart && valid[e] && !acked[e]) begin
+            send[e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
