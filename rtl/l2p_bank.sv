@@ -1,7 +1,7 @@
 module l2p_bank
   import l2p_pkg::*;
 #(
-  parameter int WALK_CONTEXTS = 24,
+  parameter int WALK_CONTEXTS = 16,
   parameter int SCAN_CHAINS = 16
 ) (
   input  logic clk_core,
