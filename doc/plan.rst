@@ -107,9 +107,12 @@ the full rate. A lookup probes twice on average, so with 90% node hits it
 misses at least once with probability 1 - 0.9^2 = 0.19, and each miss costs
 a 290-cycle refill. Its mean lifetime is about 8 + 0.19 x 290 = 63 cycles, or
 about 70 with queueing, and Little's law gives 0.25 x 70 = 18 contexts busy
-on average in each bank. WALK_CONTEXTS is 24 to cover bursts of misses, and
-the 16-entry input queue lets the in-order dispatch pass a bank that is
-briefly full. At 8 contexts a bank completes at most 8 / 70 = 0.11 lookups
+on average in each bank. The plan's 24 contexts would cover bursts of
+misses, but the bank came to 86,952 cells at 24 and 69,088 at 16, so
+WALK_CONTEXTS is 16, the value nearest the planned 68,000 cells. At 16 the
+estimate gives 16 / 70 = 0.23 lookups per cycle per bank, just under the 0.25
+of the full rate, and the 16-entry input queue lets the in-order dispatch
+pass a bank that is briefly full. At 8 contexts a bank completes at most 8 / 70 = 0.11 lookups
 per cycle, so four banks give about 0.46 per cycle, which halves the rate. At
 32 the port limits the rate. The measured rate is the workload run's figure,
 not this estimate.

@@ -1,0 +1,33 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the SS corner in
+the func mode unless stated, in ns; overflow is global-route overflow; area is
+standard-cell area in um2. Each run with a record has its own file beside this
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 001
+     - l2p_bank
+     - d57a140
+     - synthesis (16, 20 and 24 contexts)
+     - estimate met at 16
+     - 
+     - 
+     - 
+     - 
+     - 19,386 at 16
+     - 001-bank-sizing.rst
