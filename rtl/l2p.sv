@@ -1,7 +1,8 @@
+// scan_in[79:64] feed the top's own chains, which are stitched after synthesis
+/* verilator lint_off UNUSEDSIGNAL */
 module l2p
   import l2p_pkg::*;
 #(
-  parameter int WALK_CONTEXTS = 24,
   parameter int SCAN_CHAINS = 80
 ) (
   input  logic clk_core,
@@ -53,5 +54,629 @@ module l2p
   input  logic [1:0] m_axi_rresp,
   input  logic m_axi_rlast
 );
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  localparam int RELAY_STAGES = 1;
+  localparam int CORE_CLEAR_DELAY = 8;
+  localparam int MEM_CLEAR_DELAY = 4;
+
+  // resets
+  logic core_sync_n;
+  logic mem_sync_n;
+  logic west_rst_n;
+  logic east_rst_n;
+  logic north_rst_n;
+  logic [BANKS-1:0] bank_rst_n;
+  logic mem_rst_n;
+
+  l2p_reset_sync u_core_reset (
+    .clk(clk_core),
+    .rst_async_n(rst_core_n),
+    .rst_sync_n(core_sync_n)
+  );
+
+  l2p_reset_sync u_mem_reset (
+    .clk(clk_mem),
+    .rst_async_n(rst_mem_n),
+    .rst_sync_n(mem_sync_n)
+  );
+
+  always_ff @(posedge clk_core) begin
+    west_rst_n <= core_sync_n;
+    east_rst_n <= core_sync_n;
+    north_rst_n <= core_sync_n;
+    bank_rst_n <= {BANKS{core_sync_n}};
+  end
+
+  always_ff @(posedge clk_mem) begin
+    mem_rst_n <= mem_sync_n;
+  end
+
+  // reset state across the clock domains
+  logic mem_up_core;
+  logic core_up_mem;
+  logic drain_busy;
+  logic drain_busy_core;
+
+  l2p_sync u_mem_up_sync (
+    .clk(clk_core),
+    .d(mem_sync_n),
+    .q(mem_up_core)
+  );
+
+  l2p_sync u_core_up_sync (
+    .clk(clk_mem),
+    .d(core_sync_n),
+    .q(core_up_mem)
+  );
+
+  l2p_sync u_drain_sync (
+    .clk(clk_core),
+    .d(drain_busy),
+    .q(drain_busy_core)
+  );
+
+  // a domain clears its own FIFO pointers some cycles after its reset asserts, so that the
+  // other side has stopped reading them across the crossing before they jump to zero
+  logic [CORE_CLEAR_DELAY-1:0] core_clear_delay;
+  logic [MEM_CLEAR_DELAY-1:0] mem_clear_delay;
+  logic core_fifo_clear;
+  logic mem_fifo_clear;
+
+  always_ff @(posedge clk_core) begin
+    core_clear_delay <= {core_clear_delay[CORE_CLEAR_DELAY-2:0], core_sync_n};
+  end
+
+  always_ff @(posedge clk_mem) begin
+    mem_clear_delay <= {mem_clear_delay[MEM_CLEAR_DELAY-2:0], mem_sync_n};
+  end
+
+  assign core_fifo_clear = !(core_clear_delay[CORE_CLEAR_DELAY-1] && mem_up_core);
+  assign mem_fifo_clear = !(mem_clear_delay[MEM_CLEAR_DELAY-1] && core_up_mem);
+
+  // bank channels
+  logic [BANKS-1:0] work_valid;
+  logic [WORK_W-1:0] work_data [BANKS];
+  logic [BANKS-1:0] work_credit;
+  logic [BANKS-1:0] upd_valid;
+  logic [UPD_W-1:0] upd_data [BANKS];
+  logic [BANKS-1:0] upd_credit;
+  logic [BANKS-1:0] reply_valid;
+  logic [REP_IN_W-1:0] reply_data [BANKS];
+  logic [BANKS-1:0] host_valid;
+  logic [95:0] host_data [BANKS];
+  logic [BANKS-1:0] host_credit;
+  logic [BANKS-1:0] cow_valid;
+  logic [COW_W-1:0] cow_data [BANKS];
+  logic [BANKS-1:0] cow_credit;
+  logic [BANKS-1:0] rep_valid;
+  logic [REP_OUT_W-1:0] rep_data [BANKS];
+  logic [BANKS-1:0] rep_credit;
+  logic [BANKS-1:0] mem_valid;
+  logic [MEM_W-1:0] mem_data [BANKS];
+  logic [LINE_W-1:0] mem_wdata [BANKS];
+  logic [BANKS-1:0] mem_credit;
+  logic [BANKS-1:0] fill_restart;
+  logic [BANKS-1:0] fill_valid;
+  logic [BANKS-1:0] fill_write_ack;
+  logic [MEM_TAG_W-1:0] fill_tag [BANKS];
+  logic [LINE_W-1:0] fill_data [BANKS];
+  logic [ADDR_W-1:0] base_node;
+  logic [ADDR_W-1:0] base_count;
+
+  // relays into the north band
+  logic [BANKS-1:0] cow_relay_valid;
+  logic [COW_W-1:0] cow_relay_data [BANKS];
+  logic [BANKS-1:0] rep_relay_valid;
+  logic [REP_OUT_W-1:0] rep_relay_data [BANKS];
+  logic [BANKS-1:0] mem_relay_valid;
+  logic [MEM_W-1:0] mem_relay_data [BANKS];
+  logic [LINE_W-1:0] mem_relay_wdata [BANKS];
+  logic [BANKS-1:0] core_fill_valid;
+  logic [BANKS-1:0] core_fill_write_ack;
+  logic core_restart;
+  logic [MEM_TAG_W-1:0] core_fill_tag;
+  logic [LINE_W-1:0] core_fill_data;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_relay
+    top_relay #(.STAGES(RELAY_STAGES), .CONTROL_W(1), .DATA_W(COW_W)) u_cow_relay (
+      .clk(clk_core),
+      .rst_n(north_rst_n),
+      .in_control(cow_valid[b]),
+      .in_data(cow_data[b]),
+      .out_control(cow_relay_valid[b]),
+      .out_data(cow_relay_data[b])
+    );
+
+    top_relay #(.STAGES(RELAY_STAGES), .CONTROL_W(1), .DATA_W(REP_OUT_W)) u_rep_relay (
+      .clk(clk_core),
+      .rst_n(north_rst_n),
+      .in_control(rep_valid[b]),
+      .in_data(rep_data[b]),
+      .out_control(rep_relay_valid[b]),
+      .out_data(rep_relay_data[b])
+    );
+
+    top_relay #(.STAGES(RELAY_STAGES), .CONTROL_W(1), .DATA_W(MEM_W + LINE_W)) u_mem_relay (
+      .clk(clk_core),
+      .rst_n(north_rst_n),
+      .in_control(mem_valid[b]),
+      .in_data({mem_data[b], mem_wdata[b]}),
+      .out_control(mem_relay_valid[b]),
+      .out_data({mem_relay_data[b], mem_relay_wdata[b]})
+    );
+
+    top_relay #(.STAGES(RELAY_STAGES), .CONTROL_W(3), .DATA_W(MEM_TAG_W + LINE_W)) u_fill_relay (
+      .clk(clk_core),
+      .rst_n(west_rst_n),
+      .in_control({core_restart, core_fill_valid[b], core_fill_write_ack[b]}),
+      .in_data({core_fill_tag, core_fill_data}),
+      .out_control({fill_restart[b], fill_valid[b], fill_write_ack[b]}),
+      .out_data({fill_tag[b], fill_data[b]})
+    );
+  end
+
+  // ingress, tables and dispatch
+  logic reserve_valid;
+  logic [PEN_W-1:0] reserve_pen;
+  logic free_empty;
+  logic reserve_take;
+  logic host_push_valid;
+  logic [PEN_W-1:0] host_push_pen;
+  logic host_push_ready;
+  logic depth_write;
+  logic [31:0] depth_value;
+  logic free_flush_start;
+  logic free_flush_done;
+  logic [ADDR_W-6:0] base_free;
+  logic [15:0] cow_busy;
+  logic cow_accept;
+  logic [NS_W-1:0] cow_accept_ns;
+  logic [BANKS-1:0] bank_flush_done;
+  logic result_valid;
+  logic [95:0] result_data;
+  logic result_credit;
+
+  top_ingress u_ingress (
+    .clk(clk_core),
+    .rst_n(west_rst_n),
+    .scan_en(scan_en),
+    .port_enable(core_sync_n),
+    .run_enable(!drain_busy_core),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .work_valid(work_valid),
+    .work_data(work_data),
+    .work_credit(work_credit),
+    .reserve_valid(reserve_valid),
+    .free_empty(free_empty),
+    .reserve_pen(reserve_pen),
+    .reserve_take(reserve_take),
+    .push_valid(host_push_valid),
+    .push_pen(host_push_pen),
+    .push_ready(host_push_ready),
+    .depth_write(depth_write),
+    .depth_value(depth_value),
+    .free_flush_start(free_flush_start),
+    .free_flush_done(free_flush_done),
+    .base_node(base_node),
+    .base_count(base_count),
+    .base_free(base_free),
+    .cow_busy(cow_busy),
+    .cow_accept(cow_accept),
+    .cow_accept_ns(cow_accept_ns),
+    .bank_flush_done(bank_flush_done),
+    .result_valid(result_valid),
+    .result_data(result_data),
+    .result_credit(result_credit)
+  );
+
+  // egress
+  logic cow_done;
+  logic [NS_W-1:0] cow_done_ns;
+
+  top_egress u_egress (
+    .clk(clk_core),
+    .rst_n(east_rst_n),
+    .scan_en(scan_en),
+    .port_enable(core_sync_n),
+    .host_valid(host_valid),
+    .host_data(host_data),
+    .host_credit(host_credit),
+    .result_valid(result_valid),
+    .result_data(result_data),
+    .result_credit(result_credit),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .flush_done(bank_flush_done),
+    .cow_done(cow_done),
+    .cow_done_ns(cow_done_ns)
+  );
+
+  // copy-on-write unit
+  logic cow_push_valid;
+  logic [PEN_W-1:0] cow_push_pen;
+  logic cow_push_ready;
+
+  top_cow u_cow (
+    .clk(clk_core),
+    .rst_n(north_rst_n),
+    .scan_en(scan_en),
+    .cow_valid(cow_relay_valid),
+    .cow_data(cow_relay_data),
+    .cow_credit(cow_credit),
+    .upd_valid(upd_valid),
+    .upd_data(upd_data),
+    .upd_credit(upd_credit),
+    .rep_valid(rep_relay_valid),
+    .rep_data(rep_relay_data),
+    .rep_credit(rep_credit),
+    .reply_valid(reply_valid),
+    .reply_data(reply_data),
+    .push_valid(cow_push_valid),
+    .push_pen(cow_push_pen),
+    .push_ready(cow_push_ready),
+    .accept_valid(cow_accept),
+    .accept_ns(cow_accept_ns),
+    .done_valid(cow_done),
+    .done_ns(cow_done_ns),
+    .busy(cow_busy)
+  );
+
+  // free-extent list
+  logic free_req_valid;
+  logic free_req_write;
+  logic [ADDR_W-6:0] free_req_line;
+  logic [LINE_W-1:0] free_req_wdata;
+  logic free_req_ready;
+  logic free_resp_valid;
+  logic free_resp_write;
+  logic [LINE_W-1:0] free_resp_data;
+
+  top_free_list u_free_list (
+    .clk(clk_core),
+    .rst_n(north_rst_n),
+    .scan_en(scan_en),
+    .reserve_valid(reserve_valid),
+    .reserve_pen(reserve_pen),
+    .free_empty(free_empty),
+    .reserve_take(reserve_take),
+    .host_push_valid(host_push_valid),
+    .host_push_pen(host_push_pen),
+    .host_push_ready(host_push_ready),
+    .cow_push_valid(cow_push_valid),
+    .cow_push_pen(cow_push_pen),
+    .cow_push_ready(cow_push_ready),
+    .base_free(base_free),
+    .depth_write(depth_write),
+    .depth_value(depth_value),
+    .flush_start(free_flush_start),
+    .flush_done(free_flush_done),
+    .restart(core_restart),
+    .mem_req_valid(free_req_valid),
+    .mem_req_write(free_req_write),
+    .mem_req_line(free_req_line),
+    .mem_req_wdata(free_req_wdata),
+    .mem_req_ready(free_req_ready),
+    .mem_resp_valid(free_resp_valid),
+    .mem_resp_write(free_resp_write),
+    .mem_resp_data(free_resp_data)
+  );
+
+  // AXI bridge, core side
+  logic command_write;
+  logic [63:0] command_wdata;
+  logic [6:0] command_space;
+  logic wdata_write;
+  logic [127:0] wdata_wdata;
+  logic [6:0] wdata_space;
+  logic response_valid;
+  logic [63:0] response_rdata;
+  logic response_pop;
+  logic read_data_valid;
+  logic [LINE_W-1:0] read_data_rdata;
+  logic read_data_pop;
+
+  top_mem_core #(.RESTART_WINDOW(2 * RELAY_STAGES + 2)) u_mem_core (
+    .clk(clk_core),
+    .rst_n(north_rst_n),
+    .scan_en(scan_en),
+    .mem_up(mem_up_core),
+    .bank_valid(mem_relay_valid),
+    .bank_data(mem_relay_data),
+    .bank_wdata(mem_relay_wdata),
+    .bank_credit(mem_credit),
+    .free_valid(free_req_valid),
+    .free_write(free_req_write),
+    .free_line(free_req_line),
+    .free_wdata(free_req_wdata),
+    .free_ready(free_req_ready),
+    .free_resp_valid(free_resp_valid),
+    .free_resp_write(free_resp_write),
+    .free_resp_data(free_resp_data),
+    .restart(core_restart),
+    .fill_valid(core_fill_valid),
+    .fill_write_ack(core_fill_write_ack),
+    .fill_tag(core_fill_tag),
+    .fill_data(core_fill_data),
+    .command_write(command_write),
+    .command_data(command_wdata),
+    .command_space(command_space),
+    .wdata_write(wdata_write),
+    .wdata_data(wdata_wdata),
+    .wdata_space(wdata_space),
+    .response_valid(response_valid),
+    .response_data(response_rdata),
+    .response_pop(response_pop),
+    .read_data_valid(read_data_valid),
+    .read_data(read_data_rdata),
+    .read_data_pop(read_data_pop)
+  );
+
+  // two-clock FIFOs
+  logic command_valid;
+  logic [63:0] command_rdata;
+  logic command_pop;
+  logic wdata_valid;
+  logic [127:0] wdata_rdata;
+  logic wdata_pop;
+  logic response_write;
+  logic [63:0] response_wdata;
+  logic [6:0] response_space;
+  logic read_data_write;
+  logic [LINE_W-1:0] read_data_wdata;
+  logic [6:0] read_data_space;
+
+  top_cdc_fifo #(.MACROS(1)) u_command_fifo (
+    .write_clk(clk_core),
+    .write_clear(core_fifo_clear),
+    .write_enable(command_write),
+    .write_data(command_wdata),
+    .write_space(command_space),
+    .read_clk(clk_mem),
+    .read_clear(mem_fifo_clear),
+    .read_valid(command_valid),
+    .read_data(command_rdata),
+    .read_pop(command_pop)
+  );
+
+  top_cdc_fifo #(.MACROS(2)) u_wdata_fifo (
+    .write_clk(clk_core),
+    .write_clear(core_fifo_clear),
+    .write_enable(wdata_write),
+    .write_data(wdata_wdata),
+    .write_space(wdata_space),
+    .read_clk(clk_mem),
+    .read_clear(mem_fifo_clear),
+    .read_valid(wdata_valid),
+    .read_data(wdata_rdata),
+    .read_pop(wdata_pop)
+  );
+
+  top_cdc_fifo #(.MACROS(1)) u_response_fifo (
+    .write_clk(clk_mem),
+    .write_clear(mem_fifo_clear),
+    .write_enable(response_write),
+    .write_data(response_wdata),
+    .write_space(response_space),
+    .read_clk(clk_core),
+    .read_clear(core_fifo_clear),
+    .read_valid(response_valid),
+    .read_data(response_rdata),
+    .read_pop(response_pop)
+  );
+
+  top_cdc_fifo #(.MACROS(4)) u_read_data_fifo (
+    .write_clk(clk_mem),
+    .write_clear(mem_fifo_clear),
+    .write_enable(read_data_write),
+    .write_data(read_data_wdata),
+    .write_space(read_data_space),
+    .read_clk(clk_core),
+    .read_clear(core_fifo_clear),
+    .read_valid(read_data_valid),
+    .read_data(read_data_rdata),
+    .read_pop(read_data_pop)
+  );
+
+  // AXI bridge, map memory side
+  top_mem_axi u_mem_axi (
+    .clk(clk_mem),
+    .rst_n(mem_rst_n),
+    .scan_en(scan_en),
+    .port_enable(mem_sync_n),
+    .core_up(core_up_mem),
+    .drain_busy(drain_busy),
+    .command_valid(command_valid),
+    .command_data(command_rdata),
+    .command_pop(command_pop),
+    .wdata_valid(wdata_valid),
+    .wdata_data(wdata_rdata),
+    .wdata_pop(wdata_pop),
+    .response_write(response_write),
+    .response_data(response_wdata),
+    .response_space(response_space),
+    .read_data_write(read_data_write),
+    .read_data_data(read_data_wdata),
+    .read_data_space(read_data_space),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_awready(m_axi_awready),
+    .m_axi_awid(m_axi_awid),
+    .m_axi_awaddr(m_axi_awaddr),
+    .m_axi_awlen(m_axi_awlen),
+    .m_axi_awsize(m_axi_awsize),
+    .m_axi_awburst(m_axi_awburst),
+    .m_axi_wvalid(m_axi_wvalid),
+    .m_axi_wready(m_axi_wready),
+    .m_axi_wdata(m_axi_wdata),
+    .m_axi_wstrb(m_axi_wstrb),
+    .m_axi_wlast(m_axi_wlast),
+    .m_axi_bvalid(m_axi_bvalid),
+    .m_axi_bready(m_axi_bready),
+    .m_axi_bid(m_axi_bid),
+    .m_axi_bresp(m_axi_bresp),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp)
+  );
+
+  // scan, the top's own chains are stitched after synthesis
+  assign scan_out[SCAN_CHAINS-1:4*16] = '0;
+
+  // map banks, stacked in one column
+  l2p_bank u_bank0 (
+    .clk_core(clk_core),
+    .rst_core_n(bank_rst_n[0]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[15:0]),
+    .scan_out(scan_out[15:0]),
+    .req_work_valid(work_valid[0]),
+    .req_work_data(work_data[0]),
+    .req_work_credit(work_credit[0]),
+    .req_upd_valid(upd_valid[0]),
+    .req_upd_data(upd_data[0]),
+    .req_upd_credit(upd_credit[0]),
+    .req_rep_valid(reply_valid[0]),
+    .req_rep_data(reply_data[0]),
+    .fill_restart(fill_restart[0]),
+    .fill_valid(fill_valid[0]),
+    .fill_write_ack(fill_write_ack[0]),
+    .fill_tag(fill_tag[0]),
+    .fill_data(fill_data[0]),
+    .rsp_host_valid(host_valid[0]),
+    .rsp_host_data(host_data[0]),
+    .rsp_host_credit(host_credit[0]),
+    .rsp_cow_valid(cow_valid[0]),
+    .rsp_cow_data(cow_data[0]),
+    .rsp_cow_credit(cow_credit[0]),
+    .rsp_rep_valid(rep_valid[0]),
+    .rsp_rep_data(rep_data[0]),
+    .rsp_rep_credit(rep_credit[0]),
+    .mem_valid(mem_valid[0]),
+    .mem_data(mem_data[0]),
+    .mem_wdata(mem_wdata[0]),
+    .mem_credit(mem_credit[0]),
+    .base_node(base_node),
+    .base_count(base_count)
+  );
+
+  l2p_bank u_bank1 (
+    .clk_core(clk_core),
+    .rst_core_n(bank_rst_n[1]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[31:16]),
+    .scan_out(scan_out[31:16]),
+    .req_work_valid(work_valid[1]),
+    .req_work_data(work_data[1]),
+    .req_work_credit(work_credit[1]),
+    .req_upd_valid(upd_valid[1]),
+    .req_upd_data(upd_data[1]),
+    .req_upd_credit(upd_credit[1]),
+    .req_rep_valid(reply_valid[1]),
+    .req_rep_data(reply_data[1]),
+    .fill_restart(fill_restart[1]),
+    .fill_valid(fill_valid[1]),
+    .fill_write_ack(fill_write_ack[1]),
+    .fill_tag(fill_tag[1]),
+    .fill_data(fill_data[1]),
+    .rsp_host_valid(host_valid[1]),
+    .rsp_host_data(host_data[1]),
+    .rsp_host_credit(host_credit[1]),
+    .rsp_cow_valid(cow_valid[1]),
+    .rsp_cow_data(cow_data[1]),
+    .rsp_cow_credit(cow_credit[1]),
+    .rsp_rep_valid(rep_valid[1]),
+    .rsp_rep_data(rep_data[1]),
+    .rsp_rep_credit(rep_credit[1]),
+    .mem_valid(mem_valid[1]),
+    .mem_data(mem_data[1]),
+    .mem_wdata(mem_wdata[1]),
+    .mem_credit(mem_credit[1]),
+    .base_node(base_node),
+    .base_count(base_count)
+  );
+
+  l2p_bank u_bank2 (
+    .clk_core(clk_core),
+    .rst_core_n(bank_rst_n[2]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[47:32]),
+    .scan_out(scan_out[47:32]),
+    .req_work_valid(work_valid[2]),
+    .req_work_data(work_data[2]),
+    .req_work_credit(work_credit[2]),
+    .req_upd_valid(upd_valid[2]),
+    .req_upd_data(upd_data[2]),
+    .req_upd_credit(upd_credit[2]),
+    .req_rep_valid(reply_valid[2]),
+    .req_rep_data(reply_data[2]),
+    .fill_restart(fill_restart[2]),
+    .fill_valid(fill_valid[2]),
+    .fill_write_ack(fill_write_ack[2]),
+    .fill_tag(fill_tag[2]),
+    .fill_data(fill_data[2]),
+    .rsp_host_valid(host_valid[2]),
+    .rsp_host_data(host_data[2]),
+    .rsp_host_credit(host_credit[2]),
+    .rsp_cow_valid(cow_valid[2]),
+    .rsp_cow_data(cow_data[2]),
+    .rsp_cow_credit(cow_credit[2]),
+    .rsp_rep_valid(rep_valid[2]),
+    .rsp_rep_data(rep_data[2]),
+    .rsp_rep_credit(rep_credit[2]),
+    .mem_valid(mem_valid[2]),
+    .mem_data(mem_data[2]),
+    .mem_wdata(mem_wdata[2]),
+    .mem_credit(mem_credit[2]),
+    .base_node(base_node),
+    .base_count(base_count)
+  );
+
+  l2p_bank u_bank3 (
+    .clk_core(clk_core),
+    .rst_core_n(bank_rst_n[3]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[63:48]),
+    .scan_out(scan_out[63:48]),
+    .req_work_valid(work_valid[3]),
+    .req_work_data(work_data[3]),
+    .req_work_credit(work_credit[3]),
+    .req_upd_valid(upd_valid[3]),
+    .req_upd_data(upd_data[3]),
+    .req_upd_credit(upd_credit[3]),
+    .req_rep_valid(reply_valid[3]),
+    .req_rep_data(reply_data[3]),
+    .fill_restart(fill_restart[3]),
+    .fill_valid(fill_valid[3]),
+    .fill_write_ack(fill_write_ack[3]),
+    .fill_tag(fill_tag[3]),
+    .fill_data(fill_data[3]),
+    .rsp_host_valid(host_valid[3]),
+    .rsp_host_data(host_data[3]),
+    .rsp_host_credit(host_credit[3]),
+    .rsp_cow_valid(cow_valid[3]),
+    .rsp_cow_data(cow_data[3]),
+    .rsp_cow_credit(cow_credit[3]),
+    .rsp_rep_valid(rep_valid[3]),
+    .rsp_rep_data(rep_data[3]),
+    .rsp_rep_credit(rep_credit[3]),
+    .mem_valid(mem_valid[3]),
+    .mem_data(mem_data[3]),
+    .mem_wdata(mem_wdata[3]),
+    .mem_credit(mem_credit[3]),
+    .base_node(base_node),
+    .base_count(base_count)
+  );
 
 endmodule

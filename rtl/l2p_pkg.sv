@@ -1,3 +1,6 @@
+// not every unit uses every size, and the hash functions read only some bits
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
 package l2p_pkg;
 
   // sizes
@@ -161,3 +164,5 @@ package l2p_pkg;
   endfunction
 
 endpackage
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on UNUSEDPARAM */

@@ -1,0 +1,279 @@
+module top_cow
+  import l2p_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic [BANKS-1:0] cow_valid,
+  input  logic [COW_W-1:0] cow_data [BANKS],
+  output logic [BANKS-1:0] cow_credit,
+
+  output logic [BANKS-1:0] upd_valid,
+  output logic [UPD_W-1:0] upd_data [BANKS],
+  input  logic [BANKS-1:0] upd_credit,
+
+  input  logic [BANKS-1:0] rep_valid,
+  input  logic [REP_OUT_W-1:0] rep_data [BANKS],
+  output logic [BANKS-1:0] rep_credit,
+
+  output logic [BANKS-1:0] reply_valid,
+  output logic [REP_IN_W-1:0] reply_data [BANKS],
+
+  output logic push_valid,
+  output logic [PEN_W-1:0] push_pen,
+  input  logic push_ready,
+
+  input  logic accept_valid,
+  input  logic [NS_W-1:0] accept_ns,
+  input  logic done_valid,
+  input  logic [NS_W-1:0] done_ns,
+  output logic [15:0] busy
+);
+
+  function automatic logic [1:0] upd_kind(input logic [1:0] kind);
+    case (kind)
+      COW_LOCK: upd_kind = UPD_LOCK;
+      COW_SET_ONE: upd_kind = UPD_SET_ONE;
+      COW_DEC_RELEASE: upd_kind = UPD_DEC_RELEASE;
+      default: upd_kind = UPD_DEC_RELEASE;
+    endcase
+  endfunction
+
+  // context requests from each bank
+  logic [BANKS-1:0] cow_head_valid;
+  cow_t cow_head [BANKS];
+  logic [BANKS-1:0] cow_pop;
+  logic [BANKS-1:0] free_request;
+  logic [BANKS-1:0] free_grant;
+
+  for (genvar s = 0; s < BANKS; s++) begin : g_cow_queue
+    logic [COW_W-1:0] head_bits;
+    logic [$clog2(COW_CREDITS+1)-1:0] count_unused;
+
+    top_queue #(.DEPTH(COW_CREDITS), .WIDTH(COW_W)) u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .push(cow_valid[s]),
+      .push_data(cow_data[s]),
+      .pop(cow_pop[s]),
+      .head_valid(cow_head_valid[s]),
+      .head_data(head_bits),
+      .count(count_unused)
+    );
+
+    assign cow_head[s] = head_bits;
+    assign free_request[s] = cow_head_valid[s] && cow_head[s].kind == COW_FREE;
+  end
+
+  // update operations go to the bank that owns the extent
+  logic [UPD_CREDITS == 0 ? 0 : $clog2(UPD_CREDITS+1)-1:0] upd_credits [BANKS];
+  logic [BANKS-1:0] upd_grant [BANKS];
+
+  for (genvar d = 0; d < BANKS; d++) begin : g_upd
+    logic [BANKS-1:0] request;
+    logic [UPD_W-1:0] chosen;
+
+    for (genvar s = 0; s < BANKS; s++) begin : g_source
+      assign request[s] = cow_head_valid[s] && cow_head[s].kind != COW_FREE && pen_bank(cow_head[s].pen) == 2'(d) && upd_credits[d] != '0;
+    end
+
+    top_rr_arbiter #(.N(BANKS)) u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(request),
+      .advance(1'b1),
+      .grant(upd_grant[d])
+    );
+
+    always_comb begin
+      upd_t message;
+      message = '0;
+      for (int s = 0; s < BANKS; s++) begin
+        message.kind = message.kind | ({2{upd_grant[d][s]}} & upd_kind(cow_head[s].kind));
+        message.src_bank = message.src_bank | ({2{upd_grant[d][s]}} & 2'(s));
+        message.src_ctx = message.src_ctx | ({CTX_W{upd_grant[d][s]}} & cow_head[s].src_ctx);
+        message.pen = message.pen | ({PEN_W{upd_grant[d][s]}} & cow_head[s].pen);
+      end
+      chosen = message;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        upd_valid[d] <= 1'b0;
+        upd_credits[d] <= $bits(upd_credits[d])'(UPD_CREDITS);
+      end else begin
+        upd_valid[d] <= (upd_grant[d] != '0);
+        if (upd_grant[d] != '0 && !upd_credit[d]) begin
+          upd_credits[d] <= upd_credits[d] - 1'b1;
+        end else if (upd_credit[d] && upd_grant[d] == '0) begin
+          upd_credits[d] <= upd_credits[d] + 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (upd_grant[d] != '0) begin
+        upd_data[d] <= chosen;
+      end
+    end
+  end
+
+  // replies from the owning bank go back to the waiting context
+  logic [BANKS-1:0] rep_head_valid;
+  rep_out_t rep_head [BANKS];
+  logic [BANKS-1:0] rep_pop;
+  logic [BANKS-1:0] zero_request;
+  logic [BANKS-1:0] reply_grant [BANKS];
+
+  for (genvar s = 0; s < BANKS; s++) begin : g_rep_queue
+    logic [REP_OUT_W-1:0] head_bits;
+    logic [$clog2(REP_CREDITS+1)-1:0] count_unused;
+
+    top_queue #(.DEPTH(REP_CREDITS), .WIDTH(REP_OUT_W)) u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .push(rep_valid[s]),
+      .push_data(rep_data[s]),
+      .pop(rep_pop[s]),
+      .head_valid(rep_head_valid[s]),
+      .head_data(head_bits),
+      .count(count_unused)
+    );
+
+    assign rep_head[s] = head_bits;
+    assign zero_request[s] = rep_head_valid[s] && rep_head[s].code == REP_ZERO;
+  end
+
+  // one extent a cycle enters the free list, from the slot that the push token names, and the token
+  // is chosen a cycle ahead from the queue heads to keep an arbiter out of the reply grant path
+  logic [2*BANKS-1:0] push_request;
+  logic [2*BANKS-1:0] push_grant;
+  logic [2*BANKS-1:0] push_token;
+  logic [2*BANKS-1:0] push_used;
+  logic [BANKS-1:0] zero_grant;
+
+  assign push_request = {free_request, zero_request} & ~push_used;
+  assign zero_grant = push_token[BANKS-1:0] & zero_request;
+  assign free_grant = push_token[2*BANKS-1:BANKS] & free_request;
+  assign push_used = {free_grant, zero_grant} & {2*BANKS{push_ready}};
+
+  top_rr_arbiter #(.N(2 * BANKS)) u_push_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(push_request),
+    .advance(1'b1),
+    .grant(push_grant)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_token <= '0;
+    end else begin
+      push_token <= push_grant;
+    end
+  end
+
+  // a reply that frees an extent wins its bank, so that its push and its pop happen together
+  for (genvar d = 0; d < BANKS; d++) begin : g_reply
+    logic [BANKS-1:0] request;
+    logic [BANKS-1:0] forced;
+    logic [BANKS-1:0] arbiter_grant;
+    logic [REP_IN_W-1:0] chosen;
+
+    for (genvar s = 0; s < BANKS; s++) begin : g_source
+      assign request[s] = rep_head_valid[s] && rep_head[s].dst_bank == 2'(d) && !zero_request[s];
+      assign forced[s] = zero_grant[s] && push_ready && rep_head[s].dst_bank == 2'(d);
+    end
+
+    top_rr_arbiter #(.N(BANKS)) u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(request),
+      .advance(forced == '0),
+      .grant(arbiter_grant)
+    );
+
+    assign reply_grant[d] = (forced != '0) ? forced : arbiter_grant;
+
+    always_comb begin
+      rep_in_t message;
+      message = '0;
+      for (int s = 0; s < BANKS; s++) begin
+        message.ctx = message.ctx | ({CTX_W{reply_grant[d][s]}} & rep_head[s].dst_ctx);
+        message.code = message.code | ({2{reply_grant[d][s]}} & rep_head[s].code);
+      end
+      chosen = message;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reply_valid[d] <= 1'b0;
+      end else begin
+        reply_valid[d] <= (reply_grant[d] != '0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reply_grant[d] != '0) begin
+        reply_data[d] <= chosen;
+      end
+    end
+  end
+
+  // pops and credit returns
+  always_comb begin
+    cow_pop = free_grant & {BANKS{push_ready}};
+    rep_pop = '0;
+    for (int d = 0; d < BANKS; d++) begin
+      cow_pop = cow_pop | upd_grant[d];
+      rep_pop = rep_pop | reply_grant[d];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cow_credit <= '0;
+      rep_credit <= '0;
+    end else begin
+      cow_credit <= cow_pop;
+      rep_credit <= rep_pop;
+    end
+  end
+
+  // free list push
+  always_comb begin
+    push_valid = (zero_grant != '0) || (free_grant != '0);
+    push_pen = '0;
+    for (int s = 0; s < BANKS; s++) begin
+      push_pen = push_pen | ({PEN_W{zero_grant[s]}} & rep_head[s].pen) | ({PEN_W{free_grant[s]}} & cow_head[s].pen);
+    end
+  end
+
+  // copy-on-write writes in flight, per namespace
+  for (genvar n = 0; n < 16; n++) begin : g_in_flight
+    logic [7:0] count;
+    logic up;
+    logic down;
+
+    assign up = accept_valid && accept_ns == NS_W'(n);
+    assign down = done_valid && done_ns == NS_W'(n);
+
+    // both arms are ready before the late accept pulse selects one
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+        busy[n] <= 1'b0;
+      end else if (up && !down) begin
+        count <= count + 8'd1;
+        busy[n] <= 1'b1;
+      end else if (down && !up) begin
+        count <= count - 8'd1;
+        busy[n] <= (count != 8'd1);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,384 @@
+module top_free_list
+  import l2p_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  output logic reserve_valid,
+  output logic [PEN_W-1:0] reserve_pen,
+  output logic free_empty,
+  input  logic reserve_take,
+
+  input  logic host_push_valid,
+  input  logic [PEN_W-1:0] host_push_pen,
+  output logic host_push_ready,
+  input  logic cow_push_valid,
+  input  logic [PEN_W-1:0] cow_push_pen,
+  output logic cow_push_ready,
+
+  input  logic [ADDR_W-6:0] base_free,
+  input  logic depth_write,
+  input  logic [31:0] depth_value,
+  input  logic flush_start,
+  output logic flush_done,
+  input  logic restart,
+
+  output logic mem_req_valid,
+  output logic mem_req_write,
+  output logic [ADDR_W-6:0] mem_req_line,
+  output logic [LINE_W-1:0] mem_req_wdata,
+  input  logic mem_req_ready,
+  input  logic mem_resp_valid,
+  input  logic mem_resp_write,
+  input  logic [LINE_W-1:0] mem_resp_data
+);
+
+  localparam int PREFETCH = 8;
+  localparam int PRE_W = $clog2(PREFETCH + 1);
+  localparam int SPILL_ABOVE = 768;
+  localparam int REFILL_BELOW = 256;
+
+  typedef enum logic [3:0] {
+    MEM_IDLE,
+    MEM_COLLECT,
+    MEM_WRITE_REQ,
+    MEM_WRITE_WAIT,
+    MEM_READ_REQ,
+    MEM_READ_WAIT,
+    MEM_STREAM,
+    MEM_STATE_REQ,
+    MEM_STATE_WAIT
+  } mem_state_t;
+
+  mem_state_t mem_state;
+  logic flush_mode;
+  logic [31:0] depth;
+
+  logic [7:0] head_row;
+  logic [7:0] tail_row;
+  logic [8:0] ring_rows;
+  logic read_in_flight;
+
+  logic [PEN_W-1:0] assembly [4];
+  logic [2:0] assembly_count;
+  logic [PEN_W-1:0] prefetch [PREFETCH];
+  logic [PRE_W-1:0] prefetch_count;
+  logic [PEN_W-1:0] spill [8];
+  logic [3:0] spill_count;
+  logic [PEN_W-1:0] refill [8];
+  logic [3:0] refill_count;
+
+  logic [10:0] free_total;
+
+  assign free_total = {ring_rows, 2'b00} + 11'(assembly_count) + 11'(prefetch_count) + (read_in_flight ? 11'd4 : 11'd0);
+  assign free_empty = (free_total == 11'd0);
+
+  // prefetch ring, popped at its head and filled at its tail
+  logic spill_take;
+  logic pop;
+  logic [2:0] prefetch_head;
+  logic [2:0] prefetch_tail;
+
+  assign reserve_valid = (prefetch_count != '0);
+  assign reserve_pen = prefetch[prefetch_head];
+  assign spill_take = (mem_state == MEM_COLLECT) && !reserve_take && prefetch_count != '0 && spill_count != 4'd8;
+  assign pop = reserve_take || spill_take;
+
+  // ring access, a full assembly row is written ahead of any read
+  logic write_row;
+  logic read_row;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] ring_low;
+  logic [63:0] ring_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [PEN_W-1:0] row_pen [4];
+
+  assign write_row = (assembly_count == 3'd4) && (ring_rows != 9'd256);
+  assign read_row = !write_row && ring_rows != 9'd0 && !read_in_flight && prefetch_count <= PRE_W'(PREFETCH - 4);
+
+  l2p_sram_256x64 u_ring_low (
+    .clk(clk),
+    .ce(write_row || read_row),
+    .we(write_row),
+    .addr(write_row ? tail_row : head_row),
+    .wdata({6'd0, assembly[1], 6'd0, assembly[0]}),
+    .rdata(ring_low)
+  );
+
+  l2p_sram_256x64 u_ring_high (
+    .clk(clk),
+    .ce(write_row || read_row),
+    .we(write_row),
+    .addr(write_row ? tail_row : head_row),
+    .wdata({6'd0, assembly[3], 6'd0, assembly[2]}),
+    .rdata(ring_high)
+  );
+
+  assign row_pen[0] = ring_low[PEN_W-1:0];
+  assign row_pen[1] = ring_low[32 +: PEN_W];
+  assign row_pen[2] = ring_high[PEN_W-1:0];
+  assign row_pen[3] = ring_high[32 +: PEN_W];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_row <= '0;
+      tail_row <= '0;
+      ring_rows <= '0;
+      read_in_flight <= 1'b0;
+    end else begin
+      if (write_row) begin
+        tail_row <= tail_row + 1'b1;
+      end
+      if (read_row) begin
+        head_row <= head_row + 1'b1;
+      end
+      ring_rows <= ring_rows + (write_row ? 9'd1 : 9'd0) - (read_row ? 9'd1 : 9'd0);
+      read_in_flight <= read_row;
+    end
+  end
+
+  // pushes: the copy-on-write unit first, then the host, then a refilled block
+  logic stream_valid;
+  logic push_any;
+  logic [PEN_W-1:0] push_pen;
+  logic [2:0] refill_index;
+  logic direct;
+  logic move;
+  logic push_space;
+
+  assign refill_index = 3'(refill_count - 1'b1);
+  assign stream_valid = (mem_state == MEM_STREAM) && refill_count != 4'd0;
+  assign direct = ring_rows == 9'd0 && assembly_count == 3'd0 && !read_in_flight && prefetch_count != PRE_W'(PREFETCH);
+  assign move = ring_rows == 9'd0 && !read_in_flight && assembly_count != 3'd0 && assembly_count != 3'd4 && prefetch_count != PRE_W'(PREFETCH);
+  assign push_space = direct || assembly_count != 3'd4;
+
+  assign cow_push_ready = push_space;
+  assign host_push_ready = push_space && !cow_push_valid;
+  assign push_any = push_space && (cow_push_valid || host_push_valid || stream_valid);
+  assign push_pen = cow_push_valid ? cow_push_pen : (host_push_valid ? host_push_pen : refill[refill_index]);
+
+  // assembly register
+  logic [2:0] assembly_slot;
+  logic [1:0] assembly_last;
+  logic assembly_push;
+
+  assign assembly_push = push_any && !direct;
+  assign assembly_slot = move ? assembly_count - 1'b1 : assembly_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assembly_count <= '0;
+    end else if (write_row) begin
+      assembly_count <= '0;
+    end else begin
+      assembly_count <= assembly_count + (assembly_push ? 3'd1 : 3'd0) - (move ? 3'd1 : 3'd0);
+    end
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_assembly
+    logic slot_clk;
+    logic [PEN_W-1:0] slot_pen;
+
+    l2p_clock_gate u_gate (
+      .clk(clk),
+      .enable(assembly_push && assembly_slot == 3'(slot)),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_pen <= push_pen;
+    end
+
+    assign assembly[slot] = slot_pen;
+  end
+
+  // prefetch entries
+  logic single_add;
+  logic [PEN_W-1:0] single_pen;
+
+  assign single_add = (push_any && direct) || move;
+  assign assembly_last = 2'(assembly_count - 1'b1);
+  assign single_pen = move ? assembly[assembly_last] : push_pen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_count <= '0;
+      prefetch_head <= '0;
+      prefetch_tail <= '0;
+    end else begin
+      prefetch_count <= prefetch_count - PRE_W'(pop) + (read_in_flight ? PRE_W'(4) : '0) + (single_add ? PRE_W'(1) : '0);
+      prefetch_head <= prefetch_head + 3'(pop);
+      prefetch_tail <= prefetch_tail + (read_in_flight ? 3'd4 : 3'd0) + 3'(single_add);
+    end
+  end
+
+  for (genvar entry = 0; entry < PREFETCH; entry++) begin : g_prefetch
+    logic entry_clk;
+    logic [PEN_W-1:0] entry_pen;
+    logic from_row;
+    logic [2:0] offset;
+
+    assign offset = 3'(entry) - prefetch_tail;
+    assign from_row = read_in_flight && offset < 3'd4;
+
+    l2p_clock_gate u_gate (
+      .clk(clk),
+      .enable(from_row || (single_add && 3'(entry) == prefetch_tail)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_pen <= from_row ? row_pen[offset[1:0]] : single_pen;
+    end
+
+    assign prefetch[entry] = entry_pen;
+  end
+
+  // spill collector and refilled block
+  logic spill_clk;
+  logic refill_load;
+
+  l2p_clock_gate u_spill_gate (
+    .clk(clk),
+    .enable(spill_take),
+    .test_enable(scan_en),
+    .gated_clk(spill_clk)
+  );
+
+  always_ff @(posedge spill_clk) begin
+    spill[spill_count[2:0]] <= reserve_pen;
+  end
+
+  assign refill_load = (mem_state == MEM_READ_WAIT) && mem_resp_valid && !mem_resp_write;
+
+  always_ff @(posedge clk) begin
+    if (refill_load) begin
+      for (int index = 0; index < 8; index++) begin
+        refill[index] <= mem_resp_data[32*index +: PEN_W];
+      end
+    end
+  end
+
+  // free stack transactions, one at a time
+  logic response;
+
+  assign response = mem_resp_valid && (mem_resp_write == (mem_state != MEM_READ_WAIT));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_state <= MEM_IDLE;
+      flush_mode <= 1'b0;
+      depth <= '0;
+      spill_count <= '0;
+      refill_count <= '0;
+      flush_done <= 1'b0;
+    end else begin
+      flush_done <= 1'b0;
+      if (flush_start) begin
+        flush_mode <= 1'b1;
+      end
+      if (depth_write) begin
+        depth <= depth_value;
+      end
+      if (spill_take) begin
+        spill_count <= spill_count + 1'b1;
+      end
+      if (stream_valid && push_any && !cow_push_valid && !host_push_valid) begin
+        refill_count <= refill_count - 1'b1;
+      end
+
+      case (mem_state)
+        MEM_IDLE: begin
+          if (flush_mode || flush_start) begin
+            mem_state <= (free_total >= 11'd8) ? MEM_COLLECT : MEM_STATE_REQ;
+          end else if (free_total > 11'(SPILL_ABOVE)) begin
+            mem_state <= MEM_COLLECT;
+          end else if (free_total < 11'(REFILL_BELOW) && depth != '0) begin
+            mem_state <= MEM_READ_REQ;
+          end
+        end
+        MEM_COLLECT: begin
+          if (spill_count == 4'd8) begin
+            mem_state <= MEM_WRITE_REQ;
+          end
+        end
+        MEM_WRITE_REQ, MEM_READ_REQ, MEM_STATE_REQ: begin
+          if (mem_req_ready) begin
+            mem_state <= mem_state_t'(mem_state + 1'b1);
+          end
+        end
+        MEM_WRITE_WAIT: begin
+          if (response) begin
+            depth <= depth + 1'b1;
+            spill_count <= '0;
+            mem_state <= MEM_IDLE;
+          end
+        end
+        MEM_READ_WAIT: begin
+          if (response) begin
+            depth <= depth - 1'b1;
+            refill_count <= 4'd8;
+            mem_state <= MEM_STREAM;
+          end
+        end
+        MEM_STREAM: begin
+          if (refill_count == 4'd0) begin
+            mem_state <= MEM_IDLE;
+          end
+        end
+        MEM_STATE_WAIT: begin
+          if (response) begin
+            flush_mode <= 1'b0;
+            flush_done <= 1'b1;
+            mem_state <= MEM_IDLE;
+          end
+        end
+        default: begin
+          mem_state <= MEM_IDLE;
+        end
+      endcase
+
+      // a map memory reset lost the outstanding transaction, so issue it again
+      if (restart) begin
+        if (mem_state == MEM_WRITE_WAIT || mem_state == MEM_READ_WAIT || mem_state == MEM_STATE_WAIT) begin
+          mem_state <= mem_state_t'(mem_state - 1'b1);
+        end
+      end
+    end
+  end
+
+  // request to the bridge
+  logic [ADDR_W-6:0] stack_line;
+  logic [ADDR_W-6:0] top_line;
+  logic [ADDR_W-6:0] state_line;
+
+  // the addresses settle a cycle after depth changes, while the request states are entered
+  always_ff @(posedge clk) begin
+    stack_line <= base_free + 35'(depth);
+    top_line <= base_free + 35'(depth) - 1'b1;
+    state_line <= base_free - 1'b1;
+  end
+
+  always_comb begin
+    mem_req_valid = (mem_state == MEM_WRITE_REQ) || (mem_state == MEM_READ_REQ) || (mem_state == MEM_STATE_REQ);
+    mem_req_write = (mem_state != MEM_READ_REQ);
+    mem_req_line = stack_line;
+    mem_req_wdata = '0;
+    if (mem_state == MEM_READ_REQ) begin
+      mem_req_line = top_line;
+    end
+    if (mem_state == MEM_STATE_REQ) begin
+      mem_req_line = state_line;
+      mem_req_wdata[31:0] = depth;
+    end
+    if (mem_state == MEM_WRITE_REQ) begin
+      for (int index = 0; index < 8; index++) begin
+        mem_req_wdata[32*index +: PEN_W] = spill[index];
+      end
+    end
+  end
+
+endmodule
