@@ -171,7 +171,8 @@ Results
      - LOOKUP or COW received while the engine is held, not executed
    * - 0x6
      - BAD
-     - unknown opcode, or LOOKUP or COW on a namespace that is not valid
+     - unknown opcode, SET_BASE with a select above 3 (nothing changes), or
+       LOOKUP or COW on a namespace that is not valid (also while held)
 
 Configuration registers
 -----------------------
@@ -293,7 +294,10 @@ continues with the older path) changes no count.
 block k at free stack base + 32 k, PEN j of the block in bits [32 j + 25 : 32
 j]. The free stack depth register counts the blocks. Block k lies below depth
 and is taken or written at the top of the stack only. After a FLUSH the
-32-byte block at free stack base - 32 holds the depth in bits [31:0].
+32-byte state block at free stack base - 32 holds the depth in bits [31:0],
+and the PENs that did not fill a last block (0 to 7 of them) in its words 1
+to 7, each as a PEN in bits [25:0] of the word with bit 31 set, and 0 in the
+unused words.
 
 Lookup
 ------
@@ -359,8 +363,9 @@ Flush and hold
 
 FLUSH waits until every accepted request has its result, then writes every
 dirty node and count line to map memory, invalidates both caches in every
-bank, writes the whole ring to the free stack and the depth to the state
-block, and returns DONE. From acceptance of the FLUSH the engine is held:
+bank, writes the ring to the free stack in whole blocks and the depth and
+the remaining PENs to the state block, and returns DONE. The ring is then
+empty, so the free list is entirely in map memory. From acceptance of the FLUSH the engine is held:
 LOOKUP and COW are answered HELD and change nothing, while SET_NS, SET_VER,
 SET_BASE, FREE_PUSH, FLUSH and RESUME are carried out. RESUME ends the hold
 and returns DONE. The engine also starts held after rst_core_n.

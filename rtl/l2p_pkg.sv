@@ -116,7 +116,8 @@ package l2p_pkg;
     logic [PEN_W-1:0] pen;
   } rep_out_t;
 
-  // map memory request, bank to AXI bridge
+  // map memory request, bank to AXI bridge; a count line travels in its own
+  // 64-bit lane of the write data
   typedef struct packed {
     logic write;
     logic lane_only;
