@@ -74,7 +74,9 @@
       "+test=reset_core",
       "+test=reset_mem",
       "+test=reset_both +seed=1",
-      "+test=reset_both +seed=2"
+      "+test=reset_both +seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -311,8 +311,10 @@ CoW write
 ---------
 
 A COW of LBA x in namespace ns first reserves a free extent N when it is
-accepted. If the free list is empty it returns NO_SPACE at once and changes
-nothing. Otherwise it walks the path like a lookup and acts on what it finds.
+accepted. The free list is the on-chip ring together with the free stack in
+map memory. If both are empty the COW returns NO_SPACE at once and changes
+nothing. If the ring is empty while the stack is not, the COW waits at the
+dispatch (req_ready is 0) until a block has been read back. Otherwise it walks the path like a lookup and acts on what it finds.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +367,11 @@ FLUSH waits until every accepted request has its result, then writes every
 dirty node and count line to map memory, invalidates both caches in every
 bank, writes the ring to the free stack in whole blocks and the depth and
 the remaining PENs to the state block, and returns DONE. The ring is then
-empty, so the free list is entirely in map memory. From acceptance of the FLUSH the engine is held:
+empty, so the free list is entirely in map memory. The engine never reads
+the state block: host software returns the PENs of words 1 to 7 with
+FREE_PUSH after RESUME, or rebuilds the stack while held. A FREE_PUSH that
+is accepted between a FLUSH and its DONE may go to the stack or stay in the
+ring; the order is free, and the PEN is free either way. From acceptance of the FLUSH the engine is held:
 LOOKUP and COW are answered HELD and change nothing, while SET_NS, SET_VER,
 SET_BASE, FREE_PUSH, FLUSH and RESUME are carried out. RESUME ends the hold
 and returns DONE. The engine also starts held after rst_core_n.
@@ -416,8 +422,9 @@ Ordering
      - A block is read back only after its write response; the ring never
        reads a block that is still being written.
    * - Writebacks of one block
-     - A second write of a block is issued only after the first has its
-       write response, so map memory keeps the newer data.
+     - A write to bytes that a write still in flight covers is issued only
+       after the first has its write response, so map memory keeps the newer
+       data. Writes to different lanes of one block may overlap in time.
    * - Results of different requests
      - Free, except that a COW result other than NO_SPACE follows the results
        of every earlier request on the same LBA. NO_SPACE leaves from the

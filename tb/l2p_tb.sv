@@ -1,0 +1,1615 @@
+// clock periods and reset phases come from plusargs, so every delay here is set at run time
+// verilator lint_off ZERODLY
+module automatic l2p_tb;
+
+  import l2p_pkg::*;
+  import l2p_ref_pkg::*;
+
+  localparam bit [39:0] NODE_BASE = 40'h10_0000_0000;
+  localparam bit [39:0] COUNT_BASE = 40'h20_0000_0000;
+  localparam bit [39:0] FREE_BASE = 40'h30_0000_0040;
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int MEM_RESET_CYCLES = 32;
+  localparam int DRAIN_MEM_CYCLES = 600;
+
+  // estimate of the on-chip part of a refill: relays between a bank and the bridge and the FIFO crossings,
+  // both ways, in core cycles
+  localparam int REFILL_ON_CHIP_CYCLES = 12;
+
+  string test = "random";
+  int unsigned seed = 1;
+  real period_ns = 0.869;
+  int core_high_ps;
+  int core_low_ps;
+  int mem_phase_ps;
+
+  logic clk_core = 0;
+  logic clk_mem = 0;
+  logic rst_core_n = 0;
+  logic rst_mem_n = 0;
+  logic scan_en = 0;
+  logic [79:0] scan_in = '0;
+  logic [79:0] scan_out;
+
+  logic req_valid = 0;
+  logic req_ready;
+  logic [127:0] req_data = '0;
+  logic rsp_valid;
+  logic rsp_ready = 0;
+  logic [95:0] rsp_data;
+
+  logic m_axi_awvalid;
+  logic m_axi_awready;
+  logic [AXI_ID_W-1:0] m_axi_awid;
+  logic [ADDR_W-1:0] m_axi_awaddr;
+  logic [7:0] m_axi_awlen;
+  logic [2:0] m_axi_awsize;
+  logic [1:0] m_axi_awburst;
+  logic m_axi_wvalid;
+  logic m_axi_wready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0] m_axi_wstrb;
+  logic m_axi_wlast;
+  logic m_axi_bvalid;
+  logic m_axi_bready;
+  logic [AXI_ID_W-1:0] m_axi_bid;
+  logic [1:0] m_axi_bresp;
+  logic m_axi_arvalid;
+  logic m_axi_arready;
+  logic [AXI_ID_W-1:0] m_axi_arid;
+  logic [ADDR_W-1:0] m_axi_araddr;
+  logic [7:0] m_axi_arlen;
+  logic [2:0] m_axi_arsize;
+  logic [1:0] m_axi_arburst;
+  logic m_axi_rvalid;
+  logic m_axi_rready;
+  logic [AXI_ID_W-1:0] m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0] m_axi_rresp;
+  logic m_axi_rlast;
+
+  l2p dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_mem(clk_mem),
+    .rst_mem_n(rst_mem_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_awready(m_axi_awready),
+    .m_axi_awid(m_axi_awid),
+    .m_axi_awaddr(m_axi_awaddr),
+    .m_axi_awlen(m_axi_awlen),
+    .m_axi_awsize(m_axi_awsize),
+    .m_axi_awburst(m_axi_awburst),
+    .m_axi_wvalid(m_axi_wvalid),
+    .m_axi_wready(m_axi_wready),
+    .m_axi_wdata(m_axi_wdata),
+    .m_axi_wstrb(m_axi_wstrb),
+    .m_axi_wlast(m_axi_wlast),
+    .m_axi_bvalid(m_axi_bvalid),
+    .m_axi_bready(m_axi_bready),
+    .m_axi_bid(m_axi_bid),
+    .m_axi_bresp(m_axi_bresp),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast)
+  );
+
+  l2p_axi_memory u_memory (
+    .clk_mem(clk_mem),
+    .rst_mem_n(rst_mem_n),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_awready(m_axi_awready),
+    .m_axi_awid(m_axi_awid),
+    .m_axi_awaddr(m_axi_awaddr),
+    .m_axi_awlen(m_axi_awlen),
+    .m_axi_awsize(m_axi_awsize),
+    .m_axi_awburst(m_axi_awburst),
+    .m_axi_wvalid(m_axi_wvalid),
+    .m_axi_wready(m_axi_wready),
+    .m_axi_wdata(m_axi_wdata),
+    .m_axi_wstrb(m_axi_wstrb),
+    .m_axi_wlast(m_axi_wlast),
+    .m_axi_bvalid(m_axi_bvalid),
+    .m_axi_bready(m_axi_bready),
+    .m_axi_bid(m_axi_bid),
+    .m_axi_bresp(m_axi_bresp),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast)
+  );
+
+  l2p_memory_image image;
+  l2p_ref_model model;
+  l2p_random random;
+
+  int bench_errors = 0;
+  bit checking = 0;
+  bit check_unknown = 0;
+  longint cycle = 0;
+  longint watchdog_end = 200_000;
+
+  function void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 30)
+      $display("BENCH ERROR %s", text);
+  endfunction
+
+  function int total_errors();
+    return bench_errors + model.errors + u_memory.errors;
+  endfunction
+
+  longint window_start = -1;
+  longint window_end = -1;
+
+  // request driver
+  bit [127:0] request_queue[$];
+  int gap_percent = 0;
+  bit drive_random = 0;
+  longint last_accept_cycle = 0;
+  bit [15:0] tag_counter = 0;
+
+  int unsigned window_idle = 0;
+  int unsigned window_stalled = 0;
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    if (cycle >= window_start && cycle < window_end) begin
+      if (!req_valid)
+        window_idle++;
+      else if (!req_ready)
+        window_stalled++;
+    end
+    if (drive_random) begin
+      req_valid <= random.next()[0];
+      req_data <= {random.next(), random.next()};
+    end else begin
+      if (checking && !rst_core_n && (req_ready || rsp_valid))
+        fail($sformatf("req_ready %0b rsp_valid %0b while rst_core_n is asserted", req_ready, rsp_valid));
+      if (rst_core_n && req_valid && req_ready) begin
+        void'(model.accept(req_data, cycle));
+        last_accept_cycle = cycle;
+        if (request_queue.size() > 0)
+          void'(request_queue.pop_front());
+        if (request_queue.size() > 0 && !random.percent(gap_percent)) begin
+          req_valid <= 1;
+          req_data <= request_queue[0];
+        end else begin
+          req_valid <= 0;
+        end
+      end else if (request_queue.size() == 0) begin
+        req_valid <= 0;
+      end else if (!req_valid && !random.percent(gap_percent)) begin
+        req_valid <= 1;
+        req_data <= request_queue[0];
+      end
+    end
+  end
+
+  // result monitor
+  int rsp_ready_percent = 100;
+  bit rsp_hold = 0;
+  bit rsp_waiting = 0;
+  bit [95:0] rsp_last;
+  bit rsp_valid_before = 0;
+  longint rsp_rise_cycle = 0;
+  int unsigned results = 0;
+  int unsigned window_lookups = 0;
+  int unsigned window_cows = 0;
+
+  always @(posedge clk_core) begin
+    if (drive_random) begin
+      rsp_ready <= random.next()[0];
+    end else begin
+      if (check_unknown && $isunknown({req_ready, rsp_valid, m_axi_awvalid, m_axi_wvalid, m_axi_bready,
+                                       m_axi_arvalid, m_axi_rready}))
+        fail($sformatf("control output unknown: req_ready %b rsp_valid %b awvalid %b wvalid %b bready %b arvalid %b rready %b",
+                       req_ready, rsp_valid, m_axi_awvalid, m_axi_wvalid, m_axi_bready, m_axi_arvalid,
+                       m_axi_rready));
+      if (!rst_core_n) begin
+        rsp_waiting = 0;
+        rsp_valid_before = 0;
+      end else if (checking) begin
+        if (rsp_waiting && (!rsp_valid || rsp_data != rsp_last))
+          fail($sformatf("result %024h withdrawn or changed before its transfer", rsp_last));
+        if (rsp_valid && !rsp_valid_before)
+          rsp_rise_cycle = cycle;
+        if (rsp_valid && rsp_ready) begin
+          model.answer(rsp_data, cycle);
+          results++;
+          if (cycle >= window_start && cycle < window_end) begin
+            if (result_opcode(rsp_data) == OP_LOOKUP)
+              window_lookups++;
+            if (result_opcode(rsp_data) == OP_COW && result_status(rsp_data) == ST_MAPPED && !rsp_data[60])
+              window_cows++;
+          end
+        end
+        rsp_waiting = rsp_valid && !rsp_ready;
+        rsp_last = rsp_data;
+        rsp_valid_before = rsp_valid && !rsp_ready;
+      end
+      rsp_ready <= !rsp_hold && random.percent(rsp_ready_percent);
+    end
+  end
+
+  always @(posedge clk_core)
+    if (cycle >= watchdog_end) begin
+      $display("BENCH ERROR watchdog: test %s still running at core cycle %0d, %0d requests in flight", test,
+               cycle, model.unanswered.size());
+      $fatal(1, "BENCH FAIL watchdog");
+    end
+
+  // waiting
+  task automatic tick(int count = 1);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic tick_mem(int count = 1);
+    repeat (count) @(posedge clk_mem);
+  endtask
+
+  task automatic wait_sent();
+    while (request_queue.size() != 0 || req_valid)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_idle(int limit = 20_000);
+    longint start = cycle;
+    while (request_queue.size() != 0 || req_valid || !model.idle()) begin
+      @(posedge clk_core);
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("%0d requests still unanswered after %0d cycles, first %s", model.unanswered.size(),
+                       limit, model.unanswered.size() > 0 ? model.describe(model.unanswered[0]) : "none"));
+        return;
+      end
+    end
+  endtask
+
+  // requests
+  function bit [15:0] next_tag();
+    tag_counter++;
+    while (model.by_tag.exists(tag_counter))
+      tag_counter++;
+    return tag_counter;
+  endfunction
+
+  function void send(bit [127:0] word);
+    request_queue.push_back(word);
+  endfunction
+
+  function void lookup(int ns, bit [31:0] lba);
+    send(make_lookup(4'(ns), next_tag(), lba));
+  endfunction
+
+  function void cow(int ns, bit [31:0] lba);
+    send(make_cow(4'(ns), next_tag(), lba));
+  endfunction
+
+  function void set_ns(int ns, bit valid, int version);
+    send(make_set_ns(4'(ns), next_tag(), valid, 7'(version)));
+  endfunction
+
+  function void set_base(bit [3:0] select, bit [39:0] value);
+    send(make_set_base(select, next_tag(), value));
+  endfunction
+
+  function void free_push(bit [25:0] pen);
+    send(make_simple(OP_FREE_PUSH, next_tag(), pen));
+  endfunction
+
+  function void flush();
+    send(make_simple(OP_FLUSH, next_tag(), 0));
+  endfunction
+
+  function void resume();
+    send(make_simple(OP_RESUME, next_tag(), 0));
+  endfunction
+
+  // host software: versions, namespaces and map memory
+  bit [127:0] host_version[int];
+  bit host_ns_valid[16];
+  int host_ns_newest[16];
+  bit [25:0] next_pen = 26'h100;
+  bit [27:0] next_child = 28'h10_0000;
+  int unsigned host_depth = 0;
+  bit [25:0] host_pushes[$];
+
+  function void set_version(int version, bit [15:0] steps[$]);
+    bit [127:0] entry = '0;
+    foreach (steps[i])
+      entry[16*i +: 16] = steps[i];
+    host_version[version] = entry;
+    send(make_set_ver(next_tag(), 0, 7'(version), entry[63:0]));
+    send(make_set_ver(next_tag(), 1, 7'(version), entry[127:64]));
+  endfunction
+
+  function void set_namespace(int ns, int version);
+    host_ns_valid[ns] = 1;
+    host_ns_newest[ns] = version;
+    set_ns(ns, 1, version);
+  endfunction
+
+  function bit [34:0] host_node_block(bit [27:0] node);
+    bit [39:0] address = NODE_BASE + {7'd0, node, 5'd0};
+    return address[39:5];
+  endfunction
+
+  function void host_put_node(bit [27:0] node);
+    image.write(host_node_block(node), model.node_value(node), '1, 0);
+  endfunction
+
+  function void host_count(bit [25:0] pen, bit [15:0] value);
+    model.counts[pen] = value;
+    image.write16(COUNT_BASE + {13'd0, pen, 1'b0}, value);
+  endfunction
+
+  function bit [25:0] new_pen();
+    next_pen++;
+    return next_pen;
+  endfunction
+
+  function bit [25:0] new_pen_in_bank(int bank);
+    next_pen++;
+    while (next_pen[3:2] != 2'(bank))
+      next_pen++;
+    return next_pen;
+  endfunction
+
+  // a direct entry for lba in the tree of step, in the child node that covers it if there is one
+  function bit host_direct(bit [15:0] step, bit [31:0] lba, bit [25:0] pen);
+    bit [27:0] node = model.insert_node({112'd0, step}, lba);
+    int index = model.lowest_free(node);
+    int direct;
+    int child;
+    model.probe(node, lba, direct, child);
+    if (index < 0 || direct >= 0)
+      return 0;
+    model.set_node_entry(node, index, direct_entry(lba, pen));
+    host_put_node(node);
+    host_count(pen, model.count_of(pen) + 1);
+    return 1;
+  endfunction
+
+  // a child entry in the root for the group of lba, then a direct entry in the child
+  function bit host_child(bit [15:0] step, bit [31:0] lba, bit [25:0] pen);
+    bit [27:0] root = root_of(step, lba);
+    int direct;
+    int child;
+    model.probe(root, lba, direct, child);
+    if (direct >= 0)
+      return 0;
+    if (child < 0) begin
+      int index = model.lowest_free(root);
+      if (index < 0)
+        return 0;
+      next_child++;
+      model.set_node_entry(root, index, child_entry(lba, next_child));
+      host_put_node(root);
+    end
+    return host_direct(step, lba, pen);
+  endfunction
+
+  function bit host_mapping(bit [15:0] step, bit [31:0] lba, bit [25:0] pen, bit behind_child);
+    if (behind_child)
+      return host_child(step, lba, pen);
+    return host_direct(step, lba, pen);
+  endfunction
+
+  function void host_fill_node(bit [27:0] node);
+    for (int i = 0; i < 4; i++)
+      if (!model.node_entry(node, i)[63]) begin
+        bit [31:0] other = 32'hf000_0000 | 32'(next_pen);
+        bit [25:0] pen = new_pen();
+        model.set_node_entry(node, i, direct_entry(other, pen));
+        host_count(pen, 1);
+      end
+    host_put_node(node);
+  endfunction
+
+  // free extents: whole blocks on the stack, the rest pushed
+  function void host_free(int total, bit pushed = 0);
+    bit [25:0] pens[$];
+    for (int i = 0; i < total; i++)
+      pens.push_back(new_pen());
+    if (pushed) begin
+      foreach (pens[i]) begin
+        host_count(pens[i], 0);
+        host_pushes.push_back(pens[i]);
+      end
+    end else begin
+      host_free_list(pens);
+    end
+  endfunction
+
+  function void host_free_list(bit [25:0] pens[$]);
+    while (pens.size() >= 8) begin
+      bit [255:0] block = '0;
+      bit [39:0] address = FREE_BASE + 40'(host_depth) * 40'd32;
+      for (int j = 0; j < 8; j++) begin
+        block[32*j +: 26] = pens.pop_front();
+        host_count(block[32*j +: 26], 0);
+      end
+      image.write(address[39:5], block, '1, 0);
+      host_depth++;
+    end
+    foreach (pens[i]) begin
+      host_count(pens[i], 0);
+      host_pushes.push_back(pens[i]);
+    end
+  endfunction
+
+  function int unsigned flushed_depth();
+    bit [39:0] address = FREE_BASE - 40'd32;
+    return image.read(address[39:5])[31:0];
+  endfunction
+
+  // give the ring time to refill from the free stack after RESUME, so that a NO_SPACE there does not mask
+  // later faults; the ring refill scenario keeps the strict case
+  int settle_cycles = 800;
+
+  task automatic settle();
+    tick(settle_cycles);
+  endtask
+
+  // configuration of an engine that is held, as after a reset or a flush
+  task automatic configure(bit wait_ring = 1);
+    set_base(BASE_NODE, NODE_BASE);
+    set_base(BASE_COUNT, COUNT_BASE);
+    set_base(BASE_FREE, FREE_BASE);
+    set_base(BASE_FREE_DEPTH, 40'(host_depth));
+    foreach (host_version[version]) begin
+      send(make_set_ver(next_tag(), 0, 7'(version), host_version[version][63:0]));
+      send(make_set_ver(next_tag(), 1, 7'(version), host_version[version][127:64]));
+    end
+    for (int ns = 0; ns < 16; ns++)
+      if (host_ns_valid[ns])
+        set_ns(ns, 1, host_ns_newest[ns]);
+    foreach (host_pushes[i])
+      free_push(host_pushes[i]);
+    host_pushes.delete();
+    resume();
+    wait_idle();
+    if (wait_ring && host_depth > 0)
+      settle();
+  endtask
+
+  task automatic flush_and_check();
+    wait_idle();
+    flush();
+    wait_idle();
+    model.check_memory();
+    take_flushed_free_list();
+  endtask
+
+  // the host picks up the free list as the flush left it and pushes the extents of the state block again
+  function void take_flushed_free_list();
+    host_depth = flushed_depth();
+    foreach (model.parked[pen])
+      host_pushes.push_back(pen);
+  endfunction
+
+  // after a reset with no finished flush the host rewrites the whole map from its own records
+  bit [25:0] saved_free[$];
+
+  function void save_free_list();
+    saved_free.delete();
+    foreach (model.free_set[pen])
+      saved_free.push_back(pen);
+  endfunction
+
+  function void host_rewrite_map();
+    foreach (image.written[block]) begin
+      bit [39:0] address = {block, 5'd0};
+      bit [39:0] offset = address - NODE_BASE;
+      if (address >= NODE_BASE && offset < (40'd1 << 33) && !model.nodes.exists(offset[32:5]))
+        image.write(block, '0, '1, 0);
+    end
+    image.written.delete();
+    foreach (model.nodes[node])
+      host_put_node(node);
+    foreach (model.counts[pen])
+      host_count(pen, model.counts[pen]);
+    host_depth = 0;
+    host_pushes.delete();
+    host_free_list(saved_free);
+  endfunction
+
+  // resets
+  task automatic core_reset(int cycles = CORE_RESET_CYCLES, real phase = 0.3);
+    save_free_list();
+    #(phase * period_ns * 1ns);
+    rst_core_n = 0;
+    model.reset_core();
+    request_queue.delete();
+    tick(cycles);
+    #(0.5 * period_ns * 1ns);
+    rst_core_n = 1;
+  endtask
+
+  task automatic mem_reset(int cycles = MEM_RESET_CYCLES, real phase = 0.3);
+    #(phase * 1.25ns);
+    rst_mem_n = 0;
+    tick_mem(cycles);
+    #(0.4 * 1.25ns);
+    rst_mem_n = 1;
+  endtask
+
+  task automatic both_reset(real phase = 0.3);
+    save_free_list();
+    #(phase * period_ns * 1ns);
+    rst_core_n = 0;
+    rst_mem_n = 0;
+    model.reset_core();
+    request_queue.delete();
+    fork
+      tick(CORE_RESET_CYCLES);
+      tick_mem(MEM_RESET_CYCLES);
+    join
+    #(0.37ns);
+    rst_mem_n = 1;
+    rst_core_n = 1;
+  endtask
+
+  // first access after a core reset; returns the cycles until it was accepted
+  task automatic access_after_core_reset(output longint wait_cycles);
+    longint start = cycle;
+    int unsigned accepted_before = model.accepted;
+    set_base(BASE_NODE, NODE_BASE);
+    while (model.accepted == accepted_before && cycle - start < 4000)
+      @(posedge clk_core);
+    wait_cycles = cycle - start;
+    if (model.accepted == accepted_before)
+      fail("request port never became ready after the core reset");
+  endtask
+
+  task automatic recover_after_core_reset(bit check_drain = 1);
+    longint wait_cycles;
+    longint limit = longint'($ceil(DRAIN_MEM_CYCLES * 1.25 / period_ns)) + 16;
+    host_rewrite_map();
+    access_after_core_reset(wait_cycles);
+    if (check_drain && wait_cycles > limit)
+      fail($sformatf("request port ready %0d cycles after the core reset, limit %0d", wait_cycles, limit));
+    $display("core reset: first request accepted %0d core cycles after the reset ended", wait_cycles);
+    configure();
+  endtask
+
+  // standard map: namespaces over versions of several depths in every bank
+  int lba_pool_size = 512;
+  bit [31:0] lba_pool[$];
+  int standard_ns_count = 6;
+
+  function bit [31:0] pool_lba(int bank);
+    bit [31:0] lba;
+    do
+      lba = {random.word()[31:12] & 20'h0_00ff, random.word()[11:0]};
+    while (lba_bank(lba) != 2'(bank));
+    return lba;
+  endfunction
+
+  function void build_standard_map();
+    bit [15:0] steps[$];
+    bit [15:0] base_step = make_step(0, 6);
+    bit [15:0] v1 = make_step(1, 4);
+    bit [15:0] v2 = make_step(2, 5);
+    bit [15:0] v3 = make_step(3, 3);
+    bit [15:0] v4 = make_step(4, 4);
+    bit [15:0] v5 = make_step(5, 4);
+    bit [15:0] v6 = make_step(6, 2);
+    bit [15:0] v7 = make_step(7, 6);
+
+    set_version(0, '{base_step});
+    set_version(1, '{v1, base_step});
+    set_version(4, '{v4, base_step});
+    set_version(3, '{v3, v4, base_step});
+    set_version(2, '{v2, v3, v4, base_step});
+    set_version(5, '{v5, base_step});
+    set_version(6, '{v6, v1, base_step});
+    set_version(7, '{v7, v3, v4, base_step});
+    set_namespace(0, 1);
+    set_namespace(1, 2);
+    set_namespace(2, 5);
+    set_namespace(3, 6);
+    set_namespace(4, 7);
+    set_namespace(5, 0);
+
+    lba_pool.delete();
+    for (int i = 0; i < lba_pool_size; i++) begin
+      bit [31:0] lba = pool_lba(i % 4);
+      bit [25:0] pen;
+      lba_pool.push_back(lba);
+      // base map holds most, in the root or behind a child node
+      if (random.percent(70)) begin
+        if (random.percent(50))
+          void'(host_direct(base_step, lba, new_pen()));
+        else
+          void'(host_child(base_step, lba, new_pen()));
+      end
+      if (random.percent(25))
+        void'(host_direct(v4, lba, new_pen()));
+      if (random.percent(20))
+        void'(host_child(v3, lba, new_pen()));
+      if (random.percent(30))
+        void'(host_mapping(v1, lba, new_pen(), random.percent(50)));
+      if (random.percent(30))
+        void'(host_mapping(v2, lba, new_pen(), random.percent(50)));
+      // a clone shares extents with namespace 0, at count 2
+      pen = new_pen();
+      if (random.percent(20) && host_direct(v1, lba, pen))
+        void'(host_direct(v5, lba, pen));
+      if (random.percent(15))
+        void'(host_direct(v7, lba, new_pen()));
+    end
+  endfunction
+
+  // start from reset with the map written and the engine running
+  task automatic start_engine(int free_extents = 600, bit pushed = 0);
+    host_free(free_extents, pushed);
+    rst_core_n = 0;
+    rst_mem_n = 0;
+    tick(CORE_RESET_CYCLES + 8);
+    #(0.31ns);
+    rst_mem_n = 1;
+    rst_core_n = 1;
+    checking = 1;
+    u_memory.checking = 1;
+    configure();
+  endtask
+
+  // random traffic over the standard map
+  int snapshot_next = 40;
+
+  task automatic snapshot(int ns);
+    bit [127:0] old = host_version[host_ns_newest[ns]];
+    bit [15:0] steps[$];
+    int version = snapshot_next++;
+    steps.push_back(make_step(7'(version), 4'(random.below(7))));
+    for (int i = 0; i < 7; i++)
+      if (old[16*i + 15])
+        steps.push_back(old[16*i +: 16]);
+    set_version(version, steps);
+    set_namespace(ns, version);
+  endtask
+
+  bit traffic_stop = 0;
+
+  task automatic random_traffic(int count, int cow_percent, int snapshot_percent);
+    for (int i = 0; i < count && !traffic_stop; i++) begin
+      int ns = random.below(standard_ns_count);
+      bit [31:0] lba = lba_pool[random.below(lba_pool.size())];
+      int pick = random.below(1000);
+      while (request_queue.size() > 8)
+        @(posedge clk_core);
+      if (pick < 10 * cow_percent)
+        cow(ns, lba);
+      else if (pick < 10 * cow_percent + snapshot_percent && snapshot_next < 127)
+        snapshot(ns);
+      else if (pick < 10 * cow_percent + snapshot_percent + 4)
+        free_push(new_pen());
+      else if (pick < 10 * cow_percent + snapshot_percent + 6)
+        lookup(random.below(16), lba);
+      else if (pick < 10 * cow_percent + snapshot_percent + 7)
+        send(make_simple(4'(3 + random.below(4)), next_tag(), 0));
+      else if (pick < 10 * cow_percent + snapshot_percent + 8)
+        set_base(4'(4 + random.below(12)), 40'(random.word()));
+      else
+        lookup(ns, lba);
+    end
+  endtask
+
+  task automatic test_random();
+    int rounds = 3;
+    int per_round = 900;
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("requests=%d", per_round));
+    gap_percent = 10;
+    rsp_ready_percent = 80;
+    u_memory.read_jitter = 24;
+    u_memory.ready_percent = 85;
+    build_standard_map();
+    start_engine(400);
+    for (int round = 0; round < rounds; round++) begin
+      random_traffic(per_round, 25, 6);
+      flush_and_check();
+      if (random.percent(50))
+        host_free(16 + random.below(16));
+      configure();
+    end
+    flush_and_check();
+  endtask
+
+  // sustained lookups: 90% of probes hit, two probes each
+  task automatic test_workload();
+    int warmup = 3000;
+    int window = 10000;
+    bit [15:0] hot_step = make_step(1, 12);
+    bit [15:0] base_step = make_step(0, 4);
+    bit [31:0] hot[$];
+    bit [31:0] cold[$];
+    int cold_next = 0;
+    real lookups_per_kcycle;
+    real refill;
+    void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("window=%d", window));
+
+    set_version(0, '{base_step});
+    set_version(1, '{hot_step, base_step});
+    set_namespace(0, 1);
+
+    // hot groups: four groups share each of 16 roots per bank
+    for (int bank = 0; bank < 4; bank++) begin
+      int slots = 0;
+      for (int slot = 0; slot < 4096 && slots < 16; slot += 37) begin
+        bit [31:0] probe_lba = {18'd0, 12'(slot), 2'd0};
+        if (lba_bank(probe_lba) != 2'(bank))
+          continue;
+        slots++;
+        for (int group = 0; group < 4; group++)
+          for (int low = 0; low < 4; low++) begin
+            bit [31:0] lba = {14'd0, 4'(group), 12'(slot), 2'(low)};
+            if (host_child(hot_step, lba, new_pen()))
+              hot.push_back(lba);
+          end
+      end
+    end
+
+    // cold groups: one lookup each, root and child both missing in the cache
+    while (cold.size() < (warmup + window) / 8 + 200) begin
+      bit [31:0] lba = {random.word()[31:18] | 14'h1, random.word()[17:2], 2'(random.below(4))};
+      bit [27:0] root = root_of(hot_step, lba);
+      if (model.nodes.exists(root))
+        continue;
+      if (host_child(hot_step, lba, new_pen()))
+        cold.push_back(lba);
+    end
+    $display("workload map: %0d hot LBAs, %0d cold groups, %0d nodes", hot.size(), cold.size(),
+             model.nodes.size());
+
+    start_engine(64);
+    window_start = cycle + longint'(warmup);
+    window_end = window_start + longint'(window);
+    fork
+      while (cycle < window_end + 200) begin
+        if (request_queue.size() < 4) begin
+          if (random.percent(10) && cold_next < cold.size())
+            lookup(0, cold[cold_next++]);
+          else
+            lookup(0, hot[random.below(hot.size())]);
+        end
+        @(posedge clk_core);
+      end
+    join
+    wait_idle();
+    flush_and_check();
+
+    lookups_per_kcycle = 1000.0 * window_lookups / window;
+    refill = u_memory.reads == 0 ? 0 :
+             1.0 * u_memory.read_cycles / u_memory.reads * 1.25 / period_ns + REFILL_ON_CHIP_CYCLES;
+    $display("workload: %0d lookups in a window of %0d cycles, %0d reads, mean AR to R %0.1f clk_mem cycles",
+             window_lookups, window, u_memory.reads,
+             u_memory.reads == 0 ? 0.0 : 1.0 * u_memory.read_cycles / u_memory.reads);
+    $display("workload: request port not ready in %0d cycles of the window, bench idle in %0d", window_stalled,
+             window_idle);
+    $display("FIGURE lookups_per_kcycle %0d", int'($floor(lookups_per_kcycle)));
+    $display("FIGURE refill_cycles %0d", int'($floor(refill + 0.5)));
+    if (lookups_per_kcycle < 980)
+      fail($sformatf("lookup rate %0.1f per 1,000 cycles, the specification's is at least 980",
+                     lookups_per_kcycle));
+  endtask
+
+  // sustained CoW writes, each replacing an entry of count 2
+  task automatic test_cow();
+    int warmup = 2000;
+    int window = 8000;
+    bit [15:0] step_a = make_step(1, 12);
+    bit [15:0] step_b = make_step(2, 12);
+    bit [15:0] base_step = make_step(0, 4);
+    bit [31:0] lbas[$];
+    int next = 0;
+    real rate;
+    void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("window=%d", window));
+
+    set_version(0, '{base_step});
+    set_version(1, '{step_a, base_step});
+    set_version(2, '{step_b, base_step});
+    set_namespace(0, 1);
+    set_namespace(1, 2);
+    while (lbas.size() < (warmup + window) / 3 + 400) begin
+      bit [31:0] lba = random.word();
+      bit [25:0] pen = new_pen();
+      if (model.walk(host_version[1], 1, lba).found)
+        continue;
+      if (host_direct(step_a, lba, pen)) begin
+        if (host_direct(step_b, lba, pen))
+          lbas.push_back(lba);
+        else
+          fail("cow map: clone root full");
+      end
+    end
+
+    start_engine(600, 1);
+    window_start = cycle + longint'(warmup);
+    window_end = window_start + longint'(window);
+    while (cycle < window_end + 100 && next < lbas.size()) begin
+      if (request_queue.size() < 4) begin
+        cow(0, lbas[next++]);
+        free_push(new_pen());
+      end
+      @(posedge clk_core);
+    end
+    if (next >= lbas.size())
+      fail("cow run ran out of prepared LBAs before the window closed");
+    wait_idle();
+    flush_and_check();
+    rate = 1000.0 * window_cows / window;
+    $display("cow: %0d replacing writes in a window of %0d cycles, %0d in place, %0d inserted", window_cows,
+             window, model.cow_in_place, model.cow_inserted);
+    $display("cow: request port not ready in %0d cycles of the window, bench idle in %0d", window_stalled,
+             window_idle);
+    $display("FIGURE cow_writes_per_kcycle %0d", int'($floor(rate)));
+    if (rate < 245)
+      fail($sformatf("CoW rate %0.1f per 1,000 cycles, the specification's is at least 245", rate));
+  endtask
+
+  // newest-version hits, one at a time, after the lines are warm
+  task automatic test_latency();
+    bit [15:0] step = make_step(1, 4);
+    bit [15:0] base_step = make_step(0, 4);
+    bit [31:0] targets[$];
+    int probes[$];
+    int worst = 0;
+    int worst_by[2][4];
+
+    set_version(0, '{base_step});
+    set_version(1, '{step, base_step});
+    set_namespace(0, 1);
+    for (int bank = 0; bank < 4; bank++)
+      for (int kind = 0; kind < 2; kind++)
+        for (int copy = 0; copy < 3; copy++) begin
+          bit placed = 0;
+          while (!placed) begin
+            bit [31:0] lba = pool_lba(bank);
+            if (model.walk(host_version[1], 2, lba).found)
+              continue;
+            placed = kind == 0 ? host_direct(step, lba, new_pen()) : host_child(step, lba, new_pen());
+            if (placed) begin
+              targets.push_back(lba);
+              probes.push_back(kind + 1);
+            end
+          end
+        end
+    start_engine(32);
+
+    foreach (targets[i]) begin
+      lookup(0, targets[i]);
+      wait_idle();
+    end
+    for (int round = 0; round < 3; round++)
+      foreach (targets[i]) begin
+        int latency;
+        walk_t outcome = model.walk(host_version[1], 2, targets[i]);
+        wait_idle();
+        tick(4);
+        lookup(0, targets[i]);
+        wait_idle();
+        latency = int'(rsp_rise_cycle - last_accept_cycle);
+        if (outcome.probes != probes[i] || outcome.step != 0)
+          fail("latency map: target is not a newest-version hit of the planned depth");
+        if (latency > worst)
+          worst = latency;
+        if (latency > worst_by[probes[i] - 1][lba_bank(targets[i])])
+          worst_by[probes[i] - 1][lba_bank(targets[i])] = latency;
+      end
+    for (int bank = 0; bank < 4; bank++)
+      $display("latency bank %0d: one probe %0d cycles, two probes %0d cycles", bank, worst_by[0][bank],
+               worst_by[1][bank]);
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > 12)
+      fail($sformatf("hit latency %0d cycles, the specification's limit is 12", worst));
+    if (worst == 0)
+      fail("no hit latency was measured");
+  endtask
+
+  function bit [25:0] new_pen_own_line(int bank);
+    next_pen = (next_pen | 26'hf) + 26'd1 + 26'(4 * bank);
+    next_pen += 3;
+    return next_pen - 26'd3;
+  endfunction
+
+  function bit [31:0] fresh_lba(int bank, bit [127:0] path);
+    bit [31:0] lba;
+    do
+      lba = pool_lba(bank);
+    while (model.walk(path, 8, lba).found || model.lba_orders.exists(lba));
+    return lba;
+  endfunction
+
+  // write, snapshot, write, then read the snapshot and allocate again
+  task automatic scenario_snapshot();
+    bit [15:0] base_step = make_step(0, 6);
+    bit [15:0] v10 = make_step(10, 4);
+    bit [15:0] v11 = make_step(11, 3);
+    bit [15:0] v14 = make_step(14, 2);
+    bit [31:0] lbas[$];
+    bit [31:0] late;
+
+    for (int bank = 0; bank < 4; bank++)
+      lbas.push_back(fresh_lba(bank, host_version[10]));
+    foreach (lbas[i])
+      cow(6, lbas[i]);
+    set_version(11, '{v11, v10, base_step});
+    set_namespace(6, 11);
+    foreach (lbas[i])
+      cow(6, lbas[i]);
+    set_namespace(7, 10);
+    foreach (lbas[i]) begin
+      lookup(7, lbas[i]);
+      lookup(6, lbas[i]);
+    end
+    for (int i = 0; i < 8; i++)
+      cow(6, fresh_lba(i % 4, host_version[11]));
+    wait_idle();
+
+    // snapshot packet while a write waits on a refill
+    late = fresh_lba(2, host_version[11]);
+    cow(6, late);
+    set_version(14, '{v14, v11, v10, base_step});
+    set_namespace(6, 14);
+    lookup(6, late);
+    lookup(7, late);
+    wait_idle();
+  endtask
+
+  // a clone at count 2, and two writes on one LBA from both namespaces
+  task automatic scenario_clone(bit [31:0] lbas[$]);
+    foreach (lbas[i]) begin
+      cow(8, lbas[i]);
+      lookup(9, lbas[i]);
+      cow(9, lbas[i]);
+      lookup(8, lbas[i]);
+      lookup(9, lbas[i]);
+    end
+    wait_idle();
+  endtask
+
+  // two writes on different LBAs whose entries hold one PEN of count 2
+  task automatic scenario_shared_pen(bit [31:0] pairs[$]);
+    for (int i = 0; i + 1 < pairs.size(); i += 2) begin
+      cow(10, pairs[i]);
+      cow(11, pairs[i + 1]);
+    end
+    wait_idle();
+    foreach (pairs[i]) begin
+      lookup(10, pairs[i]);
+      lookup(11, pairs[i]);
+    end
+    wait_idle();
+  endtask
+
+  // walks of three and four steps to the base map in every bank
+  task automatic scenario_deep_walks(bit [31:0] lbas[$]);
+    foreach (lbas[i]) begin
+      lookup(1, lbas[i]);
+      lookup(4, lbas[i]);
+    end
+    wait_idle();
+  endtask
+
+  // back-to-back writes to one LBA
+  task automatic scenario_same_lba();
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [31:0] lba = lba_pool[bank];
+      cow(0, lba);
+      cow(0, lba);
+      cow(2, lba);
+      cow(0, lba);
+      lookup(0, lba);
+      lookup(2, lba);
+    end
+    wait_idle();
+  endtask
+
+  // inserts into one node: one free entry, two free entries, none
+  task automatic scenario_node_room(bit [31:0] tight[$], bit [31:0] roomy[$], bit [31:0] full[$]);
+    cow(12, tight[0]);
+    cow(12, tight[1]);
+    cow(12, roomy[0]);
+    cow(12, roomy[1]);
+    cow(12, full[0]);
+    wait_idle();
+    foreach (tight[i])
+      lookup(12, tight[i]);
+    foreach (roomy[i])
+      lookup(12, roomy[i]);
+    lookup(12, full[0]);
+    wait_idle();
+  endtask
+
+  // flush, answers while held, then resume
+  task automatic scenario_hold();
+    bit [31:0] lba = lba_pool[5];
+    wait_idle();
+    flush();
+    lookup(0, lba);
+    cow(0, lba);
+    cow(15, lba);
+    lookup(13, lba);
+    wait_idle();
+    model.check_memory();
+    take_flushed_free_list();
+    foreach (host_pushes[i])
+      free_push(host_pushes[i]);
+    host_pushes.delete();
+    set_ns(13, 1, 1);
+    free_push(new_pen());
+    lookup(13, lba);
+    wait_idle();
+    resume();
+    lookup(0, lba);
+    lookup(13, lba);
+    set_ns(13, 0, 0);
+    lookup(13, lba);
+    wait_idle();
+  endtask
+
+  // a lookup result held at the port while writes could free its extent
+  task automatic scenario_result_order(bit [31:0] first, bit [31:0] second);
+    wait_idle();
+    rsp_hold = 1;
+    tick(2);
+    lookup(0, first);
+    tick(40);
+    cow(0, first);
+    cow(0, second);
+    for (int i = 0; i < 6; i++)
+      cow(0, fresh_lba(i % 4, host_version[1]));
+    tick(400);
+    rsp_hold = 0;
+    wait_idle();
+    lookup(0, first);
+    lookup(0, second);
+    wait_idle();
+  endtask
+
+  // free pool at zero and at one extent, with lookups queued behind
+  task automatic scenario_empty_pool();
+    bit [31:0] lba = lba_pool[9];
+    bit [31:0] other = fresh_lba(1, host_version[1]);
+    bit [31:0] third = fresh_lba(3, host_version[1]);
+    flush_and_check();
+    host_depth = 0;
+    host_pushes.delete();
+    configure();
+
+    tick(300);
+    cow(0, lba);
+    lookup(0, lba);
+    lookup(0, lba);
+    wait_idle();
+    if (model.status_count[ST_NO_SPACE] == 0)
+      fail("no NO_SPACE from an empty free list");
+
+    free_push(new_pen());
+    wait_idle();
+    tick(300);
+    cow(0, other);
+    lookup(0, other);
+    cow(0, third);
+    lookup(0, third);
+    lookup(0, other);
+    wait_idle();
+    flush_and_check();
+    host_free(160);
+    configure();
+  endtask
+
+  // count lines evicted and refilled while their writebacks may still be open
+  task automatic scenario_count_evict(bit [31:0] lbas[$], int lag);
+    u_memory.write_latency = 120;
+    for (int i = 0; i < lbas.size() + lag; i++) begin
+      while (request_queue.size() > 6)
+        @(posedge clk_core);
+      if (i < lbas.size())
+        cow(12, lbas[i]);
+      if (i >= lag)
+        cow(13, lbas[i - lag]);
+    end
+    wait_idle(60_000);
+    u_memory.write_latency = 24;
+  endtask
+
+  // the ring spilled by a flush and read back at once
+  task automatic scenario_ring_refill();
+    u_memory.write_latency = 150;
+    void'($value$plusargs("ring_write_latency=%d", u_memory.write_latency));
+    wait_idle();
+    for (int i = 0; i < 40; i++)
+      free_push(new_pen());
+    flush_and_check();
+    configure(0);
+    for (int i = 0; i < 40; i++)
+      cow(0, fresh_lba(i % 4, host_version[1]));
+    wait_idle();
+    u_memory.write_latency = 24;
+  endtask
+
+  task automatic test_collide();
+    bit [15:0] base_step = make_step(0, 6);
+    bit [15:0] v12 = make_step(12, 4);
+    bit [15:0] v13 = make_step(13, 4);
+    bit [15:0] v15 = make_step(15, 4);
+    bit [15:0] v16 = make_step(16, 4);
+    bit [15:0] v17 = make_step(17, 0);
+    bit [15:0] v18 = make_step(18, 8);
+    bit [15:0] v19 = make_step(19, 8);
+    bit [31:0] clone_lbas[$];
+    bit [31:0] pairs[$];
+    bit [31:0] deep[$];
+    bit [31:0] tight[$];
+    bit [31:0] roomy[$];
+    bit [31:0] full[$];
+    bit [31:0] evict[$];
+    bit [31:0] order_first;
+    bit [31:0] order_second;
+    int evict_count = 600;
+    bit [11:0] scenarios = '1;
+    void'($value$plusargs("evict=%d", evict_count));
+
+    u_memory.read_jitter = 16;
+    rsp_ready_percent = 90;
+    build_standard_map();
+    set_version(10, '{make_step(10, 4), base_step});
+    set_namespace(6, 10);
+    set_version(12, '{v12, base_step});
+    set_version(13, '{v13, base_step});
+    set_namespace(8, 12);
+    set_namespace(9, 13);
+    set_version(15, '{v15, base_step});
+    set_version(16, '{v16, base_step});
+    set_namespace(10, 15);
+    set_namespace(11, 16);
+    set_version(17, '{v17, base_step});
+    set_namespace(12, 17);
+
+    // clone: one extent in two namespaces
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [31:0] lba = fresh_lba(bank, host_version[12]);
+      bit [25:0] pen = new_pen();
+      void'(host_direct(v12, lba, pen));
+      void'(host_direct(v13, lba, pen));
+      clone_lbas.push_back(lba);
+    end
+
+    // one extent under two LBAs of two namespaces, in each pair of banks
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [31:0] first = fresh_lba(bank, host_version[15]);
+      bit [31:0] second = fresh_lba((bank + 2) % 4, host_version[16]);
+      bit [25:0] pen = new_pen_in_bank((bank + 1) % 4);
+      void'(host_direct(v15, first, pen));
+      void'(host_direct(v16, second, pen));
+      pairs.push_back(first);
+      pairs.push_back(second);
+    end
+    begin
+      bit [31:0] lba = fresh_lba(3, host_version[15]);
+      bit [25:0] pen = new_pen();
+      void'(host_direct(v15, lba, pen));
+      void'(host_direct(v16, lba, pen));
+      pairs.push_back(lba);
+      pairs.push_back(lba);
+    end
+
+    // mappings found only after three or four steps
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [31:0] lba = fresh_lba(bank, host_version[2]);
+      void'(host_direct(base_step, lba, new_pen()));
+      deep.push_back(lba);
+      lba = fresh_lba(bank, host_version[2]);
+      void'(host_child(make_step(4, 4), lba, new_pen()));
+      deep.push_back(lba);
+      lba = fresh_lba(bank, host_version[2]);
+      void'(host_child(make_step(3, 3), lba, new_pen()));
+      deep.push_back(lba);
+    end
+
+    // version 17 has one root per bank: three, two and four entries taken
+    begin
+      bit [31:0] lba;
+      lba = fresh_lba(0, host_version[17]);
+      host_fill_node(root_of(v17, lba));
+      model.set_node_entry(root_of(v17, lba), 3, '0);
+      host_put_node(root_of(v17, lba));
+      tight.push_back(fresh_lba(0, host_version[17]));
+      tight.push_back(fresh_lba(0, host_version[17]));
+      lba = fresh_lba(1, host_version[17]);
+      host_fill_node(root_of(v17, lba));
+      model.set_node_entry(root_of(v17, lba), 1, '0);
+      model.set_node_entry(root_of(v17, lba), 2, '0);
+      host_put_node(root_of(v17, lba));
+      roomy.push_back(fresh_lba(1, host_version[17]));
+      roomy.push_back(fresh_lba(1, host_version[17]));
+      lba = fresh_lba(2, host_version[17]);
+      host_fill_node(root_of(v17, lba));
+      full.push_back(fresh_lba(2, host_version[17]));
+    end
+
+    // two LBAs of namespace 0 share one extent of count 2
+    begin
+      bit [25:0] pen = new_pen();
+      order_first = fresh_lba(0, host_version[1]);
+      order_second = fresh_lba(3, host_version[1]);
+      void'(host_direct(make_step(1, 4), order_first, pen));
+      void'(host_direct(make_step(1, 4), order_second, pen));
+    end
+
+    // count lines of bank 0, one line for each extent
+    set_version(18, '{v18, base_step});
+    set_version(19, '{v19, base_step});
+    for (int i = 0; i < evict_count; i++) begin
+      bit [31:0] lba = fresh_lba(i % 4, host_version[18]);
+      bit [25:0] pen = new_pen_own_line(0);
+      if (!host_direct(v18, lba, pen))
+        continue;
+      void'(host_direct(v19, lba, pen));
+      evict.push_back(lba);
+    end
+
+    start_engine(400);
+    void'($value$plusargs("scenarios=%h", scenarios));
+    if (scenarios[0])
+      scenario_snapshot();
+    if (scenarios[1])
+      scenario_clone(clone_lbas);
+    if (scenarios[2])
+      scenario_shared_pen(pairs);
+    if (scenarios[3])
+      scenario_deep_walks(deep);
+    if (scenarios[4])
+      scenario_same_lba();
+    if (scenarios[5])
+      scenario_node_room(tight, roomy, full);
+    if (scenarios[6])
+      scenario_hold();
+    if (scenarios[7])
+      scenario_result_order(order_first, order_second);
+
+    // eviction needs a pool for every write
+    flush_and_check();
+    host_free(evict.size() + 64, 1);
+    set_namespace(12, 18);
+    set_namespace(13, 19);
+    configure();
+    if (scenarios[8])
+      scenario_count_evict(evict, 520);
+    if (scenarios[9])
+      scenario_ring_refill();
+    if (scenarios[10])
+      random_traffic(600, 30, 2);
+    flush_and_check();
+    configure();
+    if (scenarios[11])
+      scenario_empty_pool();
+    flush_and_check();
+  endtask
+
+  // traffic that a reset cuts off
+  task automatic traffic_until_stopped(int cow_percent);
+    traffic_stop = 0;
+    while (!traffic_stop)
+      random_traffic(50, cow_percent, 0);
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1;
+    tick(1);
+  endtask
+
+  function void check_drained();
+    if (u_memory.in_flight() != 0)
+      fail($sformatf("request port ready after a core reset with AXI transactions open: %0d reads, %0d writes without data, %0d write responses, R busy %0b, B busy %0b",
+                     u_memory.read_queue.size(), u_memory.address_queue.size(), u_memory.response_queue.size(),
+                     u_memory.read_busy, u_memory.response_busy));
+  endfunction
+
+  // reset in the cycle in which a request is transferred
+  task automatic reset_on_handshake();
+    stop_traffic();
+    for (int i = 0; i < 8; i++)
+      lookup(0, lba_pool[i]);
+    do
+      @(posedge clk_core);
+    while (!(req_valid && req_ready));
+    #(0.2 * period_ns * 1ns);
+    if (!(req_valid && req_ready))
+      fail("bench lost the handshake cycle it meant to reset in");
+    core_reset(CORE_RESET_CYCLES, 0.0);
+    recover_after_core_reset();
+    check_drained();
+  endtask
+
+  task automatic test_reset_core();
+    longint wait_cycles;
+    u_memory.read_jitter = 8;
+    build_standard_map();
+    start_engine(400);
+
+    // alone, in mid-traffic with refills and writebacks open
+    for (int round = 0; round < 3; round++) begin
+      fork
+        traffic_until_stopped(30);
+        begin
+          tick(300 + random.below(400));
+          stop_traffic();
+        end
+      join
+      $display("core reset %0d: %0d requests in flight, %0d AXI transactions open", round,
+               model.unanswered.size(), u_memory.in_flight());
+      core_reset(CORE_RESET_CYCLES, 0.1 + 0.25 * round);
+      access_after_core_reset(wait_cycles);
+      check_drained();
+      $display("core reset %0d: first request accepted %0d cycles after the reset ended", round, wait_cycles);
+      if (wait_cycles > longint'($ceil(DRAIN_MEM_CYCLES * 1.25 / period_ns)) + 16)
+        fail($sformatf("request port stayed not ready for %0d cycles after the core reset", wait_cycles));
+      host_rewrite_map();
+      configure();
+      random_traffic(200, 20, 0);
+      wait_idle();
+    end
+
+    reset_on_handshake();
+
+    // flush, then reset: memory holds the whole map
+    random_traffic(400, 30, 2);
+    flush_and_check();
+    core_reset();
+    access_after_core_reset(wait_cycles);
+    check_drained();
+    model.check_memory();
+    host_depth = flushed_depth();
+    configure();
+    random_traffic(400, 30, 0);
+    flush_and_check();
+  endtask
+
+  task automatic test_reset_mem();
+    u_memory.read_jitter = 8;
+    build_standard_map();
+    start_engine(400);
+
+    // alone, in mid-traffic with refills open
+    for (int round = 0; round < 3; round++) begin
+      fork
+        random_traffic(700, 20, 0);
+        begin
+          while (u_memory.read_queue.size() < 4)
+            @(posedge clk_core);
+          $display("mem reset %0d: %0d reads and %0d writes open", round, u_memory.read_queue.size(),
+                   u_memory.response_queue.size());
+          mem_reset(MEM_RESET_CYCLES, 0.2 + 0.3 * round);
+        end
+      join
+      wait_idle();
+    end
+    flush_and_check();
+    configure();
+
+    // writebacks between W and B, then read the written blocks back
+    u_memory.write_latency = 300;
+    for (int round = 0; round < 2; round++) begin
+      random_traffic(500, 50, 0);
+      wait_idle();
+      flush();
+      wait_sent();
+      while (u_memory.response_queue.size() < 6 && !model.idle())
+        @(posedge clk_mem);
+      $display("mem reset during flush: %0d writes wait for their response", u_memory.response_queue.size());
+      if (u_memory.response_queue.size() == 0)
+        fail("flush finished before the bench could reset with writebacks open");
+      mem_reset(MEM_RESET_CYCLES, 0.5);
+      wait_idle();
+      model.check_memory();
+      take_flushed_free_list();
+      configure();
+      foreach (lba_pool[i])
+        if (i % 2 == round)
+          lookup(i % standard_ns_count, lba_pool[i]);
+      wait_idle();
+    end
+    u_memory.write_latency = 24;
+    flush_and_check();
+  endtask
+
+  // random inputs before the first reset, then resets of each kind swept across the crossings
+  task automatic test_reset_both();
+    int sweep = 9;
+    void'($value$plusargs("sweep=%d", sweep));
+    u_memory.read_jitter = 4;
+    rst_core_n = 1;
+    rst_mem_n = 1;
+    drive_random = 1;
+    u_memory.scramble = 1;
+    tick(20 + random.below(40));
+    build_standard_map();
+    host_free(400);
+    #(0.13ns);
+    rst_core_n = 0;
+    rst_mem_n = 0;
+    drive_random = 0;
+    u_memory.scramble = 0;
+    req_valid = 0;
+    rsp_ready = 0;
+    tick(1);
+    checking = 1;
+    u_memory.checking = 1;
+    fork
+      tick(CORE_RESET_CYCLES);
+      tick_mem(MEM_RESET_CYCLES);
+    join
+    #(0.29ns);
+    rst_mem_n = 1;
+    rst_core_n = 1;
+    request_queue.delete();
+    configure();
+    random_traffic(300, 25, 0);
+    flush_and_check();
+    configure();
+
+    for (int step = 0; step < sweep; step++) begin
+      int kind = step % 3;
+      int offset = step / 3;
+      real phase = 0.1 + 0.8 * ((step * 37) % 100) / 100.0;
+      bit [31:0] lba = lba_pool[random.below(lba_pool.size())];
+      longint reads_before = u_memory.reads;
+
+      // cold lines, so every lookup crosses to map memory and back
+      flush_and_check();
+      configure();
+      lookup(0, lba);
+      lookup(1, lba);
+      lookup(2, lba_pool[random.below(lba_pool.size())]);
+      if (step % 2 == 0) begin
+        wait_sent();
+        tick(offset * 2);
+      end else begin
+        while (u_memory.reads == reads_before)
+          @(posedge clk_mem);
+        tick_mem(offset);
+      end
+      case (kind)
+        0: core_reset(CORE_RESET_CYCLES, phase);
+        1: mem_reset(MEM_RESET_CYCLES, phase);
+        default: both_reset(phase);
+      endcase
+      if (kind == 1) begin
+        lookup(0, lba);
+        wait_idle();
+      end else begin
+        recover_after_core_reset(kind == 0);
+        check_drained();
+        lookup(0, lba);
+        lookup(3, lba);
+        wait_idle();
+      end
+    end
+    random_traffic(300, 25, 2);
+    flush_and_check();
+  endtask
+
+  // four-state check of the control outputs after reset
+  task automatic test_xprop(bit apply_reset);
+    lba_pool_size = 32;
+    if (!apply_reset) begin
+      rst_core_n = 1;
+      rst_mem_n = 1;
+    end
+    watchdog_end = 20_000;
+    build_standard_map();
+    host_free(64, 1);
+    tick(2);
+    check_unknown = 1;
+    if (apply_reset) begin
+      tick(CORE_RESET_CYCLES + 8);
+      rst_mem_n = 1;
+      rst_core_n = 1;
+    end else begin
+      tick(CORE_RESET_CYCLES + 8);
+    end
+    checking = 1;
+    u_memory.checking = 1;
+    configure();
+    random_traffic(200, 10, 0);
+    wait_idle(3000);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("watchdog=%d", watchdog_end));
+    random = new(64'(seed) * 64'd7919 + 64'd17);
+    image = new;
+    model = new(image);
+    void'($value$plusargs("trace_pen=%h", model.traced_pen));
+    model.lenient_no_space = $test$plusargs("lenient_no_space");
+    u_memory.image = image;
+    u_memory.random = new(64'(seed) * 64'd104729 + 64'd3);
+
+    core_high_ps = int'(period_ns * 1000.0) / 2;
+    core_low_ps = int'(period_ns * 1000.0) - core_high_ps;
+    mem_phase_ps = 1 + random.below(1249);
+    $display("test %s seed %0d: clk_core %0d ps, clk_mem 1250 ps at phase %0d ps", test, seed,
+             core_high_ps + core_low_ps, mem_phase_ps);
+
+    fork
+      forever begin
+        #(core_low_ps * 1ps);
+        clk_core = 1;
+        #(core_high_ps * 1ps);
+        clk_core = 0;
+      end
+      begin
+        #(mem_phase_ps * 1ps);
+        forever begin
+          clk_mem = 1;
+          #(625ps);
+          clk_mem = 0;
+          #(625ps);
+        end
+      end
+    join_none
+
+    case (test)
+      "workload": test_workload();
+      "cow": test_cow();
+      "latency": test_latency();
+      "collide": test_collide();
+      "reset_core": test_reset_core();
+      "reset_mem": test_reset_mem();
+      "reset_both": test_reset_both();
+      "random": test_random();
+      "xprop": test_xprop(1);
+      "xprop_noreset": test_xprop(0);
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    tick(20);
+    $display("%s: %0d requests, %0d results, %0d errors; memory %0d reads %0d writes, %0d dropped by resets",
+             test, model.accepted, model.answered, total_errors(), u_memory.reads, u_memory.writes,
+             u_memory.dropped_reads + u_memory.dropped_writes);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $fatal(1, "BENCH FAIL %0d errors", total_errors());
+    end
+  end
+
+endmodule
