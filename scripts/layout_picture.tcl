@@ -1,0 +1,21 @@
+set platform $::env(PLATFORM_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef [lsort [glob $platform/lef/fakeram*.lef $platform/lef/fakeregfile*.lef]] {
+    read_lef $lef
+}
+foreach lef $::env(EXTRA_LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# One pixel is about a fifth of a micron, so that both levels come out near 1,000 pixels wide.
+set die [[ord::get_db_block] getDieArea]
+set width [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+# supply straps hide the cells
+save_image -resolution [expr {$width / 1200.0}] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(IMAGE_FILE)
