@@ -57,8 +57,6 @@ module l2p
   /* verilator lint_on UNUSEDSIGNAL */
 
   localparam int RELAY_STAGES = 1;
-  localparam int CORE_CLEAR_DELAY = 8;
-  localparam int MEM_CLEAR_DELAY = 4;
 
   // resets
   logic core_sync_n;
@@ -92,22 +90,44 @@ module l2p
     mem_rst_n <= mem_sync_n;
   end
 
-  // reset state across the clock domains
-  logic mem_up_core;
-  logic core_up_mem;
+  // bridge handshake across the clock domains
+  logic clear_request;
+  logic clear_request_mem;
+  logic clear_ack;
+  logic clear_ack_core;
+  logic mem_request;
+  logic mem_request_core;
+  logic drain_request;
+  logic drain_request_mem;
   logic drain_busy;
   logic drain_busy_core;
+  logic core_fifo_hold;
+  logic core_fifo_clear;
+  logic mem_fifo_hold;
+  logic mem_fifo_clear;
 
-  l2p_sync u_mem_up_sync (
-    .clk(clk_core),
-    .d(mem_sync_n),
-    .q(mem_up_core)
+  l2p_sync u_clear_request_sync (
+    .clk(clk_mem),
+    .d(clear_request),
+    .q(clear_request_mem)
   );
 
-  l2p_sync u_core_up_sync (
+  l2p_sync u_drain_request_sync (
     .clk(clk_mem),
-    .d(core_sync_n),
-    .q(core_up_mem)
+    .d(drain_request),
+    .q(drain_request_mem)
+  );
+
+  l2p_sync u_clear_ack_sync (
+    .clk(clk_core),
+    .d(clear_ack),
+    .q(clear_ack_core)
+  );
+
+  l2p_sync u_mem_request_sync (
+    .clk(clk_core),
+    .d(mem_request),
+    .q(mem_request_core)
   );
 
   l2p_sync u_drain_sync (
@@ -115,24 +135,6 @@ module l2p
     .d(drain_busy),
     .q(drain_busy_core)
   );
-
-  // a domain clears its own FIFO pointers some cycles after its reset asserts, so that the
-  // other side has stopped reading them across the crossing before they jump to zero
-  logic [CORE_CLEAR_DELAY-1:0] core_clear_delay;
-  logic [MEM_CLEAR_DELAY-1:0] mem_clear_delay;
-  logic core_fifo_clear;
-  logic mem_fifo_clear;
-
-  always_ff @(posedge clk_core) begin
-    core_clear_delay <= {core_clear_delay[CORE_CLEAR_DELAY-2:0], core_sync_n};
-  end
-
-  always_ff @(posedge clk_mem) begin
-    mem_clear_delay <= {mem_clear_delay[MEM_CLEAR_DELAY-2:0], mem_sync_n};
-  end
-
-  assign core_fifo_clear = !(core_clear_delay[CORE_CLEAR_DELAY-1] && mem_up_core);
-  assign mem_fifo_clear = !(mem_clear_delay[MEM_CLEAR_DELAY-1] && core_up_mem);
 
   // bank channels
   logic [BANKS-1:0] work_valid;
@@ -242,7 +244,7 @@ module l2p
     .rst_n(west_rst_n),
     .scan_en(scan_en),
     .port_enable(core_sync_n),
-    .run_enable(!drain_busy_core),
+    .run_enable(!drain_busy_core && !drain_request),
     .req_valid(req_valid),
     .req_ready(req_ready),
     .req_data(req_data),
@@ -299,6 +301,7 @@ module l2p
   logic cow_push_valid;
   logic [PEN_W-1:0] cow_push_pen;
   logic cow_push_ready;
+  logic cow_idle;
 
   top_cow u_cow (
     .clk(clk_core),
@@ -318,6 +321,7 @@ module l2p
     .push_valid(cow_push_valid),
     .push_pen(cow_push_pen),
     .push_ready(cow_push_ready),
+    .idle(cow_idle),
     .accept_valid(cow_accept),
     .accept_ns(cow_accept_ns),
     .done_valid(cow_done),
@@ -349,6 +353,7 @@ module l2p
     .cow_push_valid(cow_push_valid),
     .cow_push_pen(cow_push_pen),
     .cow_push_ready(cow_push_ready),
+    .cow_idle(cow_idle),
     .base_free(base_free),
     .depth_write(depth_write),
     .depth_value(depth_value),
@@ -383,7 +388,13 @@ module l2p
     .clk(clk_core),
     .rst_n(north_rst_n),
     .scan_en(scan_en),
-    .mem_up(mem_up_core),
+    .core_reset(!core_sync_n),
+    .mem_request(mem_request_core),
+    .mem_ack(clear_ack_core),
+    .clear_request(clear_request),
+    .drain_request(drain_request),
+    .fifo_hold(core_fifo_hold),
+    .fifo_clear(core_fifo_clear),
     .bank_valid(mem_relay_valid),
     .bank_data(mem_relay_data),
     .bank_wdata(mem_relay_wdata),
@@ -431,11 +442,13 @@ module l2p
 
   top_cdc_fifo #(.MACROS(1)) u_command_fifo (
     .write_clk(clk_core),
+    .write_hold(core_fifo_hold),
     .write_clear(core_fifo_clear),
     .write_enable(command_write),
     .write_data(command_wdata),
     .write_space(command_space),
     .read_clk(clk_mem),
+    .read_hold(mem_fifo_hold),
     .read_clear(mem_fifo_clear),
     .read_valid(command_valid),
     .read_data(command_rdata),
@@ -444,11 +457,13 @@ module l2p
 
   top_cdc_fifo #(.MACROS(2)) u_wdata_fifo (
     .write_clk(clk_core),
+    .write_hold(core_fifo_hold),
     .write_clear(core_fifo_clear),
     .write_enable(wdata_write),
     .write_data(wdata_wdata),
     .write_space(wdata_space),
     .read_clk(clk_mem),
+    .read_hold(mem_fifo_hold),
     .read_clear(mem_fifo_clear),
     .read_valid(wdata_valid),
     .read_data(wdata_rdata),
@@ -457,11 +472,13 @@ module l2p
 
   top_cdc_fifo #(.MACROS(1)) u_response_fifo (
     .write_clk(clk_mem),
+    .write_hold(mem_fifo_hold),
     .write_clear(mem_fifo_clear),
     .write_enable(response_write),
     .write_data(response_wdata),
     .write_space(response_space),
     .read_clk(clk_core),
+    .read_hold(core_fifo_hold),
     .read_clear(core_fifo_clear),
     .read_valid(response_valid),
     .read_data(response_rdata),
@@ -470,11 +487,13 @@ module l2p
 
   top_cdc_fifo #(.MACROS(4)) u_read_data_fifo (
     .write_clk(clk_mem),
+    .write_hold(mem_fifo_hold),
     .write_clear(mem_fifo_clear),
     .write_enable(read_data_write),
     .write_data(read_data_wdata),
     .write_space(read_data_space),
     .read_clk(clk_core),
+    .read_hold(core_fifo_hold),
     .read_clear(core_fifo_clear),
     .read_valid(read_data_valid),
     .read_data(read_data_rdata),
@@ -487,7 +506,12 @@ module l2p
     .rst_n(mem_rst_n),
     .scan_en(scan_en),
     .port_enable(mem_sync_n),
-    .core_up(core_up_mem),
+    .clear_request(clear_request_mem),
+    .drain_request(drain_request_mem),
+    .mem_request(mem_request),
+    .clear_ack(clear_ack),
+    .fifo_hold(mem_fifo_hold),
+    .fifo_clear(mem_fifo_clear),
     .drain_busy(drain_busy),
     .command_valid(command_valid),
     .command_data(command_rdata),

@@ -2,12 +2,14 @@ module top_cdc_fifo #(
   parameter int MACROS = 1
 ) (
   input  logic write_clk,
+  input  logic write_hold,
   input  logic write_clear,
   input  logic write_enable,
   input  logic [64*MACROS-1:0] write_data,
   output logic [6:0] write_space,
 
   input  logic read_clk,
+  input  logic read_hold,
   input  logic read_clear,
   output logic read_valid,
   output logic [64*MACROS-1:0] read_data,
@@ -43,7 +45,7 @@ module top_cdc_fifo #(
     if (write_clear) begin
       write_ptr <= '0;
       write_gray <= '0;
-    end else if (write_enable) begin
+    end else if (write_enable && !write_hold) begin
       write_ptr <= write_ptr + 1'b1;
       write_gray <= (write_ptr + 1'b1) ^ ((write_ptr + 1'b1) >> 1);
     end
@@ -56,7 +58,7 @@ module top_cdc_fifo #(
   );
 
   assign write_used = write_ptr - gray_to_binary(read_gray_sync);
-  assign write_space = write_clear ? 7'd0 : 7'd64 - write_used;
+  assign write_space = write_hold ? 7'd0 : 7'd64 - write_used;
 
   // read side
 
@@ -68,7 +70,7 @@ module top_cdc_fifo #(
 
   assign read_waiting = gray_to_binary(write_gray_sync) - read_ptr;
   assign after_pop = slot_count - ((read_pop && slot_count != 2'd0) ? 2'd1 : 2'd0);
-  assign issue = !read_clear && read_waiting != 7'd0 && (after_pop + (in_flight ? 2'd1 : 2'd0)) <= 2'd1;
+  assign issue = !read_hold && read_waiting != 7'd0 && (after_pop + (in_flight ? 2'd1 : 2'd0)) <= 2'd1;
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
@@ -100,14 +102,14 @@ module top_cdc_fifo #(
     end
   end
 
-  assign read_valid = !read_clear && slot_count != 2'd0;
+  assign read_valid = !read_hold && slot_count != 2'd0;
   assign read_data = slot_data[0];
 
   // macros side by side
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     l2p_regfile_64x64 u_regfile (
       .write_clk(write_clk),
-      .write_enable(write_enable && !write_clear),
+      .write_enable(write_enable && !write_hold),
       .write_addr(write_ptr[5:0]),
       .write_data(write_data[64*macro +: 64]),
       .read_clk(read_clk),

@@ -23,6 +23,7 @@ module top_cow
   output logic push_valid,
   output logic [PEN_W-1:0] push_pen,
   input  logic push_ready,
+  output logic idle,
 
   input  logic accept_valid,
   input  logic [NS_W-1:0] accept_ns,
@@ -242,6 +243,8 @@ module top_cow
       rep_credit <= rep_pop;
     end
   end
+
+  assign idle = (cow_head_valid == '0) && (rep_head_valid == '0);
 
   // free list push
   always_comb begin

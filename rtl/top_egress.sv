@@ -27,10 +27,10 @@ module top_egress
 
   localparam int SOURCES = BANKS + 1;
 
-  logic [95:0] out_data [2];
-  logic [2:0] out_source [2];
-  logic out_write;
-  logic out_read;
+  logic [95:0] out_data;
+  logic [2:0] out_source;
+  logic [95:0] spare_data;
+  logic [2:0] spare_source;
   logic [1:0] out_count;
   logic out_valid;
   logic out_free;
@@ -39,11 +39,12 @@ module top_egress
   logic left;
   logic [2:0] left_source;
 
-  // two result registers in turn, so that rsp_ready moves only the read pointer and never the data
+  // the result register drives the port straight, and a spare register takes the next result while
+  // the port is stalled, so that rsp_ready selects the data but never reaches the arbiter
   assign rsp_valid = out_valid && port_enable;
-  assign rsp_data = out_data[out_read];
+  assign rsp_data = out_data;
   assign leave = rsp_valid && rsp_ready;
-  assign leave_source = out_source[out_read];
+  assign leave_source = out_source;
   assign out_free = (out_count != 2'd2);
 
   // bank results, queued only when they cannot go straight to the result register
@@ -126,28 +127,38 @@ module top_egress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_write <= 1'b0;
-      out_read <= 1'b0;
       out_count <= '0;
       out_valid <= 1'b0;
     end else begin
-      if (load) begin
-        out_write <= !out_write;
-      end
-      if (leave) begin
-        out_read <= !out_read;
-      end
       out_count <= out_count + 2'(load) - 2'(leave);
       out_valid <= (out_count + 2'(load) - 2'(leave)) != 2'd0;
     end
   end
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_out
-    always_ff @(posedge clk) begin
-      if (load && out_write == 1'(slot)) begin
-        out_data[slot] <= chosen;
-        out_source[slot] <= chosen_source;
+  logic fill_out;
+  logic fill_spare;
+
+  assign fill_out = (out_count == 2'd0 && load) || (leave && (out_count == 2'd2 || load));
+  // the spare register also loads when the result register is taking the same result, which keeps
+  // rsp_ready off its enables
+  assign fill_spare = load && out_count == 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (fill_out) begin
+      if (out_count == 2'd2) begin
+        out_data <= spare_data;
+        out_source <= spare_source;
+      end else begin
+        out_data <= chosen;
+        out_source <= chosen_source;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_spare) begin
+      spare_data <= chosen;
+      spare_source <= chosen_source;
     end
   end
 

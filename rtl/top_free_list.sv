@@ -16,6 +16,7 @@ module top_free_list
   input  logic cow_push_valid,
   input  logic [PEN_W-1:0] cow_push_pen,
   output logic cow_push_ready,
+  input  logic cow_idle,
 
   input  logic [ADDR_W-6:0] base_free,
   input  logic depth_write,
@@ -47,6 +48,7 @@ module top_free_list
     MEM_READ_REQ,
     MEM_READ_WAIT,
     MEM_STREAM,
+    MEM_REST,
     MEM_STATE_REQ,
     MEM_STATE_WAIT
   } mem_state_t;
@@ -82,7 +84,7 @@ module top_free_list
 
   assign reserve_valid = (prefetch_count != '0);
   assign reserve_pen = prefetch[prefetch_head];
-  assign spill_take = (mem_state == MEM_COLLECT) && !reserve_take && prefetch_count != '0 && spill_count != 4'd8;
+  assign spill_take = (mem_state == MEM_COLLECT || mem_state == MEM_REST) && !reserve_take && prefetch_count != '0 && spill_count != 4'd8;
   assign pop = reserve_take || spill_take;
 
   // ring access, a full assembly row is written ahead of any read
@@ -293,7 +295,7 @@ module top_free_list
       case (mem_state)
         MEM_IDLE: begin
           if (flush_mode || flush_start) begin
-            mem_state <= (free_total >= 11'd8) ? MEM_COLLECT : MEM_STATE_REQ;
+            mem_state <= (free_total >= 11'd8) ? MEM_COLLECT : MEM_REST;
           end else if (free_total > 11'(SPILL_ABOVE)) begin
             mem_state <= MEM_COLLECT;
           end else if (free_total < 11'(REFILL_BELOW) && depth != '0) begin
@@ -303,6 +305,13 @@ module top_free_list
         MEM_COLLECT: begin
           if (spill_count == 4'd8) begin
             mem_state <= MEM_WRITE_REQ;
+          end
+        end
+        MEM_REST: begin
+          if (spill_count == 4'd8) begin
+            mem_state <= MEM_WRITE_REQ;
+          end else if (free_total == 11'd0 && cow_idle && !cow_push_valid) begin
+            mem_state <= MEM_STATE_REQ;
           end
         end
         MEM_WRITE_REQ, MEM_READ_REQ, MEM_STATE_REQ: begin
@@ -331,6 +340,7 @@ module top_free_list
         end
         MEM_STATE_WAIT: begin
           if (response) begin
+            spill_count <= '0;
             flush_mode <= 1'b0;
             flush_done <= 1'b1;
             mem_state <= MEM_IDLE;
@@ -373,6 +383,11 @@ module top_free_list
     if (mem_state == MEM_STATE_REQ) begin
       mem_req_line = state_line;
       mem_req_wdata[31:0] = depth;
+      for (int index = 0; index < 7; index++) begin
+        if (4'(index) < spill_count) begin
+          mem_req_wdata[32*(index+1) +: 32] = {1'b1, 5'd0, spill[index]};
+        end
+      end
     end
     if (mem_state == MEM_WRITE_REQ) begin
       for (int index = 0; index < 8; index++) begin

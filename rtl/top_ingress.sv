@@ -452,7 +452,7 @@ module top_ingress
 
   always_comb begin
     status = ST_DONE;
-    if (is_unknown || (is_work && !ns_ok)) begin
+    if (is_unknown || (is_work && !ns_ok) || (is_set_base && head_data[119:118] != 2'b00)) begin
       status = ST_BAD;
     end else if (is_work && held) begin
       status = ST_HELD;

@@ -5,7 +5,12 @@ module top_mem_axi
   input  logic rst_n,
   input  logic scan_en,
   input  logic port_enable,
-  input  logic core_up,
+  input  logic clear_request,
+  input  logic drain_request,
+  output logic mem_request,
+  output logic clear_ack,
+  output logic fifo_hold,
+  output logic fifo_clear,
   output logic drain_busy,
 
   input  logic command_valid,
@@ -53,6 +58,58 @@ module top_mem_axi
   input  logic [255:0] m_axi_rdata,
   input  logic [1:0] m_axi_rresp
 );
+
+  // bridge clearing handshake
+  // Never reset, like its partner on the core side. A reset of this side only stops the mem halves of the
+  // FIFOs, and asks the core side to stop its halves before they are zeroed.
+  typedef enum logic [1:0] {
+    SIDE_RUN,
+    SIDE_STOP,
+    SIDE_ZERO
+  } side_state_t;
+
+  side_state_t side_state;
+  side_state_t side_next;
+  logic ack_ready;
+  logic core_up;
+
+  always_comb begin
+    side_next = side_state;
+    case (side_state)
+      SIDE_RUN: begin
+        if (clear_request) begin
+          side_next = SIDE_ZERO;
+        end else if (!port_enable) begin
+          side_next = SIDE_STOP;
+        end
+      end
+      SIDE_STOP: begin
+        if (clear_request) begin
+          side_next = SIDE_ZERO;
+        end
+      end
+      SIDE_ZERO: begin
+        if (port_enable && !clear_request) begin
+          side_next = SIDE_RUN;
+        end
+      end
+      default: begin
+        side_next = SIDE_STOP;
+      end
+    endcase
+  end
+
+  // the acknowledge follows the zeroed pointers by a cycle
+  always_ff @(posedge clk) begin
+    side_state <= side_next;
+    mem_request <= (side_next == SIDE_STOP);
+    ack_ready <= (side_state == SIDE_ZERO) && clear_request;
+    clear_ack <= ack_ready && (side_state == SIDE_ZERO) && clear_request;
+  end
+
+  assign fifo_hold = (side_state != SIDE_RUN);
+  assign fifo_clear = (side_state == SIDE_ZERO);
+  assign core_up = !drain_request;
 
   logic arvalid_q;
   logic awvalid_q;
@@ -154,7 +211,7 @@ module top_mem_axi
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !core_up) begin
+    if (!rst_n || fifo_hold) begin
       write_half <= 1'b0;
     end else if (take_low) begin
       write_half <= 1'b1;

@@ -6,7 +6,14 @@ module top_mem_core
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic mem_up,
+
+  input  logic core_reset,
+  input  logic mem_request,
+  input  logic mem_ack,
+  output logic clear_request,
+  output logic drain_request,
+  output logic fifo_hold,
+  output logic fifo_clear,
 
   input  logic [BANKS-1:0] bank_valid,
   input  logic [MEM_W-1:0] bank_data [BANKS],
@@ -48,6 +55,65 @@ module top_mem_core
   localparam int SOURCES = BANKS + 1;
   localparam logic [2:0] FREE_SOURCE = 3'd4;
   localparam int WINDOW_W = $clog2(RESTART_WINDOW + 1);
+
+  // bridge clearing handshake
+  // This state machine is never reset, because it must carry on through a core reset. The core halves of
+  // the FIFOs are zeroed only once the mem side has acknowledged, and so stopped reading them, and they
+  // run again only after the mem side has seen the request drop.
+  typedef enum logic [1:0] {
+    BRIDGE_RUN,
+    BRIDGE_STOP,
+    BRIDGE_ZERO,
+    BRIDGE_RELEASE
+  } bridge_state_t;
+
+  bridge_state_t bridge_state;
+  bridge_state_t bridge_next;
+  logic zeroed;
+  logic mem_up;
+
+  always_comb begin
+    bridge_next = bridge_state;
+    case (bridge_state)
+      BRIDGE_RUN: begin
+        if (core_reset || mem_request) begin
+          bridge_next = BRIDGE_STOP;
+        end
+      end
+      BRIDGE_STOP: begin
+        if (mem_ack) begin
+          bridge_next = BRIDGE_ZERO;
+        end
+      end
+      BRIDGE_ZERO: begin
+        if (zeroed && !core_reset && !mem_request) begin
+          bridge_next = BRIDGE_RELEASE;
+        end
+      end
+      default: begin
+        if (core_reset || mem_request) begin
+          bridge_next = BRIDGE_ZERO;
+        end else if (!mem_ack) begin
+          bridge_next = BRIDGE_RUN;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    bridge_state <= bridge_next;
+    zeroed <= (bridge_state == BRIDGE_ZERO);
+    clear_request <= (bridge_next == BRIDGE_STOP) || (bridge_next == BRIDGE_ZERO);
+    if (core_reset) begin
+      drain_request <= 1'b1;
+    end else if (bridge_state == BRIDGE_RUN) begin
+      drain_request <= 1'b0;
+    end
+  end
+
+  assign mem_up = (bridge_state == BRIDGE_RUN);
+  assign fifo_hold = !mem_up;
+  assign fifo_clear = (bridge_state == BRIDGE_ZERO) || (bridge_state == BRIDGE_RELEASE);
 
   // restart after a map memory reset
   logic mem_up_q;
