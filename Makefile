@@ -88,6 +88,8 @@ l2p_BANK_VIEWS := $(BUILD_DIR)/l2p_bank/l2p_bank.lef $(BUILD_DIR)/l2p_bank/l2p_b
 	$(BUILD_DIR)/l2p_bank/l2p_bank_tt.lib $(BUILD_DIR)/l2p_bank/l2p_bank_ff.lib
 l2p_COMMON_INPUTS += $(l2p_BANK_VIEWS)
 $(foreach stage,$(FLOW_STAGES),$(BUILD_DIR)/l2p/.inputs/$(stage).sha256): $(l2p_BANK_VIEWS)
+l2p_EXTRA_LEFS := $(BUILD_DIR)/l2p_bank/l2p_bank.lef
+l2p_EXTRA_GDS := $(BUILD_DIR)/l2p_bank/l2p_bank.gds
 
 # stages of both levels
 STAGE_TARGETS := synth floorplan place cts route finish views gds equiv

@@ -17,6 +17,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # open, so that hold repair also covers the shift paths between scan flops.
 if {![info exists ::scan_en_free] || !$::scan_en_free} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # In the layout flow scan_en is left open for hold repair of the shift paths. Its setup
+    # to the scan enables belongs to shift mode, at 5 ns, not to this clock.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # on-chip variation
@@ -57,7 +61,7 @@ set_output_delay {*}$mem -max 500 $axi_outputs
 set_output_delay {*}$mem -min 0 $axi_outputs
 
 # scan ports
-# Chains 0 to 75 shift on clk_core (64 through the banks, 12 in the top) and chains 76 to
+# Chains 0 to 76 shift on clk_core (64 through the banks, 13 in the top) and chains 77 to
 # 79 on clk_mem. Scan ports have no function in this mode but are timed, at 20% of the
 # period outside, so that the flow's timing of the open scan enable stays within reach.
 set core_scan_in [get_ports scan_en]
@@ -65,7 +69,7 @@ set core_scan_out {}
 set mem_scan_in {}
 set mem_scan_out {}
 for {set chain 0} {$chain < 80} {incr chain} {
-    if {$chain < 76} {
+    if {$chain < 77} {
         lappend core_scan_in [get_ports scan_in\[$chain\]]
         lappend core_scan_out [get_ports scan_out\[$chain\]]
     } else {

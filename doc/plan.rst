@@ -124,9 +124,10 @@ of them are kept for cache misses alone, so that lock waits cannot block the
 operations that would release them.
 
 **Scan chains.** A chain holds at most 1,500 flops. A bank has 16 chains
-(24,000 flops of capacity against about 18,000 flops), and the top's own
-logic has 12 chains on clk_core and 4 on clk_mem, so the top has 80 scan
-inputs and outputs.
+(24,000 flops of capacity against 21,705 flops at 16 contexts), and the
+top's own logic has 13 chains on clk_core (about 18,400 flops) and 3 on
+clk_mem, so the top has 80 scan inputs and outputs: 0 to 63 through the
+banks, 64 to 76 on clk_core and 77 to 79 on clk_mem.
 
 Clocks and modes
 ----------------

@@ -1,8 +1,8 @@
 # Holds the last checkpoint of a level to the flow's bars: constrained endpoints, legal
 # macros, connected supplies, routed nets, router DRC and slack. Misses that signoff/pending
 # lists under DESIGN-flow-CHECK are printed but do not fail.
-source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_COMMON)/setup.tcl
 load_design $corners
 read_constraints
 set stage $::env(STAGE)

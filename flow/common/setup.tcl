@@ -39,6 +39,13 @@ proc kit_libs {corner vts} {
     return $files
 }
 
+proc block_masters {} {
+    if {[info exists ::block_masters]} {
+        return $::block_masters
+    }
+    return {}
+}
+
 proc read_views {corners} {
     read_lef $::platform/lef/asap7_tech_1x_201209.lef
     foreach vt $::layout_vts {
@@ -46,6 +53,10 @@ proc read_views {corners} {
     }
     foreach macro $::macro_masters {
         read_lef $::platform/lef/$macro.lef
+    }
+    # hardened blocks, from their own level's results beside this one
+    foreach block [block_masters] {
+        read_lef [file dirname $::results]/$block/$block.lef
     }
 
     if {[llength $corners] > 1} {
@@ -59,6 +70,10 @@ proc read_views {corners} {
         # The SRAM views are typical only and stand for every corner.
         foreach macro $::macro_masters {
             read_liberty {*}$corner_option $::platform/lib/NLDM/$macro.lib
+        }
+        foreach block [block_masters] {
+            set view [dict get {slow ss typical tt fast ff} $corner]
+            read_liberty {*}$corner_option [file dirname $::results]/$block/${block}_$view.lib
         }
     }
 }
