@@ -3,6 +3,7 @@ set layout_vts {RVT LVT SLVT}
 set macro_masters {fakeram7_128x64 fakeram_256x64 fakeregfile_64x64}
 set block_masters {l2p_bank}
 set corners {slow fast}
+set thread_count 3
 
 # The platform bars its x1p and xp cells. DFFHQx4 has no scan twin.
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
@@ -12,30 +13,140 @@ set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 # column (ingress, tables, dispatch) and an east column (egress). The AXI bridge and its
 # eight register files take a band along the north edge. The die is about twice as tall
 # as wide.
-set bank_channel 12.0
-set aspect_ratio 2.0
+# Positions snap to 0.432 um across (sites and M5 tracks) and 2.16 um up (rows and M4
+# tracks), so that every bank lands on the top's pin grid. The channel is the largest
+# multiple of 2.16 um under 12 um.
+set bank_channel 10.8
 set target_utilization 0.62
+set core_margin 2.16
+
+# The columns are set by their wires more than their cells. Near mid-height the west
+# column carries the dispatch outputs to all four banks (4 x 250 wires) and the fill data
+# from the north band (4 x 271) past the 16.7 um wide version tables, beside the ingress
+# and the fill relays (about 4,000 um2 of cells). Near the north band the east column
+# carries the memory, CoW and reply outputs of all four banks (4 x 377 wires) beside the
+# egress. At about 45 usable vertical tracks per um on M3, M5 and M7 each needs some
+# 25 um of wiring over its cells. Columns of 26 and 39 um overflowed at global route.
+set west_column 51.84
+set east_column 41.04
+# 42 um free-list SRAMs and the register files along the north edge, with the AXI bridge,
+# the CoW unit and the core side of the memory path below them.
+set north_band 90.72
+
+# Version tables at mid-height of the west column, flush with the west edge and facing
+# their pins east to the ingress. Between the tables and the bank column, the dispatch
+# and fill wires keep every layer; beside the banks, with tables in the way, they
+# overflowed. Request pins stay off the tables' stretch of the edge.
+set table_masters {fakeram7_128x64}
+set table_orientation MY
+
+# macro row along the north edge, west to east from the bank column's west edge
+set macro_row {
+    {fakeram_256x64 pair}
+    {fakeregfile_64x64 pair}
+    {fakeregfile_64x64 pair}
+    {fakeregfile_64x64 pair}
+    {fakeregfile_64x64 pair}
+}
+set pin_channel 5.4
+set back_gap 1.08
+
+# The halo takes the rows out of the channels between banks, which are too short for taps.
+set macro_halo_x [expr {$pin_channel / 2}]
+set macro_halo_y [expr {$bank_channel / 2}]
+set tap_distance 25
 
 # pins
+# Requests and results take 200 um at mid-height of their edges, since 120 um crowded the
+# router at the pins. Scan pins stay off the span under the bank column, where no layer
+# below M7 is free.
 set pin_edges {
     west  {clk_core rst_core_n req_*}
     east  {rsp_*}
     north {clk_mem rst_mem_n m_axi_*}
     south {scan_*}
 }
+set pin_span 200.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
 
-# routing and power
-# Signals route on M2 to M7. M7 to M9 carry power, and the bumps sit on M9 at a pitch
-# of 40 um for each rail.
-set min_routing_layer M2
-set max_routing_layer M7
-set clock_wire_layer M5
+# power grid
+# M1 and M2 rails and M5 straps feed the top's cells, M7 straps join the banks' M6 straps,
+# and M8 and M9 carry the supply from the bumps. The bumps sit on M9 at a pitch of 40 um
+# for each rail, VDD at x = 20 + 40 k and VSS 20 um east of it, so the M9 straps run
+# through them.
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.3}
+set m7_strap {0.544 1.376 10.8 1.0}
+set m8_strap {1.6 8.4 20.0 2.0}
+set m9_strap {1.6 18.4}
 set bump_pitch 40.0
+set bump_offset 20.0
+set sram_grid_halo [list 2.0 1.08 2.0 2.0]
+
+# The platform gives M8 and M9 no resistance, which stops the power analysis. These are
+# the extraction rules' values, in ohm per square.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Via arrays at the pdngen default break the V6 and V8 spacing rules.
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
 
 # scan
-# Chains 0 to 63 run through the banks, 64 to 75 through the top's clk_core flops and 76
-# to 79 through its clk_mem flops.
+set scan_swap {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1
+    DFFLQNx2 SDFLx2
+    DFFLQNx3 SDFLx3
+}
+set scan_skip {u_core_reset.* u_mem_reset.*}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set synchronizer_first_stage {*.stage1*}
+
+# Chains 0 to 63 run through the banks as the RTL connects them. The top's own flops
+# follow on chains of their clock only: clk_core from scan port 64 on, clk_mem after it.
+# The top has 18,438 scan flops on clk_core, over the 18,000 that 12 chains hold, so
+# clk_core takes 13 chains and clk_mem (1,030 flops) the last 3.
 set bank_chains 64
-set core_chains 12
-set mem_chains 4
+set core_chains 13
+set mem_chains 3
 set max_chain_length 1500
+set scan_stripe 10.0
+
+# placement
+set place_density 0.50
+# Wires from the bank column to the north band and to the scan ports run 300 to 600 um.
+# Repeaters at most every 200 um keep their slew within the repair's reach.
+set max_wire_length 200
+
+# clock tree
+set clock_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set cts_macro_buffer BUFx12f_ASAP7_75t_R
+set cts_max_skew 30
+
+# repair
+set setup_margin 0
+set hold_margin 0
+
+# routing
+# Signals route on M2 to M7 and take M1 only for pin access. M8 and M9 carry power alone.
+# The adjustment is below the bank's, because at 0.25 and 0.15 the repair buffers along
+# the columns left a few dozen gcells overflowing at global route.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.10
+
+# finishing
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
