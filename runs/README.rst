@@ -31,3 +31,14 @@ one.
      - 
      - 19,386 at 16
      - 001-bank-sizing.rst
+   * - 002
+     - l2p_bank
+     - 51b30fd
+     - route
+     - 0.008
+     - 0
+     - 0.008 (FF)
+     - 
+     - 
+     - 
+     - 002-bank-first-route.rst
