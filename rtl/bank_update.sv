@@ -161,7 +161,7 @@ module bank_update
   logic [1:0] source;
   logic [EW-1:0] current_entry;
   upd_t op;
-  logic [31:0] flush_tag_word;
+  logic [1:0] flush_way_state [2];
   logic [63:0] flush_line [2];
   logic [EW-1:0] park_index;
   logic [1:0] flush_line_lane;
@@ -224,21 +224,35 @@ module bank_update
   logic lock_free_found;
   logic [3:0] lock_free_index;
   logic [LOCKS-1:0] lock_match_now;
-  logic lock_queue_now;
   logic lock_free_found_now;
   logic [3:0] lock_free_index_now;
   logic victim_way;
   logic victim_dirty;
 
+  // the tags are compared as they leave the macro, so that the decision starts from registers
+  logic [1:0] read_hit;
+  logic [1:0] read_pending;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      way_tag[w] = tag_rdata[16*w+2 +: 14];
+      read_hit[w] = tag_rdata[16*w+1] && (way_tag[w] == line_tag);
+      read_pending[w] = (tag_rdata[16*w +: 2] == TAG_PENDING) && (way_tag[w] == line_tag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == U_LATCH) begin
+      hit <= read_hit;
+      pending <= read_pending;
+      way_state[0] <= tag_rdata[1:0];
+      way_state[1] <= tag_rdata[17:16];
+    end
+  end
+
   always_comb begin
     set = op.pen[11:4];
     line_tag = op.pen[25:12];
-    for (int w = 0; w < 2; w++) begin
-      way_tag[w] = tag_word[16*w+2 +: 14];
-      way_state[w] = tag_word[16*w +: 2];
-      hit[w] = way_state[w][1] && (way_tag[w] == line_tag);
-      pending[w] = (way_state[w] == TAG_PENDING) && (way_tag[w] == line_tag);
-    end
     hit_way = hit[1];
     line = hit_way ? way_line[1] : way_line[0];
     count = line[16*op.pen[1:0] +: 16];
@@ -253,14 +267,6 @@ module bank_update
       end
     end
 
-    // a new lock request queues behind parked requests for the same extent
-    lock_queue_now = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (entry_valid[e] && entry_wait[e] == W_LOCK && entry_op[e].pen == op.pen) begin
-        lock_queue_now = 1'b1;
-      end
-    end
-
     new_count = count;
     case (op.kind)
       UPD_SET_ONE: new_count = 16'd1;
@@ -269,8 +275,6 @@ module bank_update
     endcase
     new_line = line;
     new_line[16*op.pen[1:0] +: 16] = new_count;
-
-    victim_dirty = (way_state[victim_way] == TAG_DIRTY);
   end
 
   // victim and its line address, taken while the tags are latched
@@ -296,6 +300,7 @@ module bank_update
   always_ff @(posedge clk) begin
     if (state == U_LATCH) begin
       victim_way <= read_victim;
+      victim_dirty <= (read_state[read_victim] == TAG_DIRTY);
       victim_line_address <= read_victim ? base_count + (ADDR_W-5)'({tag_rdata[31:18], set})
                                          : base_count + (ADDR_W-5)'({tag_rdata[15:2], set});
     end
@@ -363,27 +368,33 @@ module bank_update
   end
 
   // oldest lock waiter on the released extent
+  logic [ENTRIES-1:0] waiter_now;
   logic [ENTRIES-1:0] waiter;
   logic [ENTRIES-1:0] oldest_waiter;
   logic [ENTRIES-1:0] oldest_waiter_now;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      waiter[e] = entry_valid[e] && entry_wait[e] == W_LOCK && entry_op[e].pen == op.pen;
+      waiter_now[e] = entry_valid[e] && entry_wait[e] == W_LOCK && entry_op[e].pen == op.pen;
     end
     for (int e = 0; e < ENTRIES; e++) begin
       oldest_waiter_now[e] = waiter[e] && !(|(waiter & entry_older[e]));
     end
   end
 
-  // entries and locks change only in the decision cycle, so they are compared one cycle ahead
+  // Entries and locks change only in the decision cycle, so the extent compares are taken in the
+  // read cycle and the choices that follow from them in the latch cycle.
   always_ff @(posedge clk) begin
+    if (state == U_READ) begin
+      lock_match <= lock_match_now;
+      waiter <= waiter_now;
+    end
     if (state == U_LATCH) begin
       free_found <= free_found_now;
       free_index <= free_index_now;
       free_count <= free_count_now;
-      lock_match <= lock_match_now;
-      lock_queue <= lock_queue_now;
+      // a new lock request queues behind parked requests for the same extent
+      lock_queue <= |waiter;
       lock_free_found <= lock_free_found_now;
       lock_free_index <= lock_free_index_now;
       oldest_waiter <= oldest_waiter_now;
@@ -450,15 +461,16 @@ module bank_update
   // writeback of victims and flushed lines
   logic flush_push_way;
   logic flush_push;
+  logic [ADDR_W-6:0] flush_line_address [2];
 
   assign flush_push_way = (state == U_FLUSH_WAY1);
-  assign flush_push = ((state == U_FLUSH_WAY0 && flush_tag_word[1:0] == TAG_DIRTY)
-                       || (state == U_FLUSH_WAY1 && flush_tag_word[17:16] == TAG_DIRTY)) && wb_ok;
+  assign flush_push = ((state == U_FLUSH_WAY0 && flush_way_state[0] == TAG_DIRTY)
+                       || (state == U_FLUSH_WAY1 && flush_way_state[1] == TAG_DIRTY)) && wb_ok;
 
   always_comb begin
     logic [63:0] victim_line;
     if (flush_push) begin
-      wb_push_line = base_count + (ADDR_W-5)'({flush_tag_word[16*flush_push_way+2 +: 14], flush_set});
+      wb_push_line = flush_line_address[flush_push_way];
       victim_line = flush_line[flush_push_way];
       wb_push_lane = flush_line_lane;
     end else begin
@@ -695,20 +707,23 @@ module bank_update
         U_FLUSH_READ: state <= U_FLUSH_LOOK;
 
         U_FLUSH_LOOK: begin
-          flush_tag_word <= tag_rdata;
+          flush_way_state[0] <= tag_rdata[1:0];
+          flush_way_state[1] <= tag_rdata[17:16];
+          flush_line_address[0] <= base_count + (ADDR_W-5)'({tag_rdata[15:2], flush_set});
+          flush_line_address[1] <= base_count + (ADDR_W-5)'({tag_rdata[31:18], flush_set});
           flush_line[0] <= data_rdata[0];
           flush_line[1] <= data_rdata[1];
           state <= U_FLUSH_WAY0;
         end
 
         U_FLUSH_WAY0: begin
-          if (flush_tag_word[1:0] != TAG_DIRTY || wb_ok) begin
+          if (flush_way_state[0] != TAG_DIRTY || wb_ok) begin
             state <= U_FLUSH_WAY1;
           end
         end
 
         U_FLUSH_WAY1: begin
-          if (flush_tag_word[17:16] != TAG_DIRTY || wb_ok) begin
+          if (flush_way_state[1] != TAG_DIRTY || wb_ok) begin
             state <= U_FLUSH_CLEAR;
           end
         end

@@ -245,7 +245,7 @@ module bank_walk
   logic [1:0] b_hit;
   logic [1:0] b_pending;
   logic [1:0] b_tag_state [2];
-  logic [ADDR_W-6:0] b_victim_line [2];
+  logic [NODE_W-1:0] b_victim_node [2];
   logic b_lru;
   logic [LINE_W-1:0] b_data [2];
   logic [LBA_W-1:0] b_lba;
@@ -767,7 +767,7 @@ module bank_walk
       b_next_root_valid <= a_next_root_valid;
       for (int w = 0; w < 2; w++) begin
         b_tag_state[w] <= a_read ? a_tag_state[w] : TAG_INVALID;
-        b_victim_line[w] <= base_node + (ADDR_W-5)'(a_tag_node[w]);
+        b_victim_node[w] <= a_tag_node[w];
       end
     end
   end
@@ -784,7 +784,8 @@ module bank_walk
 
   // writeback of victims and flushed lines
   assign wb_push = (outcome == O_MISS && victim_dirty) || flush_push;
-  assign wb_push_line = flush_push ? b_victim_line[flush_push_way] : b_victim_line[victim_way];
+  // the victim address is added after the tag register, not behind the macro output
+  assign wb_push_line = base_node + (ADDR_W-5)'(flush_push ? b_victim_node[flush_push_way] : b_victim_node[victim_way]);
   assign wb_push_data = flush_push ? b_data[flush_push_way] : b_data[victim_way];
 
   always_ff @(posedge clk) begin

@@ -56,6 +56,9 @@ module bank_writeback
   logic [ENTRIES-1:0] send;
   logic [ENTRIES-1:0] acked;
   logic [ENTRIES-1:0] serve;
+  logic [ENTRIES-1:0] newest;
+  logic [ENTRIES-1:0] hold;
+  logic [EW-1:0] hold_index [ENTRIES];
   logic [ENTRIES-1:0] lane_only;
   logic [1:0] lane [ENTRIES];
   logic [ADDR_W-6:0] line [ENTRIES];
@@ -113,7 +116,33 @@ module bank_writeback
     );
   end
 
-  // refill address and buffer match
+  // earlier write of the pushed block
+  // A block pushed again while its earlier write has no response waits for that response,
+  // because AXI4 can complete two writes to one address in either order.
+  logic [ENTRIES-1:0] outstanding;
+  logic [ENTRIES-1:0] node_before;
+  logic [ENTRIES-1:0] count_before;
+  logic [EW-1:0] node_before_index;
+  logic [EW-1:0] count_before_index;
+
+  always_comb begin
+    node_before_index = '0;
+    count_before_index = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      outstanding[e] = valid[e] && !acked[e] && newest[e]
+                       && !(fill_write_ack && fill_tag[EW-1:0] == EW'(e));
+      node_before[e] = outstanding[e] && (line[e] == node_push_line);
+      count_before[e] = outstanding[e] && (line[e] == count_push_line);
+      if (node_before[e]) begin
+        node_before_index = EW'(e);
+      end
+      if (count_before[e]) begin
+        count_before_index = EW'(e);
+      end
+    end
+  end
+
+  // refill address
   logic refill_valid;
   logic refill_count;
   logic [MEM_TAG_W-1:0] refill_tag;
@@ -121,46 +150,61 @@ module bank_writeback
   logic [1:0] refill_lane;
   logic refill_prefer_count;
   logic [ENTRIES-1:0] refill_match;
-  logic refill_hit;
-  logic refill_send;
-  logic refill_done;
+  logic refill_move;
 
-  assign node_refill_accept = node_refill_valid && (!refill_valid || refill_done)
+  // buffer match, one cycle after the address
+  logic check_valid;
+  logic [MEM_TAG_W-1:0] check_tag;
+  logic [ADDR_W-6:0] check_line;
+  logic [1:0] check_lane;
+  logic [ENTRIES-1:0] check_match;
+  logic [ENTRIES-1:0] check_hit_vector;
+  logic check_hit;
+  logic check_send;
+  logic check_done;
+
+  assign check_hit_vector = check_match & ~acked;
+  assign check_hit = check_valid && (|check_hit_vector);
+  assign check_done = check_hit || check_send;
+  assign refill_move = refill_valid && (!check_valid || check_done);
+
+  assign node_refill_accept = node_refill_valid && (!refill_valid || refill_move)
                               && !(count_refill_valid && refill_prefer_count);
-  assign count_refill_accept = count_refill_valid && (!refill_valid || refill_done) && !node_refill_accept;
+  assign count_refill_accept = count_refill_valid && (!refill_valid || refill_move) && !node_refill_accept;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      refill_match[e] = valid[e] && !acked[e] && (line[e] == refill_line) && (lane_only[e] == refill_count)
-                        && (!refill_count || lane[e] == refill_lane);
+      refill_match[e] = valid[e] && !acked[e] && newest[e] && (line[e] == refill_line)
+                        && (lane_only[e] == refill_count) && (!refill_count || lane[e] == refill_lane);
     end
-    refill_hit = refill_valid && (|refill_match);
   end
 
   // memory requests
   logic [MEM_CREDITS_W-1:0] mem_credits;
+  logic [ENTRIES-1:0] send_ready;
   logic send_found;
   logic [EW-1:0] send_index;
   logic write_send;
 
   always_comb begin
-    send_found = |send;
+    send_ready = send & ~hold;
+    send_found = |send_ready;
     send_index = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (send[e]) begin
+      if (send_ready[e]) begin
         send_index = EW'(e);
       end
     end
   end
 
-  assign refill_send = refill_valid && !refill_hit && (mem_credits != '0);
-  assign refill_done = refill_hit || refill_send;
-  assign write_send = send_found && !refill_send && (mem_credits != '0);
+  assign check_send = check_valid && !check_hit && (mem_credits != '0);
+  assign write_send = send_found && !check_send && (mem_credits != '0);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       refill_valid <= 1'b0;
       refill_prefer_count <= 1'b0;
+      check_valid <= 1'b0;
       mem_credits <= MEM_CREDITS_W'(MEM_CREDITS);
       mem_valid <= 1'b0;
     end else begin
@@ -178,21 +222,38 @@ module bank_writeback
         refill_line <= base_count + (ADDR_W-5)'(count_refill_pen[PEN_W-1:4]);
         refill_lane <= count_refill_pen[3:2];
         refill_prefer_count <= 1'b0;
-      end else if (refill_done) begin
+      end else if (refill_move) begin
         refill_valid <= 1'b0;
       end
-      mem_credits <= mem_credits + MEM_CREDITS_W'(mem_credit) - MEM_CREDITS_W'(refill_send || write_send);
-      mem_valid <= refill_send || write_send;
+      if (refill_move) begin
+        check_valid <= 1'b1;
+      end else if (check_done) begin
+        check_valid <= 1'b0;
+      end
+      mem_credits <= mem_credits + MEM_CREDITS_W'(mem_credit) - MEM_CREDITS_W'(check_send || write_send);
+      mem_valid <= check_send || write_send;
+    end
+  end
+
+  // a matched entry whose write completes is read from memory instead
+  always_ff @(posedge clk) begin
+    if (refill_move) begin
+      check_tag <= refill_tag;
+      check_line <= refill_line;
+      check_lane <= refill_lane;
+      check_match <= refill_match;
+    end else begin
+      check_match <= check_match & ~acked;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refill_send) begin
+    if (check_send) begin
       mem_data.write <= 1'b0;
       mem_data.lane_only <= 1'b0;
-      mem_data.lane <= refill_lane;
-      mem_data.tag <= refill_tag;
-      mem_data.line <= refill_line;
+      mem_data.lane <= check_lane;
+      mem_data.tag <= check_tag;
+      mem_data.line <= check_line;
       mem_wdata <= '0;
     end else begin
       mem_data.write <= 1'b1;
@@ -245,6 +306,8 @@ module bank_writeback
       send <= '0;
       acked <= '0;
       serve <= '0;
+      newest <= '0;
+      hold <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (load_node[e] || load_count[e]) begin
@@ -252,6 +315,9 @@ module bank_writeback
           send[e] <= 1'b1;
           acked[e] <= 1'b0;
           serve[e] <= 1'b0;
+          newest[e] <= 1'b1;
+          hold[e] <= load_count[e] ? (|count_before) : (|node_before);
+          hold_index[e] <= load_count[e] ? count_before_index : node_before_index;
           lane_only[e] <= load_count[e];
           lane[e] <= load_count[e] ? count_push_lane : 2'b00;
           line[e] <= load_count[e] ? count_push_line : node_push_line;
@@ -262,9 +328,15 @@ module bank_writeback
           if (fill_write_ack && fill_tag[EW-1:0] == EW'(e) && valid[e]) begin
             acked[e] <= 1'b1;
           end
-          if (refill_hit && refill_match[e]) begin
+          if (fill_write_ack && fill_tag[EW-1:0] == hold_index[e]) begin
+            hold[e] <= 1'b0;
+          end
+          if ((node_push && node_before[e]) || (count_push && count_before[e])) begin
+            newest[e] <= 1'b0;
+          end
+          if (check_hit && check_hit_vector[e]) begin
             serve[e] <= 1'b1;
-            serve_tag[e] <= refill_tag;
+            serve_tag[e] <= check_tag;
           end
           if (serve_go && serve_index == EW'(e)) begin
             serve[e] <= 1'b0;
