@@ -57,7 +57,8 @@ $(1)-flow-checks:
 $(1)-early: $$(BUILD_DIR)/$(1)/synth/$(1).v
 	$$(if $$(wildcard $$(BUILD_DIR)/$(1)/place.odb),$$($(1)_ENV) INPUT_DB=$$(BUILD_DIR)/$(1)/place.odb \
 		OUTPUT_DEF=$$(BUILD_DIR)/$(1)/place.def $$(PNR) scripts/write_def.tcl > $$(BUILD_DIR)/$(1)/logs/place_def.log 2>&1)
-	signoff run signoff/$(1).toml --early $$(or $$(wildcard $$(BUILD_DIR)/$(1)/place.def),$$<)
+	if [ -f $$(BUILD_DIR)/$(1)/place.def ]; then signoff run signoff/$(1).toml --early $$(BUILD_DIR)/$(1)/place.def; \
+		else signoff run signoff/$(1).toml --early $$<; fi
 
 # floorplan and scan targets of the placed design and the flow's settings
 $(1)-targets:

@@ -235,6 +235,7 @@ module l2p
   logic cow_accept;
   logic [NS_W-1:0] cow_accept_ns;
   logic [BANKS-1:0] bank_flush_done;
+  logic engine_held;
   logic result_valid;
   logic [95:0] result_data;
   logic result_credit;
@@ -269,6 +270,7 @@ module l2p
     .cow_accept(cow_accept),
     .cow_accept_ns(cow_accept_ns),
     .bank_flush_done(bank_flush_done),
+    .held(engine_held),
     .result_valid(result_valid),
     .result_data(result_data),
     .result_credit(result_credit)
@@ -354,6 +356,7 @@ module l2p
     .cow_push_pen(cow_push_pen),
     .cow_push_ready(cow_push_ready),
     .cow_idle(cow_idle),
+    .hold(engine_held),
     .base_free(base_free),
     .depth_write(depth_write),
     .depth_value(depth_value),

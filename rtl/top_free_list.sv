@@ -17,6 +17,7 @@ module top_free_list
   input  logic [PEN_W-1:0] cow_push_pen,
   output logic cow_push_ready,
   input  logic cow_idle,
+  input  logic hold,
 
   input  logic [ADDR_W-6:0] base_free,
   input  logic depth_write,
@@ -74,17 +75,23 @@ module top_free_list
   logic [10:0] free_total;
 
   assign free_total = {ring_rows, 2'b00} + 11'(assembly_count) + 11'(prefetch_count) + (read_in_flight ? 11'd4 : 11'd0);
-  assign free_empty = (free_total == 11'd0);
+
+  // the stack counts too, with a block on its way in either direction
+  assign free_empty = (free_total == 11'd0) && (depth == '0) && (spill_count == '0) && (refill_count == '0);
 
   // prefetch ring, popped at its head and filled at its tail
+  logic spilling;
   logic spill_take;
   logic pop;
   logic [2:0] prefetch_head;
   logic [2:0] prefetch_tail;
 
-  assign reserve_valid = (prefetch_count != '0);
+  // A spill collects its block ahead of any reservation. Reservations alone could drain the
+  // ring while a part-filled block waits, and those extents would then be in neither.
+  assign spilling = (mem_state == MEM_COLLECT) || (mem_state == MEM_REST);
+  assign reserve_valid = (prefetch_count != '0) && !spilling;
   assign reserve_pen = prefetch[prefetch_head];
-  assign spill_take = (mem_state == MEM_COLLECT || mem_state == MEM_REST) && !reserve_take && prefetch_count != '0 && spill_count != 4'd8;
+  assign spill_take = spilling && prefetch_count != '0 && spill_count != 4'd8;
   assign pop = reserve_take || spill_take;
 
   // ring access, a full assembly row is written ahead of any read
@@ -282,9 +289,6 @@ module top_free_list
       if (flush_start) begin
         flush_mode <= 1'b1;
       end
-      if (depth_write) begin
-        depth <= depth_value;
-      end
       if (spill_take) begin
         spill_count <= spill_count + 1'b1;
       end
@@ -298,7 +302,7 @@ module top_free_list
             mem_state <= (free_total >= 11'd8) ? MEM_COLLECT : MEM_REST;
           end else if (free_total > 11'(SPILL_ABOVE)) begin
             mem_state <= MEM_COLLECT;
-          end else if (free_total < 11'(REFILL_BELOW) && depth != '0) begin
+          end else if (free_total < 11'(REFILL_BELOW) && depth != '0 && !hold) begin
             mem_state <= MEM_READ_REQ;
           end
         end
@@ -356,6 +360,11 @@ module top_free_list
         if (mem_state == MEM_WRITE_WAIT || mem_state == MEM_READ_WAIT || mem_state == MEM_STATE_WAIT) begin
           mem_state <= mem_state_t'(mem_state - 1'b1);
         end
+      end
+
+      // a depth from the host wins over a block in flight, because it stands for the whole stack
+      if (depth_write) begin
+        depth <= depth_value;
       end
     end
   end

@@ -40,6 +40,7 @@ module top_ingress
   output logic [NS_W-1:0] cow_accept_ns,
 
   input  logic [BANKS-1:0] bank_flush_done,
+  output logic held,
 
   output logic result_valid,
   output logic [95:0] result_data,
@@ -73,7 +74,6 @@ module top_ingress
   logic [15:0] ns_valid;
   logic [VER_W-1:0] ns_version [16];
 
-  logic held;
   flush_state_t flush_state;
   logic [BANKS-1:0] banks_flushed;
   logic [TAG_W-1:0] flush_tag;
@@ -222,7 +222,7 @@ module top_ingress
 
   assign advance = head_valid && !flush_result_now && !apply_valid && op_go;
 
-  assign push_valid = head_valid && is_free_push && !flushing && slot_ok && !flush_result_now;
+  assign push_valid = advance && is_free_push;
   assign push_pen = head_data[PEN_W-1:0];
   assign reserve_take = advance && is_cow && dispatch_work;
   assign cow_accept = reserve_take;
