@@ -356,7 +356,9 @@ in map memory. FREE_PUSH adds one PEN (host software fills the list this way
 or through the free stack). The engine takes one PEN for each accepted COW and
 returns PENs as stated above. When the ring holds more than 768 PENs it
 writes a block of eight to the top of the free stack, and when it holds fewer
-than 256 and the stack is not empty it reads the top block back. Which free
+than 256 and the stack is not empty it reads the top block back. While the
+engine is held it reads no block back, so a depth written with SET_BASE
+select 3 is the only record of the stack. Which free
 PEN a COW receives is not specified, only that it is free: not held by any
 map entry and not reserved by another COW.
 
