@@ -7,6 +7,18 @@ load_design $corners
 read_constraints
 set stage $::env(STAGE)
 
+# parasitics of the stage: the flow's own extraction once routed, else an estimate
+if {$stage in {route finish}} {
+    set spef [expr {$stage eq "route" ? "route.spef" : "$design.spef"}]
+    foreach corner $corners {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$spef
+    }
+} elseif {$stage eq "grt"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
 set pending {}
 foreach line [split [read [open signoff/pending]] \n] {
     lappend pending [lindex $line 0]
