@@ -38,7 +38,18 @@ one.
      - 0.008
      - 0
      - 0.008 (FF)
-     - 
-     - 
+     - none short of tracks
+     - 0
      - 
      - 002-bank-first-route.rst
+   * - 003
+     - l2p
+     - 1d19c1b
+     - route
+     - -0.262
+     - -101.6
+     - 0.011 (FF)
+     - 3 tracks at grt
+     - 0
+     - 
+     - 003-top-first-route.rst

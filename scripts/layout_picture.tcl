@@ -12,10 +12,14 @@ foreach lef $::env(EXTRA_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-# One pixel is about a fifth of a micron, so that both levels come out near 1,000 pixels wide.
+# 1,200 pixels across unless IMAGE_WIDTH says otherwise
+set pixels 1200
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set pixels $::env(IMAGE_WIDTH)
+}
 set die [[ord::get_db_block] getDieArea]
 set width [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 # supply straps hide the cells
-save_image -resolution [expr {$width / 1200.0}] \
+save_image -resolution [expr {$width / double($pixels)}] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(IMAGE_FILE)
