@@ -56,7 +56,11 @@ module l2p
 );
   /* verilator lint_on UNUSEDSIGNAL */
 
-  localparam int RELAY_STAGES = 1;
+  // The channels from the banks into the north band take two stages, because the lower banks are too
+  // far away for one. A credit loop is then about five cycles for four credits, which still carries
+  // several times the message rate of these channels.
+  localparam int NORTH_RELAY_STAGES = 2;
+  localparam int FILL_RELAY_STAGES = 1;
 
   // resets
   logic core_sync_n;
@@ -181,7 +185,7 @@ module l2p
   logic [LINE_W-1:0] core_fill_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_relay
-    top_relay #(.STAGES(RELAY_STAGES), .CONTROL_W(1), .DATA_W(COW_W)) u_cow_relay (
+    top_relay #(.STAGES(NORTH_RELAY_STAGES), .CONTROL_W(1), .DATA_W(COW_W)) u_cow_relay (
       .clk(clk_core),
       .rst_n(north_rst_n),
       .in_control(cow_valid[b]),
@@ -190,7 +194,7 @@ module l2p
       .out_data(cow_relay_data[b])
     );
 
-    top_relay #(.STAGES(RELAY_STAGES), .CONTROL_W(1), .DATA_W(REP_OUT_W)) u_rep_relay (
+    top_relay #(.STAGES(NORTH_RELAY_STAGES), .CONTROL_W(1), .DATA_W(REP_OUT_W)) u_rep_relay (
       .clk(clk_core),
       .rst_n(north_rst_n),
       .in_control(rep_valid[b]),
@@ -199,7 +203,7 @@ module l2p
       .out_data(rep_relay_data[b])
     );
 
-    top_relay #(.STAGES(RELAY_STAGES), .CONTROL_W(1), .DATA_W(MEM_W + LINE_W)) u_mem_relay (
+    top_relay #(.STAGES(NORTH_RELAY_STAGES), .CONTROL_W(1), .DATA_W(MEM_W + LINE_W)) u_mem_relay (
       .clk(clk_core),
       .rst_n(north_rst_n),
       .in_control(mem_valid[b]),
@@ -208,7 +212,7 @@ module l2p
       .out_data({mem_relay_data[b], mem_relay_wdata[b]})
     );
 
-    top_relay #(.STAGES(RELAY_STAGES), .CONTROL_W(3), .DATA_W(MEM_TAG_W + LINE_W)) u_fill_relay (
+    top_relay #(.STAGES(FILL_RELAY_STAGES), .CONTROL_W(3), .DATA_W(MEM_TAG_W + LINE_W)) u_fill_relay (
       .clk(clk_core),
       .rst_n(west_rst_n),
       .in_control({core_restart, core_fill_valid[b], core_fill_write_ack[b]}),
@@ -387,7 +391,7 @@ module l2p
   logic [LINE_W-1:0] read_data_rdata;
   logic read_data_pop;
 
-  top_mem_core #(.RESTART_WINDOW(2 * RELAY_STAGES + 2)) u_mem_core (
+  top_mem_core #(.RESTART_WINDOW(FILL_RELAY_STAGES + NORTH_RELAY_STAGES + 2)) u_mem_core (
     .clk(clk_core),
     .rst_n(north_rst_n),
     .scan_en(scan_en),

@@ -255,6 +255,25 @@ module top_cow
     end
   end
 
+  // completions from the egress
+  // The completion crosses the die from the east column, so it is registered here. A decrement one
+  // cycle late only holds a namespace busy for one more cycle. The accept pulse is not registered,
+  // because the ingress reads busy in the cycle after it.
+  logic late_done_valid;
+  logic [NS_W-1:0] late_done_ns;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_done_valid <= 1'b0;
+    end else begin
+      late_done_valid <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_done_ns <= done_ns;
+  end
+
   // copy-on-write writes in flight, per namespace
   for (genvar n = 0; n < 16; n++) begin : g_in_flight
     logic [7:0] count;
@@ -262,7 +281,7 @@ module top_cow
     logic down;
 
     assign up = accept_valid && accept_ns == NS_W'(n);
-    assign down = done_valid && done_ns == NS_W'(n);
+    assign down = late_done_valid && late_done_ns == NS_W'(n);
 
     // both arms are ready before the late accept pulse selects one
     always_ff @(posedge clk) begin

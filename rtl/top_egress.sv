@@ -47,6 +47,24 @@ module top_egress
   assign leave_source = out_source;
   assign out_free = (out_count != 2'd2);
 
+  // bank result stage
+  // It captures the bank outputs with no logic in front, because the wire from the lowest bank takes
+  // the whole cycle. The data loads in every cycle to keep the valid bit off 96 enables.
+  logic [BANKS-1:0] stage_valid;
+  logic [95:0] stage_data [BANKS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= host_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_data <= host_data;
+  end
+
   // bank results, queued only when they cannot go straight to the result register
   logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] grant;
@@ -60,8 +78,8 @@ module top_egress
     logic bypass;
     logic [$clog2(HOST_CREDITS+1)-1:0] count_unused;
 
-    assign is_flush[b] = host_data[b][91:88] == OP_FLUSH;
-    assign incoming = host_valid[b] && !is_flush[b];
+    assign is_flush[b] = stage_data[b][91:88] == OP_FLUSH;
+    assign incoming = stage_valid[b] && !is_flush[b];
     assign bypass = !queue_valid[b] && incoming && grant[b] && out_free;
 
     top_queue #(.DEPTH(HOST_CREDITS), .WIDTH(96)) u_queue (
@@ -69,7 +87,7 @@ module top_egress
       .rst_n(rst_n),
       .scan_en(scan_en),
       .push(incoming && !bypass),
-      .push_data(host_data[b]),
+      .push_data(stage_data[b]),
       .pop(queue_valid[b] && grant[b] && out_free),
       .head_valid(queue_valid[b]),
       .head_data(queue_head[b]),
@@ -77,7 +95,7 @@ module top_egress
     );
 
     assign request[b] = queue_valid[b] || incoming;
-    assign candidate[b] = queue_valid[b] ? queue_head[b] : host_data[b];
+    assign candidate[b] = queue_valid[b] ? queue_head[b] : stage_data[b];
   end
 
   // own results of the ingress
@@ -167,7 +185,7 @@ module top_egress
     logic [3:0] pending;
     logic [3:0] total;
 
-    assign total = pending + ((left && left_source == 3'(b)) ? 4'd1 : 4'd0) + ((host_valid[b] && is_flush[b]) ? 4'd1 : 4'd0);
+    assign total = pending + ((left && left_source == 3'(b)) ? 4'd1 : 4'd0) + ((stage_valid[b] && is_flush[b]) ? 4'd1 : 4'd0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -192,7 +210,7 @@ module top_egress
       cow_done <= 1'b0;
     end else begin
       left <= leave;
-      flush_done <= host_valid & is_flush;
+      flush_done <= stage_valid & is_flush;
       result_credit <= top_valid && grant[BANKS] && out_free;
       cow_done <= load && chosen_source != 3'(BANKS) && chosen[91:88] == OP_COW;
     end
