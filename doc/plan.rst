@@ -89,12 +89,18 @@ Cycle numbers count clk_core cycles after the request transfer at the port.
    * - 9
      - bank result register at the east edge
    * - 10
+     - egress input register, after the wire along the east column
+   * - 11
      - result merge and egress register, rsp_valid
-   * - 11, 12
-     - reserve for relay stages
+   * - 12
+     - reserve
 
-A two-probe hit presents its result in cycle 10 and a one-probe hit in cycle
-8, against the specification's 12. The SRAM read and the tag compare share
+The first routed top showed that a bank result cannot cross to the egress
+and through the merge in one cycle, so the relay register that the reserve
+allowed for is in cycle 10. By this table a two-probe hit presents its result
+in cycle 11. The testbench measures 12 cycles (test=latency), one more than
+the table, and the stage that adds it has not been located yet, so the
+reserve is used up. The SRAM read and the tag compare share
 cycle 5, and the 4 x 64-bit key compare with the way select and the next set
 index share cycle 6, so each of these must fit one period with the SRAM's
 clock-to-output at SS.
