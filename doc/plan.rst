@@ -165,10 +165,12 @@ of a synchronizer.
 Floorplan
 ---------
 
-**Bank.** The outline is set from the synthesized cell area plus about 15%
-for scan, the clock tree and repair, so that the routed partition is at 62%
-utilization. With about 68,000 cells and its nine macros (8,124 um2) a bank
-comes to about 250 x 125 um. The macros stand in one row along the north
+**Bank.** The outline is set from the synthesized cell area A as (g A +
+8,124 um2 of SRAM) / 0.62, twice as wide as tall, so that the routed
+partition is at 62% utilization. The plan started from g = 1.15 and about
+250 x 125 um. On the first routed bank the scan flops, the clock tree, hold
+buffers and repair added 29% to the cell area, so g is 1.30, and at 16 walk
+contexts the bank is 274.3 x 138.2 um (run 002). The macros stand in one row along the north
 edge in mirrored pairs that share pin channels: node tags, node data for way
 0 and way 1, then the count tag and count data. The band below the row is
 about 35 um tall and cannot hold the context flops, so the contexts and the
@@ -177,7 +179,10 @@ pins, and the compare, update and result logic the east end, where results
 leave. Every input is on the west edge and every output on the east edge.
 Signals route on M1 to M6.
 
-**Top.** About 310 x 620 um, twice as tall as wide. The four banks stand in
+**Top.** Planned at about 310 x 620 um, twice as tall as wide. With the
+routed bank's outline, a 52 um west column and a 41 um east column (sized by
+the wires that pass the tables and the egress) and a 91 um north band, the
+top is 371.5 x 680.4 um (run 003). The four banks stand in
 one column with plain channels of at most 12 um. A west column holds the
 ingress, the namespace and version tables at mid-height and the dispatch and
 fill relays. An east column holds the result relays and the egress at
