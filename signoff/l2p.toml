@@ -99,52 +99,73 @@ from = ["u_*_fifo.g_macro*.u_regfile.u_macro"]
 reason = "FIFO words, read only behind the synchronized write pointer, which passes a word only after its write"
 
 # Bumps on M9 at a 40 um pitch for each rail, with the two rails 20 um apart, over the
-# whole die and so over the bank column.
+# whole die and so over the bank column. The sources are written by scripts/bump_sites.py
+# from the die size and the bump grid of flow/top/settings.tcl.
 [power]
 mode = "func"
 sources.VDD = [
     ["M9", 20.0, 20.0], ["M9", 60.0, 20.0], ["M9", 100.0, 20.0], ["M9", 140.0, 20.0], ["M9", 180.0, 20.0],
-    ["M9", 220.0, 20.0], ["M9", 260.0, 20.0], ["M9", 20.0, 60.0], ["M9", 60.0, 60.0], ["M9", 100.0, 60.0],
-    ["M9", 140.0, 60.0], ["M9", 180.0, 60.0], ["M9", 220.0, 60.0], ["M9", 260.0, 60.0], ["M9", 20.0, 100.0],
-    ["M9", 60.0, 100.0], ["M9", 100.0, 100.0], ["M9", 140.0, 100.0], ["M9", 180.0, 100.0], ["M9", 220.0, 100.0],
-    ["M9", 260.0, 100.0], ["M9", 20.0, 140.0], ["M9", 60.0, 140.0], ["M9", 100.0, 140.0], ["M9", 140.0, 140.0],
-    ["M9", 180.0, 140.0], ["M9", 220.0, 140.0], ["M9", 260.0, 140.0], ["M9", 20.0, 180.0], ["M9", 60.0, 180.0],
-    ["M9", 100.0, 180.0], ["M9", 140.0, 180.0], ["M9", 180.0, 180.0], ["M9", 220.0, 180.0], ["M9", 260.0, 180.0],
+    ["M9", 220.0, 20.0], ["M9", 260.0, 20.0], ["M9", 300.0, 20.0], ["M9", 340.0, 20.0], ["M9", 20.0, 60.0],
+    ["M9", 60.0, 60.0], ["M9", 100.0, 60.0], ["M9", 140.0, 60.0], ["M9", 180.0, 60.0], ["M9", 220.0, 60.0],
+    ["M9", 260.0, 60.0], ["M9", 300.0, 60.0], ["M9", 340.0, 60.0], ["M9", 20.0, 100.0], ["M9", 60.0, 100.0],
+    ["M9", 100.0, 100.0], ["M9", 140.0, 100.0], ["M9", 180.0, 100.0], ["M9", 220.0, 100.0], ["M9", 260.0, 100.0],
+    ["M9", 300.0, 100.0], ["M9", 340.0, 100.0], ["M9", 20.0, 140.0], ["M9", 60.0, 140.0], ["M9", 100.0, 140.0],
+    ["M9", 140.0, 140.0], ["M9", 180.0, 140.0], ["M9", 220.0, 140.0], ["M9", 260.0, 140.0], ["M9", 300.0, 140.0],
+    ["M9", 340.0, 140.0], ["M9", 20.0, 180.0], ["M9", 60.0, 180.0], ["M9", 100.0, 180.0], ["M9", 140.0, 180.0],
+    ["M9", 180.0, 180.0], ["M9", 220.0, 180.0], ["M9", 260.0, 180.0], ["M9", 300.0, 180.0], ["M9", 340.0, 180.0],
     ["M9", 20.0, 220.0], ["M9", 60.0, 220.0], ["M9", 100.0, 220.0], ["M9", 140.0, 220.0], ["M9", 180.0, 220.0],
-    ["M9", 220.0, 220.0], ["M9", 260.0, 220.0], ["M9", 20.0, 260.0], ["M9", 60.0, 260.0], ["M9", 100.0, 260.0],
-    ["M9", 140.0, 260.0], ["M9", 180.0, 260.0], ["M9", 220.0, 260.0], ["M9", 260.0, 260.0], ["M9", 20.0, 300.0],
-    ["M9", 60.0, 300.0], ["M9", 100.0, 300.0], ["M9", 140.0, 300.0], ["M9", 180.0, 300.0], ["M9", 220.0, 300.0],
-    ["M9", 260.0, 300.0], ["M9", 20.0, 340.0], ["M9", 60.0, 340.0], ["M9", 100.0, 340.0], ["M9", 140.0, 340.0],
-    ["M9", 180.0, 340.0], ["M9", 220.0, 340.0], ["M9", 260.0, 340.0], ["M9", 20.0, 380.0], ["M9", 60.0, 380.0],
-    ["M9", 100.0, 380.0], ["M9", 140.0, 380.0], ["M9", 180.0, 380.0], ["M9", 220.0, 380.0], ["M9", 260.0, 380.0],
+    ["M9", 220.0, 220.0], ["M9", 260.0, 220.0], ["M9", 300.0, 220.0], ["M9", 340.0, 220.0], ["M9", 20.0, 260.0],
+    ["M9", 60.0, 260.0], ["M9", 100.0, 260.0], ["M9", 140.0, 260.0], ["M9", 180.0, 260.0], ["M9", 220.0, 260.0],
+    ["M9", 260.0, 260.0], ["M9", 300.0, 260.0], ["M9", 340.0, 260.0], ["M9", 20.0, 300.0], ["M9", 60.0, 300.0],
+    ["M9", 100.0, 300.0], ["M9", 140.0, 300.0], ["M9", 180.0, 300.0], ["M9", 220.0, 300.0], ["M9", 260.0, 300.0],
+    ["M9", 300.0, 300.0], ["M9", 340.0, 300.0], ["M9", 20.0, 340.0], ["M9", 60.0, 340.0], ["M9", 100.0, 340.0],
+    ["M9", 140.0, 340.0], ["M9", 180.0, 340.0], ["M9", 220.0, 340.0], ["M9", 260.0, 340.0], ["M9", 300.0, 340.0],
+    ["M9", 340.0, 340.0], ["M9", 20.0, 380.0], ["M9", 60.0, 380.0], ["M9", 100.0, 380.0], ["M9", 140.0, 380.0],
+    ["M9", 180.0, 380.0], ["M9", 220.0, 380.0], ["M9", 260.0, 380.0], ["M9", 300.0, 380.0], ["M9", 340.0, 380.0],
     ["M9", 20.0, 420.0], ["M9", 60.0, 420.0], ["M9", 100.0, 420.0], ["M9", 140.0, 420.0], ["M9", 180.0, 420.0],
-    ["M9", 220.0, 420.0], ["M9", 260.0, 420.0], ["M9", 20.0, 460.0], ["M9", 60.0, 460.0], ["M9", 100.0, 460.0],
-    ["M9", 140.0, 460.0], ["M9", 180.0, 460.0], ["M9", 220.0, 460.0], ["M9", 260.0, 460.0], ["M9", 20.0, 500.0],
-    ["M9", 60.0, 500.0], ["M9", 100.0, 500.0], ["M9", 140.0, 500.0], ["M9", 180.0, 500.0], ["M9", 220.0, 500.0],
-    ["M9", 260.0, 500.0], ["M9", 20.0, 540.0], ["M9", 60.0, 540.0], ["M9", 100.0, 540.0], ["M9", 140.0, 540.0],
-    ["M9", 180.0, 540.0], ["M9", 220.0, 540.0], ["M9", 260.0, 540.0], ["M9", 20.0, 580.0], ["M9", 60.0, 580.0],
-    ["M9", 100.0, 580.0], ["M9", 140.0, 580.0], ["M9", 180.0, 580.0], ["M9", 220.0, 580.0], ["M9", 260.0, 580.0],
+    ["M9", 220.0, 420.0], ["M9", 260.0, 420.0], ["M9", 300.0, 420.0], ["M9", 340.0, 420.0], ["M9", 20.0, 460.0],
+    ["M9", 60.0, 460.0], ["M9", 100.0, 460.0], ["M9", 140.0, 460.0], ["M9", 180.0, 460.0], ["M9", 220.0, 460.0],
+    ["M9", 260.0, 460.0], ["M9", 300.0, 460.0], ["M9", 340.0, 460.0], ["M9", 20.0, 500.0], ["M9", 60.0, 500.0],
+    ["M9", 100.0, 500.0], ["M9", 140.0, 500.0], ["M9", 180.0, 500.0], ["M9", 220.0, 500.0], ["M9", 260.0, 500.0],
+    ["M9", 300.0, 500.0], ["M9", 340.0, 500.0], ["M9", 20.0, 540.0], ["M9", 60.0, 540.0], ["M9", 100.0, 540.0],
+    ["M9", 140.0, 540.0], ["M9", 180.0, 540.0], ["M9", 220.0, 540.0], ["M9", 260.0, 540.0], ["M9", 300.0, 540.0],
+    ["M9", 340.0, 540.0], ["M9", 20.0, 580.0], ["M9", 60.0, 580.0], ["M9", 100.0, 580.0], ["M9", 140.0, 580.0],
+    ["M9", 180.0, 580.0], ["M9", 220.0, 580.0], ["M9", 260.0, 580.0], ["M9", 300.0, 580.0], ["M9", 340.0, 580.0],
+    ["M9", 20.0, 620.0], ["M9", 60.0, 620.0], ["M9", 100.0, 620.0], ["M9", 140.0, 620.0], ["M9", 180.0, 620.0],
+    ["M9", 220.0, 620.0], ["M9", 260.0, 620.0], ["M9", 300.0, 620.0], ["M9", 340.0, 620.0], ["M9", 20.0, 660.0],
+    ["M9", 60.0, 660.0], ["M9", 100.0, 660.0], ["M9", 140.0, 660.0], ["M9", 180.0, 660.0], ["M9", 220.0, 660.0],
+    ["M9", 260.0, 660.0], ["M9", 300.0, 660.0], ["M9", 340.0, 660.0],
 ]
 sources.VSS = [
     ["M9", 40.0, 20.0], ["M9", 80.0, 20.0], ["M9", 120.0, 20.0], ["M9", 160.0, 20.0], ["M9", 200.0, 20.0],
-    ["M9", 240.0, 20.0], ["M9", 280.0, 20.0], ["M9", 40.0, 60.0], ["M9", 80.0, 60.0], ["M9", 120.0, 60.0],
-    ["M9", 160.0, 60.0], ["M9", 200.0, 60.0], ["M9", 240.0, 60.0], ["M9", 280.0, 60.0], ["M9", 40.0, 100.0],
-    ["M9", 80.0, 100.0], ["M9", 120.0, 100.0], ["M9", 160.0, 100.0], ["M9", 200.0, 100.0], ["M9", 240.0, 100.0],
-    ["M9", 280.0, 100.0], ["M9", 40.0, 140.0], ["M9", 80.0, 140.0], ["M9", 120.0, 140.0], ["M9", 160.0, 140.0],
-    ["M9", 200.0, 140.0], ["M9", 240.0, 140.0], ["M9", 280.0, 140.0], ["M9", 40.0, 180.0], ["M9", 80.0, 180.0],
-    ["M9", 120.0, 180.0], ["M9", 160.0, 180.0], ["M9", 200.0, 180.0], ["M9", 240.0, 180.0], ["M9", 280.0, 180.0],
+    ["M9", 240.0, 20.0], ["M9", 280.0, 20.0], ["M9", 320.0, 20.0], ["M9", 360.0, 20.0], ["M9", 40.0, 60.0],
+    ["M9", 80.0, 60.0], ["M9", 120.0, 60.0], ["M9", 160.0, 60.0], ["M9", 200.0, 60.0], ["M9", 240.0, 60.0],
+    ["M9", 280.0, 60.0], ["M9", 320.0, 60.0], ["M9", 360.0, 60.0], ["M9", 40.0, 100.0], ["M9", 80.0, 100.0],
+    ["M9", 120.0, 100.0], ["M9", 160.0, 100.0], ["M9", 200.0, 100.0], ["M9", 240.0, 100.0], ["M9", 280.0, 100.0],
+    ["M9", 320.0, 100.0], ["M9", 360.0, 100.0], ["M9", 40.0, 140.0], ["M9", 80.0, 140.0], ["M9", 120.0, 140.0],
+    ["M9", 160.0, 140.0], ["M9", 200.0, 140.0], ["M9", 240.0, 140.0], ["M9", 280.0, 140.0], ["M9", 320.0, 140.0],
+    ["M9", 360.0, 140.0], ["M9", 40.0, 180.0], ["M9", 80.0, 180.0], ["M9", 120.0, 180.0], ["M9", 160.0, 180.0],
+    ["M9", 200.0, 180.0], ["M9", 240.0, 180.0], ["M9", 280.0, 180.0], ["M9", 320.0, 180.0], ["M9", 360.0, 180.0],
     ["M9", 40.0, 220.0], ["M9", 80.0, 220.0], ["M9", 120.0, 220.0], ["M9", 160.0, 220.0], ["M9", 200.0, 220.0],
-    ["M9", 240.0, 220.0], ["M9", 280.0, 220.0], ["M9", 40.0, 260.0], ["M9", 80.0, 260.0], ["M9", 120.0, 260.0],
-    ["M9", 160.0, 260.0], ["M9", 200.0, 260.0], ["M9", 240.0, 260.0], ["M9", 280.0, 260.0], ["M9", 40.0, 300.0],
-    ["M9", 80.0, 300.0], ["M9", 120.0, 300.0], ["M9", 160.0, 300.0], ["M9", 200.0, 300.0], ["M9", 240.0, 300.0],
-    ["M9", 280.0, 300.0], ["M9", 40.0, 340.0], ["M9", 80.0, 340.0], ["M9", 120.0, 340.0], ["M9", 160.0, 340.0],
-    ["M9", 200.0, 340.0], ["M9", 240.0, 340.0], ["M9", 280.0, 340.0], ["M9", 40.0, 380.0], ["M9", 80.0, 380.0],
-    ["M9", 120.0, 380.0], ["M9", 160.0, 380.0], ["M9", 200.0, 380.0], ["M9", 240.0, 380.0], ["M9", 280.0, 380.0],
+    ["M9", 240.0, 220.0], ["M9", 280.0, 220.0], ["M9", 320.0, 220.0], ["M9", 360.0, 220.0], ["M9", 40.0, 260.0],
+    ["M9", 80.0, 260.0], ["M9", 120.0, 260.0], ["M9", 160.0, 260.0], ["M9", 200.0, 260.0], ["M9", 240.0, 260.0],
+    ["M9", 280.0, 260.0], ["M9", 320.0, 260.0], ["M9", 360.0, 260.0], ["M9", 40.0, 300.0], ["M9", 80.0, 300.0],
+    ["M9", 120.0, 300.0], ["M9", 160.0, 300.0], ["M9", 200.0, 300.0], ["M9", 240.0, 300.0], ["M9", 280.0, 300.0],
+    ["M9", 320.0, 300.0], ["M9", 360.0, 300.0], ["M9", 40.0, 340.0], ["M9", 80.0, 340.0], ["M9", 120.0, 340.0],
+    ["M9", 160.0, 340.0], ["M9", 200.0, 340.0], ["M9", 240.0, 340.0], ["M9", 280.0, 340.0], ["M9", 320.0, 340.0],
+    ["M9", 360.0, 340.0], ["M9", 40.0, 380.0], ["M9", 80.0, 380.0], ["M9", 120.0, 380.0], ["M9", 160.0, 380.0],
+    ["M9", 200.0, 380.0], ["M9", 240.0, 380.0], ["M9", 280.0, 380.0], ["M9", 320.0, 380.0], ["M9", 360.0, 380.0],
     ["M9", 40.0, 420.0], ["M9", 80.0, 420.0], ["M9", 120.0, 420.0], ["M9", 160.0, 420.0], ["M9", 200.0, 420.0],
-    ["M9", 240.0, 420.0], ["M9", 280.0, 420.0], ["M9", 40.0, 460.0], ["M9", 80.0, 460.0], ["M9", 120.0, 460.0],
-    ["M9", 160.0, 460.0], ["M9", 200.0, 460.0], ["M9", 240.0, 460.0], ["M9", 280.0, 460.0], ["M9", 40.0, 500.0],
-    ["M9", 80.0, 500.0], ["M9", 120.0, 500.0], ["M9", 160.0, 500.0], ["M9", 200.0, 500.0], ["M9", 240.0, 500.0],
-    ["M9", 280.0, 500.0], ["M9", 40.0, 540.0], ["M9", 80.0, 540.0], ["M9", 120.0, 540.0], ["M9", 160.0, 540.0],
-    ["M9", 200.0, 540.0], ["M9", 240.0, 540.0], ["M9", 280.0, 540.0], ["M9", 40.0, 580.0], ["M9", 80.0, 580.0],
-    ["M9", 120.0, 580.0], ["M9", 160.0, 580.0], ["M9", 200.0, 580.0], ["M9", 240.0, 580.0], ["M9", 280.0, 580.0],
+    ["M9", 240.0, 420.0], ["M9", 280.0, 420.0], ["M9", 320.0, 420.0], ["M9", 360.0, 420.0], ["M9", 40.0, 460.0],
+    ["M9", 80.0, 460.0], ["M9", 120.0, 460.0], ["M9", 160.0, 460.0], ["M9", 200.0, 460.0], ["M9", 240.0, 460.0],
+    ["M9", 280.0, 460.0], ["M9", 320.0, 460.0], ["M9", 360.0, 460.0], ["M9", 40.0, 500.0], ["M9", 80.0, 500.0],
+    ["M9", 120.0, 500.0], ["M9", 160.0, 500.0], ["M9", 200.0, 500.0], ["M9", 240.0, 500.0], ["M9", 280.0, 500.0],
+    ["M9", 320.0, 500.0], ["M9", 360.0, 500.0], ["M9", 40.0, 540.0], ["M9", 80.0, 540.0], ["M9", 120.0, 540.0],
+    ["M9", 160.0, 540.0], ["M9", 200.0, 540.0], ["M9", 240.0, 540.0], ["M9", 280.0, 540.0], ["M9", 320.0, 540.0],
+    ["M9", 360.0, 540.0], ["M9", 40.0, 580.0], ["M9", 80.0, 580.0], ["M9", 120.0, 580.0], ["M9", 160.0, 580.0],
+    ["M9", 200.0, 580.0], ["M9", 240.0, 580.0], ["M9", 280.0, 580.0], ["M9", 320.0, 580.0], ["M9", 360.0, 580.0],
+    ["M9", 40.0, 620.0], ["M9", 80.0, 620.0], ["M9", 120.0, 620.0], ["M9", 160.0, 620.0], ["M9", 200.0, 620.0],
+    ["M9", 240.0, 620.0], ["M9", 280.0, 620.0], ["M9", 320.0, 620.0], ["M9", 360.0, 620.0], ["M9", 40.0, 660.0],
+    ["M9", 80.0, 660.0], ["M9", 120.0, 660.0], ["M9", 160.0, 660.0], ["M9", 200.0, 660.0], ["M9", 240.0, 660.0],
+    ["M9", 280.0, 660.0], ["M9", 320.0, 660.0], ["M9", 360.0, 660.0],
 ]
