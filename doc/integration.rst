@@ -59,7 +59,7 @@ Scan
 ----
 
 The block has 80 chains of at most 1,500 flops: 0 to 63 run through the
-four banks (16 each), 64 to 76 through the top's clk_core logic and 77 to 79
+four banks (16 each), 64 to 78 through the top's clk_core logic and 79
 through its clk_mem logic. A chain shifts on one clock. The scan cells of
 ASAP7 have only an inverted output, so a chain may invert between its input
 and output; the shift simulation of the project gives the polarity of each

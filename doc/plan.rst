@@ -130,10 +130,10 @@ of them are kept for cache misses alone, so that lock waits cannot block the
 operations that would release them.
 
 **Scan chains.** A chain holds at most 1,500 flops. A bank has 16 chains
-(24,000 flops of capacity against 21,705 flops at 16 contexts), and the
-top's own logic has 13 chains on clk_core (about 18,400 flops) and 3 on
-clk_mem, so the top has 80 scan inputs and outputs: 0 to 63 through the
-banks, 64 to 76 on clk_core and 77 to 79 on clk_mem.
+(24,000 flops of capacity against 21,856 flops at 16 contexts). The top's own
+logic has about 20,400 flops on clk_core, which take 15 chains, and about
+1,030 on clk_mem, which take one, so the top has 80 scan inputs and outputs:
+0 to 63 through the banks, 64 to 78 on clk_core and 79 on clk_mem.
 
 Clocks and modes
 ----------------

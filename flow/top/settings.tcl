@@ -110,11 +110,12 @@ set synchronizer_first_stage {*.stage1*}
 
 # Chains 0 to 63 run through the banks as the RTL connects them. The top's own flops
 # follow on chains of their clock only: clk_core from scan port 64 on, clk_mem after it.
-# The top has 18,438 scan flops on clk_core, over the 18,000 that 12 chains hold, so
-# clk_core takes 13 chains and clk_mem (1,030 flops) the last 3.
+# The top has about 20,400 scan flops on clk_core once the relay stages are in, over
+# the 19,500 that 13 chains hold, so clk_core takes 15 chains and clk_mem (about 1,030
+# flops) the last one.
 set bank_chains 64
-set core_chains 13
-set mem_chains 3
+set core_chains 15
+set mem_chains 1
 set max_chain_length 1500
 set scan_stripe 10.0
 
