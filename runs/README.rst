@@ -53,3 +53,14 @@ one.
      - 0
      - 
      - 003-top-first-route.rst
+   * - 004
+     - l2p
+     - 064d60a
+     - route
+     - -0.188
+     - -62.0
+     - 0.011 (FF)
+     - 
+     - 0
+     - 
+     - 004-top-relays.rst
