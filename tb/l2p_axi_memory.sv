@@ -47,6 +47,8 @@ module automatic l2p_axi_memory
   int ready_percent = 100;
   bit scramble = 0;
   bit checking = 0;
+  bit held = 0;
+  bit [34:0] state_block = '1;
 
   // statistics
   int errors = 0;
@@ -73,6 +75,7 @@ module automatic l2p_axi_memory
     bit [34:0] block;
     longint due;
     bit [3:0] lanes;
+    int serial;
   } write_t;
 
   typedef struct {
@@ -85,7 +88,16 @@ module automatic l2p_axi_memory
   beat_t data_queue[$];
   write_t response_queue[$];
   int outstanding[bit [34:0]];
-  bit [3:0] lanes_open[bit [34:0]];
+
+  // lanes of every write, and the writes of the same block still open when each AW was transferred
+  class l2p_write_list;
+    int serials[$];
+  endclass
+
+  int write_serial = 0;
+  bit [3:0] lanes_of[int];
+  l2p_write_list open_writes[bit [34:0]];
+  l2p_write_list earlier_writes[int];
   bit read_busy;
   read_t read_current;
   bit response_busy;
@@ -123,15 +135,16 @@ module automatic l2p_axi_memory
 
   function void drop_all();
     int open_reads = read_queue.size() + (read_busy ? 1 : 0);
-    int open_writes = response_queue.size() + (response_busy ? 1 : 0) + address_queue.size();
+    int open_write_count = response_queue.size() + (response_busy ? 1 : 0) + address_queue.size();
     dropped_reads += longint'(open_reads);
-    dropped_writes += longint'(open_writes);
+    dropped_writes += longint'(open_write_count);
     read_queue.delete();
     address_queue.delete();
     data_queue.delete();
     response_queue.delete();
     outstanding.delete();
-    lanes_open.delete();
+    open_writes.delete();
+    earlier_writes.delete();
     read_busy = 0;
     response_busy = 0;
   endfunction
@@ -242,6 +255,10 @@ module automatic l2p_axi_memory
         read.due = cycle + longint'(read_latency) + jitter(read_jitter);
         if (checking && outstanding.exists(read.block))
           error($sformatf("read of block %010h while a write of it is outstanding", m_axi_araddr));
+        if (checking && read.block == state_block)
+          error($sformatf("read of the free stack state block %010h", m_axi_araddr));
+        if (checking && held && m_axi_arid[14:12] == 3'd4)
+          error($sformatf("free stack read of block %010h while the engine is held", m_axi_araddr));
         read_queue.push_back(read);
         source_reads[m_axi_arid[14:12]]++;
       end
@@ -251,6 +268,14 @@ module automatic l2p_axi_memory
         write.id = m_axi_awid;
         write.block = m_axi_awaddr[ADDR_W-1:5];
         write.due = 0;
+        write.serial = write_serial++;
+        if (!open_writes.exists(write.block))
+          open_writes[write.block] = new;
+        if (open_writes[write.block].serials.size() > 0) begin
+          earlier_writes[write.serial] = new;
+          earlier_writes[write.serial].serials = open_writes[write.block].serials;
+        end
+        open_writes[write.block].serials.push_back(write.serial);
         address_queue.push_back(write);
         outstanding[write.block]++;
         source_writes[m_axi_awid[14:12]]++;
@@ -270,10 +295,15 @@ module automatic l2p_axi_memory
         automatic beat_t beat = data_queue.pop_front();
         for (int lane = 0; lane < 4; lane++)
           write.lanes[lane] = beat.strobe[8*lane];
-        if (checking && lanes_open.exists(write.block) && (lanes_open[write.block] & write.lanes) != 0)
-          error($sformatf("second write of block %010h before the first has its response",
-                          {write.block, 5'd0}));
-        lanes_open[write.block] |= write.lanes;
+        lanes_of[write.serial] = write.lanes;
+        if (earlier_writes.exists(write.serial)) begin
+          automatic l2p_write_list earlier = earlier_writes[write.serial];
+          foreach (earlier.serials[i])
+            if (checking && (lanes_of[earlier.serials[i]] & write.lanes) != 0)
+              error($sformatf("write of lanes %04b of block %010h issued before an earlier write of them had its response",
+                              write.lanes, {write.block, 5'd0}));
+          earlier_writes.delete(write.serial);
+        end
         image.write(write.block, beat.data, beat.strobe, 1);
         write.due = cycle + longint'(write_latency) + jitter(write_jitter);
         response_queue.push_back(write);
@@ -293,9 +323,16 @@ module automatic l2p_axi_memory
         outstanding[response_current.block]--;
         if (outstanding[response_current.block] == 0)
           outstanding.delete(response_current.block);
-        lanes_open[response_current.block] &= ~response_current.lanes;
-        if (lanes_open[response_current.block] == 0)
-          lanes_open.delete(response_current.block);
+        begin
+          automatic l2p_write_list still_open = open_writes[response_current.block];
+          foreach (still_open.serials[i])
+            if (still_open.serials[i] == response_current.serial) begin
+              still_open.serials.delete(i);
+              break;
+            end
+          if (still_open.serials.size() == 0)
+            open_writes.delete(response_current.block);
+        end
       end
       if (!read_busy) begin
         automatic int pick = pick_read();
@@ -327,6 +364,14 @@ module automatic l2p_axi_memory
       m_axi_wready <= random.percent(ready_percent);
     end
   end
+
+  function int open_reads_of(int source);
+    int total = (read_busy && read_current.id[14:12] == 3'(source)) ? 1 : 0;
+    foreach (read_queue[i])
+      if (read_queue[i].id[14:12] == 3'(source))
+        total++;
+    return total;
+  endfunction
 
   function int in_flight();
     return read_queue.size() + address_queue.size() + data_queue.size() + response_queue.size() +

@@ -176,6 +176,9 @@ package l2p_ref_pkg;
     int path_length;
     bit ordered;
     bit reserved;
+    int available;
+    int returning;
+    bit unreserved;
     bit no_space_allowed;
     bit no_space_required;
     l2p_request wait_for[$];
@@ -224,7 +227,10 @@ package l2p_ref_pkg;
     bit [15:0] counts[bit [25:0]];
     bit free_set[bit [25:0]];
     bit pushed_since_flush[bit [25:0]];
+    bit pushed_in_flush[bit [25:0]];
+    int flushes_open;
     bit parked[bit [25:0]];
+    bit kept[bit [25:0]];
     int owed_pens[bit [25:0]];
 
     // requests in flight
@@ -234,7 +240,8 @@ package l2p_ref_pkg;
     l2p_lba_order lba_orders[bit [31:0]];
     l2p_lba_order lookups_holding[bit [25:0]];
     int reservations;
-    longint last_return_cycle;
+    int unreserved;
+    longint return_cycles[$];
     int unsigned serial;
 
     // statistics
@@ -249,12 +256,9 @@ package l2p_ref_pkg;
     int unsigned decrement_to_zero;
     int max_errors_shown = 30;
     bit [25:0] traced_pen = '1;
-    // accepts NO_SPACE while free extents wait in the free stack, for runs that look past that case
-    bit lenient_no_space = 0;
 
     function new(l2p_memory_image memory);
       image = memory;
-      last_return_cycle = -1000;
       reset_core();
       node_base = '0;
       count_base = '0;
@@ -297,9 +301,12 @@ package l2p_ref_pkg;
       lba_orders.delete();
       lookups_holding.delete();
       pushed_since_flush.delete();
+      pushed_in_flush.delete();
+      flushes_open = 0;
       owed_pens.delete();
       free_set.delete();
       reservations = 0;
+      unreserved = 0;
     endfunction
 
     // addresses
@@ -449,7 +456,18 @@ package l2p_ref_pkg;
       end else begin
         free_set[pen] = 1;
       end
-      last_return_cycle = cycle;
+      note_return(cycle);
+    endfunction
+
+    // an extent given back in the last 200 cycles may not have reached the ring yet
+    function void note_return(longint cycle);
+      return_cycles.push_back(cycle);
+    endfunction
+
+    function int recent_returns(longint cycle);
+      while (return_cycles.size() > 0 && cycle - return_cycles[0] >= 200)
+        void'(return_cycles.pop_front());
+      return return_cycles.size();
     endfunction
 
     function void take_pen(bit [25:0] pen, l2p_request request);
@@ -457,8 +475,8 @@ package l2p_ref_pkg;
       if (lookups_holding.exists(pen))
         error($sformatf("%s: PEN %07h handed out while an earlier lookup result holding it waits",
                         describe(request), pen));
-      if (parked.exists(pen))
-        error($sformatf("%s got PEN %07h, which the last flush left in the state block", describe(request), pen));
+      if (parked.exists(pen) || kept.exists(pen))
+        error($sformatf("%s got PEN %07h, which a flush left in the state block", describe(request), pen));
       if (free_set.exists(pen)) begin
         free_set.delete(pen);
         if (count_of(pen) != 0)
@@ -536,13 +554,19 @@ package l2p_ref_pkg;
           if (free_set.exists(pen))
             error($sformatf("bench pushed PEN %07h twice", pen));
           parked.delete(pen);
+          kept.delete(pen);
           free_set[pen] = 1;
-          pushed_since_flush[pen] = 1;
+          note_return(cycle);
+          if (flushes_open > 0)
+            pushed_in_flush[pen] = 1;
+          else
+            pushed_since_flush[pen] = 1;
           trace(pen, "pushed");
         end
         OP_FLUSH: begin
           request.allowed = 16'(1) << ST_DONE;
           held = 1;
+          flushes_open++;
           foreach (unanswered[i])
             if (unanswered[i] != request)
               request.wait_for.push_back(unanswered[i]);
@@ -583,16 +607,20 @@ package l2p_ref_pkg;
         predict_lookup(request);
       end else begin
         int available = free_available();
-        bit recent = cycle - last_return_cycle < 200;
+        request.available = available;
+        // a COW that found nothing free here can still have found an extent that the engine got back earlier
+        request.returning = recent_returns(cycle) + unreserved;
         request.allowed = (16'(1) << ST_MAPPED) | (16'(1) << ST_NODE_FULL) | (16'(1) << ST_NO_SPACE);
-        // the engine may put back an extent a little after the result that frees it
+        // NO_SPACE only when ring and stack are both empty, allowing for extents still on their way back
         if (available > 0) begin
           request.reserved = 1;
           reservations++;
-          request.no_space_allowed = recent || lenient_no_space;
+          request.no_space_allowed = available <= request.returning;
         end else begin
           request.no_space_allowed = 1;
-          request.no_space_required = cows.size() == 0 && !recent;
+          request.no_space_required = cows.size() == 0;
+          request.unreserved = 1;
+          unreserved++;
         end
         cows.push_back(request);
       end
@@ -677,17 +705,26 @@ package l2p_ref_pkg;
           error($sformatf("%s: result of a packet has ns, lba or in place set: %024h", describe(request), result));
       end
 
+      // a push accepted between a flush and its DONE can be in the stack or still in the ring
       if (!request.ordered) begin
         request.processed = 1;
-        if (request.opcode == OP_FLUSH)
-          pushed_since_flush.delete();
+        if (request.opcode == OP_FLUSH) begin
+          flushes_open--;
+          pushed_since_flush = pushed_in_flush;
+          pushed_in_flush.delete();
+        end
         return;
       end
 
       if (request.opcode == OP_COW && status == ST_NO_SPACE) begin
-        if (!request.no_space_allowed)
-          error($sformatf("%s: NO_SPACE with %0d free extents at acceptance", describe(request),
-                          free_set.size()));
+        if (!request.no_space_allowed) begin
+          string listed = "";
+          if (free_set.size() <= 4)
+            foreach (free_set[pen])
+              listed = {listed, $sformatf(" %07h", pen)};
+          error($sformatf("%s: NO_SPACE with %0d free extents at acceptance, %0d returned in the last 200 cycles or taken by COWs that found none; free now:%s",
+                          describe(request), request.available, request.returning, listed));
+        end
         drop_request(request);
         return;
       end
@@ -712,6 +749,10 @@ package l2p_ref_pkg;
       if (request.reserved) begin
         reservations--;
         request.reserved = 0;
+      end
+      if (request.unreserved) begin
+        unreserved--;
+        request.unreserved = 0;
       end
       if (request.predicted)
         release_prediction(request);
@@ -846,6 +887,10 @@ package l2p_ref_pkg;
         reservations--;
         request.reserved = 0;
       end
+      if (request.unreserved) begin
+        unreserved--;
+        request.unreserved = 0;
+      end
       if (result_version(result) != request.newest)
         error($sformatf("%s: result version %0d, newest is %0d", describe(request), result_version(result),
                         request.newest));
@@ -864,7 +909,7 @@ package l2p_ref_pkg;
           if (!(count >= 1 && int'(count) - sharers <= 1))
             error($sformatf("%s: in place on PEN %07h of count %0d", describe(request), old_pen, count));
           check_pen_released(request, old_pen);
-          last_return_cycle = request.result_cycle;
+          note_return(request.result_cycle);
           cow_in_place++;
           return;
         end
@@ -892,7 +937,7 @@ package l2p_ref_pkg;
         if (in_place)
           error($sformatf("%s: in place without an entry in the newest version", describe(request)));
         if (status == ST_NODE_FULL) begin
-          last_return_cycle = request.result_cycle;
+          note_return(request.result_cycle);
           if (room > rivals)
             error($sformatf("%s: NODE_FULL with %0d free entries in node %07h and %0d other writes",
                             describe(request), room, node, rivals));
@@ -926,6 +971,7 @@ package l2p_ref_pkg;
       bit [31:0] depth;
       bit [255:0] state;
       bit stacked[bit [25:0]];
+      int flushed;
 
       foreach (owed_pens[pen])
         error($sformatf("PEN %07h was handed out and never freed", pen));
@@ -985,10 +1031,11 @@ package l2p_ref_pkg;
           error($sformatf("count of PEN %07h: memory %0d, expected %0d", pen, seen, counts[pen]));
       end
 
+      // the engine never reads the state block, so extents of an earlier one stay with the host until pushed
       state = image.read(state_block());
       depth = state[31:0];
       foreach (parked[pen])
-        free_set[pen] = 1;
+        kept[pen] = 1;
       if (depth > 32'(free_set.size() / 8 + 64)) begin
         error($sformatf("state block gives a free stack depth of %0d blocks for %0d free extents", depth,
                         free_set.size()));
@@ -1024,11 +1071,14 @@ package l2p_ref_pkg;
           error($sformatf("state block holds PEN %07h, which is not free", pen));
         parked[pen] = 1;
       end
-      if (parked.size() != free_set.size() % 8 && depth == free_set.size() / 8)
-        error($sformatf("state block holds %0d extents, %0d expected", parked.size(), free_set.size() % 8));
       foreach (free_set[pen])
-        if (!stacked.exists(pen) && !parked.exists(pen))
+        if (stacked.exists(pen) || parked.exists(pen))
+          pushed_since_flush.delete(pen);
+        else if (!pushed_since_flush.exists(pen))
           error($sformatf("free PEN %07h is missing from the free stack (depth %0d)", pen, depth));
+      flushed = free_set.size() - pushed_since_flush.size();
+      if (parked.size() != flushed % 8 && depth == flushed / 8)
+        error($sformatf("state block holds %0d extents, %0d expected", parked.size(), flushed % 8));
       foreach (parked[pen])
         free_set.delete(pen);
       free_depth = depth;

@@ -197,6 +197,8 @@ module automatic l2p_tb;
       if (rst_core_n && req_valid && req_ready) begin
         void'(model.accept(req_data, cycle));
         last_accept_cycle = cycle;
+        if (req_data[127:124] == OP_RESUME)
+          u_memory.held = 0;
         if (request_queue.size() > 0)
           void'(request_queue.pop_front());
         if (request_queue.size() > 0 && !random.percent(gap_percent)) begin
@@ -245,6 +247,8 @@ module automatic l2p_tb;
         if (rsp_valid && rsp_ready) begin
           model.answer(rsp_data, cycle);
           results++;
+          if (result_opcode(rsp_data) == OP_FLUSH && result_status(rsp_data) == ST_DONE)
+            u_memory.held = 1;
           if (cycle >= window_start && cycle < window_end) begin
             if (result_opcode(rsp_data) == OP_LOOKUP)
               window_lookups++;
@@ -257,6 +261,39 @@ module automatic l2p_tb;
         rsp_valid_before = rsp_valid && !rsp_ready;
       end
       rsp_ready <= !rsp_hold && random.percent(rsp_ready_percent);
+    end
+  end
+
+  // the first cycle with req_ready at 1 after a core reset must find no AXI transaction open
+  bit core_in_reset = 0;
+  bit drain_open = 0;
+  longint reset_end_cycle = 0;
+  longint drain_cycles = 0;
+  longint drain_limit;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_in_reset = 1;
+      drain_open = 0;
+      u_memory.held = 0;
+    end else begin
+      if (core_in_reset) begin
+        core_in_reset = 0;
+        drain_open = checking;
+        reset_end_cycle = cycle;
+      end
+      if (drain_open && req_ready) begin
+        drain_open = 0;
+        drain_cycles = cycle - reset_end_cycle;
+        u_memory.held = 1;
+        if (u_memory.in_flight() != 0)
+          fail($sformatf("request port ready %0d cycles after a core reset with AXI transactions open: %0d reads, %0d writes without data, %0d write responses, R busy %0b, B busy %0b",
+                         drain_cycles, u_memory.read_queue.size(), u_memory.address_queue.size(),
+                         u_memory.response_queue.size(), u_memory.read_busy, u_memory.response_busy));
+        if (drain_cycles > drain_limit)
+          fail($sformatf("request port ready %0d cycles after the core reset, limit %0d", drain_cycles,
+                         drain_limit));
+      end
     end
   end
 
@@ -471,16 +508,8 @@ module automatic l2p_tb;
     return image.read(address[39:5])[31:0];
   endfunction
 
-  // give the ring time to refill from the free stack after RESUME, so that a NO_SPACE there does not mask
-  // later faults; the ring refill scenario keeps the strict case
-  int settle_cycles = 800;
-
-  task automatic settle();
-    tick(settle_cycles);
-  endtask
-
   // configuration of an engine that is held, as after a reset or a flush
-  task automatic configure(bit wait_ring = 1);
+  task automatic configure();
     set_base(BASE_NODE, NODE_BASE);
     set_base(BASE_COUNT, COUNT_BASE);
     set_base(BASE_FREE, FREE_BASE);
@@ -497,8 +526,6 @@ module automatic l2p_tb;
     host_pushes.delete();
     resume();
     wait_idle();
-    if (wait_ring && host_depth > 0)
-      settle();
   endtask
 
   task automatic flush_and_check();
@@ -590,13 +617,10 @@ module automatic l2p_tb;
       fail("request port never became ready after the core reset");
   endtask
 
-  task automatic recover_after_core_reset(bit check_drain = 1);
+  task automatic recover_after_core_reset();
     longint wait_cycles;
-    longint limit = longint'($ceil(DRAIN_MEM_CYCLES * 1.25 / period_ns)) + 16;
     host_rewrite_map();
     access_after_core_reset(wait_cycles);
-    if (check_drain && wait_cycles > limit)
-      fail($sformatf("request port ready %0d cycles after the core reset, limit %0d", wait_cycles, limit));
     $display("core reset: first request accepted %0d core cycles after the reset ended", wait_cycles);
     configure();
   endtask
@@ -1058,10 +1082,12 @@ module automatic l2p_tb;
     bit [31:0] lba = lba_pool[5];
     wait_idle();
     flush();
+    free_push(new_pen());
     lookup(0, lba);
     cow(0, lba);
     cow(15, lba);
     lookup(13, lba);
+    set_base(4'(4 + random.below(12)), 40'(random.word()));
     wait_idle();
     model.check_memory();
     take_flushed_free_list();
@@ -1148,13 +1174,13 @@ module automatic l2p_tb;
 
   // the ring spilled by a flush and read back at once
   task automatic scenario_ring_refill();
+    flush_and_check();
     u_memory.write_latency = 150;
     void'($value$plusargs("ring_write_latency=%d", u_memory.write_latency));
-    wait_idle();
     for (int i = 0; i < 40; i++)
       free_push(new_pen());
     flush_and_check();
-    configure(0);
+    configure();
     for (int i = 0; i < 40; i++)
       cow(0, fresh_lba(i % 4, host_version[1]));
     wait_idle();
@@ -1332,16 +1358,19 @@ module automatic l2p_tb;
     tick(1);
   endtask
 
-  function void check_drained();
-    if (u_memory.in_flight() != 0)
-      fail($sformatf("request port ready after a core reset with AXI transactions open: %0d reads, %0d writes without data, %0d write responses, R busy %0b, B busy %0b",
-                     u_memory.read_queue.size(), u_memory.address_queue.size(), u_memory.response_queue.size(),
-                     u_memory.read_busy, u_memory.response_busy));
-  endfunction
+  task automatic traffic_then_stop(int cow_percent, int cycles);
+    fork
+      traffic_until_stopped(cow_percent);
+      begin
+        tick(cycles);
+        stop_traffic();
+      end
+    join
+    traffic_stop = 0;
+  endtask
 
   // reset in the cycle in which a request is transferred
   task automatic reset_on_handshake();
-    stop_traffic();
     for (int i = 0; i < 8; i++)
       lookup(0, lba_pool[i]);
     do
@@ -1352,32 +1381,23 @@ module automatic l2p_tb;
       fail("bench lost the handshake cycle it meant to reset in");
     core_reset(CORE_RESET_CYCLES, 0.0);
     recover_after_core_reset();
-    check_drained();
   endtask
 
   task automatic test_reset_core();
     longint wait_cycles;
+    longint writes_before;
     u_memory.read_jitter = 8;
     build_standard_map();
     start_engine(400);
 
     // alone, in mid-traffic with refills and writebacks open
     for (int round = 0; round < 3; round++) begin
-      fork
-        traffic_until_stopped(30);
-        begin
-          tick(300 + random.below(400));
-          stop_traffic();
-        end
-      join
+      traffic_then_stop(30, 300 + random.below(400));
       $display("core reset %0d: %0d requests in flight, %0d AXI transactions open", round,
                model.unanswered.size(), u_memory.in_flight());
       core_reset(CORE_RESET_CYCLES, 0.1 + 0.25 * round);
       access_after_core_reset(wait_cycles);
-      check_drained();
       $display("core reset %0d: first request accepted %0d cycles after the reset ended", round, wait_cycles);
-      if (wait_cycles > longint'($ceil(DRAIN_MEM_CYCLES * 1.25 / period_ns)) + 16)
-        fail($sformatf("request port stayed not ready for %0d cycles after the core reset", wait_cycles));
       host_rewrite_map();
       configure();
       random_traffic(200, 20, 0);
@@ -1386,14 +1406,15 @@ module automatic l2p_tb;
 
     reset_on_handshake();
 
-    // flush, then reset: memory holds the whole map
+    // flush, then reset: the map in memory is complete and the reset writes nothing
     random_traffic(400, 30, 2);
     flush_and_check();
+    writes_before = u_memory.writes;
     core_reset();
     access_after_core_reset(wait_cycles);
-    check_drained();
-    model.check_memory();
-    host_depth = flushed_depth();
+    if (u_memory.writes != writes_before)
+      fail($sformatf("%0d writes to map memory between a finished flush and the end of the next core reset",
+                     u_memory.writes - writes_before));
     configure();
     random_traffic(400, 30, 0);
     flush_and_check();
@@ -1512,8 +1533,7 @@ module automatic l2p_tb;
         lookup(0, lba);
         wait_idle();
       end else begin
-        recover_after_core_reset(kind == 0);
-        check_drained();
+        recover_after_core_reset();
         lookup(0, lba);
         lookup(3, lba);
         wait_idle();
@@ -1558,8 +1578,9 @@ module automatic l2p_tb;
     image = new;
     model = new(image);
     void'($value$plusargs("trace_pen=%h", model.traced_pen));
-    model.lenient_no_space = $test$plusargs("lenient_no_space");
+    drain_limit = longint'($ceil(DRAIN_MEM_CYCLES * 1.25 / period_ns)) + 16;
     u_memory.image = image;
+    u_memory.state_block = 35'((FREE_BASE - 40'd32) >> 5);
     u_memory.random = new(64'(seed) * 64'd104729 + 64'd3);
 
     core_high_ps = int'(period_ns * 1000.0) / 2;
