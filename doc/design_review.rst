@@ -28,7 +28,8 @@ Plan review
      - A count is the number of map entries that hold the extent. A snapshot
        changes no count, an inherited entry is never decremented, and only a
        replaced entry of the newest version with a count above one is.
-     - test=cow, CoW protocol model
+     - test=collide (write, snapshot, write; clone of count two), CoW protocol
+       model
    * - R2
      - A snapshot packet passes a COW that waits on a refill, and the write
        lands in a version that has become a snapshot.
@@ -51,7 +52,7 @@ Plan review
      - serious
      - A root lies at a slot computed from version, bank and upper LBA bits,
        so the path of version numbers is enough.
-     - test=workload, test=cow
+     - test=collide (walks to the base map in every bank), test=random
    * - R5
      - Bursts of misses fill one bank's contexts and stall the in-order
        dispatch, giving 0.93 to 0.965 lookups per cycle.
@@ -100,7 +101,8 @@ Plan review
      - serious
      - Every refill is matched against the writeback buffers and served from
        them on a match.
-     - test=cow, bank pipeline model
+     - test=collide (count-line eviction and free-list ring refill), bank
+       pipeline model
    * - R12
      - The platform's dont-use list also removes every scan flop and clock
        gate.
@@ -159,7 +161,8 @@ Second review
      - serious
      - FLUSH also invalidates both caches, and the engine is held from FLUSH
        until RESUME. Every host edit must be made while it is held.
-     - test=cow
+     - test=collide in part (the host rebuilds the map and the stack while
+       held), CoW protocol model; no test edits a node while held
    * - 2
      - Two COW writes to different LBAs of one node each write back their
        own copy of the node, and one mapping is lost.
@@ -198,4 +201,4 @@ Second review
      - serious
      - The victim is chosen and moved to the writeback buffer at miss time,
        so every returning refill is accepted.
-     - test=workload, bank pipeline model
+     - test=collide (count-line eviction), bank pipeline model
