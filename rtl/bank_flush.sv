@@ -38,8 +38,10 @@ module bank_flush
     reset_q <= reset;
   end
 
+  // the flush writes lines without buffer entries, so an earlier write of the same block must have its
+  // response first
   assign head_take = (state == S_IDLE) && head_valid && (head_kind == WORK_FLUSH)
-                     && walk_idle && walk_ready && update_idle && update_ready;
+                     && walk_idle && walk_ready && update_idle && update_ready && buffer_empty;
   assign start = head_take;
   assign busy = (state != S_IDLE);
   assign result_valid = (state == S_RESULT);

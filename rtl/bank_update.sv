@@ -23,6 +23,9 @@ module bank_update
   output logic [1:0] wb_push_lane,
   output logic [LINE_W-1:0] wb_push_data,
   input  logic wb_ok,
+  output logic wb_write,
+  input  logic wb_write_ok,
+  input  logic wb_write_idle,
 
   output logic refill_valid,
   output logic [MEM_TAG_W-1:0] refill_tag,
@@ -66,6 +69,7 @@ module bank_update
   localparam logic [3:0] U_FLUSH_CLEAR = 4'd8;
   localparam logic [3:0] U_LATCH = 4'd9;
   localparam logic [3:0] U_READ = 4'd10;
+  localparam logic [3:0] U_FLUSH_DRAIN = 4'd11;
 
   localparam logic [1:0] SRC_FIFO = 2'd0;
   localparam logic [1:0] SRC_ENTRY = 2'd1;
@@ -458,27 +462,28 @@ module bank_update
     endcase
   end
 
-  // writeback of victims and flushed lines
-  logic flush_push_way;
-  logic flush_push;
+  // writeback of victims, and flushed lines straight to memory
+  logic flush_write_way;
+  logic flush_write_want;
   logic [ADDR_W-6:0] flush_line_address [2];
 
-  assign flush_push_way = (state == U_FLUSH_WAY1);
-  assign flush_push = ((state == U_FLUSH_WAY0 && flush_way_state[0] == TAG_DIRTY)
-                       || (state == U_FLUSH_WAY1 && flush_way_state[1] == TAG_DIRTY)) && wb_ok;
+  assign flush_write_way = (state == U_FLUSH_WAY1);
+  assign flush_write_want = (state == U_FLUSH_WAY0 && flush_way_state[0] == TAG_DIRTY)
+                            || (state == U_FLUSH_WAY1 && flush_way_state[1] == TAG_DIRTY);
+  assign wb_write = flush_write_want && wb_write_ok;
 
   always_comb begin
     logic [63:0] victim_line;
-    if (flush_push) begin
-      wb_push_line = flush_line_address[flush_push_way];
-      victim_line = flush_line[flush_push_way];
+    if (flush_write_want) begin
+      wb_push_line = flush_line_address[flush_write_way];
+      victim_line = flush_line[flush_write_way];
       wb_push_lane = flush_line_lane;
     end else begin
       wb_push_line = victim_line_address;
       victim_line = way_line[victim_way];
       wb_push_lane = op.pen[3:2];
     end
-    wb_push = flush_push || (state == U_LOOK && decision == D_MISS && victim_dirty);
+    wb_push = (state == U_LOOK) && (decision == D_MISS) && victim_dirty;
     wb_push_data = {4{victim_line}};
   end
 
@@ -717,13 +722,20 @@ module bank_update
         end
 
         U_FLUSH_WAY0: begin
-          if (flush_way_state[0] != TAG_DIRTY || wb_ok) begin
+          if (flush_way_state[0] != TAG_DIRTY || wb_write_ok) begin
             state <= U_FLUSH_WAY1;
           end
         end
 
         U_FLUSH_WAY1: begin
-          if (flush_way_state[1] != TAG_DIRTY || wb_ok) begin
+          if (flush_way_state[1] != TAG_DIRTY || wb_write_ok) begin
+            flush_set <= flush_set + 8'd1;
+            state <= (flush_set == 8'd255) ? U_FLUSH_DRAIN : U_FLUSH_READ;
+          end
+        end
+
+        U_FLUSH_DRAIN: begin
+          if (wb_write_idle) begin
             state <= U_FLUSH_CLEAR;
           end
         end
@@ -733,13 +745,18 @@ module bank_update
           if (flush_set == 8'd255) begin
             state <= U_IDLE;
             flush_done <= 1'b1;
-          end else begin
-            state <= U_FLUSH_READ;
           end
         end
 
         default: state <= U_IDLE;
       endcase
+
+      // a memory reset during the flush loses its writes, so the write sweep starts again
+      if (restart && (state == U_FLUSH_READ || state == U_FLUSH_LOOK || state == U_FLUSH_WAY0
+                      || state == U_FLUSH_WAY1 || state == U_FLUSH_DRAIN)) begin
+        state <= U_FLUSH_READ;
+        flush_set <= '0;
+      end
     end
   end
 

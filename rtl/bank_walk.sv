@@ -45,6 +45,10 @@ module bank_walk
   output logic [ADDR_W-6:0] wb_push_line,
   output logic [LINE_W-1:0] wb_push_data,
   input  logic wb_ok,
+  output logic wb_write_want,
+  output logic wb_write,
+  input  logic wb_write_ok,
+  input  logic wb_write_idle,
 
   output logic refill_valid,
   output logic [MEM_TAG_W-1:0] refill_tag,
@@ -259,6 +263,32 @@ module bank_walk
   logic [7:0] b_next_root_set;
   logic b_next_root_valid;
 
+  // flush states
+  localparam logic [2:0] F_INIT = 3'd0;
+  localparam logic [2:0] F_IDLE = 3'd1;
+  localparam logic [2:0] F_READ = 3'd2;
+  localparam logic [2:0] F_WAIT = 3'd3;
+  localparam logic [2:0] F_WAY0 = 3'd4;
+  localparam logic [2:0] F_WAY1 = 3'd5;
+  localparam logic [2:0] F_DRAIN = 3'd6;
+  localparam logic [2:0] F_CLEAR = 3'd7;
+
+  logic [2:0] flush_state;
+  logic [7:0] flush_set;
+  logic flush_block;
+  logic flush_read;
+  logic flush_clear;
+  logic flush_write_way;
+
+  assign flush_block = hold || (flush_state != F_IDLE);
+  assign ready = (flush_state != F_INIT);
+  assign flush_read = (flush_state == F_READ);
+  assign flush_clear = (flush_state == F_INIT) || (flush_state == F_CLEAR);
+  assign flush_write_way = (flush_state == F_WAY1);
+  assign wb_write_want = (flush_state == F_WAY0) && (b_tag_state[0] == TAG_DIRTY)
+                         || (flush_state == F_WAY1) && (b_tag_state[1] == TAG_DIRTY);
+  assign wb_write = wb_write_want && wb_write_ok;
+
   // fill event
   logic fill_node;
   logic fill_way;
@@ -271,7 +301,8 @@ module bank_walk
   // a node fill holds the port even when nobody waits for it, so that the port choice never waits
   // for the compare. Only a fill with a waiting context is written, because one that nobody waits
   // for can be a duplicate from before a memory reset.
-  assign fill_node = fill_valid && !fill_tag[11];
+  // The tag sweeps own the port, because no context is busy then and a fill can only be such a duplicate.
+  assign fill_node = fill_valid && !fill_tag[11] && !flush_clear && !flush_read;
   assign fill_way = fill_tag[10];
   assign fill_set = fill_tag[9:2];
 
@@ -482,7 +513,6 @@ module bank_walk
   logic [NODE_W-1:0] new_root;
   logic [7:0] new_set;
   logic new_go;
-  logic flush_block;
 
   always_comb begin
     free_vector = ~busy;
@@ -516,29 +546,9 @@ module bank_walk
   end
 
   // flush and init sequencing
-  localparam logic [2:0] F_INIT = 3'd0;
-  localparam logic [2:0] F_IDLE = 3'd1;
-  localparam logic [2:0] F_READ = 3'd2;
-  localparam logic [2:0] F_WAIT = 3'd3;
-  localparam logic [2:0] F_WAY0 = 3'd4;
-  localparam logic [2:0] F_WAY1 = 3'd5;
-  localparam logic [2:0] F_CLEAR = 3'd6;
-
-  logic [2:0] flush_state;
-  logic [7:0] flush_set;
-  logic flush_read;
-  logic flush_clear;
-  logic flush_push;
-  logic flush_push_way;
-
-  assign flush_block = hold || (flush_state != F_IDLE);
-  assign ready = (flush_state != F_INIT);
-  assign flush_read = (flush_state == F_READ);
-  assign flush_clear = (flush_state == F_INIT) || (flush_state == F_CLEAR);
-  assign flush_push = ((flush_state == F_WAY0) && (b_tag_state[0] == TAG_DIRTY)
-                       || (flush_state == F_WAY1) && (b_tag_state[1] == TAG_DIRTY)) && wb_ok;
-  assign flush_push_way = (flush_state == F_WAY1);
-
+  // A flush first writes every dirty line straight to memory and leaves it in the cache, so that a memory
+  // reset before the last write response can start the write sweep again. The tags are cleared only
+  // after every write has its response.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       flush_state <= F_INIT;
@@ -554,6 +564,7 @@ module bank_walk
           end
         end
         F_IDLE: begin
+          flush_set <= '0;
           if (flush_start) begin
             flush_state <= F_READ;
           end
@@ -561,12 +572,18 @@ module bank_walk
         F_READ: flush_state <= F_WAIT;
         F_WAIT: flush_state <= F_WAY0;
         F_WAY0: begin
-          if (b_tag_state[0] != TAG_DIRTY || wb_ok) begin
+          if (b_tag_state[0] != TAG_DIRTY || wb_write_ok) begin
             flush_state <= F_WAY1;
           end
         end
         F_WAY1: begin
-          if (b_tag_state[1] != TAG_DIRTY || wb_ok) begin
+          if (b_tag_state[1] != TAG_DIRTY || wb_write_ok) begin
+            flush_set <= flush_set + 8'd1;
+            flush_state <= (flush_set == 8'd255) ? F_DRAIN : F_READ;
+          end
+        end
+        F_DRAIN: begin
+          if (wb_write_idle) begin
             flush_state <= F_CLEAR;
           end
         end
@@ -575,12 +592,16 @@ module bank_walk
           if (flush_set == 8'd255) begin
             flush_state <= F_IDLE;
             flush_done <= 1'b1;
-          end else begin
-            flush_state <= F_READ;
           end
         end
         default: flush_state <= F_IDLE;
       endcase
+
+      // writes lost to a memory reset are issued again from the first set
+      if (restart && flush_state != F_INIT && flush_state != F_IDLE && flush_state != F_CLEAR) begin
+        flush_state <= F_READ;
+        flush_set <= '0;
+      end
     end
   end
 
@@ -783,10 +804,10 @@ module bank_walk
   end
 
   // writeback of victims and flushed lines
-  assign wb_push = (outcome == O_MISS && victim_dirty) || flush_push;
+  assign wb_push = (outcome == O_MISS) && victim_dirty;
   // the victim address is added after the tag register, not behind the macro output
-  assign wb_push_line = base_node + (ADDR_W-5)'(flush_push ? b_victim_node[flush_push_way] : b_victim_node[victim_way]);
-  assign wb_push_data = flush_push ? b_data[flush_push_way] : b_data[victim_way];
+  assign wb_push_line = base_node + (ADDR_W-5)'(wb_write_want ? b_victim_node[flush_write_way] : b_victim_node[victim_way]);
+  assign wb_push_data = wb_write_want ? b_data[flush_write_way] : b_data[victim_way];
 
   always_ff @(posedge clk) begin
     if (reset_q) begin

@@ -17,6 +17,13 @@ module bank_writeback
   output logic push_ok,
   output logic empty,
 
+  input  logic node_write_want,
+  input  logic node_write,
+  output logic node_write_ok,
+  input  logic count_write,
+  output logic count_write_ok,
+  output logic write_idle,
+
   input  logic node_refill_valid,
   input  logic [MEM_TAG_W-1:0] node_refill_tag,
   input  logic [NODE_W-1:0] node_refill_node,
@@ -44,6 +51,9 @@ module bank_writeback
   localparam int ENTRIES = 8;
   localparam int EW = 3;
   localparam int MEM_CREDITS_W = $clog2(MEM_CREDITS) + 1;
+  localparam int OPEN_W = 11;
+  // flushed lines go out with this tag, which no buffer entry uses
+  localparam logic [MEM_TAG_W-1:0] DIRECT_TAG = MEM_TAG_W'(1) << (MEM_TAG_W - 1);
 
   logic reset_q;
 
@@ -116,6 +126,12 @@ module bank_writeback
     );
   end
 
+  logic entry_ack;
+  logic direct_ack;
+
+  assign entry_ack = fill_write_ack && !fill_tag[MEM_TAG_W-1];
+  assign direct_ack = fill_write_ack && fill_tag[MEM_TAG_W-1];
+
   // earlier write of the pushed block
   // A block pushed again while its earlier write has no response waits for that response,
   // because AXI4 can complete two writes to one address in either order.
@@ -129,8 +145,7 @@ module bank_writeback
     node_before_index = '0;
     count_before_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      outstanding[e] = valid[e] && !acked[e] && newest[e]
-                       && !(fill_write_ack && fill_tag[EW-1:0] == EW'(e));
+      outstanding[e] = valid[e] && !acked[e] && newest[e] && !(entry_ack && fill_tag[EW-1:0] == EW'(e));
       node_before[e] = outstanding[e] && (line[e] == node_push_line);
       count_before[e] = outstanding[e] && (line[e] == count_push_line);
       if (node_before[e]) begin
@@ -200,6 +215,27 @@ module bank_writeback
   assign check_send = check_valid && !check_hit && (mem_credits != '0);
   assign write_send = send_found && !check_send && (mem_credits != '0);
 
+  // flushed lines, sent without a buffer entry whenever the port is free
+  logic direct_free;
+  logic direct_send;
+  logic [OPEN_W-1:0] direct_open;
+
+  assign direct_free = (mem_credits != '0) && !check_valid && !send_found;
+  assign node_write_ok = direct_free;
+  assign count_write_ok = direct_free && !node_write_want;
+  assign direct_send = node_write || count_write;
+  assign write_idle = (direct_open == '0);
+
+  always_ff @(posedge clk) begin
+    if (reset_q || restart) begin
+      direct_open <= '0;
+    end else if (direct_send && !direct_ack) begin
+      direct_open <= direct_open + 1'b1;
+    end else if (!direct_send && direct_ack && direct_open != '0) begin
+      direct_open <= direct_open - 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       refill_valid <= 1'b0;
@@ -230,8 +266,8 @@ module bank_writeback
       end else if (check_done) begin
         check_valid <= 1'b0;
       end
-      mem_credits <= mem_credits + MEM_CREDITS_W'(mem_credit) - MEM_CREDITS_W'(check_send || write_send);
-      mem_valid <= check_send || write_send;
+      mem_credits <= mem_credits + MEM_CREDITS_W'(mem_credit) - MEM_CREDITS_W'(check_send || write_send || direct_send);
+      mem_valid <= check_send || write_send || direct_send;
     end
   end
 
@@ -255,6 +291,13 @@ module bank_writeback
       mem_data.tag <= check_tag;
       mem_data.line <= check_line;
       mem_wdata <= '0;
+    end else if (direct_send) begin
+      mem_data.write <= 1'b1;
+      mem_data.lane_only <= count_write;
+      mem_data.lane <= count_write ? count_push_lane : 2'b00;
+      mem_data.tag <= DIRECT_TAG;
+      mem_data.line <= count_write ? count_push_line : node_push_line;
+      mem_wdata <= count_write ? count_push_data : node_push_data;
     end else begin
       mem_data.write <= 1'b1;
       mem_data.lane_only <= lane_only[send_index];
@@ -325,10 +368,10 @@ module bank_writeback
           if (write_send && send_index == EW'(e)) begin
             send[e] <= 1'b0;
           end
-          if (fill_write_ack && fill_tag[EW-1:0] == EW'(e) && valid[e]) begin
+          if (entry_ack && fill_tag[EW-1:0] == EW'(e) && valid[e]) begin
             acked[e] <= 1'b1;
           end
-          if (fill_write_ack && fill_tag[EW-1:0] == hold_index[e]) begin
+          if (entry_ack && fill_tag[EW-1:0] == hold_index[e]) begin
             hold[e] <= 1'b0;
           end
           if ((node_push && node_before[e]) || (count_push && count_before[e])) begin

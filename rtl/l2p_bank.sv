@@ -63,15 +63,13 @@ module l2p_bank
 );
 
   // reset distribution
-  logic reset_stage_1;
-  logic reset_stage_2;
+  // rst_core_n comes from a register of the top on this clock, so one input register is enough. A longer
+  // chain would keep the port registers in reset after the dispatch of the top can already send work.
   logic reset;
   logic reset_ports;
 
   always_ff @(posedge clk_core) begin
-    reset_stage_1 <= rst_core_n;
-    reset_stage_2 <= reset_stage_1;
-    reset <= !reset_stage_2;
+    reset <= !rst_core_n;
   end
 
   // the port registers leave reset in the same cycle as the units behind them
@@ -174,6 +172,12 @@ module l2p_bank
   logic [LINE_W-1:0] count_push_data;
   logic push_ok;
   logic buffer_empty;
+  logic node_write_want;
+  logic node_write;
+  logic node_write_ok;
+  logic count_write;
+  logic count_write_ok;
+  logic write_idle;
 
   logic node_refill_valid;
   logic [MEM_TAG_W-1:0] node_refill_tag;
@@ -257,6 +261,10 @@ module l2p_bank
     .wb_push_line(node_push_line),
     .wb_push_data(node_push_data),
     .wb_ok(push_ok),
+    .wb_write_want(node_write_want),
+    .wb_write(node_write),
+    .wb_write_ok(node_write_ok),
+    .wb_write_idle(write_idle),
     .refill_valid(node_refill_valid),
     .refill_tag(node_refill_tag),
     .refill_node(node_refill_node),
@@ -287,6 +295,9 @@ module l2p_bank
     .wb_push_lane(count_push_lane),
     .wb_push_data(count_push_data),
     .wb_ok(push_ok),
+    .wb_write(count_write),
+    .wb_write_ok(count_write_ok),
+    .wb_write_idle(write_idle),
     .refill_valid(count_refill_valid),
     .refill_tag(count_refill_tag),
     .refill_pen(count_refill_pen),
@@ -317,6 +328,12 @@ module l2p_bank
     .count_push_data(count_push_data),
     .push_ok(push_ok),
     .empty(buffer_empty),
+    .node_write_want(node_write_want),
+    .node_write(node_write),
+    .node_write_ok(node_write_ok),
+    .count_write(count_write),
+    .count_write_ok(count_write_ok),
+    .write_idle(write_idle),
     .node_refill_valid(node_refill_valid),
     .node_refill_tag(node_refill_tag),
     .node_refill_node(node_refill_node),
