@@ -65,6 +65,15 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
 
+# macros of the top, which the bank's bench builds around it
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
