@@ -64,3 +64,14 @@ one.
      - 0
      - 
      - 004-top-relays.rst
+   * - 005
+     - l2p_bank
+     - bd7a43b
+     - sign-off (whole run)
+     - 0.050
+     - 0
+     - -0.016 (FF)
+     - 
+     - 0 (routing check)
+     - 
+     - 005-bank-first-signoff.rst
