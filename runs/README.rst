@@ -75,3 +75,25 @@ one.
      - 0 (routing check)
      - 
      - 005-bank-first-signoff.rst
+   * - 006
+     - l2p_bank
+     - 6b9318a
+     - route (CI build)
+     - 0.014
+     - 0
+     - 0.008 (FF)
+     - 
+     - 0
+     - 
+     - 
+   * - 006
+     - l2p
+     - 6b9318a
+     - route (CI build)
+     - -0.166
+     - -62.1
+     - 0.010 (FF)
+     - 
+     - 0
+     - 
+     - 
