@@ -21,6 +21,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
+# Sign-off wants a buffer between every switching port and its logic, and repair_design
+# leaves single-bit inputs that feed one flop nearby without one.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 foreach tie_pin [get_lib_pins {*/TIELOx1_ASAP7_75t_*/L */TIEHIx1_ASAP7_75t_*/H}] {

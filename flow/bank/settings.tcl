@@ -90,10 +90,10 @@ set cts_max_skew 30
 
 # repair
 # Detailed routing took 14 ps of setup from the global routes on the bank's first netlist,
-# hence the setup margin. Hold inside the bank reads 4 to 6 ps worse in flat timing than
-# alone, hence the hold margin.
+# hence the setup margin. Sign-off read hold at FF up to 25 ps worse than the flow's own
+# extraction on the first routed bank, hence the hold margin.
 set setup_margin 15
-set hold_margin 6
+set hold_margin 25
 set hold_buffer BUFx2_ASAP7_75t_R
 
 # routing
