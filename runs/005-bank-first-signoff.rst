@@ -17,6 +17,11 @@ not rest on the flow's own figures.
    PASS  corners      11 of 11 items passed
    PASS  macros       19 of 19 items passed
    PASS  routing      6 of 6 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   FAIL  drc          fail rule/M4.AUX.3: 68 of 'M4 may not bend' at (219.73, 51.86) ... stock blocks have none
    FAIL  structure    fail unread_input: 42 unread inputs not listed ... base_count[0] ...
    FAIL  electrical   fail port_buffers: 9 ports meet logic with no buffer or pad between
    FAIL  slack        fail hold/func/FF: -0.016289 ns ... 15 of 44593 endpoints miss
@@ -51,5 +56,9 @@ Causes and fixes:
 - Parasitics are partial on 38,437 nets although routing passed with no open;
   the cause is not found.
 
-Not run: drc had not finished when this record was written, and the levels,
-goals, power and ir checks depend on the bench.
+- The deck finds 68 bends on M4 (rule M4.AUX.3) near x = 220 um, y = 52 um,
+  which the router's own check does not flag; not yet traced.
+- record has no row yet in runs/signoff.csv, since no run has been recorded.
+
+The run took 28 minutes on four threads. Power and IR drop did not run,
+because they need the bench's activity.
