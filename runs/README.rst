@@ -97,3 +97,14 @@ one.
      - 0
      - 
      - 
+   * - 007
+     - l2p_bank
+     - fb516e9
+     - route (CI build)
+     - 0.028
+     - 0
+     - 0.024 (FF)
+     - 
+     - 0
+     - 
+     - 
