@@ -31,9 +31,11 @@ proc scan_swap {swap_map skip_patterns enable_port} {
     set skipped {}
     set missing {}
 
+    # take the name from the database, since the timer's name drops the escapes of a
+    # bracket, and a flop named anew without them no longer matches its parasitics
     foreach register [all_registers -edge_triggered -cells] {
-        set name [get_full_name $register]
-        set inst [$block findInst $name]
+        set inst [sta::sta_to_db_inst $register]
+        set name [$inst getName]
         if {[[$inst getMaster] isBlock]} {
             continue
         }
