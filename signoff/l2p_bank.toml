@@ -80,6 +80,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["base_count[0]", "base_count[1]", "base_count[2]", "base_count[3]", "base_count[4]", "base_node[0]", "base_node[1]", "base_node[2]", "base_node[3]", "base_node[4]"]
+reason = "the map's base addresses are aligned to the 32-byte line, so their low five bits are never read"
+
+[[allow]]
+what = "unread_input"
+names = ["req_work_data[26]", "req_work_data[27]", "req_work_data[28]", "req_work_data[29]", "req_work_data[42]", "req_work_data[43]", "req_work_data[44]", "req_work_data[45]", "req_work_data[58]", "req_work_data[59]", "req_work_data[60]", "req_work_data[61]", "req_work_data[74]", "req_work_data[75]", "req_work_data[76]", "req_work_data[77]", "req_work_data[90]", "req_work_data[91]", "req_work_data[92]", "req_work_data[93]", "req_work_data[106]", "req_work_data[107]", "req_work_data[108]", "req_work_data[109]", "req_work_data[122]", "req_work_data[123]", "req_work_data[124]", "req_work_data[125]", "req_work_data[138]", "req_work_data[139]", "req_work_data[140]", "req_work_data[141]"]
+reason = "reserved bits of the eight path steps of a work item, carried at the port for later use and never read"
+
 # the bank is fed over its M6 straps, which are its supply pins
 [power]
 mode = "func"
