@@ -57,6 +57,8 @@ module top_free_list
   mem_state_t mem_state;
   logic flush_mode;
   logic [31:0] depth;
+  logic depth_zero;
+  logic [ADDR_W-6:0] depth_less;
 
   logic [7:0] head_row;
   logic [7:0] tail_row;
@@ -73,11 +75,18 @@ module top_free_list
   logic [3:0] refill_count;
 
   logic [10:0] free_total;
+  logic ring_empty;
+  logic staged_valid;
+  logic [PEN_W-1:0] staged_pen;
 
   assign free_total = {ring_rows, 2'b00} + 11'(assembly_count) + 11'(prefetch_count) + (read_in_flight ? 11'd4 : 11'd0);
 
+  // The ingress reads this in the cycle that it decides, across the die, so it takes
+  // registered flags rather than the sums.
+  assign ring_empty = (ring_rows == 9'd0) && (assembly_count == 3'd0) && (prefetch_count == '0) && !read_in_flight;
+
   // the stack counts too, with a block on its way in either direction
-  assign free_empty = (free_total == 11'd0) && (depth == '0) && (spill_count == '0) && (refill_count == '0);
+  assign free_empty = ring_empty && !staged_valid && depth_zero && (spill_count == '0) && (refill_count == '0);
 
   // prefetch ring, popped at its head and filled at its tail
   logic spilling;
@@ -148,6 +157,7 @@ module top_free_list
   end
 
   // pushes: the copy-on-write unit first, then the host, then a refilled block
+  logic staged_drain;
   logic stream_valid;
   logic push_any;
   logic [PEN_W-1:0] push_pen;
@@ -163,9 +173,28 @@ module top_free_list
   assign push_space = direct || assembly_count != 3'd4;
 
   assign cow_push_ready = push_space;
-  assign host_push_ready = push_space && !cow_push_valid;
-  assign push_any = push_space && (cow_push_valid || host_push_valid || stream_valid);
-  assign push_pen = cow_push_valid ? cow_push_pen : (host_push_valid ? host_push_pen : refill[refill_index]);
+  assign staged_drain = staged_valid && push_space && !cow_push_valid;
+  assign host_push_ready = !staged_valid || staged_drain;
+  assign push_any = push_space && (cow_push_valid || staged_valid || stream_valid);
+  assign push_pen = cow_push_valid ? cow_push_pen : (staged_valid ? staged_pen : refill[refill_index]);
+
+  // A host push waits a cycle in a register of its own, so that the ingress decision
+  // does not also have to steer the ring entries at the far end of the die.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+    end else if (host_push_valid && host_push_ready) begin
+      staged_valid <= 1'b1;
+    end else if (staged_drain) begin
+      staged_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_push_valid && host_push_ready) begin
+      staged_pen <= host_push_pen;
+    end
+  end
 
   // assembly register
   logic [2:0] assembly_slot;
@@ -281,6 +310,8 @@ module top_free_list
       mem_state <= MEM_IDLE;
       flush_mode <= 1'b0;
       depth <= '0;
+      depth_zero <= 1'b1;
+      depth_less <= '1;
       spill_count <= '0;
       refill_count <= '0;
       flush_done <= 1'b0;
@@ -292,7 +323,7 @@ module top_free_list
       if (spill_take) begin
         spill_count <= spill_count + 1'b1;
       end
-      if (stream_valid && push_any && !cow_push_valid && !host_push_valid) begin
+      if (stream_valid && push_any && !cow_push_valid && !staged_valid) begin
         refill_count <= refill_count - 1'b1;
       end
 
@@ -302,7 +333,7 @@ module top_free_list
             mem_state <= (free_total >= 11'd8) ? MEM_COLLECT : MEM_REST;
           end else if (free_total > 11'(SPILL_ABOVE)) begin
             mem_state <= MEM_COLLECT;
-          end else if (free_total < 11'(REFILL_BELOW) && depth != '0 && !hold) begin
+          end else if (free_total < 11'(REFILL_BELOW) && !depth_zero && !hold) begin
             mem_state <= MEM_READ_REQ;
           end
         end
@@ -314,7 +345,7 @@ module top_free_list
         MEM_REST: begin
           if (spill_count == 4'd8) begin
             mem_state <= MEM_WRITE_REQ;
-          end else if (free_total == 11'd0 && cow_idle && !cow_push_valid) begin
+          end else if (free_total == 11'd0 && !staged_valid && cow_idle && !cow_push_valid) begin
             mem_state <= MEM_STATE_REQ;
           end
         end
@@ -326,6 +357,8 @@ module top_free_list
         MEM_WRITE_WAIT: begin
           if (response) begin
             depth <= depth + 1'b1;
+            depth_zero <= &depth;
+            depth_less <= (ADDR_W-5)'(depth + 1'b1) - 1'b1;
             spill_count <= '0;
             mem_state <= MEM_IDLE;
           end
@@ -333,6 +366,8 @@ module top_free_list
         MEM_READ_WAIT: begin
           if (response) begin
             depth <= depth - 1'b1;
+            depth_zero <= (depth == 32'd1);
+            depth_less <= (ADDR_W-5)'(depth - 1'b1) - 1'b1;
             refill_count <= 4'd8;
             mem_state <= MEM_STREAM;
           end
@@ -365,6 +400,8 @@ module top_free_list
       // a depth from the host wins over a block in flight, because it stands for the whole stack
       if (depth_write) begin
         depth <= depth_value;
+        depth_zero <= (depth_value == '0);
+        depth_less <= (ADDR_W-5)'(depth_value) - 1'b1;
       end
     end
   end
@@ -374,10 +411,11 @@ module top_free_list
   logic [ADDR_W-6:0] top_line;
   logic [ADDR_W-6:0] state_line;
 
-  // the addresses settle a cycle after depth changes, while the request states are entered
+  // The addresses settle a cycle after depth changes, while the request states are
+  // entered. depth_less follows depth - 1, so that each address is a sum of two.
   always_ff @(posedge clk) begin
     stack_line <= base_free + 35'(depth);
-    top_line <= base_free + 35'(depth) - 1'b1;
+    top_line <= base_free + depth_less;
     state_line <= base_free - 1'b1;
   end
 
