@@ -132,6 +132,17 @@ set cts_root_buffer BUFx16f_ASAP7_75t_R
 set cts_macro_buffer BUFx12f_ASAP7_75t_R
 set cts_max_skew 30
 
+# A bank register sees the clock about 420 ps after the bank's clock pin at SS (its view
+# gives 258 to 426 ps), and a bank output changes 550 to 620 ps after the pin. With the
+# pin 300 ps ahead of the top's registers, a bank output leaves some 500 ps for the wire
+# to its relay, and a path into a bank still has a period less about 170 ps and meets
+# hold without padding (228 ps at the pin). A feed up to 160 um away serves, and each
+# micron of it counts as a quarter of a picosecond of arrival missed.
+set bank_clock_lead 300
+set bank_clock_reach 160
+set bank_clock_distance_weight 0.25
+set cts_bank_buffer BUFx16f_ASAP7_75t_R
+
 # repair
 set setup_margin 0
 set hold_margin 0
