@@ -455,9 +455,11 @@ through a two-flop synchronizer. Both clocks must run during either reset.
    * - rst_mem_n alone
      - 32 clk_mem cycles
      - Clears the mem side of the bridge and every two-clock FIFO. The core
-       side then reissues every refill without data and every writeback
-       without write response; requests keep being accepted and wait for
-       their refills. rst_mem_n must also reset the AXI interconnect and
+       side then issues once more every refill without data and every
+       writeback without write response. Nothing else that the core side
+       issued or prepared before the reset reaches m_axi after it, so every
+       refill is filled exactly once. Requests keep being accepted and wait
+       for their refills. rst_mem_n must also reset the AXI interconnect and
        memory port behind m_axi, so that every transaction issued before it
        is completed or discarded before rst_mem_n is released.
    * - both
@@ -467,6 +469,14 @@ through a two-flop synchronizer. Both clocks must run during either reset.
 During a reset, the ports of that domain accept nothing, including in the
 cycle in which the reset is first seen: req_ready and rsp_valid for the core,
 and every AXI valid and ready for the mem side, are 0.
+
+The rule that req_valid stays 1 until the transfer does not hold while
+rst_core_n is asserted, so the host may withdraw or change a request then.
+A request that is still valid when the reset ends is transferred at the
+first rising edge of clk_core with req_ready at 1, like any other request,
+and is carried out on the state that the reset left. The host must therefore
+withdraw a request that it no longer means to send before rst_core_n is
+released.
 
 AXI4 use
 --------

@@ -179,7 +179,7 @@ module bank_writeback
   logic check_done;
 
   assign check_hit_vector = check_match & ~acked;
-  assign check_hit = check_valid && (|check_hit_vector);
+  assign check_hit = check_valid && (|check_hit_vector) && !restart;
   assign check_done = check_hit || check_send;
   assign refill_move = refill_valid && (!check_valid || check_done);
 
@@ -195,7 +195,11 @@ module bank_writeback
   end
 
   // memory requests
+  // Nothing is sent in the restart cycle. The top drops every request that the bank sent before it, and the
+  // walk and the update unit ask again for every refill that has had no fill, so a request that left later
+  // would be answered twice.
   logic [MEM_CREDITS_W-1:0] mem_credits;
+  logic send_allowed;
   logic [ENTRIES-1:0] send_ready;
   logic send_found;
   logic [EW-1:0] send_index;
@@ -212,15 +216,16 @@ module bank_writeback
     end
   end
 
-  assign check_send = check_valid && !check_hit && (mem_credits != '0);
-  assign write_send = send_found && !check_send && (mem_credits != '0);
+  assign send_allowed = (mem_credits != '0) && !restart;
+  assign check_send = check_valid && !check_hit && send_allowed;
+  assign write_send = send_found && !check_send && send_allowed;
 
   // flushed lines, sent without a buffer entry whenever the port is free
   logic direct_free;
   logic direct_send;
   logic [OPEN_W-1:0] direct_open;
 
-  assign direct_free = (mem_credits != '0) && !check_valid && !send_found;
+  assign direct_free = send_allowed && !check_valid && !send_found;
   assign node_write_ok = direct_free;
   assign count_write_ok = direct_free && !node_write_want;
   assign direct_send = node_write || count_write;
@@ -268,6 +273,12 @@ module bank_writeback
       end
       mem_credits <= mem_credits + MEM_CREDITS_W'(mem_credit) - MEM_CREDITS_W'(check_send || write_send || direct_send);
       mem_valid <= check_send || write_send || direct_send;
+
+      // refills not yet sent are asked for again
+      if (restart) begin
+        refill_valid <= 1'b0;
+        check_valid <= 1'b0;
+      end
     end
   end
 
@@ -309,9 +320,12 @@ module bank_writeback
   end
 
   // fills served from the buffer take the cycles that memory leaves free
+  // Serves still waiting at a restart are dropped, and so is a fill event in the restart cycle itself,
+  // because the refills behind them are asked for again.
   logic serve_found;
   logic [EW-1:0] serve_index;
   logic serve_go;
+  logic event_pending;
 
   always_comb begin
     serve_found = |serve;
@@ -323,16 +337,18 @@ module bank_writeback
     end
   end
 
-  assign serve_go = serve_found && !fill_valid;
+  assign serve_go = serve_found && !fill_valid && !restart;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      event_valid <= 1'b0;
+      event_pending <= 1'b0;
     end else begin
-      event_valid <= fill_valid || serve_go;
+      event_pending <= fill_valid || serve_go;
     end
     event_tag <= fill_valid ? fill_tag : serve_tag[serve_index];
   end
+
+  assign event_valid = event_pending && !restart;
 
   bank_gated_reg #(.WIDTH(LINE_W)) u_event_data (
     .clk(clk),
@@ -389,6 +405,9 @@ module bank_writeback
           end
           if (restart && valid[e] && !acked[e]) begin
             send[e] <= 1'b1;
+          end
+          if (restart) begin
+            serve[e] <= 1'b0;
           end
         end
       end
