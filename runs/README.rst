@@ -108,3 +108,14 @@ one.
      - 0
      - 
      - 
+   * - 008
+     - l2p_bank
+     - 9bcbdc7
+     - sign-off (six groups)
+     - 0.016
+     - 0
+     - 0.025 (FF)
+     - 
+     - 0 (windows drawn)
+     - 
+     - 008-bank-parasitics.rst
