@@ -172,6 +172,9 @@ module automatic l2p_tb;
 
   // request driver
   bit [127:0] request_queue[$];
+  bit request_on_port = 0;
+  bit [127:0] reset_request;
+  bit reset_request_valid = 0;
   int gap_percent = 0;
   bit drive_random = 0;
   longint last_accept_cycle = 0;
@@ -179,6 +182,10 @@ module automatic l2p_tb;
 
   int unsigned window_idle = 0;
   int unsigned window_stalled = 0;
+
+  function int unsent();
+    return request_queue.size() + int'(request_on_port);
+  endfunction
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
@@ -191,27 +198,35 @@ module automatic l2p_tb;
     if (drive_random) begin
       req_valid <= random.next()[0];
       req_data <= {random.next(), random.next()};
-    end else begin
-      if (checking && !rst_core_n && (req_ready || rsp_valid))
+    end else if (!rst_core_n) begin
+      if (checking && (req_ready || rsp_valid))
         fail($sformatf("req_ready %0b rsp_valid %0b while rst_core_n is asserted", req_ready, rsp_valid));
-      if (rst_core_n && req_valid && req_ready) begin
+      if (req_valid && req_ready)
+        fail($sformatf("request %032h transferred while rst_core_n is asserted", req_data));
+
+      // the host withdraws its request and drops its queue while the engine is in reset, and may put
+      // up the request that it means to send first once the reset ends
+      request_queue.delete();
+      request_on_port = reset_request_valid;
+      req_valid <= reset_request_valid;
+      if (reset_request_valid)
+        req_data <= reset_request;
+    end else begin
+      if (req_valid && req_ready) begin
         void'(model.accept(req_data, cycle));
         last_accept_cycle = cycle;
+        request_on_port = 0;
         if (req_data[127:124] == OP_RESUME)
           u_memory.held = 0;
-        if (request_queue.size() > 0)
-          void'(request_queue.pop_front());
+      end
+      if (!request_on_port) begin
         if (request_queue.size() > 0 && !random.percent(gap_percent)) begin
           req_valid <= 1;
-          req_data <= request_queue[0];
+          req_data <= request_queue.pop_front();
+          request_on_port = 1;
         end else begin
           req_valid <= 0;
         end
-      end else if (request_queue.size() == 0) begin
-        req_valid <= 0;
-      end else if (!req_valid && !random.percent(gap_percent)) begin
-        req_valid <= 1;
-        req_data <= request_queue[0];
       end
     end
   end
@@ -314,13 +329,13 @@ module automatic l2p_tb;
   endtask
 
   task automatic wait_sent();
-    while (request_queue.size() != 0 || req_valid)
+    while (unsent() != 0 || req_valid)
       @(posedge clk_core);
   endtask
 
   task automatic wait_idle(int limit = 20_000);
     longint start = cycle;
-    while (request_queue.size() != 0 || req_valid || !model.idle()) begin
+    while (unsent() != 0 || req_valid || !model.idle()) begin
       @(posedge clk_core);
       if (cycle - start > longint'(limit)) begin
         fail($sformatf("%0d requests still unanswered after %0d cycles, first %s", model.unanswered.size(),
@@ -570,15 +585,24 @@ module automatic l2p_tb;
   endfunction
 
   // resets
-  task automatic core_reset(int cycles = CORE_RESET_CYCLES, real phase = 0.3);
+  // with carry the host puts its first access on the port while the reset is still asserted, so that it is
+  // taken at the first edge with req_ready at 1
+  function void carry_first_access(bit carry);
+    reset_request_valid = carry;
+    if (carry)
+      reset_request = make_set_base(BASE_NODE, next_tag(), NODE_BASE);
+  endfunction
+
+  task automatic core_reset(int cycles = CORE_RESET_CYCLES, real phase = 0.3, bit carry = 0);
     save_free_list();
     #(phase * period_ns * 1ns);
     rst_core_n = 0;
     model.reset_core();
-    request_queue.delete();
+    carry_first_access(carry);
     tick(cycles);
     #(0.5 * period_ns * 1ns);
     rst_core_n = 1;
+    reset_request_valid = 0;
   endtask
 
   task automatic mem_reset(int cycles = MEM_RESET_CYCLES, real phase = 0.3);
@@ -589,13 +613,13 @@ module automatic l2p_tb;
     rst_mem_n = 1;
   endtask
 
-  task automatic both_reset(real phase = 0.3);
+  task automatic both_reset(real phase = 0.3, bit carry = 0);
     save_free_list();
     #(phase * period_ns * 1ns);
     rst_core_n = 0;
     rst_mem_n = 0;
     model.reset_core();
-    request_queue.delete();
+    carry_first_access(carry);
     fork
       tick(CORE_RESET_CYCLES);
       tick_mem(MEM_RESET_CYCLES);
@@ -603,13 +627,15 @@ module automatic l2p_tb;
     #(0.37ns);
     rst_mem_n = 1;
     rst_core_n = 1;
+    reset_request_valid = 0;
   endtask
 
   // first access after a core reset; returns the cycles until it was accepted
   task automatic access_after_core_reset(output longint wait_cycles);
     longint start = cycle;
     int unsigned accepted_before = model.accepted;
-    set_base(BASE_NODE, NODE_BASE);
+    if (!request_on_port)
+      set_base(BASE_NODE, NODE_BASE);
     while (model.accepted == accepted_before && cycle - start < 4000)
       @(posedge clk_core);
     wait_cycles = cycle - start;
@@ -729,7 +755,7 @@ module automatic l2p_tb;
       int ns = random.below(standard_ns_count);
       bit [31:0] lba = lba_pool[random.below(lba_pool.size())];
       int pick = random.below(1000);
-      while (request_queue.size() > 8)
+      while (unsent() > 8)
         @(posedge clk_core);
       if (pick < 10 * cow_percent)
         cow(ns, lba);
@@ -821,7 +847,7 @@ module automatic l2p_tb;
     window_end = window_start + longint'(window);
     fork
       while (cycle < window_end + 200) begin
-        if (request_queue.size() < 4) begin
+        if (unsent() < 4) begin
           if (random.percent(10) && cold_next < cold.size())
             lookup(0, cold[cold_next++]);
           else
@@ -883,7 +909,7 @@ module automatic l2p_tb;
     window_start = cycle + longint'(warmup);
     window_end = window_start + longint'(window);
     while (cycle < window_end + 100 && next < lbas.size()) begin
-      if (request_queue.size() < 4) begin
+      if (unsent() < 4) begin
         cow(0, lbas[next++]);
         free_push(new_pen());
       end
@@ -1161,7 +1187,7 @@ module automatic l2p_tb;
   task automatic scenario_count_evict(bit [31:0] lbas[$], int lag);
     u_memory.write_latency = 120;
     for (int i = 0; i < lbas.size() + lag; i++) begin
-      while (request_queue.size() > 6)
+      while (unsent() > 6)
         @(posedge clk_core);
       if (i < lbas.size())
         cow(12, lbas[i]);
@@ -1497,7 +1523,6 @@ module automatic l2p_tb;
     #(0.29ns);
     rst_mem_n = 1;
     rst_core_n = 1;
-    request_queue.delete();
     configure();
     random_traffic(300, 25, 0);
     flush_and_check();
@@ -1506,6 +1531,7 @@ module automatic l2p_tb;
     for (int step = 0; step < sweep; step++) begin
       int kind = step % 3;
       int offset = step / 3;
+      bit carry = offset == 1;
       real phase = 0.1 + 0.8 * ((step * 37) % 100) / 100.0;
       bit [31:0] lba = lba_pool[random.below(lba_pool.size())];
       longint reads_before = u_memory.reads;
@@ -1525,9 +1551,9 @@ module automatic l2p_tb;
         tick_mem(offset);
       end
       case (kind)
-        0: core_reset(CORE_RESET_CYCLES, phase);
+        0: core_reset(CORE_RESET_CYCLES, phase, carry);
         1: mem_reset(MEM_RESET_CYCLES, phase);
-        default: both_reset(phase);
+        default: both_reset(phase, carry);
       endcase
       if (kind == 1) begin
         lookup(0, lba);
