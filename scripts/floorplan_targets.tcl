@@ -214,7 +214,7 @@ judge macro_orientation [expr {[llength $wrong] == 0}] \
 set flop_clock [dict create]
 foreach clock [all_clocks] {
     foreach register [all_registers -clock $clock -cells] {
-        dict set flop_clock [get_full_name $register] [get_name $clock]
+        dict set flop_clock [[sta::sta_to_db_inst $register] getName] [get_name $clock]
     }
 }
 

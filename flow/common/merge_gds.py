@@ -17,6 +17,7 @@ lefdef = options.lefdef_config
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
 lef_files += sorted(glob.glob(os.path.join(platform, "lef", "fakeram*.lef")))
+lef_files += sorted(glob.glob(os.path.join(platform, "lef", "fakeregfile*.lef")))
 lef_files += [os.path.abspath(name) for name in lefs.split()]
 lefdef.lef_files = lef_files
 lefdef.read_lef_with_def = False
@@ -37,6 +38,9 @@ for gds_file in gds_files:
         target.clear()
         target.copy_tree(cell)
         filled.add(cell.name)
+        # a block's GDS brings its own copies of the cells that only the block uses
+        for index in target.called_cells():
+            filled.add(layout.cell(index).name)
 
 masters = set()
 for lef_file in lef_files:

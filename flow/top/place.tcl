@@ -39,7 +39,7 @@ set core_width [$core dx]
 set flop_clock [dict create]
 foreach clock {clk_core clk_mem} {
     foreach register [all_registers -clock $clock -cells] {
-        dict set flop_clock [get_full_name $register] $clock
+        dict set flop_clock [[sta::sta_to_db_inst $register] getName] $clock
     }
 }
 
