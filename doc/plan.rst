@@ -129,6 +129,42 @@ operations that miss the count cache or wait for a physical lock, and four
 of them are kept for cache misses alone, so that lock waits cannot block the
 operations that would release them.
 
+**Count fetch.** One cycle after the dispatch accepts a COW, the CoW unit
+sends a fetch for the count line of the reserved extent to the bank that
+owns it, so that the later COW_SET_ONE finds the line cached instead of
+waiting for a second refill in series with the first. A fetch is a hint. It
+is sent only if that bank's update channel is otherwise idle and has a
+credit, and it is dropped on a hit, on a pending line, or when no more than
+the four reserved update entries are free. A fetch that misses takes an
+update entry until its fill is installed, changes no count and gets no
+reply. A FLUSH waits at the ingress until no COW is in flight, so no update
+or fetch reaches a bank after its flush has started.
+
+**Rates at 16 contexts.** A walk context stays allocated through every
+refill that its request waits for, so the rates follow from Little's law
+with the refill time. The workload run measures 0.27 node misses per lookup
+(13% of probes) and 0.06 waits on another context's refill, so a lookup
+holds a context for about 100 cycles, and four banks complete at most
+4 x 16 / 100 = 0.64 lookups per cycle. The run gives 599 per 1,000 cycles.
+The request port is not ready in 40% of the window because the dispatch
+waits for the bank with the most misses, which has 1.5 of its 16 contexts
+free on average. Requests spread evenly over the banks, so that bank sets
+the rate in any dispatch order, and a dispatch that passes a full bank would
+only smooth bursts. Input queues of 64 entries instead of 16 gave 648
+lookups per 1,000 cycles, which bounds what such a dispatch can add. In the
+CoW run almost every write misses the node cache during its walk and the
+count cache at COW_LOCK, one refill after the other, so a write holds its
+context for about 580 cycles and 64 contexts give about 110 writes per 1,000
+cycles (109 measured with the count fetch, 86 without). Entries that hold a
+COW outside its context while it waits for the reply to COW_LOCK were tried
+and left out. Four per bank gave 117 writes per 1,000 cycles for 5,400 more
+cells, and sixteen gave 132 for 12,600 more cells and 24,153 flops, more
+than the bank's scan chains hold. The specification's 980 lookups per 1,000
+cycles need about 0.245 x 100 = 25 lookups in flight in each bank, and its
+245 CoW writes about 0.245 x 580 = 142 writes in flight in the four banks,
+whether they wait in walk contexts or in smaller entries that hold a request
+through its refill, which this plan does not have.
+
 **Scan chains.** A chain holds at most 1,500 flops. A bank has 16 chains
 (24,000 flops of capacity against 21,856 flops at 16 contexts). The top's own
 logic has about 20,400 flops on clk_core, which take 15 chains, and about

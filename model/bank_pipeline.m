@@ -591,6 +591,18 @@ ruleset e: 0..UPDATE_ENTRIES-1 do
   end;
 end;
 
+-- a count fetch for the reserved extent starts a refill at any time before
+-- the COW_SET_ONE, takes no entry that a real update may need, changes no
+-- count and gets no reply
+rule "count fetch"
+  !set_one_sent &
+  !hit(count_line(NEW_PEN)) & can_start_miss(count_line(NEW_PEN)) &
+  parked.size < UPDATE_ENTRIES - MISS_RESERVED
+==>
+begin
+  start_miss(count_line(NEW_PEN));
+end;
+
 -- memory, in any order
 
 ruleset i: 0..REFILLS-1 do

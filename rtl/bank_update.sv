@@ -318,6 +318,7 @@ module bank_update
   localparam logic [2:0] D_PARK_SET = 3'd4;
   localparam logic [2:0] D_MISS = 3'd5;
   localparam logic [2:0] D_INSTALL = 3'd6;
+  localparam logic [2:0] D_DROP = 3'd7;
 
   logic [2:0] decision;
   logic [1:0] reply_code;
@@ -333,6 +334,13 @@ module bank_update
     has_entry = (source == SRC_ENTRY) || free_found;
     if (source == SRC_INSTALL) begin
       decision = D_INSTALL;
+    end else if (op.kind == UPD_FETCH) begin
+      // a fetch only starts a refill, and never takes an entry that a real update may need
+      decision = D_DROP;
+      if (!(|hit) && !(|pending) && !(way_state[0] == TAG_PENDING && way_state[1] == TAG_PENDING)
+          && free_found && free_count > (EW+1)'(MISS_RESERVE) && !(victim_dirty && !wb_ok)) begin
+        decision = D_MISS;
+      end
     end else if (op.kind == UPD_LOCK && (locked || (source == SRC_FIFO && lock_queue))) begin
       if (source == SRC_ENTRY || free_count > (EW+1)'(MISS_RESERVE)) begin
         decision = D_PARK_LOCK;
@@ -635,6 +643,9 @@ module bank_update
           case (decision)
             D_INSTALL: begin
               lru[set] <= !install_tag[8];
+              if (op.kind == UPD_FETCH) begin
+                entry_valid[current_entry] <= 1'b0;
+              end
               entry_filled[current_entry] <= 1'b0;
               entry_owner[current_entry] <= 1'b0;
               entry_refill[current_entry] <= 1'b0;

@@ -330,6 +330,7 @@ module l2p
     .idle(cow_idle),
     .accept_valid(cow_accept),
     .accept_ns(cow_accept_ns),
+    .accept_pen(reserve_pen),
     .done_valid(cow_done),
     .done_ns(cow_done_ns),
     .busy(cow_busy)

@@ -77,6 +77,7 @@ package l2p_pkg;
   localparam logic [1:0] UPD_LOCK = 2'd0;
   localparam logic [1:0] UPD_SET_ONE = 2'd1;
   localparam logic [1:0] UPD_DEC_RELEASE = 2'd2;
+  localparam logic [1:0] UPD_FETCH = 2'd3;
 
   typedef struct packed {
     logic [1:0] kind;

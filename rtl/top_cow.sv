@@ -27,6 +27,7 @@ module top_cow
 
   input  logic accept_valid,
   input  logic [NS_W-1:0] accept_ns,
+  input  logic [PEN_W-1:0] accept_pen,
   input  logic done_valid,
   input  logic [NS_W-1:0] done_ns,
   output logic [15:0] busy
@@ -68,6 +69,26 @@ module top_cow
     assign free_request[s] = cow_head_valid[s] && cow_head[s].kind == COW_FREE;
   end
 
+  // The count line of the extent reserved at acceptance is fetched ahead for the later COW_SET_ONE. The
+  // fetch is dropped unless the owning bank's update channel is idle with a credit in the next cycle, so it
+  // never waits in the CoW unit.
+  logic fetch_valid;
+  logic [PEN_W-1:0] fetch_pen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= accept_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_valid) begin
+      fetch_pen <= accept_pen;
+    end
+  end
+
   // update operations go to the bank that owns the extent
   logic [UPD_CREDITS == 0 ? 0 : $clog2(UPD_CREDITS+1)-1:0] upd_credits [BANKS];
   logic [BANKS-1:0] upd_grant [BANKS];
@@ -75,10 +96,13 @@ module top_cow
   for (genvar d = 0; d < BANKS; d++) begin : g_upd
     logic [BANKS-1:0] request;
     logic [UPD_W-1:0] chosen;
+    logic fetch_send;
 
     for (genvar s = 0; s < BANKS; s++) begin : g_source
       assign request[s] = cow_head_valid[s] && cow_head[s].kind != COW_FREE && pen_bank(cow_head[s].pen) == 2'(d) && upd_credits[d] != '0;
     end
+
+    assign fetch_send = fetch_valid && pen_bank(fetch_pen) == 2'(d) && request == '0 && upd_credits[d] != '0;
 
     top_rr_arbiter #(.N(BANKS)) u_arbiter (
       .clk(clk),
@@ -97,6 +121,10 @@ module top_cow
         message.src_ctx = message.src_ctx | ({CTX_W{upd_grant[d][s]}} & cow_head[s].src_ctx);
         message.pen = message.pen | ({PEN_W{upd_grant[d][s]}} & cow_head[s].pen);
       end
+      if (fetch_send) begin
+        message.kind = UPD_FETCH;
+        message.pen = fetch_pen;
+      end
       chosen = message;
     end
 
@@ -105,17 +133,17 @@ module top_cow
         upd_valid[d] <= 1'b0;
         upd_credits[d] <= $bits(upd_credits[d])'(UPD_CREDITS);
       end else begin
-        upd_valid[d] <= (upd_grant[d] != '0);
-        if (upd_grant[d] != '0 && !upd_credit[d]) begin
+        upd_valid[d] <= (upd_grant[d] != '0) || fetch_send;
+        if ((upd_grant[d] != '0 || fetch_send) && !upd_credit[d]) begin
           upd_credits[d] <= upd_credits[d] - 1'b1;
-        end else if (upd_credit[d] && upd_grant[d] == '0) begin
+        end else if (upd_credit[d] && upd_grant[d] == '0 && !fetch_send) begin
           upd_credits[d] <= upd_credits[d] + 1'b1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (upd_grant[d] != '0) begin
+      if (upd_grant[d] != '0 || fetch_send) begin
         upd_data[d] <= chosen;
       end
     end

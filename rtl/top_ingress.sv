@@ -214,7 +214,9 @@ module top_ingress
     end else if (is_set_base || is_resume) begin
       op_go = slot_ok && !flushing;
     end else if (is_flush) begin
-      op_go = slot_ok && !flushing && (&bank_ready);
+      // the banks flush only after every accepted COW has its result, so that no update or count fetch
+      // reaches a bank once its flush has started
+      op_go = slot_ok && !flushing && (&bank_ready) && (cow_busy == '0);
     end else if (is_free_push) begin
       op_go = slot_ok && !flushing && push_ready;
     end
