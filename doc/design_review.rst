@@ -5,7 +5,8 @@ The plan was read against the requirements, and concrete cases were worked
 through it step by step: budgets across
 the boundaries, the floorplan and power figures, and the hazards of the CoW
 protocol and the bank pipeline. A second review did the same for the
-specification and the revised plan. Each row gives a failing case that was
+specification and the revised plan, and a third for the count fetch, which
+was added to the plan after both. Each row gives a failing case that was
 shown, its severity, the fix or the reason for none, and the test or run that
 covers it. Testbench runs are named by their plusargs.
 
@@ -202,3 +203,62 @@ Second review
      - The victim is chosen and moved to the writeback buffer at miss time,
        so every returning refill is accepted.
      - test=collide (count-line eviction), bank pipeline model
+
+Count fetch review
+------------------
+
+This review read the requirements, the plan and the interface specification
+with the count fetch and the FLUSH wait for COWs in flight (plan, Sizing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The fill of a fetch that missed has no result behind it. If it were
+       installed after a FLUSH invalidated the caches, a stale count line
+       would be cached after DONE and hide a count that the host edits while
+       held.
+     - serious
+     - None needed in the RTL: a bank starts its flush only when every
+       update entry is free, fetch entries included. The plan now says so.
+     - not covered by a test yet
+   * - F2
+     - The update entries, not only the walk contexts, bound the CoW rate,
+       and the measured rate rests on extents handed out in order.
+     - rate
+     - The plan derives the bound (about 110 writes per 1,000 cycles at 12
+       entries per bank). The CoW rate stays a listed miss.
+     - test=cow
+   * - F3
+     - A COW that waits for a free stack block ahead of a FLUSH would wait
+       forever if the hold began when the FLUSH is accepted at the port.
+     - serious
+     - None needed in the RTL: the hold begins when the FLUSH leaves the
+       ingress, after the requests ahead of it. The interface's Flush and
+       hold section now says so.
+     - not covered by a test yet
+   * - F4
+     - A lock wait that finds no entry would block the holder's release
+       behind it on the update channel.
+     - serious
+     - Already answered REP_BUSY (second review, case 3); the plan now
+       states it.
+     - test=collide, bank pipeline model
+   * - F5
+     - The plan left out when a fetch's credit returns, which COWs send a
+       fetch, and what a fetch does when both ways of its set are pending.
+     - minor
+     - The plan states all three.
+     - bank pipeline model
+   * - F6
+     - The rule that no read of a block is issued while a write of it is
+       outstanding does not hold across banks for count blocks.
+     - minor
+     - The interface's AXI4 use section states it per source and lane.
+     - test=cow, test=collide

@@ -373,7 +373,9 @@ empty, so the free list is entirely in map memory. The engine never reads
 the state block: host software returns the PENs of words 1 to 7 with
 FREE_PUSH after RESUME, or rebuilds the stack while held. A FREE_PUSH that
 is accepted between a FLUSH and its DONE may go to the stack or stay in the
-ring; the order is free, and the PEN is free either way. From acceptance of the FLUSH the engine is held:
+ring; the order is free, and the PEN is free either way. Requests accepted
+before the FLUSH are carried out as usual, including a COW that waits for a
+block of the free stack to be read back. From the FLUSH on, the engine is held:
 LOOKUP and COW are answered HELD and change nothing, while SET_NS, SET_VER,
 SET_BASE, FREE_PUSH, FLUSH and RESUME are carried out. RESUME ends the hold
 and returns DONE. The engine also starts held after rst_core_n.
@@ -487,8 +489,12 @@ and addresses 32-byte aligned. A node or free stack block is written whole
 shifted to the line's lane). AWID and ARID carry the source in bits [14:12]
 (banks 0 to 3, 4 for the free list) and the source's own tag. Read responses
 may return in any order; RRESP and BRESP other than OKAY are not expected and
-are counted nowhere. The engine never issues a read of a block while a write
-of that block is outstanding.
+are counted nowhere. A source never issues a read of a block while its own
+write of that block is outstanding. Count blocks are shared by the four
+banks, one 8-byte lane each, so one bank can read a count block while
+another bank's write of its own lane of that block is outstanding. The
+other lanes of such a read may hold old or new data, and the reading bank
+uses only its own lane.
 
 Performance
 -----------

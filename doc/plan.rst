@@ -129,16 +129,35 @@ operations that miss the count cache or wait for a physical lock, and four
 of them are kept for cache misses alone, so that lock waits cannot block the
 operations that would release them.
 
-**Count fetch.** One cycle after the dispatch accepts a COW, the CoW unit
-sends a fetch for the count line of the reserved extent to the bank that
-owns it, so that the later COW_SET_ONE finds the line cached instead of
-waiting for a second refill in series with the first. A fetch is a hint. It
-is sent only if that bank's update channel is otherwise idle and has a
-credit, and it is dropped on a hit, on a pending line, or when no more than
-the four reserved update entries are free. A fetch that misses takes an
-update entry until its fill is installed, changes no count and gets no
-reply. A FLUSH waits at the ingress until no COW is in flight, so no update
-or fetch reaches a bank after its flush has started.
+A lock wait that finds no free entry beyond those four is answered
+REP_BUSY and the context sends COW_LOCK again, so a lock wait never blocks
+the head of the update channel, and the holder's COW_DEC_RELEASE behind it
+always reaches the bank.
+
+**Count fetch.** One cycle after the dispatch accepts a COW that has
+reserved an extent, the CoW unit sends a fetch for the count line of that
+extent to the bank that owns it, so that the later COW_SET_ONE finds the
+line cached instead of waiting for a second refill in series with the first.
+A fetch is update kind 3 and a hint. It is sent only if that bank's update
+channel is otherwise idle and has a credit, and its credit returns when it
+leaves the bank's input, like that of any other operation. In the bank it is
+dropped on a hit, on a pending line, when both ways of its set are pending,
+or when no more than the four reserved update entries are free. A fetch that
+misses takes an update entry until its fill is installed, changes no count
+and gets no reply. A bank starts its flush only when every update entry is
+free, so the fill of a fetch is installed before the caches are invalidated
+and cannot bring a stale count line back after DONE. A FLUSH also waits at
+the ingress until no COW is in flight, so no update or fetch reaches a bank
+after its flush has started.
+
+The update entries bound the CoW rate as well. Each write that misses holds
+one entry for about 290 cycles at COW_LOCK and one for the new extent's
+count line, whether the fetch or COW_SET_ONE takes it. With 12 entries per
+bank open to them, the bound is about 64 / 580 = 110 writes per 1,000 cycles
+when consecutive extents do not share a count line, and the measured 106
+rests on the free list handing out extents in order, four to a line. At
+245 writes per 1,000 cycles the lock misses alone would hold about 18
+entries in each bank.
 
 **Rates at 16 contexts.** A walk context stays allocated through every
 refill that its request waits for, so the rates follow from Little's law
