@@ -222,6 +222,39 @@ module l2p
     );
   end
 
+  // update credits and base addresses beside the banks
+  // Update credits return two cycles later, which four credits cover at the update rate.
+  // Work credits stay direct, since a later return lowered the workload's lookup rate.
+  // The ingress takes no request in the cycle that applies a base address, so a relayed
+  // base still reaches a bank ahead of the next request.
+  logic [BANKS-1:0] bank_upd_credit;
+  logic [BANKS-1:0] upd_credit_near;
+  logic [ADDR_W-1:0] bank_base_node [BANKS];
+  logic [ADDR_W-1:0] bank_base_count [BANKS];
+
+  always_ff @(posedge clk_core) begin
+    if (!north_rst_n) begin
+      upd_credit_near <= '0;
+      upd_credit <= '0;
+    end else begin
+      upd_credit_near <= bank_upd_credit;
+      upd_credit <= upd_credit_near;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_base_relay
+    logic [ADDR_W-1:0] node;
+    logic [ADDR_W-1:0] count;
+
+    always_ff @(posedge clk_core) begin
+      node <= base_node;
+      count <= base_count;
+    end
+
+    assign bank_base_node[b] = node;
+    assign bank_base_count[b] = count;
+  end
+
   // ingress, tables and dispatch
   logic reserve_valid;
   logic [PEN_W-1:0] reserve_pen;
@@ -578,7 +611,7 @@ module l2p
     .req_work_credit(work_credit[0]),
     .req_upd_valid(upd_valid[0]),
     .req_upd_data(upd_data[0]),
-    .req_upd_credit(upd_credit[0]),
+    .req_upd_credit(bank_upd_credit[0]),
     .req_rep_valid(reply_valid[0]),
     .req_rep_data(reply_data[0]),
     .fill_restart(fill_restart[0]),
@@ -599,8 +632,8 @@ module l2p
     .mem_data(mem_data[0]),
     .mem_wdata(mem_wdata[0]),
     .mem_credit(mem_credit[0]),
-    .base_node(base_node),
-    .base_count(base_count)
+    .base_node(bank_base_node[0]),
+    .base_count(bank_base_count[0])
   );
 
   l2p_bank u_bank1 (
@@ -614,7 +647,7 @@ module l2p
     .req_work_credit(work_credit[1]),
     .req_upd_valid(upd_valid[1]),
     .req_upd_data(upd_data[1]),
-    .req_upd_credit(upd_credit[1]),
+    .req_upd_credit(bank_upd_credit[1]),
     .req_rep_valid(reply_valid[1]),
     .req_rep_data(reply_data[1]),
     .fill_restart(fill_restart[1]),
@@ -635,8 +668,8 @@ module l2p
     .mem_data(mem_data[1]),
     .mem_wdata(mem_wdata[1]),
     .mem_credit(mem_credit[1]),
-    .base_node(base_node),
-    .base_count(base_count)
+    .base_node(bank_base_node[1]),
+    .base_count(bank_base_count[1])
   );
 
   l2p_bank u_bank2 (
@@ -650,7 +683,7 @@ module l2p
     .req_work_credit(work_credit[2]),
     .req_upd_valid(upd_valid[2]),
     .req_upd_data(upd_data[2]),
-    .req_upd_credit(upd_credit[2]),
+    .req_upd_credit(bank_upd_credit[2]),
     .req_rep_valid(reply_valid[2]),
     .req_rep_data(reply_data[2]),
     .fill_restart(fill_restart[2]),
@@ -671,8 +704,8 @@ module l2p
     .mem_data(mem_data[2]),
     .mem_wdata(mem_wdata[2]),
     .mem_credit(mem_credit[2]),
-    .base_node(base_node),
-    .base_count(base_count)
+    .base_node(bank_base_node[2]),
+    .base_count(bank_base_count[2])
   );
 
   l2p_bank u_bank3 (
@@ -686,7 +719,7 @@ module l2p
     .req_work_credit(work_credit[3]),
     .req_upd_valid(upd_valid[3]),
     .req_upd_data(upd_data[3]),
-    .req_upd_credit(upd_credit[3]),
+    .req_upd_credit(bank_upd_credit[3]),
     .req_rep_valid(reply_valid[3]),
     .req_rep_data(reply_data[3]),
     .fill_restart(fill_restart[3]),
@@ -707,8 +740,8 @@ module l2p
     .mem_data(mem_data[3]),
     .mem_wdata(mem_wdata[3]),
     .mem_credit(mem_credit[3]),
-    .base_node(base_node),
-    .base_count(base_count)
+    .base_node(bank_base_node[3]),
+    .base_count(bank_base_count[3])
   );
 
 endmodule
