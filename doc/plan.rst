@@ -188,7 +188,11 @@ through its refill, which this plan does not have.
 (24,000 flops of capacity against 21,856 flops at 16 contexts). The top's own
 logic has about 20,400 flops on clk_core, which take 15 chains, and about
 1,030 on clk_mem, which take one, so the top has 80 scan inputs and outputs:
-0 to 63 through the banks, 64 to 78 on clk_core and 79 on clk_mem.
+0 to 63 through the banks, 64 to 78 on clk_core and 79 on clk_mem. The ports
+of a bank's 16 chains stand beside that bank, the inputs on the west edge and
+the outputs on the east edge. A bank drives its scan outputs about 850 ps
+after its clock pin at SS, which leaves too little of the period for a wire
+to the south edge. The ports of the top's own chains are on the south edge.
 
 Clocks and modes
 ----------------
@@ -216,6 +220,22 @@ scan flop in the kit has an asynchronous reset, so every other flop resets
 synchronously. Clock gates are ICG cells in a wrapper whose test enable is
 scan_en. A chain never mixes the two clocks and never ends on the first stage
 of a synchronizer.
+
+clk_core enters at the middle of the north edge, above the bank column.
+Nothing but M7 crosses the bank column, so the tree reaches the south ends of
+the west and east columns down their own rows, over about 850 um each. From
+the middle of the west edge the south end of the east column was about
+1,350 um away, round through the north band, and the late derate of that
+longer tree cost every path between distant registers.
+
+The banks are clocked ahead of the top's registers. A bank output changes 550
+to 620 ps after the bank's clock pin at SS, so with the pin at the mean
+register arrival a bank output would have under 300 ps for the wire to the
+first register of the top. Each bank clock pin is therefore fed through a
+line of buffers of its own, taken from the tree net in the west column whose
+arrival brings the pin about 250 ps ahead of the mean arrival at the top's
+registers. A path from the top into a bank then keeps a period less about
+250 ps, which its register at the bank edge meets.
 
 Floorplan
 ---------
@@ -246,7 +266,18 @@ along the north edge, the free-extent list and the CoW unit. Data circulates
 west to east through the banks and back through the north band, and nothing
 crosses a bank at the top but power and the top's M7 wires. Requests enter
 on the west edge, results leave on the east edge and AXI4 is on the north
-edge. Signals route on M1 to M7, and M8 and M9 carry power only.
+edge. clk_core enters at the middle of the north edge, and the scan ports of
+each bank's chains stand beside that bank. Signals route on M1 to M7, and M8
+and M9 carry power only.
+
+Some signals that cross the column pass an extra register, where the cycle
+is free. The update credits return from the banks to the CoW unit two cycles
+later, which its four credits per bank cover at the update rate. The base
+addresses reach each bank through a register of their own, which delivers a
+new base ahead of the next request, because the ingress takes no request in
+the cycle that applies it. The work credits and the ingress results to the
+egress take no extra register, because one on either lowered the workload's
+lookup rate.
 
 Power
 -----

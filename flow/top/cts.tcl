@@ -7,27 +7,25 @@ set_thread_count $thread_count
 load_design $corners
 read_constraints
 
-# Feed each bank from the clock net nearest to its clock pin whose driver is about
-# bank_clock_lead ahead of the mean register arrival, through a buffer of its own beside
-# the pin. Left to the tree builder, the pins were balanced against the full latency in
-# the bank's view, and the top's registers then lay 280 ps apart by the timer.
-proc attach_bank_clocks {detached clock lead buffer_master reach weight} {
+# Feed each bank through a line of buffers of its own, from the net in the west column
+# whose arrival plus the line's delay comes nearest to bank_clock_lead ahead of the mean
+# register arrival. The nets beside the end banks are among the latest of the tree, so
+# a feed taken from them alone left the south bank with no lead at all.
+proc attach_bank_clocks {detached clock lead buffer_master step delay_per_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $buffer_master]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
-            continue
-        }
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    set target [expr {$sum / $count - $lead}]
+    set mean [mean_register_arrival $clock]
+    set target [expr {$mean - $lead}]
     puts "clock: banks fed at [format %.0f $target] ps, [format %.0f $lead] ps ahead of the mean register arrival"
+
+    set edges {}
+    foreach entry $detached {
+        lappend edges [[[[lindex $entry 0] getInst] getBBox] xMin]
+    }
+    set bank_west [tcl::mathfunc::min {*}$edges]
 
     set candidates {}
     foreach net [$block getNets] {
@@ -38,8 +36,11 @@ proc attach_bank_clocks {detached clock lead buffer_master reach weight} {
             if {[$driver getIoType] ne "OUTPUT"} {
                 continue
             }
-            set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
             lassign [$driver getAvgXY] found driver_x driver_y
+            if {$driver_x > $bank_west} {
+                continue
+            }
+            set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
             lappend candidates [list $net [get_property $pin arrival_max_rise] $driver_x $driver_y]
         }
     }
@@ -49,44 +50,86 @@ proc attach_bank_clocks {detached clock lead buffer_master reach weight} {
         lassign $entry iterm net_name
         set bank [$iterm getInst]
         lassign [$iterm getAvgXY] found pin_x pin_y
-        set x [expr {$pin_x - 2 * [$master getWidth]}]
-        set y [expr {$pin_y - [$master getHeight] / 2}]
+        set end_x [expr {$pin_x - 2 * [$master getWidth]}]
+        set end_y [expr {$pin_y - [$master getHeight] / 2}]
 
         set feed ""
         set best -1
         foreach candidate $candidates {
             lassign $candidate net arrival driver_x driver_y
-            set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
-            if {$distance > $reach} {
-                continue
-            }
-            set cost [expr {abs($arrival - $target) + $weight * $distance}]
+            set distance [expr {double(abs($driver_x - $end_x) + abs($driver_y - $end_y)) / $dbu}]
+            set cost [expr {abs($arrival + $delay_per_um * $distance - $target)}]
             if {$best < 0 || $cost < $best} {
                 set best $cost
                 set feed $net
                 set feed_arrival $arrival
+                set feed_x $driver_x
+                set feed_y $driver_y
+                set feed_distance $distance
             }
         }
         if {$feed eq ""} {
-            error "clock: no net of $clock within $reach um of [$bank getName]"
+            error "clock: no net of $clock in the west column for [$bank getName]"
         }
 
-        set buffer [odb::dbInst_create $block $master "clkbuf_bank_$count"]
-        set net [odb::dbNet_create $block "clknet_bank_$count"]
-        $net setSigType CLOCK
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        foreach pin [$buffer getITerms] {
-            switch [$pin getIoType] {
-                INPUT { $pin connect $feed }
-                OUTPUT { $pin connect $net }
+        # The line runs up or down the column first, then east to the pin.
+        set stages [expr {max(1, int(ceil($feed_distance / $step)))}]
+        set vertical [expr {abs($end_y - $feed_y)}]
+        set horizontal [expr {abs($end_x - $feed_x)}]
+        set input $feed
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+            set along [expr {($vertical + $horizontal) * double($stage) / $stages}]
+            if {$along <= $vertical} {
+                set x $feed_x
+                set y [expr {$feed_y + ($end_y > $feed_y ? 1 : -1) * $along}]
+            } else {
+                set x [expr {$feed_x + ($end_x > $feed_x ? 1 : -1) * ($along - $vertical)}]
+                set y $end_y
             }
+            set name "clkbuf_bank_${count}_$stage"
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block "clknet_bank_${count}_$stage"]
+            $output setSigType CLOCK
+            $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+            $buffer setPlacementStatus PLACED
+            foreach pin [$buffer getITerms] {
+                switch [$pin getIoType] {
+                    INPUT { $pin connect $input }
+                    OUTPUT { $pin connect $output }
+                }
+            }
+            set input $output
         }
-        $iterm connect $net
-        puts "clock: [$bank getName] on clkbuf_bank_$count, fed from [$feed getName] at [format %.0f $feed_arrival] ps"
+        $iterm connect $input
+        puts [format "clock: %s on %d buffers over %.0f um, fed from %s at %.0f ps" \
+            [$bank getName] $stages $feed_distance [$feed getName] $feed_arrival]
         incr count
     }
     global_connect
+}
+
+proc mean_register_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            continue
+        }
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+proc report_bank_clocks {clock} {
+    set mean [mean_register_arrival $clock]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [get_full_name [$pin instance]]
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] in [block_masters]} {
+            puts [format "clock: %s at %.0f ps, %.0f ps ahead of the mean register arrival %.0f ps" \
+                $inst [get_property $pin arrival_max_rise] [expr {$mean - [get_property $pin arrival_max_rise]}] $mean]
+        }
+    }
 }
 
 # SRAM and bank clock pins
@@ -107,9 +150,11 @@ puts "clock: [llength $srams] SRAM and [llength $banks] bank clock pins off the 
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
     {*}[hook_args clock_tree_synthesis]
 attach_macro_clocks $srams $cts_macro_buffer
-attach_bank_clocks $banks clk_core $bank_clock_lead $cts_bank_buffer $bank_clock_reach \
-    $bank_clock_distance_weight
+attach_bank_clocks $banks clk_core $bank_clock_lead $cts_bank_buffer $bank_clock_step \
+    $bank_clock_delay_per_um
 detailed_placement
+estimate_parasitics -placement
+report_bank_clocks clk_core
 
 # Port budgets count from the mean clock arrival, which only the built tree gives.
 set ::clock_tree_built 1

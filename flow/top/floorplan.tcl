@@ -134,18 +134,58 @@ tapcell -distance $tap_distance \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # pins
-# Requests and results sit at mid-height, across from the version tables and the egress.
+# Requests and results sit at mid-height, across from the version tables and the egress,
+# and the core clock over the middle of the bank column.
+# A port wired to one bank pin alone (a bank chain's scan port) sits beside that bank, on
+# the edge that faces the bank's pin, since the bank's scan outputs leave little of the
+# period for the wire.
 set low [format %.2f [expr {$middle - $pin_span / 2}]]
 set high [format %.2f [expr {$middle + $pin_span / 2}]]
+set sides [dict create west left east right north top south bottom]
 set regions [dict create west left:$low-$high east right:$low-$high north top:* south bottom:*]
+set bank_names [lmap bank $banks { $bank getName }]
+set bank_ports [dict create]
 dict for {edge patterns} $pin_edges {
     set ports {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend ports [get_name $port]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set matched 1
+            }
+        }
+        if {$matched && $name eq $clock_port} {
+            set clock_edge $edge
+        }
+        if {!$matched || $name eq $clock_port} {
+            continue
+        }
+        set loads [expr {[$bterm getNet] eq "NULL" ? {} : [[$bterm getNet] getITerms]}]
+        set bank ""
+        if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getName] in $bank_names} {
+            set bank [[[lindex $loads 0] getInst] getName]
+        }
+        if {$bank eq ""} {
+            lappend ports $name
+        } else {
+            dict lappend bank_ports [list $edge $bank] $name
         }
     }
-    set_io_pin_constraint -pin_names [lsort -dictionary $ports] -region [dict get $regions $edge]
+    if {[llength $ports] > 0} {
+        set_io_pin_constraint -pin_names [lsort -dictionary $ports] -region [dict get $regions $edge]
+    }
+}
+set clock_x [expr {($bank_left + $bank_right) / 2}]
+set clock_low [format %.2f [expr {$clock_x - $clock_port_span / 2}]]
+set clock_high [format %.2f [expr {$clock_x + $clock_port_span / 2}]]
+set_io_pin_constraint -pin_names $clock_port -region [dict get $sides $clock_edge]:$clock_low-$clock_high
+dict for {key ports} $bank_ports {
+    lassign $key edge bank_name
+    set box [[$block findInst $bank_name] getBBox]
+    set bottom [format %.2f [expr {[micron [$box yMin]] + 2.0}]]
+    set top [format %.2f [expr {[micron [$box yMax]] - 2.0}]]
+    set_io_pin_constraint -pin_names [lsort -dictionary $ports] -region [dict get $sides $edge]:$bottom-$top
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \

@@ -58,15 +58,22 @@ set tap_distance 25
 
 # pins
 # Requests and results take 200 um at mid-height of their edges, since 120 um crowded the
-# router at the pins. Scan pins stay off the span under the bank column, where no layer
-# below M7 is free.
+# router at the pins. The scan ports of the bank chains stand beside their banks, inputs
+# west and outputs east. The top's own scan ports stay on the south edge, off the span
+# under the bank column, where no layer below M7 is free.
 set pin_edges {
-    west  {clk_core rst_core_n req_*}
-    east  {rsp_*}
-    north {clk_mem rst_mem_n m_axi_*}
-    south {scan_*}
+    west  {rst_core_n req_* {scan_in\[[0-9]\]} {scan_in\[[1-5][0-9]\]} {scan_in\[6[0-3]\]}}
+    east  {rsp_* {scan_out\[[0-9]\]} {scan_out\[[1-5][0-9]\]} {scan_out\[6[0-3]\]}}
+    north {clk_core clk_mem rst_mem_n m_axi_*}
+    south {scan_en {scan_in\[6[4-9]\]} {scan_in\[7[0-9]\]} {scan_out\[6[4-9]\]} {scan_out\[7[0-9]\]}}
 }
 set pin_span 200.0
+# The core clock enters at the middle of the north edge, above the bank column. Nothing
+# but M7 crosses the bank column, so from the middle of the west edge the tree reached
+# the south end of the east column over some 1,350 um of buffered wire, round through
+# the north band. From the middle of the north edge both columns end within about 850 um.
+set clock_port clk_core
+set clock_port_span 10.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
@@ -134,13 +141,13 @@ set cts_max_skew 30
 
 # A bank register sees the clock about 420 ps after the bank's clock pin at SS (its view
 # gives 258 to 426 ps), and a bank output changes 550 to 620 ps after the pin. With the
-# pin 300 ps ahead of the top's registers, a bank output leaves some 500 ps for the wire
-# to its relay, and a path into a bank still has a period less about 170 ps and meets
-# hold without padding (228 ps at the pin). A feed up to 160 um away serves, and each
-# micron of it counts as a quarter of a picosecond of arrival missed.
-set bank_clock_lead 300
-set bank_clock_reach 160
-set bank_clock_distance_weight 0.25
+# pin 250 ps ahead of the top's registers, a bank output leaves some 450 ps for the wire
+# to its relay, and the paths into a bank keep about 120 ps. A lead of 300 ps gained
+# little more and cost 30 ps of hold at SS. A line of buffers carries the clock to each
+# bank pin, one every bank_clock_step um, at about bank_clock_delay_per_um ps a micron.
+set bank_clock_lead 250
+set bank_clock_step 90
+set bank_clock_delay_per_um 0.8
 set cts_bank_buffer BUFx16f_ASAP7_75t_R
 
 # repair
