@@ -11,6 +11,12 @@ PNR_HOOKS ?= tools/pnr_hooks.tcl
 
 # simulation
 SIM := poppy
+SIM_THREADS ?= 2
+# $(call simulate,FILE_LIST,TOP,PARAMETERS), four-state
+simulate = $(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	$(foreach parameter,$(3),-G $(parameter))
+# gate netlists run without the cells' timing paths and checks
+simulate_gates = $(call simulate,$(1),$(2),$(3)) -nospecify
 
 # equivalence
 EQUIV_THREADS ?= 2
