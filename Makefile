@@ -101,10 +101,73 @@ $(foreach target,$(STAGE_TARGETS),$(eval $(target): $(foreach level,$(LEVELS),$(
 signoff:
 	$(MAKE) l2p_bank-gds l2p_bank-views
 	$(MAKE) l2p-gds
-	signoff run signoff/l2p_bank.toml
-	signoff run signoff/l2p.toml
-	$(PYTHON) scripts/cell_counts.py $(BUILD_DIR)/l2p_bank/last.v
-	$(PYTHON) scripts/cell_counts.py $(BUILD_DIR)/l2p/last.v
+	rm -f $(BUILD_DIR)/signoff_failed
+	signoff run signoff/l2p_bank.toml || echo l2p_bank >> $(BUILD_DIR)/signoff_failed
+	signoff run signoff/l2p.toml || echo l2p >> $(BUILD_DIR)/signoff_failed
+	$(MAKE) -k checks || echo checks >> $(BUILD_DIR)/signoff_failed
+	@if [ -s $(BUILD_DIR)/signoff_failed ]; then echo "failed: $$(cat $(BUILD_DIR)/signoff_failed)"; exit 1; fi
+
+# The project's own checks read the finished layout of a level, else its routed one.
+routed_netlist = $(if $(wildcard $(BUILD_DIR)/$(1)/finish.odb),$(BUILD_DIR)/$(1)/$(1).v,$(BUILD_DIR)/$(1)/last.v)
+routed_spef = $(if $(wildcard $(BUILD_DIR)/$(1)/finish.odb),$(BUILD_DIR)/$(1)/$(1).spef,$(BUILD_DIR)/$(1)/route.spef)
+macro_models = $(sort $(foreach macro,$(1),models/$(macro).v))
+
+# scan shift through every chain of a level's netlist, the top's with the banks' inside
+l2p_bank_SCAN_NETLISTS = $(call routed_netlist,l2p_bank)
+l2p_bank_SCAN_MODELS = $(call macro_models,$(l2p_bank_MACROS))
+l2p_bank_SCAN_PARAMETERS := CHAINS=16
+l2p_SCAN_NETLISTS = $(call routed_netlist,l2p) $(call routed_netlist,l2p_bank)
+l2p_SCAN_MODELS = $(call macro_models,$(l2p_MACROS) $(l2p_bank_MACROS))
+l2p_SCAN_PARAMETERS := TOP_LEVEL=1 CHAINS=80
+
+$(LEVELS:%=%-scan-shift): %-scan-shift:
+	$(PYTHON) scripts/gate_models.py --platform $(PLATFORM_DIR) --out $(BUILD_DIR)/$*/scan \
+		--models $($*_SCAN_MODELS) --sources $($*_SCAN_NETLISTS) scripts/scan_shift_tb.sv
+	$(call simulate_gates,$(BUILD_DIR)/$*/scan/files.f,scan_shift_tb,$($*_SCAN_PARAMETERS)) \
+		> $(BUILD_DIR)/$*/scan/shift.log 2>&1; status=$$?; cd $(BUILD_DIR)/$*/scan; \
+		grep -E 'missed: |^scan shift' shift.log || tail -n 3 shift.log; \
+		[ $$status -eq 0 ] && grep -q ', 0 misses$$' shift.log
+
+# four-state simulation of the top's RTL through both resets, from unknown state
+l2p-reset-x:
+	@mkdir -p $(BUILD_DIR)/l2p/reset_x
+	printf '%s\n' $(l2p_RTL) $(call macro_models,$(l2p_MACROS) $(l2p_bank_MACROS)) \
+		models/ICGx1_ASAP7_75t_R.v scripts/reset_x_tb.sv > $(BUILD_DIR)/l2p/reset_x/files.f
+	$(call simulate,$(BUILD_DIR)/l2p/reset_x/files.f,reset_x_tb) > $(BUILD_DIR)/l2p/reset_x/sim.log 2>&1; \
+		status=$$?; cd $(BUILD_DIR)/l2p/reset_x; \
+		grep -E ' after the reset$$|^reset X check' sim.log || tail -n 3 sim.log; \
+		[ $$status -eq 0 ] && grep -q ', 0 unknown$$' sim.log
+
+# flat timing of the top with the four banks, one corner a run
+STA ?= sta
+STA_THREADS ?= 3
+FLAT_CORNERS := SS FF
+
+$(FLAT_CORNERS:%=l2p-flat-%): l2p-flat-%:
+	@mkdir -p $(BUILD_DIR)/l2p/flat
+	CORNER=$* PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/l2p_func.sdc REPORT_DIR=$(BUILD_DIR)/l2p/flat \
+		TOP_NETLIST=$(call routed_netlist,l2p) TOP_SPEF=$(call routed_spef,l2p) \
+		BANK_NETLIST=$(call routed_netlist,l2p_bank) BANK_SPEF=$(call routed_spef,l2p_bank) \
+		MACROS="$(sort $(l2p_MACROS) $(l2p_bank_MACROS))" \
+		$(STA) -threads $(STA_THREADS) -no_init -exit scripts/flat_timing.tcl > $(BUILD_DIR)/l2p/flat/$*.log 2>&1; \
+		status=$$?; cd $(BUILD_DIR)/l2p/flat; \
+		grep -E '^(FAIL|pass|tns|[0-9]+ drivers)' $*.log || tail -n 2 $*.log; \
+		[ $$status -eq 0 ] && grep -q '^pass flat timing' $*.log
+
+# floorplan, scan and threshold targets of each level's last layout
+$(LEVELS:%=%-final-targets): %-final-targets:
+	$($*_ENV) INPUT_DB=$(LAST_DB_$*) $(PNR) scripts/floorplan_targets.tcl > $(BUILD_DIR)/$*/logs/final_targets.log 2>&1; \
+		status=$$?; cd $(BUILD_DIR)/$*/logs; \
+		grep -E '^(pass|FAIL|note|$* )' final_targets.log || tail -n 2 final_targets.log; \
+		exit $$status
+
+# static drop of both levels on each rail, from their sign-off reports
+ir-split:
+	tclsh scripts/ir_split.tcl $(BUILD_DIR)/signoff
+
+CHECKS := $(LEVELS:%=%-scan-shift) l2p-reset-x $(FLAT_CORNERS:%=l2p-flat-%) $(LEVELS:%=%-final-targets) ir-split
+checks: $(CHECKS)
+.PHONY: checks $(CHECKS)
 
 ci:
 	.ci/run

@@ -1,5 +1,5 @@
-# Holds a placed level and its flow settings to the specification's floorplan and scan
-# targets. Prints one line a check and exits 1 on any miss.
+# Holds a placed or routed level and its flow settings to the specification's floorplan,
+# scan and threshold targets. Prints one line a check and exits 1 on any miss.
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_COMMON)/setup.tcl
 read_views {slow}
@@ -10,11 +10,13 @@ read_constraints
 set target_utilization_pct 62.0
 set max_channel 12.0
 set max_chain 1500
+set max_slvt_pct 25.0
 set top_layers {l2p_bank M6 l2p M7}
 
-# The outline adds 15% to the synthesized cell area for scan, the clock tree and repair.
-# Growth of 8 to 24% moves a placed bank by about 3 points either way, so a placed
-# partition passes from 58% to 66%.
+# The outline takes the synthesized cell area times the growth of one routed bank (1.30)
+# for scan, the clock tree and repair. That growth ranged from 8 to 24% between runs, which
+# moves a bank by about 3 points either way, placed or routed, so a partition passes from
+# 58% to 66%.
 set utilization_tolerance 4.0
 
 set block [ord::get_db_block]
@@ -68,8 +70,25 @@ if {$is_top} {
     puts [format "note utilization: %.1f%% of the core with the banks, which have their own target" $utilization]
 } else {
     judge utilization [expr {abs($utilization - $target_utilization_pct) <= $utilization_tolerance}] \
-        [format "%.1f%% placed, target %.0f%% within %.0f points" $utilization $target_utilization_pct $utilization_tolerance]
+        [format "%.1f%% of the core, target %.0f%% within %.0f points" $utilization $target_utilization_pct $utilization_tolerance]
 }
+
+# threshold flavours of the level's own cells, without fill, decap and taps
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+        incr slvt_cells
+    }
+}
+set slvt_pct [expr {$cells > 0 ? 100.0 * $slvt_cells / $cells : 100.0}]
+judge slvt [expr {$cells > 0 && $slvt_pct <= $max_slvt_pct}] \
+    [format "%d of %d cells SLVT, %.1f%% (at most %.0f%%)" $slvt_cells $cells $slvt_pct $max_slvt_pct]
 
 # channels between banks
 if {$is_top} {
