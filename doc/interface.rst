@@ -411,6 +411,11 @@ Ordering
        flight
      - The packet waits at the ingress until every COW of that namespace
        accepted before it has its result; later requests wait behind it.
+   * - FLUSH with COW writes in flight
+     - The FLUSH waits at the ingress until every COW accepted before it has
+       its result; later requests wait behind it. Every such COW result
+       leaves rsp_data before the FLUSH's DONE, and the counts and nodes that
+       the COWs changed are in map memory when DONE leaves.
    * - SET_VER, SET_NS with LOOKUP or COW in flight
      - A request uses the tables as they were when it was accepted.
    * - COW that lowers count(P), with an earlier LOOKUP of the same LBA whose

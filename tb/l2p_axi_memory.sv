@@ -265,6 +265,9 @@ module automatic l2p_axi_memory
       if (m_axi_awvalid && m_axi_awready) begin
         automatic write_t write;
         check_burst("AW", m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst);
+        if (checking && held && m_axi_awid[14:12] != 3'd4)
+          error($sformatf("bank %0d writes block %010h while the engine is held", m_axi_awid[14:12],
+                          m_axi_awaddr));
         write.id = m_axi_awid;
         write.block = m_axi_awaddr[ADDR_W-1:5];
         write.due = 0;
