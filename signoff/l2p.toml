@@ -90,13 +90,27 @@ reason = "FIFO pointers in Gray code, so that one bit changes per step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage2", "u_mem_reset.stage2", "drain_busy*"]
-reason = "level signals: each domain out of reset, and the mem side draining after a core reset"
+from = ["u_mem_axi.clear_ack", "u_mem_axi.draining", "u_mem_axi.mem_request", "u_mem_core.clear_request", "u_mem_core.drain_request"]
+reason = "level handshakes between the two sides of the bridge after a reset of one domain, each held until the other side answers"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_*_fifo.g_macro*.u_regfile.u_macro"]
-reason = "FIFO words, read only behind the synchronized write pointer, which passes a word only after its write"
+# The FIFO words cross inside the register file macros, which the crossing check does not
+# see into. They are read only behind the synchronized write pointer.
+
+# constant and unread ports
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst[0]", "m_axi_arburst[1]", "m_axi_arlen[*]", "m_axi_arsize[*]", "m_axi_awburst[0]", "m_axi_awburst[1]", "m_axi_awlen[*]", "m_axi_awsize[*]", "m_axi_wlast"]
+reason = "every AXI4 transaction is one 32-byte INCR beat, so its length, size, burst type and WLAST are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "every read is a single beat, so its last flag carries nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[64]", "req_data[65]", "req_data[66]", "req_data[67]", "req_data[68]", "req_data[69]", "req_data[70]", "req_data[71]", "req_data[72]", "req_data[73]", "req_data[74]", "req_data[75]", "req_data[76]", "req_data[77]", "req_data[78]", "req_data[79]", "req_data[80]", "req_data[81]", "req_data[82]", "req_data[83]", "req_data[84]", "req_data[85]", "req_data[86]", "req_data[87]", "req_data[112]", "req_data[113]", "req_data[114]", "req_data[115]"]
+reason = "request bits that no request format uses, written as 0 and ignored by the interface specification"
 
 # Bumps on M9 at a 40 um pitch for each rail, with the two rails 20 um apart, over the
 # whole die and so over the bank column. The sources are written by scripts/bump_sites.py
