@@ -23,6 +23,8 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 lassign $m5_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $m6_strap width spacing pitch offset
+add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
 lassign $m7_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 lassign $m8_strap width spacing pitch offset
@@ -32,7 +34,8 @@ set offset [expr {$bump_offset - $core_left}]
 add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $bump_pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M7}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 

@@ -78,12 +78,15 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # power grid
-# M1 and M2 rails and M5 straps feed the top's cells, M7 straps join the banks' M6 straps,
-# and M8 and M9 carry the supply from the bumps. The bumps sit on M9 at a pitch of 40 um
+# M1 and M2 rails and M5 straps feed the top's cells. M5 and M7 both run north, so M6
+# straps outside the banks join them; without those, the M5 straps met M7 at one place and
+# the static drop was several volts. M7 straps join the banks' M6 straps, and M8 and M9
+# carry the supply from the bumps. The bumps sit on M9 at a pitch of 40 um
 # for each rail, VDD at x = 20 + 40 k and VSS 20 um east of it, so the M9 straps run
 # through them.
 set rail_width 0.018
-set m5_strap {0.12 0.072 5.4 0.3}
+set m5_strap {0.12 0.072 2.7 0.3}
+set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 1.376 10.8 1.0}
 set m8_strap {1.6 8.4 20.0 2.0}
 set m9_strap {1.6 18.4}
