@@ -272,12 +272,24 @@ and M9 carry power only.
 
 Some signals that cross the column pass an extra register, where the cycle
 is free. The update credits return from the banks to the CoW unit two cycles
-later, which its four credits per bank cover at the update rate. The base
-addresses reach each bank through a register of their own, which delivers a
-new base ahead of the next request, because the ingress takes no request in
-the cycle that applies it. The work credits and the ingress results to the
-egress take no extra register, because one on either lowered the workload's
-lookup rate.
+later, which its four credits per bank cover at the update rate. The work
+credits leave a bank on its east edge and must round the bank to reach the
+ingress, so they return a cycle later through a register of their own. The 16
+credits per bank cover the longer loop. The base addresses reach each bank
+through a register of their own, which delivers a new base ahead of the next
+request, because the ingress takes no request in the cycle that applies it.
+
+The ingress results cross to the egress in a cycle of their own. They are
+rare in traffic, so the egress holds two of them, and the ingress two result
+slots. The egress takes an ingress result out of its queue in the cycle after
+the grant, so the grant never reaches the queue's head register, and own
+results leave at most every other cycle. With these registers the workload's
+lookup rate over seeds 1 to 4 moved from a mean of 567 to 562 per 1,000
+cycles, well within the spread between seeds.
+
+The memory request queues of the four banks lie along the north band, and
+each takes its own copy of the restart window flag, registered from the same
+terms, because one register could not reach all four in a cycle.
 
 Power
 -----

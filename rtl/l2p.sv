@@ -62,6 +62,10 @@ module l2p
   localparam int NORTH_RELAY_STAGES = 2;
   localparam int FILL_RELAY_STAGES = 1;
 
+  // The ingress results need no more than two slots in the egress, because they are rare
+  // in traffic. Each slot is a 96-bit queue entry in the crowded east column.
+  localparam int RESULT_SLOTS = 2;
+
   // resets
   logic core_sync_n;
   logic mem_sync_n;
@@ -222,13 +226,15 @@ module l2p
     );
   end
 
-  // update credits and base addresses beside the banks
+  // credits and base addresses beside the banks
   // Update credits return two cycles later, which four credits cover at the update rate.
-  // Work credits stay direct, since a later return lowered the workload's lookup rate.
+  // Work credits leave the bank's east edge and must round the bank to reach the ingress,
+  // so they return a cycle later too. Sixteen credits cover that loop.
   // The ingress takes no request in the cycle that applies a base address, so a relayed
   // base still reaches a bank ahead of the next request.
   logic [BANKS-1:0] bank_upd_credit;
   logic [BANKS-1:0] upd_credit_near;
+  logic [BANKS-1:0] bank_work_credit;
   logic [ADDR_W-1:0] bank_base_node [BANKS];
   logic [ADDR_W-1:0] bank_base_count [BANKS];
 
@@ -239,6 +245,14 @@ module l2p
     end else begin
       upd_credit_near <= bank_upd_credit;
       upd_credit <= upd_credit_near;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!west_rst_n) begin
+      work_credit <= '0;
+    end else begin
+      work_credit <= bank_work_credit;
     end
   end
 
@@ -277,7 +291,7 @@ module l2p
   logic [95:0] result_data;
   logic result_credit;
 
-  top_ingress u_ingress (
+  top_ingress #(.RESULT_SLOTS(RESULT_SLOTS)) u_ingress (
     .clk(clk_core),
     .rst_n(west_rst_n),
     .scan_en(scan_en),
@@ -316,8 +330,21 @@ module l2p
   // egress
   logic cow_done;
   logic [NS_W-1:0] cow_done_ns;
+  logic east_result_valid;
+  logic [95:0] east_result_data;
 
-  top_egress u_egress (
+  // The ingress results cross the bank column in a cycle of their own. No result of the
+  // ingress is ordered against a bank result, so the extra cycle changes no outcome.
+  top_relay #(.STAGES(1), .CONTROL_W(1), .DATA_W(96)) u_result_relay (
+    .clk(clk_core),
+    .rst_n(east_rst_n),
+    .in_control(result_valid),
+    .in_data(result_data),
+    .out_control(east_result_valid),
+    .out_data(east_result_data)
+  );
+
+  top_egress #(.RESULT_SLOTS(RESULT_SLOTS)) u_egress (
     .clk(clk_core),
     .rst_n(east_rst_n),
     .scan_en(scan_en),
@@ -325,8 +352,8 @@ module l2p
     .host_valid(host_valid),
     .host_data(host_data),
     .host_credit(host_credit),
-    .result_valid(result_valid),
-    .result_data(result_data),
+    .result_valid(east_result_valid),
+    .result_data(east_result_data),
     .result_credit(result_credit),
     .rsp_valid(rsp_valid),
     .rsp_ready(rsp_ready),
@@ -608,7 +635,7 @@ module l2p
     .scan_out(scan_out[15:0]),
     .req_work_valid(work_valid[0]),
     .req_work_data(work_data[0]),
-    .req_work_credit(work_credit[0]),
+    .req_work_credit(bank_work_credit[0]),
     .req_upd_valid(upd_valid[0]),
     .req_upd_data(upd_data[0]),
     .req_upd_credit(bank_upd_credit[0]),
@@ -644,7 +671,7 @@ module l2p
     .scan_out(scan_out[31:16]),
     .req_work_valid(work_valid[1]),
     .req_work_data(work_data[1]),
-    .req_work_credit(work_credit[1]),
+    .req_work_credit(bank_work_credit[1]),
     .req_upd_valid(upd_valid[1]),
     .req_upd_data(upd_data[1]),
     .req_upd_credit(bank_upd_credit[1]),
@@ -680,7 +707,7 @@ module l2p
     .scan_out(scan_out[47:32]),
     .req_work_valid(work_valid[2]),
     .req_work_data(work_data[2]),
-    .req_work_credit(work_credit[2]),
+    .req_work_credit(bank_work_credit[2]),
     .req_upd_valid(upd_valid[2]),
     .req_upd_data(upd_data[2]),
     .req_upd_credit(bank_upd_credit[2]),
@@ -716,7 +743,7 @@ module l2p
     .scan_out(scan_out[63:48]),
     .req_work_valid(work_valid[3]),
     .req_work_data(work_data[3]),
-    .req_work_credit(work_credit[3]),
+    .req_work_credit(bank_work_credit[3]),
     .req_upd_valid(upd_valid[3]),
     .req_upd_data(upd_data[3]),
     .req_upd_credit(bank_upd_credit[3]),

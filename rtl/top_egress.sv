@@ -99,7 +99,11 @@ module top_egress
   end
 
   // own results of the ingress
+  // A granted result leaves the queue a cycle later, so that the grant never reaches the
+  // queue's head register, and the queue sits out the arbitration in that cycle. Own
+  // results then leave at most every other cycle, which configuration traffic never needs.
   logic top_valid;
+  logic top_taken;
   logic [95:0] top_head;
   logic [$clog2(RESULT_SLOTS+1)-1:0] top_count_unused;
 
@@ -109,13 +113,13 @@ module top_egress
     .scan_en(scan_en),
     .push(result_valid),
     .push_data(result_data),
-    .pop(top_valid && grant[BANKS] && out_free),
+    .pop(top_taken),
     .head_valid(top_valid),
     .head_data(top_head),
     .count(top_count_unused)
   );
 
-  assign request[BANKS] = top_valid;
+  assign request[BANKS] = top_valid && !top_taken;
   assign candidate[BANKS] = top_head;
 
   top_rr_arbiter #(.N(SOURCES)) u_arbiter (
@@ -206,15 +210,17 @@ module top_egress
     if (!rst_n) begin
       left <= 1'b0;
       flush_done <= '0;
-      result_credit <= 1'b0;
+      top_taken <= 1'b0;
       cow_done <= 1'b0;
     end else begin
       left <= leave;
       flush_done <= stage_valid & is_flush;
-      result_credit <= top_valid && grant[BANKS] && out_free;
+      top_taken <= request[BANKS] && grant[BANKS] && out_free;
       cow_done <= load && chosen_source != 3'(BANKS) && chosen[91:88] == OP_COW;
     end
   end
+
+  assign result_credit = top_taken;
 
   always_ff @(posedge clk) begin
     cow_done_ns <= chosen[71:68];

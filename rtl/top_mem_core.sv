@@ -143,6 +143,18 @@ module top_mem_core
   // it again, and the window covers the relays to the banks and back
   assign stale_window = !mem_up || window_active;
 
+  // Each bank queue takes its own copy of the window, registered from the same terms, because
+  // one register could not reach the four queues along the north band in a cycle.
+  logic [BANKS-1:0] stale_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_bank <= {BANKS{bridge_next != BRIDGE_RUN}};
+    end else begin
+      stale_bank <= {BANKS{(bridge_next != BRIDGE_RUN) || (mem_up && !mem_up_q) || window > WINDOW_W'(1)}};
+    end
+  end
+
   // request queues, one per bank
   logic [BANKS-1:0] queue_valid;
   logic [BANKS-1:0] queue_stale;
@@ -162,7 +174,7 @@ module top_mem_core
       .rst_n(rst_n),
       .scan_en(scan_en),
       .push(bank_valid[b]),
-      .push_data({stale_window, bank_data[b], bank_wdata[b]}),
+      .push_data({stale_bank[b], bank_data[b], bank_wdata[b]}),
       .pop(queue_pop[b] || queue_drop[b]),
       .head_valid(queue_valid[b]),
       .head_data(head),
@@ -172,7 +184,7 @@ module top_mem_core
     assign queue_stale[b] = head[MEM_W+LINE_W];
     assign queue_request[b] = head[MEM_W+LINE_W-1:LINE_W];
     assign queue_wdata[b] = head[LINE_W-1:0];
-    assign queue_drop[b] = queue_valid[b] && (queue_stale[b] || stale_window) && !grant_q[b] && !second_q[b];
+    assign queue_drop[b] = queue_valid[b] && (queue_stale[b] || stale_bank[b]) && !grant_q[b] && !second_q[b];
   end
 
   // command arbitration, registered before it steers the data, and a write takes a second
@@ -205,14 +217,17 @@ module top_mem_core
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_source
     logic valid;
+    logic stale;
 
     if (s < BANKS) begin : g_bank
       assign valid = queue_valid[s] && !queue_stale[s];
+      assign stale = stale_bank[s];
     end else begin : g_free
       assign valid = free_valid;
+      assign stale = stale_window;
     end
 
-    assign request[s] = valid && !stale_window && !write_first && !grant_q[s] && !second_q[s] && (is_write[s] ? write_room : read_room);
+    assign request[s] = valid && !stale && !write_first && !grant_q[s] && !second_q[s] && (is_write[s] ? write_room : read_room);
   end
 
   top_rr_arbiter #(.N(SOURCES)) u_arbiter (
