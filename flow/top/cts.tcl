@@ -163,8 +163,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair at both corners
+# Hold waits for global routing. Repaired here on placement estimates, the request and
+# result inputs took chains of hold buffers that the routed clock no longer needed, and
+# their delay at SS set the worst routed setup paths.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -14,7 +14,9 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # repair on global routes
+# Long nets that timing repair had buffered still broke the slew limit after routing.
 estimate_parasitics -global_routing
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

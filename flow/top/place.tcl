@@ -188,6 +188,9 @@ foreach {clock chains} [list clk_core $core_chains clk_mem $mem_chains] {
 # placement with the chains
 global_placement -density $place_density -incremental -timing_driven -routability_driven
 
+# Sign-off wants a buffer between every switching port and its logic.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_tie_fanout -separation 1 [lindex [get_lib_pins TIELOx1_ASAP7_75t_R/L] 0]
