@@ -3,9 +3,11 @@
 # lists under DESIGN-flow-CHECK are printed but do not fail.
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_COMMON)/setup.tcl
-load_design $corners
-read_constraints
 set stage $::env(STAGE)
+load_design $corners
+# once the tree is built, its clocks are propagated
+set ::clock_tree_built [expr {$stage in {cts grt route finish}}]
+read_constraints
 
 # parasitics of the stage: the flow's own extraction once routed, else an estimate
 if {$stage in {route finish}} {
@@ -38,8 +40,9 @@ proc judge {check ok text} {
 
 # constraints
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
-set unconstrained [llength [regexp -all -inline -line {^\s+\S+$} $text]]
-judge unconstrained [expr {$unconstrained == 0}] "$unconstrained unconstrained or unclocked endpoints"
+set unconstrained [regexp -all -inline -line {^\s+\S+$} $text]
+judge unconstrained [expr {[llength $unconstrained] == 0}] \
+    "[llength $unconstrained] unconstrained or unclocked endpoints [lrange $unconstrained 0 4]"
 
 # macros
 set block [ord::get_db_block]
