@@ -119,3 +119,14 @@ one.
      - 0 (windows drawn)
      - 
      - 008-bank-parasitics.rst
+   * - 009
+     - l2p
+     - 66d6389
+     - sign-off (all but drc, mutants)
+     - -0.469
+     - -70.3
+     - -0.001 (FF)
+     - 
+     - 0 (router)
+     - 15,083
+     - 009-top-first-signoff.rst
