@@ -277,8 +277,14 @@ module bank_update
       UPD_DEC_RELEASE: new_count = (count == 16'd0) ? 16'd0 : count - 16'd1;
       default: new_count = count;
     endcase
+    // Lanes are written through constant selects. Synthesis reads a variable-offset write as a
+    // select that starts at a negative offset, and the simulator drops the whole of such a select.
     new_line = line;
-    new_line[16*op.pen[1:0] +: 16] = new_count;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (op.pen[1:0] == 2'(lane)) begin
+        new_line[16*lane +: 16] = new_count;
+      end
+    end
   end
 
   // victim and its line address, taken while the tags are latched
@@ -450,20 +456,32 @@ module bank_update
         if (decision == D_INSTALL) begin
           tag_ce = 1'b1;
           tag_we = 1'b1;
-          tag_wdata[16*install_tag[8] +: 16] = {install_line_tag, TAG_CLEAN};
+          for (int w = 0; w < 2; w++) begin
+            if (install_tag[8] == 1'(w)) begin
+              tag_wdata[16*w +: 16] = {install_line_tag, TAG_CLEAN};
+            end
+          end
           data_ce[install_tag[8]] = 1'b1;
           data_we[install_tag[8]] = 1'b1;
           data_wdata = entry_line[current_entry];
         end else if (decision == D_REPLY && write_line) begin
           tag_ce = 1'b1;
           tag_we = 1'b1;
-          tag_wdata[16*hit_way +: 16] = {line_tag, TAG_DIRTY};
+          for (int w = 0; w < 2; w++) begin
+            if (hit_way == 1'(w)) begin
+              tag_wdata[16*w +: 16] = {line_tag, TAG_DIRTY};
+            end
+          end
           data_ce[hit_way] = 1'b1;
           data_we[hit_way] = 1'b1;
         end else if (decision == D_MISS) begin
           tag_ce = 1'b1;
           tag_we = 1'b1;
-          tag_wdata[16*victim_way +: 16] = {line_tag, TAG_PENDING};
+          for (int w = 0; w < 2; w++) begin
+            if (victim_way == 1'(w)) begin
+              tag_wdata[16*w +: 16] = {line_tag, TAG_PENDING};
+            end
+          end
         end
       end
       default: ;

@@ -409,11 +409,17 @@ module bank_walk
       next_level = 1'b0;
     end
 
+    // Entries are written through constant selects. Synthesis reads a variable-offset write as a
+    // select that starts at a negative offset, and the simulator drops the whole of such a select.
     write_line = line_sel;
-    if (b_own && (|direct_sel)) begin
-      write_line[64*direct_index +: NODE_W] = {2'b00, b_new_pen};
-    end else begin
-      write_line[64*free_index +: 64] = {1'b1, 1'b0, 2'b00, b_lba, 2'b00, b_new_pen};
+    for (int e = 0; e < 4; e++) begin
+      if (b_own && (|direct_sel)) begin
+        if (direct_index == 2'(e)) begin
+          write_line[64*e +: NODE_W] = {2'b00, b_new_pen};
+        end
+      end else if (free_index == 2'(e)) begin
+        write_line[64*e +: 64] = {1'b1, 1'b0, 2'b00, b_lba, 2'b00, b_new_pen};
+      end
     end
 
     outcome = O_NONE;
