@@ -40,7 +40,17 @@ proc judge {check ok text} {
 
 # constraints
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
-set unconstrained [regexp -all -inline -line {^\s+\S+$} $text]
+# an input that nothing reads is no endpoint; sign-off lists those by name
+set unconstrained {}
+foreach name [regexp -all -inline -line {^\s+\S+$} $text] {
+    set name [string trim $name]
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"
+            && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]] == 0} {
+        continue
+    }
+    lappend unconstrained $name
+}
 judge unconstrained [expr {[llength $unconstrained] == 0}] \
     "[llength $unconstrained] unconstrained or unclocked endpoints [lrange $unconstrained 0 4]"
 

@@ -163,10 +163,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair at both corners
-# Hold waits for global routing. Repaired here on placement estimates, the request and
-# result inputs took chains of hold buffers that the routed clock no longer needed, and
-# their delay at SS set the worst routed setup paths.
+# Hold is repaired here as well as after global routing. Without this round the ports
+# that feed a bank directly (scan inputs, work data) kept hold misses of 30 to 80 ps after
+# routing, because a bank pin needs its data about 140 ps after its clock at FF. The
+# request and result inputs then take hold buffers that cost some setup.
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

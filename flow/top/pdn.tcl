@@ -51,6 +51,54 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# M6 strap ends at the banks
+# pdngen cuts the top's M6 straps at a bank's edge, and a strap in a channel can end a few
+# nanometres inside the bank's span, next to the bank's own M6 supply pin, which breaks
+# the spacing rule. Each strap end at or near a bank is pulled back from its edge.
+set gap [expr {int($m6_bank_gap * $dbu)}]
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $block_masters} {
+        lappend banks [$inst getBBox]
+    }
+}
+set trimmed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+                continue
+            }
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            foreach bank $banks {
+                if {[$box yMax] < [$bank yMin] - $gap || [$box yMin] > [$bank yMax] + $gap} {
+                    continue
+                }
+                if {$x0 < [$bank xMin] && $x1 > [$bank xMin] - $gap && $x1 < [$bank xMax]} {
+                    set x1 [expr {[$bank xMin] - $gap}]
+                }
+                if {$x1 > [$bank xMax] && $x0 < [$bank xMax] + $gap && $x0 > [$bank xMin]} {
+                    set x0 [expr {[$bank xMax] + $gap}]
+                }
+            }
+            if {$x0 != [$box xMin] || $x1 != [$box xMax]} {
+                set layer [$box getTechLayer]
+                set y0 [$box yMin]
+                set y1 [$box yMax]
+                set shape [$box getWireShapeType]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape
+                incr trimmed
+            }
+        }
+    }
+}
+puts "pdn: $trimmed M6 strap ends pulled back from the banks"
+
 run_hook pdn
 save_design
 report_stage pdn

@@ -87,6 +87,7 @@ set pin_layer_vertical M5
 set rail_width 0.018
 set m5_strap {0.12 0.072 2.7 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
+set m6_bank_gap 0.2
 set m7_strap {0.544 1.376 10.8 1.0}
 set m8_strap {1.6 8.4 20.0 2.0}
 set m9_strap {1.6 18.4}
