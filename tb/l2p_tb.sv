@@ -16,6 +16,10 @@ module automatic l2p_tb;
   // both ways, in core cycles
   localparam int REFILL_ON_CHIP_CYCLES = 12;
 
+  // test=cow fails below this rate, about 10% under the 110 writes per 1,000 cycles that the design reaches,
+  // so that a change that loses CoW rate fails a run instead of only lowering a figure
+  localparam int COW_RATE_FLOOR = 100;
+
   string test = "random";
   int unsigned seed = 1;
   real period_ns = 0.869;
@@ -925,6 +929,8 @@ module automatic l2p_tb;
     $display("cow: request port not ready in %0d cycles of the window, bench idle in %0d", window_stalled,
              window_idle);
     $display("FIGURE cow_writes_per_kcycle %0d", int'($floor(rate)));
+    if (rate < COW_RATE_FLOOR)
+      fail($sformatf("CoW rate %0.1f per 1,000 cycles, below the floor of %0d", rate, COW_RATE_FLOOR));
   endtask
 
   // newest-version hits, one at a time, after the lines are warm
