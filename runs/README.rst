@@ -130,3 +130,36 @@ one.
      - 0 (router)
      - 15,083
      - 009-top-first-signoff.rst
+   * - 010
+     - l2p
+     - 03580e6 to 2b4ddd4
+     - route (four repair orders)
+     - -0.143 (kept)
+     - -19.7
+     - -0.010 (FF)
+     - 3 tracks
+     - 0
+     - 
+     - 010-top-repair-order.rst
+   * - 011
+     - l2p_bank
+     - 9324c31
+     - sign-off (whole run)
+     - met
+     - 0
+     - met
+     - 
+     - 0
+     - 
+     - 011-signoff-both-levels.rst
+   * - 011
+     - l2p
+     - 87a6596
+     - sign-off (all but drc, mutants)
+     - -0.320
+     - -69.3
+     - -0.019 (FF)
+     - 
+     - 0 (router)
+     - 16,139
+     - 011-signoff-both-levels.rst
