@@ -1,5 +1,8 @@
 include = "signoff/l2p_bank.limits.toml"
 design = "designs/l2p_bank.json"
+# The timing audit reads every endpoint with full parasitics, and it took over an hour
+# on a loaded machine.
+patience = 3
 
 [files]
 synth = "build/l2p_bank/synth/l2p_bank.v"
