@@ -4,7 +4,7 @@
 The bank's whole run (``signoff run signoff/l2p_bank.toml -j 4``) ran on the
 bank laid out at commit 9324c31's RTL. Its mutant check read the RTL of an
 earlier commit, whose variable-offset writes the check's simulation mishandles
-(commit 9324c31), so it errored; the rest passed:
+(commit 9324c31), so it errored, and four timing groups timed out. The rest passed:
 
 .. code-block:: text
 
@@ -13,6 +13,13 @@ earlier commit, whose variable-offset writes the check's simulation mishandles
    PASS  power ir routing gatesim drc
    ERROR mutants      with no mutant on, run test=cow ... does not pass on the
                       RTL as Yosys reads it
+   ERROR clocks sdc constrained exceptions
+                      openroad had not finished after 60 minutes
+
+The timing audit behind the last four groups had passed in run 005, when
+38,437 nets had no parasitics. With every net annotated, and the machine
+loaded with two other sign-off runs and a layout, it ran past the hour. The
+bank's configuration now sets patience = 3.
 
 The top's run (every group but drc, mutants and record) ran on a clean
 build of commit 87a6596:
