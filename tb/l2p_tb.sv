@@ -941,6 +941,7 @@ module automatic l2p_tb;
     int probes[$];
     int worst = 0;
     int worst_by[2][4];
+    bit [31:0] wide;
 
     set_version(0, '{base_step});
     set_version(1, '{step, base_step});
@@ -960,6 +961,7 @@ module automatic l2p_tb;
             end
           end
         end
+    wide = high_pen_map();
     start_engine(32);
 
     foreach (targets[i]) begin
@@ -988,6 +990,59 @@ module automatic l2p_tb;
     $display("FIGURE hit_latency_cycles %0d", worst);
     if (worst == 0)
       fail("no hit latency was measured");
+
+    high_pen_writes(wide);
+  endtask
+
+  // wide root slots behind a snapshot, and count lines of PENs with high bits set
+  bit [31:0] high_pen_lbas[$];
+
+  function automatic bit [31:0] high_pen_map();
+    bit [15:0] base_step = make_step(0, 4);
+    bit [15:0] wide_step = make_step(20, 12);
+    bit [15:0] top_step = make_step(21, 4);
+    bit [15:0] clone_step = make_step(22, 4);
+    bit [25:0] pens[4] = '{26'h080010, 26'h0f0010, 26'h0d0010, 26'h0a0010};
+    bit [31:0] lba;
+
+    set_version(20, '{wide_step, base_step});
+    set_version(21, '{top_step, wide_step, base_step});
+    set_version(22, '{clone_step, base_step});
+    set_namespace(14, 21);
+    set_namespace(15, 22);
+
+    // slot bit 9 set (lba[11]) in bank 0, mapped in the wide version only
+    lba = 32'h0000_0808;
+    void'(host_direct(wide_step, lba, new_pen()));
+    void'(host_direct(wide_step, lba | 32'h0000_0200, new_pen()));
+
+    // entries of count 2 shared with a clone, all in one count set of bank 0
+    high_pen_lbas.delete();
+    foreach (pens[i]) begin
+      bit [31:0] candidate;
+      do
+        candidate = pool_lba(0);
+      while (model.walk(host_version[21], 3, candidate).found || model.walk(host_version[22], 2, candidate).found
+             || !host_direct(top_step, candidate, pens[i]));
+      void'(host_direct(clone_step, candidate, pens[i]));
+      high_pen_lbas.push_back(candidate);
+    end
+    return lba;
+  endfunction
+
+  task automatic high_pen_writes(bit [31:0] wide);
+    lookup(14, wide);
+    lookup(14, wide | 32'h0000_0200);
+    wait_idle();
+    foreach (high_pen_lbas[i]) begin
+      cow(14, high_pen_lbas[i]);
+      wait_idle();
+    end
+    foreach (high_pen_lbas[i]) begin
+      lookup(14, high_pen_lbas[i]);
+      lookup(15, high_pen_lbas[i]);
+    end
+    flush_and_check();
   endtask
 
   function bit [25:0] new_pen_own_line(int bank);
