@@ -27,7 +27,8 @@ $(1)_FLOW_DIR := $(2)
 
 $(1)_ENV = DESIGN_NAME=$(1) FLOW_DIR=$(2) FLOW_COMMON=$$(FLOW_COMMON) \
 	PLATFORM_DIR=$$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_RESULTS) \
-	NETLIST=$$($(1)_NETLIST) SDC_FILE=$$($(1)_SDC) PNR_HOOKS=$$(PNR_HOOKS)
+	NETLIST=$$($(1)_NETLIST) SDC_FILE=$$($(1)_SDC) PNR_HOOKS=$$(PNR_HOOKS) \
+	OPENROAD=$$(OPENROAD)
 
 $(1)_COMMON_INPUTS = $$(wildcard $$(FLOW_COMMON)/*.tcl) $(2)/settings.tcl $$($(1)_SDC) $$(PNR_HOOKS)
 
@@ -68,6 +69,7 @@ $$($(1)_RESULTS)/$(1).png: $$($(1)_RESULTS)/finish.odb scripts/layout_picture.tc
 endef
 
 # $(call flow_stage,DESIGN,STAGE)
+# DESIGN_STAGE_EXTRA names further scripts that only this stage sources.
 # The hash file changes only with the content of the stage's inputs, and the checkpoint of
 # the stage before is an order-only prerequisite, so a stage that rebuilds to the same
 # content does not start the stages after it.
@@ -77,7 +79,7 @@ $(1)_$(2)_INPUT = $$(if $$(filter synth,$$($(1)_$(2)_PREVIOUS)),$$($(1)_NETLIST)
 
 $$($(1)_RESULTS)/.inputs/$(2).sha256: flow-force | $$($(1)_$(2)_INPUT)
 	@mkdir -p $$(@D)
-	@{ $$(SHA256) $$($(1)_$(2)_INPUT) $$($(1)_FLOW_DIR)/$(2).tcl $$($(1)_COMMON_INPUTS); \
+	@{ $$(SHA256) $$($(1)_$(2)_INPUT) $$($(1)_FLOW_DIR)/$(2).tcl $$($(1)_$(2)_EXTRA) $$($(1)_COMMON_INPUTS); \
 		echo '$$(PNR)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 

@@ -7,6 +7,78 @@ load_design $corners
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# lefs of this level, as the extraction reads them
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt $layout_vts {
+    lappend lefs $platform/lef/asap7sc7p5t_28_[string trimright $vt VT]_1x_220121a.lef
+}
+foreach macro [concat $macro_masters $block_masters] {
+    lappend lefs [expr {$macro in $block_masters ? "[file dirname $results]/$macro/$macro.lef" : "$platform/lef/$macro.lef"}]
+}
+
+proc extract_from_def {name} {
+    write_def $::results/$name.def
+    exec env EXTRACT_LEFS=$::lefs EXTRACT_DEF=$::results/$name.def EXTRACT_SPEF=$::results/$name.spef \
+        PLATFORM_DIR=$::platform $::env(OPENROAD) -no_splash -exit $::env(FLOW_DIR)/extract.tcl \
+        > $::results/logs/extract_$name.log 2>&1
+    foreach corner $::corners {
+        read_spef -corner $corner $::results/$name.spef
+    }
+}
+
+# ECO on the routed wires
+# The repair sees the wires as sign-off extracts them. Cells that the repair leaves alone
+# are locked through the legalisation, and only the nets of new, resized or moved cells
+# are routed again.
+extract_from_def eco_in
+report_stage eco_in
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [$inst getMaster]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}[hook_args detailed_route]
 
 # fill
 filler_placement $fill_cells
@@ -22,7 +94,5 @@ write_verilog -include_pwr_gnd $results/${design}_power.v
 write_sdc $results/$design.sdc
 drt::check_drc -output_file $reports/finish_drc.rpt
 
-set_layer_rc -layer M8 -resistance $m8_resistance
-set_layer_rc -layer M9 -resistance $m9_resistance
-time_extracted $results/$design.spef
+extract_from_def $design
 report_stage finish

@@ -23,8 +23,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# first placement, for the chains
+# first placement, for the anchors and the chains
 global_placement -density $place_density -skip_initial_place
+
+source $::env(FLOW_DIR)/anchors.tcl
+set anchored [anchor_flops $anchor_rules $bank_west $bank_east $bank_top [expr {round($anchor_gap * $dbu)}]]
 
 # scan chains by clock
 # The top's flops lie in a U around the bank column: up the west column, east along the
@@ -187,6 +190,9 @@ foreach {clock chains} [list clk_core $core_chains clk_mem $mem_chains] {
 
 # placement with the chains
 global_placement -density $place_density -incremental -timing_driven -routability_driven
+foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+}
 
 # Sign-off wants a buffer between every switching port and its logic.
 buffer_ports -inputs -outputs

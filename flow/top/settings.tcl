@@ -132,15 +132,33 @@ set scan_stripe 10.0
 
 # placement
 set place_density 0.50
+# Flops held beside the bank column (see anchors.tcl): the first stage of each bank's CoW,
+# reply and memory relays beside the bank pin that drives it, in the east column; the
+# second stage of the CoW and reply relays in the west column, with their readers, so
+# that the crossing runs from flop to flop; the result relay in the east column at the
+# height of the ingress flops that drive it; and the egress's queue of ingress results
+# with the rest of the egress. The work and update credits leave the banks' east edges
+# and take their first flop there too.
+set anchor_rules {
+    {{^g_relay\[\d\]\.u_(cow|rep|mem)_relay\.g_stages\.(data|control)\[1\]} east source}
+    {{^g_relay\[\d\]\.u_(cow|rep)_relay\.g_stages\.(data|control)\[2\]} west self}
+    {{^u_result_relay\.g_stages\.(data|control)\[1\]} east source}
+    {{^u_egress\.u_top_queue\.} east group {^u_egress\.}}
+    {{^(work_credit|upd_credit_near)\[\d\]} east source}
+}
+set anchor_gap 1.0
 # Wires from the bank column to the north band and to the scan ports run 300 to 600 um.
 # Repeaters at most every 200 um keep their slew within the repair's reach.
 set max_wire_length 200
 
 # clock tree
+# The tree is in SLVT. In RVT it took some 17 levels and 700 ps at SS to reach the far end
+# of the west column, and the derates on that much insertion cost every port path
+# about 70 ps at FF, which the hold repair then took out of setup.
 set clock_wire_layer M5
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set cts_root_buffer BUFx16f_ASAP7_75t_R
-set cts_macro_buffer BUFx12f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_macro_buffer BUFx12f_ASAP7_75t_SL
 set cts_max_skew 30
 
 # A bank register sees the clock about 420 ps after the bank's clock pin at SS (its view
@@ -151,12 +169,16 @@ set cts_max_skew 30
 # bank pin, one every bank_clock_step um, at about bank_clock_delay_per_um ps a micron.
 set bank_clock_lead 250
 set bank_clock_step 90
-set bank_clock_delay_per_um 0.8
-set cts_bank_buffer BUFx16f_ASAP7_75t_R
+set bank_clock_delay_per_um 0.65
+set cts_bank_buffer BUFx16f_ASAP7_75t_SL
 
 # repair
 set setup_margin 0
 set hold_margin 0
+# Hold at the fast corner in sign-off fell 8 ps short of the flow's, on the scan and fill
+# inputs of the banks, whose clock arrives late inside the bank.
+set eco_setup_margin 0
+set eco_hold_margin 10
 
 # routing
 # Signals route on M2 to M7 and take M1 only for pin access. M8 and M9 carry power alone.
