@@ -962,6 +962,7 @@ module automatic l2p_tb;
           end
         end
     wide = high_pen_map();
+    alias_pen_map();
     start_engine(32);
 
     foreach (targets[i]) begin
@@ -992,6 +993,8 @@ module automatic l2p_tb;
       fail("no hit latency was measured");
 
     high_pen_writes(wide);
+    alias_pen_writes();
+    node_rewrite();
   endtask
 
   // wide root slots behind a snapshot, and count lines of PENs with high bits set
@@ -1042,6 +1045,94 @@ module automatic l2p_tb;
       lookup(14, high_pen_lbas[i]);
       lookup(15, high_pen_lbas[i]);
     end
+    flush_and_check();
+  endtask
+
+  // count lines that differ only in PEN bit 19, two of count 1 and two of count 2, all in one count set of bank 0
+  bit [25:0] alias_pens[4] = '{26'h280350, 26'h2a0350, 26'h220350, 26'h200350};
+  bit [31:0] alias_lbas[$];
+
+  function automatic void alias_pen_map();
+    bit [15:0] top_step = make_step(21, 4);
+    bit [15:0] clone_step = make_step(22, 4);
+
+    alias_lbas.delete();
+    foreach (alias_pens[i]) begin
+      bit [31:0] candidate;
+      do
+        candidate = pool_lba(i % 4);
+      while (model.walk(host_version[21], 3, candidate).found || model.walk(host_version[22], 2, candidate).found
+             || !host_direct(top_step, candidate, alias_pens[i]));
+      if (alias_pens[i][19] == 0 && !host_direct(clone_step, candidate, alias_pens[i]))
+        fail("alias map: clone root full");
+      alias_lbas.push_back(candidate);
+    end
+  endfunction
+
+  // the writes at count 1 go first, because a count line filed under the tag of its alias would then let a
+  // write at count 2 complete in place
+  task automatic alias_pen_writes();
+    configure();
+    foreach (alias_lbas[i]) begin
+      cow(14, alias_lbas[i]);
+      wait_idle();
+    end
+    foreach (alias_lbas[i]) begin
+      lookup(14, alias_lbas[i]);
+      lookup(15, alias_lbas[i]);
+    end
+    flush_and_check();
+    configure();
+  endtask
+
+  // folded node number, as the node cache of a bank indexes its sets
+  function automatic bit [7:0] node_cache_set(bit [27:0] node);
+    return node[7:0] ^ node[15:8] ^ node[23:16] ^ {4'd0, node[27:24]};
+  endfunction
+
+  // a root made dirty, evicted, written again and evicted again while its first write has no response
+  task automatic node_rewrite();
+    bit [15:0] step = make_step(30, 12);
+    bit [27:0] roots[$];
+    bit [31:0] lbas[$];
+    bit [31:0] second;
+
+    set_version(30, '{step});
+    set_namespace(1, 30);
+
+    // four roots of bank 0 in one set
+    for (int i = 0; i < 4096 && lbas.size() < 4; i++) begin
+      bit [31:0] lba = {18'd0, 12'(i), 2'd0};
+      bit [27:0] root = root_of(step, lba);
+      if (lba_bank(lba) != 2'd0)
+        continue;
+      if (lbas.size() > 0 && (node_cache_set(root) != node_cache_set(roots[0]) || root inside {roots}))
+        continue;
+      roots.push_back(root);
+      lbas.push_back(lba);
+    end
+    second = lbas[0] ^ 32'h0004_0004;
+    if (lbas.size() < 4 || root_of(step, second) != roots[0] || lba_bank(second) != 2'd0)
+      fail("node rewrite: no four roots of one set");
+
+    u_memory.write_latency = 3000;
+    cow(1, lbas[0]);
+    wait_idle();
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 1; i < lbas.size(); i++) begin
+        lookup(1, lbas[i]);
+        wait_idle();
+      end
+      if (round == 0) begin
+        cow(1, second);
+        wait_idle();
+      end
+    end
+    if (u_memory.response_queue.size() == 0)
+      fail("node rewrite: the first write of the root had its response before the second eviction");
+    u_memory.write_latency = 24;
+    lookup(1, lbas[0]);
+    lookup(1, second);
     flush_and_check();
   endtask
 
