@@ -7,10 +7,10 @@ set_thread_count $thread_count
 load_design $corners
 read_constraints
 
-# Feed each bank through a line of buffers of its own, from the net in the west column
-# whose arrival plus the line's delay comes nearest to bank_clock_lead ahead of the mean
-# register arrival. The nets beside the end banks are among the latest of the tree, so
-# a feed taken from them alone left the south bank with no lead at all.
+# Feed each bank through a line of buffers of its own, from the net in the west column or
+# the north band whose arrival plus the line's delay comes nearest to bank_clock_lead ahead
+# of the mean register arrival. The nets beside the south banks are among the latest of the
+# tree, so a feed taken from the west column alone left the south bank 64 ps of lead.
 proc attach_bank_clocks {detached clock lead buffer_master step delay_per_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -22,10 +22,13 @@ proc attach_bank_clocks {detached clock lead buffer_master step delay_per_um} {
     puts "clock: banks fed at [format %.0f $target] ps, [format %.0f $lead] ps ahead of the mean register arrival"
 
     set edges {}
+    set tops {}
     foreach entry $detached {
         lappend edges [[[[lindex $entry 0] getInst] getBBox] xMin]
+        lappend tops [[[[lindex $entry 0] getInst] getBBox] yMax]
     }
     set bank_west [tcl::mathfunc::min {*}$edges]
+    set bank_top [tcl::mathfunc::max {*}$tops]
 
     set candidates {}
     foreach net [$block getNets] {
@@ -37,13 +40,17 @@ proc attach_bank_clocks {detached clock lead buffer_master step delay_per_um} {
                 continue
             }
             lassign [$driver getAvgXY] found driver_x driver_y
-            if {$driver_x > $bank_west} {
+            if {$driver_x > $bank_west && $driver_y < $bank_top} {
                 continue
             }
             set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
             lappend candidates [list $net [get_property $pin arrival_max_rise] $driver_x $driver_y]
         }
     }
+
+    # The lines are routed at twice the width and spacing: at the layer's own width each
+    # 80 um stage took some 42 ps at SS, over half of it in the wire.
+    create_ndr -name bank_clock -width {M4:M7 *2} -spacing {M4:M7 *2}
 
     set count 0
     foreach entry $detached {
@@ -72,24 +79,26 @@ proc attach_bank_clocks {detached clock lead buffer_master step delay_per_um} {
             error "clock: no net of $clock in the west column for [$bank getName]"
         }
 
-        # The line runs up or down the column first, then east to the pin.
+        # The line runs across to the west column first, along the north band if it starts
+        # there, then up or down the column to the pin.
         set stages [expr {max(1, int(ceil($feed_distance / $step)))}]
         set vertical [expr {abs($end_y - $feed_y)}]
         set horizontal [expr {abs($end_x - $feed_x)}]
         set input $feed
         for {set stage 1} {$stage <= $stages} {incr stage} {
             set along [expr {($vertical + $horizontal) * double($stage) / $stages}]
-            if {$along <= $vertical} {
-                set x $feed_x
-                set y [expr {$feed_y + ($end_y > $feed_y ? 1 : -1) * $along}]
+            if {$along <= $horizontal} {
+                set x [expr {$feed_x + ($end_x > $feed_x ? 1 : -1) * $along}]
+                set y $feed_y
             } else {
-                set x [expr {$feed_x + ($end_x > $feed_x ? 1 : -1) * ($along - $vertical)}]
-                set y $end_y
+                set x $end_x
+                set y [expr {$feed_y + ($end_y > $feed_y ? 1 : -1) * ($along - $horizontal)}]
             }
             set name "clkbuf_bank_${count}_$stage"
             set buffer [odb::dbInst_create $block $master $name]
             set output [odb::dbNet_create $block "clknet_bank_${count}_$stage"]
             $output setSigType CLOCK
+            assign_ndr -ndr bank_clock -net [$output getName]
             $buffer setLocation [expr {round($x)}] [expr {round($y)}]
             $buffer setPlacementStatus PLACED
             foreach pin [$buffer getITerms] {

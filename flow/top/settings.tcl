@@ -138,13 +138,15 @@ set place_density 0.50
 # that the crossing runs from flop to flop; the result relay in the east column at the
 # height of the ingress flops that drive it; and the egress's queue of ingress results
 # with the rest of the egress. The work and update credits leave the banks' east edges
-# and take their first flop there too.
+# and take their first flop there too, and the egress's CoW completion is registered in
+# the egress before it crosses to the CoW unit.
 set anchor_rules {
     {{^g_relay\[\d\]\.u_(cow|rep|mem)_relay\.g_stages\.(data|control)\[1\]} east source}
     {{^g_relay\[\d\]\.u_(cow|rep)_relay\.g_stages\.(data|control)\[2\]} west self}
     {{^u_result_relay\.g_stages\.(data|control)\[1\]} east source}
     {{^u_egress\.u_top_queue\.} east group {^u_egress\.}}
     {{^(work_credit|upd_credit_near)\[\d\]} east source}
+    {{^u_egress\.cow_done} east group {^u_egress\.}}
 }
 set anchor_gap 1.0
 # Wires from the bank column to the north band and to the scan ports run 300 to 600 um.
@@ -169,7 +171,7 @@ set cts_max_skew 30
 # bank pin, one every bank_clock_step um, at about bank_clock_delay_per_um ps a micron.
 set bank_clock_lead 250
 set bank_clock_step 90
-set bank_clock_delay_per_um 0.65
+set bank_clock_delay_per_um 0.42
 set cts_bank_buffer BUFx16f_ASAP7_75t_SL
 
 # repair
