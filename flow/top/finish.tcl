@@ -41,6 +41,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# The far ends of the crossings broke the slew limit by up to 560 ps on these wires.
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 
