@@ -32,6 +32,8 @@ add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitc
 lassign $m9_strap width spacing
 set offset [expr {$bump_offset - $core_left}]
 add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $bump_pitch -offset $offset
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $bump_pitch \
+    -offset [expr {$offset + $m9_second_offset}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -83,14 +83,19 @@ set pin_layer_vertical M5
 # the static drop was several volts. M7 straps join the banks' M6 straps, and M8 and M9
 # carry the supply from the bumps. The bumps sit on M9 at a pitch of 40 um
 # for each rail, VDD at x = 20 + 40 k and VSS 20 um east of it, so the M9 straps run
-# through them.
+# through them. A second M9 strap of each rail runs 10 um east of the first, and M8
+# straps stand every 10 um, all at 1.9 um, just under the kit's widest metal of 2 um.
+# With one M9 strap a rail and M8 every 20 um at 1.6 um, sign-off read 62 mV of drop
+# at the north band's register files, most of it along 13 um of M9 and 20 um of M8
+# between a bump and its load, at 0.4 ohm a square.
 set rail_width 0.018
 set m5_strap {0.12 0.072 2.7 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m6_bank_gap 0.2
 set m7_strap {0.544 1.376 10.8 1.0}
-set m8_strap {1.6 8.4 20.0 2.0}
-set m9_strap {1.6 18.4}
+set m8_strap {1.9 3.1 10.0 2.0}
+set m9_strap {1.9 18.1}
+set m9_second_offset 10.0
 set bump_pitch 40.0
 set bump_offset 20.0
 set sram_grid_halo [list 2.0 1.08 2.0 2.0]
