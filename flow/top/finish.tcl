@@ -44,7 +44,12 @@ global_route -start_incremental
 # The far ends of the crossings broke the slew limit by up to 560 ps on these wires.
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+# Flat timing, which sees each bank's own wires and tree, read hold into the banks' inputs up
+# to 20 ps worse than the banks' timing views, so those paths are repaired with more margin.
+set bank_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $block_masters 0]" *] -filter "is_clock"]
+set_clock_uncertainty -hold $eco_bank_hold_uncertainty $bank_clock_pins
 repair_timing -hold -hold_margin $eco_hold_margin
+unset_clock_uncertainty -hold $bank_clock_pins
 
 set locked {}
 foreach inst [$block getInsts] {

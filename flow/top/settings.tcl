@@ -186,6 +186,7 @@ set hold_margin 0
 # inputs of the banks, whose clock arrives late inside the bank.
 set eco_setup_margin 0
 set eco_hold_margin 10
+set eco_bank_hold_uncertainty 35
 
 # routing
 # Signals route on M2 to M7 and take M1 only for pin access. M8 and M9 carry power alone.
