@@ -163,3 +163,25 @@ one.
      - 0 (router)
      - 16,139
      - 011-signoff-both-levels.rst
+   * - 012
+     - l2p_bank
+     - ebb6a4d
+     - sign-off, whole run
+     - met
+     - 0
+     - met
+     - 
+     - passes
+     - 15,648
+     - 012-top-crossings.rst
+   * - 012
+     - l2p
+     - cc2eba7
+     - sign-off, whole run
+     - -0.070 (scan outputs -0.099)
+     - -0.69 (setup)
+     - met
+     - 
+     - passes
+     - 15,655 (top cells)
+     - 012-top-crossings.rst
