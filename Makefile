@@ -156,6 +156,24 @@ $(FLAT_CORNERS:%=l2p-flat-%): l2p-flat-%:
 		grep -E '^(FAIL|pass|tns|[0-9]+ drivers)' $*.log || tail -n 2 $*.log; \
 		[ $$status -eq 0 ] && grep -q '^pass flat timing' $*.log
 
+# wire model fitted to each level's extraction, and the estimates of its longest nets
+l2p_bank_WIRE_LAYERS := --fit-layers M2-M6 --write-layers M1-M6 --signal-layers M2-M6 --clock-layers M4-M6
+l2p_WIRE_LAYERS := --fit-layers M2-M7 --write-layers M1-M7 --signal-layers M2-M7 --clock-layers M4-M7
+WIRE_RC_NETS ?= 1000
+
+$(LEVELS:%=%-wire-rc): %-wire-rc:
+	@mkdir -p $(BUILD_DIR)/$*/wire_rc
+	set -o pipefail; $(PYTHON) scripts/fit_wire_rc.py --def $(BUILD_DIR)/$*/$*.def --spef $(BUILD_DIR)/$*/$*.spef \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --platform-rc $(PLATFORM_DIR)/setRC.tcl $($*_WIRE_LAYERS) \
+		--commit $$(git rev-parse --short HEAD) --output $(BUILD_DIR)/$*/wire_rc/wire_rc.tcl \
+		--longest $(WIRE_RC_NETS) --longest-file $(BUILD_DIR)/$*/wire_rc/longest.txt | tee $(BUILD_DIR)/$*/wire_rc/fit.log
+	$($*_ENV) COMPARE_DEF=$(BUILD_DIR)/$*/$*.def COMPARE_SPEF=$(BUILD_DIR)/$*/$*.spef \
+		COMPARE_NETS=$(BUILD_DIR)/$*/wire_rc/longest.txt COMPARE_RC=$(BUILD_DIR)/$*/wire_rc/wire_rc.tcl \
+		COMPARE_REPORT=$(BUILD_DIR)/$*/wire_rc/compare.tsv \
+		$(PNR) scripts/compare_wire_rc.tcl > $(BUILD_DIR)/$*/wire_rc/compare.log 2>&1; \
+		status=$$?; tail -n 13 $(BUILD_DIR)/$*/wire_rc/compare.log; exit $$status
+.PHONY: $(LEVELS:%=%-wire-rc)
+
 # floorplan, scan and threshold targets of each level's last layout
 $(LEVELS:%=%-final-targets): %-final-targets:
 	$($*_ENV) INPUT_DB=$(LAST_DB_$*) $(PNR) scripts/floorplan_targets.tcl > $(BUILD_DIR)/$*/logs/final_targets.log 2>&1; \
