@@ -185,3 +185,14 @@ one.
      - passes
      - 15,655 (top cells)
      - 012-top-crossings.rst
+   * - 017
+     - l2p
+     - c2302d6
+     - finish (wire model fit)
+     - -0.073 (flow)
+     - -0.17 (flow)
+     - 0.011 (FF, flow)
+     - 
+     - 0 (router)
+     - 
+     - 017-wire-rc-fit.rst
