@@ -187,11 +187,11 @@ one.
      - 012-top-crossings.rst
    * - 017
      - l2p
-     - c2302d6
-     - finish (wire model fit)
-     - -0.073 (flow)
-     - -0.17 (flow)
-     - 0.011 (FF, flow)
+     - 2e2e448
+     - finish (wire model fit and trial)
+     - -0.142 to -0.001 (flow, five runs)
+     - -0.74 to 0 (flow)
+     - 0.011 to 0.013 (FF, flow)
      - 
      - 0 (router)
      - 
