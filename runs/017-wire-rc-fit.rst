@@ -27,9 +27,10 @@ carries no routed wire and keeps the platform's values.
 The top was fitted on ``l2p.def`` and ``l2p.spef`` of the build of commit
 2e2e448, whose SPEF is the finish stage's extraction with the extractor that
 sign-off runs, and again on the build of commit c2302d6 with the same
-constraints. The bank was fitted on ``l2p_bank.def`` of the build of commit c2302d6, twice:
-with its own ``l2p_bank.spef``, which the router extracts, and with an
-extraction of the same DEF by flow/top/extract.tcl (sign-off's extractor).
+constraints. The bank was fitted on ``l2p_bank.def`` of the build of commit
+c2302d6, twice: with its own ``l2p_bank.spef``, which the router extracts,
+and with an extraction of the same DEF by flow/top/extract.tcl (sign-off's
+extractor).
 
 .. code-block:: sh
 
@@ -150,21 +151,20 @@ The residual per layer is over the nets with at least half their wire on that
 layer. The spread is the range over three weightings of the rows (none, the
 one above, and one over the length), which is far wider than the standard
 errors (0.0008 fF/um at most), so M2 and M4 are fitted loosely. The fit on
-the build of c2302d6 gives the same values to within 0.007 fF/um and 0.1%
-of the resistance. The
-router's own extraction of the bank reads 7.8% more total capacitance than
-sign-off's extractor on the same DEF (12.5% on the median net) and 1.7% less
-resistance, which puts its M2 at 0.236 fF/um.
+the build of c2302d6 gives the same values to within 0.007 fF/um and 0.1% of
+the resistance. The router's own extraction of the bank reads 7.8% more total
+capacitance than sign-off's extractor on the same DEF (12.5% on the median
+net) and 1.7% less resistance, which puts its M2 at 0.236 fF/um.
 
 Estimates against the extraction
 --------------------------------
 
 ``scripts/compare_wire_rc.tcl`` times the 1,000 longest signal nets of the
-top (96 to 308 um, 997 of them driven from a pin) from the routed DEF with four estimates (the platform's and
-the fitted values, each at placement and on a fresh global route) and then
-with the SPEF. The table gives medians of extraction over estimate, and how
-many of the nets over 320 ps in the extraction the estimate reads over the
-limit less a margin.
+top (96 to 308 um, 997 of them driven from a pin) from the routed DEF with
+four estimates (the platform's and the fitted values, each at placement and
+on a fresh global route) and then with the SPEF. The table gives medians of
+extraction over estimate, and how many of the nets over 320 ps in the
+extraction the estimate reads over the limit less a margin.
 
 .. list-table::
    :header-rows: 1
@@ -256,11 +256,13 @@ Layout trial
 ------------
 
 The top was placed and routed again from the scan checkpoint of the build of
-commit 2e2e448, with the flow of that commit and two threads, once with the
+commit 2e2e448, with two threads and the stage scripts of commit c2302d6,
+which from placement on are those of 2e2e448, once with the
 platform's values and once with flow/top/wire_rc.tcl sourced after the
-platform's setRC.tcl, each with placement seeds 1 and 2, and once more with
-the fitted values and a slew margin of 30% on the repair after global
-routing. Slack is the finish stage's report on the extracted DEF, at SS.
+platform's setRC.tcl, each with placement seeds 1 and 2 and with and without
+a slew margin of 30% on the repair after global routing
+(``repair_design -slew_margin 30`` in flow/top/grt.tcl). Slack is the finish
+stage's report on the extracted DEF, at SS.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +302,13 @@ routing. Slack is the finish stage's report on the extracted DEF, at SS.
      - -286 ps
      - 270
      - 385,684
+   * - platform, slew margin 30%
+     - 1
+     - -113.3 ps
+     - -6.3 ps
+     - -11 ps
+     - 292
+     - 384,819
    * - fitted, slew margin 30%
      - 1
      - -146.9 ps
@@ -307,18 +316,28 @@ routing. Slack is the finish stage's report on the extracted DEF, at SS.
      - 0
      - 243
      - 380,578
+   * - fitted, slew margin 30%
+     - 2
+     - -4.7 ps
+     - -2.1 ps
+     - -2 ps
+     - 274
+     - 380,776
 
 The run with the platform's values and seed 1 repeats the main build exactly.
-The seed alone moves the setup slack at finish by over 100 ps, so one run of
-each kind shows no gain from the fitted values, and the slew misses stay near
-260 with any of them. Hold at finish is between +26.7 and +32.0 ps at SS and
-+10.9 and +12.8 ps at FF in every run.
+Without the margin the seed alone moves the setup slack at finish by over
+100 ps, and the fitted values show no gain beyond that spread. The three runs
+with the margin all end within 6.3 ps of meeting setup, with about 1% fewer
+instances than the same runs without it. The slew misses stay between 243
+and 292 in every run, because most of them are the channel crossings. Hold
+at finish is between +26.7 and +32.5 ps at SS and +10.6 and +12.8 ps at FF
+in every run.
 
 Failed inputs
 -------------
 
-The fit stops with exit code 1 and one line, and writes nothing, on each of
-these inputs:
+The fit stops with exit code 1 and one line, and writes no Tcl file, on each
+of these inputs:
 
 .. code-block:: text
 
@@ -334,9 +353,10 @@ these inputs:
 Not done
 --------
 
-The flow does not source flow/top/wire_rc.tcl. The layout trial is one run
-of each kind and was not taken to sign-off, so the effect of the fitted
-values on sign-off's slack is not measured. The margins above are measured on
+The flow does not source flow/top/wire_rc.tcl. The layout trial has one or
+two runs of each kind, too few to show a change smaller than the seed's
+spread, and was not taken to sign-off, so the effect of the fitted values
+and of the margin on sign-off's slack is not measured. The margins above are measured on
 the finished netlist, not on the one that the repair sees after global
 routing. The comparison covers func mode at SS only, and its delay is the
 wire's alone, from the driver pin to the slowest load. The bank's make target

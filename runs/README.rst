@@ -189,7 +189,7 @@ one.
      - l2p
      - 2e2e448
      - finish (wire model fit and trial)
-     - -0.142 to -0.001 (flow, five runs)
+     - -0.150 to -0.001 (flow, seven runs)
      - -0.74 to 0 (flow)
      - 0.011 to 0.013 (FF, flow)
      - 
