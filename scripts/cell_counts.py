@@ -14,7 +14,11 @@ def banned(cell):
     if re.match(r"INVxp(33|67)_", cell):
         return True
     match = re.match(r"(AOI|OAI)(\d+)x", cell)
-    return bool(match) and sum(map(int, match[2])) == 4
+    if match:
+        return sum(map(int, match[2])) == 4
+    # The compound cells (A2O1A1I, O2A1O1I) name each input group by its gate and size.
+    match = re.match(r"((?:[AO]\d)+)Ix", cell)
+    return bool(match) and sum(map(int, re.findall(r"\d", match[1]))) == 4
 
 
 def count(netlist):
