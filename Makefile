@@ -99,6 +99,26 @@ STAGE_TARGETS := synth floorplan place cts route finish views gds equiv
 $(foreach target,$(STAGE_TARGETS),$(eval $(target): $(foreach level,$(LEVELS),$(level)-$(target))))
 .PHONY: $(STAGE_TARGETS) signoff ci
 
+# kit update: the installed platform with the late release's ban and wire capacitance,
+# redone when the content of the script or of the installed platform changes
+KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
+KIT_DIR := $(BUILD_DIR)/kit
+
+$(KIT_DIR)/.inputs/kit.sha256: flow-force
+	@mkdir -p $(@D)
+	@{ $(SHA256) scripts/kit_update.py scripts/cell_counts.py; \
+		cd $(KIT_SOURCE) && find -L . -type f | LC_ALL=C sort | xargs $(SHA256); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(KIT_DIR)/changes.txt: $(KIT_DIR)/.inputs/kit.sha256
+	$(PYTHON) scripts/kit_update.py --kit $(KIT_SOURCE) --out $(KIT_DIR)/asap7 --changes $@
+
+kit: $(KIT_DIR)/changes.txt
+
+kit-test:
+	$(PYTHON) tests/kit_update/test_kit_update.py --kit $(KIT_SOURCE) --work $(BUILD_DIR)/kit-test --openroad $(OPENROAD)
+.PHONY: kit kit-test
+
 # sign-off from a clean checkout: every level to GDS, then the command and the project's checks
 signoff:
 	$(MAKE) l2p_bank-gds l2p_bank-views
