@@ -5,6 +5,7 @@ SHA256 := sha256sum
 
 include tools/tools.mk
 include flow/common/flow.mk
+include flow/eco/eco.mk
 -include model/model.mk
 
 LEVELS := l2p_bank l2p
@@ -118,6 +119,23 @@ kit: $(KIT_DIR)/changes.txt
 kit-test:
 	$(PYTHON) tests/kit_update/test_kit_update.py --kit $(KIT_SOURCE) --work $(BUILD_DIR)/kit-test --openroad $(OPENROAD)
 .PHONY: kit kit-test
+
+# kit update ECO of each level, the top around the bank's ECO views and GDS
+$(eval $(call eco_level,l2p_bank,flow/bank))
+l2p_ECO_EXTRA_LEFS := $(BUILD_DIR)/eco/l2p_bank/l2p_bank.lef
+l2p_ECO_EXTRA_GDS := $(BUILD_DIR)/eco/l2p_bank/l2p_bank.gds
+l2p_ECO_EXTRA_INPUTS := $(l2p_ECO_EXTRA_LEFS) $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/eco/l2p_bank/l2p_bank_$(corner).lib)
+$(eval $(call eco_level,l2p,flow/top))
+
+$(LEVELS:%=%-eco-equiv): %-eco-equiv: $(BUILD_DIR)/eco/%/route.odb
+	$(call prove_equal,$*,$(BUILD_DIR)/eco/$*/$*.v,$($*_SYNTH_DIR)/stages,$(BUILD_DIR)/eco/$*/equiv,$($*_SYNTH_DIR)/files.f) \
+		> $(BUILD_DIR)/eco/$*/equiv.log 2>&1 || { tail -5 $(BUILD_DIR)/eco/$*/equiv.log; exit 1; }
+
+eco-changes-test:
+	bash tests/eco_changes/run.sh
+
+eco: l2p_bank-eco l2p-eco
+.PHONY: eco eco-changes-test $(LEVELS:%=%-eco-equiv)
 
 # sign-off from a clean checkout: every level to GDS, then the command and the project's checks
 signoff:
