@@ -46,7 +46,7 @@ $$($(1)_ECO)/changes.txt: $$($(1)_ECO)/route.odb scripts/eco_changes.py
 $(1)-eco-views: $$($(1)_ECO)/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_ECO)/$(1)_$$(corner).lib)
 $(1)-eco-gds: $$($(1)_ECO)/$(1).gds
 $(1)-eco-changes: $$($(1)_ECO)/changes.txt
-$(1)-eco: $(1)-eco-gds $(1)-eco-views $(1)-eco-changes
+$(1)-eco: $(1)-eco-gds $(1)-eco-changes $$(if $$(wildcard $(2)/abstract.tcl),$(1)-eco-views)
 .PHONY: $(1)-eco $(1)-eco-views $(1)-eco-gds $(1)-eco-changes
 endef
 
