@@ -215,7 +215,9 @@ The modes are ``func`` and ``shift``. In shift both clock ports carry the
 clocks goes through a two-flop synchronizer or through a two-clock FIFO
 whose Gray-coded pointers are synchronized, and is bounded by a maximum
 delay of one clk_core period in the constraints. Each domain has its own
-reset synchronizer, whose flops are the only ones off the scan chains. No
+reset synchronizer, and clk_core a second one beside the result port on the
+east edge, which gates rsp_valid. Their flops are the only ones off the scan
+chains. No
 scan flop in the kit has an asynchronous reset, so every other flop resets
 synchronously. Clock gates are ICG cells in a wrapper whose test enable is
 scan_en. A chain never mixes the two clocks and never ends on the first stage

@@ -81,6 +81,18 @@ module l2p
     .rst_sync_n(core_sync_n)
   );
 
+  // The result port on the east edge has its own synchronizer, because one beside the request
+  // port could not reach both edges in a cycle. Its release may fall a cycle apart from the
+  // core's, which the result port does not see: the egress holds rsp_valid at 0 through its own
+  // reset, which follows the core's.
+  logic result_sync_n;
+
+  l2p_reset_sync u_result_reset (
+    .clk(clk_core),
+    .rst_async_n(rst_core_n),
+    .rst_sync_n(result_sync_n)
+  );
+
   l2p_reset_sync u_mem_reset (
     .clk(clk_mem),
     .rst_async_n(rst_mem_n),
@@ -348,7 +360,7 @@ module l2p
     .clk(clk_core),
     .rst_n(east_rst_n),
     .scan_en(scan_en),
-    .port_enable(core_sync_n),
+    .port_enable(result_sync_n),
     .host_valid(host_valid),
     .host_data(host_data),
     .host_credit(host_credit),

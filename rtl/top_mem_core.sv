@@ -196,15 +196,16 @@ module top_mem_core
   logic read_room;
   logic write_room;
 
-  // the room flags and the FIFO writes are both registered, so the three grants before this one are
-  // not yet in the space counts, and a grant needs 4 command entries and a write 8 data entries
+  // The room flags, the pick stage and the FIFO writes are all registered, so the four grants
+  // before this one are not yet in the space counts, and a grant needs 5 command entries and a
+  // write 10 data entries.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_room <= 1'b0;
       write_room <= 1'b0;
     end else begin
-      read_room <= mem_up && command_space >= 7'd4;
-      write_room <= mem_up && command_space >= 7'd4 && wdata_space >= 7'd8;
+      read_room <= mem_up && command_space >= 7'd5;
+      write_room <= mem_up && command_space >= 7'd5 && wdata_space >= 7'd10;
     end
   end
 
@@ -248,25 +249,83 @@ module top_mem_core
     end
   end
 
-  logic [2:0] id_source;
-  mem_t chosen;
-  logic [LINE_W-1:0] chosen_wdata;
+  // pick stage
+  // Each source's granted word is registered beside its own queue before the sources are
+  // merged, because the four bank queues lie along the north band and one select across
+  // them did not fit the cycle. It adds one cycle to every command.
   logic [SOURCES-1:0] active;
+  mem_t picked_request [SOURCES];
+  logic [127:0] picked_wdata [SOURCES];
+  logic [SOURCES-1:0] picked_source;
+  logic pick_command;
+  logic pick_wdata;
 
   assign active = grant_q | second_q;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || !mem_up) begin
+      pick_command <= 1'b0;
+      pick_wdata <= 1'b0;
+    end else begin
+      pick_command <= (grant_q != '0);
+      pick_wdata <= write_first || (second_q != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    picked_source <= active;
+  end
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_pick
+    mem_t request_word;
+    logic [LINE_W-1:0] write_word;
+    logic pick_clk;
+    mem_t request_q;
+    logic [127:0] wdata_q;
+
+    if (s < BANKS) begin : g_bank
+      assign request_word = queue_request[s];
+      assign write_word = queue_wdata[s];
+    end else begin : g_free
+      always_comb begin
+        request_word = '0;
+        request_word.write = free_write;
+        request_word.line = free_line;
+      end
+      assign write_word = free_wdata;
+    end
+
+    l2p_clock_gate u_pick_gate (
+      .clk(clk),
+      .enable(active[s] || picked_source[s] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(pick_clk)
+    );
+
+    always_ff @(posedge pick_clk) begin
+      request_q <= active[s] ? request_word : '0;
+      wdata_q <= !active[s] ? '0 : second_q[s] ? write_word[255:128] : write_word[127:0];
+    end
+
+    assign picked_request[s] = request_q;
+    assign picked_wdata[s] = wdata_q;
+  end
+
+  // merge stage
+  // A source's pick register is cleared during reset and in the cycle after its grant, so the
+  // words merge by OR.
+  logic [2:0] id_source;
+  mem_t chosen;
+  logic [127:0] chosen_wdata;
+
   always_comb begin
-    mem_t free_request;
-    free_request = '0;
-    free_request.write = free_write;
-    free_request.line = free_line;
-    chosen = {MEM_W{active[BANKS]}} & free_request;
-    chosen_wdata = {LINE_W{active[BANKS]}} & free_wdata;
-    id_source = {3{active[BANKS]}} & FREE_SOURCE;
-    for (int b = 0; b < BANKS; b++) begin
-      chosen = chosen | ({MEM_W{active[b]}} & queue_request[b]);
-      chosen_wdata = chosen_wdata | ({LINE_W{active[b]}} & queue_wdata[b]);
-      id_source = id_source | ({3{active[b]}} & 3'(b));
+    chosen = '0;
+    chosen_wdata = '0;
+    id_source = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      chosen = chosen | picked_request[s];
+      chosen_wdata = chosen_wdata | picked_wdata[s];
+      id_source = id_source | ({3{picked_source[s]}} & 3'(s));
     end
   end
 
@@ -275,8 +334,8 @@ module top_mem_core
       command_write <= 1'b0;
       wdata_write <= 1'b0;
     end else begin
-      command_write <= (grant_q != '0);
-      wdata_write <= write_first || (second_q != '0);
+      command_write <= pick_command;
+      wdata_write <= pick_wdata;
     end
   end
 
@@ -284,19 +343,19 @@ module top_mem_core
 
   l2p_clock_gate u_wdata_gate (
     .clk(clk),
-    .enable(write_first || (second_q != '0)),
+    .enable(pick_wdata),
     .test_enable(scan_en),
     .gated_clk(wdata_clk)
   );
 
   always_ff @(posedge clk) begin
-    if (grant_q != '0) begin
+    if (pick_command) begin
       command_data <= {chosen.write, chosen.lane_only, chosen.lane, id_source, chosen.tag, 10'd0, chosen.line};
     end
   end
 
   always_ff @(posedge wdata_clk) begin
-    wdata_data <= (second_q != '0) ? chosen_wdata[255:128] : chosen_wdata[127:0];
+    wdata_data <= chosen_wdata;
   end
 
   always_comb begin

@@ -118,7 +118,7 @@ set scan_swap {
     DFFLQNx2 SDFLx2
     DFFLQNx3 SDFLx3
 }
-set scan_skip {u_core_reset.* u_mem_reset.*}
+set scan_skip {u_core_reset.* u_result_reset.* u_mem_reset.*}
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
