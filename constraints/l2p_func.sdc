@@ -62,8 +62,8 @@ set_output_delay {*}$mem -min 0 $axi_outputs
 
 # scan ports
 # Chains 0 to 78 shift on clk_core (64 through the banks, 15 in the top) and chain 79 on
-# clk_mem. Scan ports have no function in this mode but are timed, at 20% of the
-# period outside, so that the flow's timing of the open scan enable stays within reach.
+# clk_mem. Scan inputs are timed at 20% of the period outside, so that the flow's timing
+# of the open scan enable stays within reach.
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 set mem_scan_in {}
@@ -85,6 +85,10 @@ set_input_delay {*}$mem -max 250 $mem_scan_in
 set_input_delay {*}$mem -min 0 $mem_scan_in
 set_output_delay {*}$mem -max 250 $mem_scan_out
 set_output_delay {*}$mem -min 0 $mem_scan_out
+
+# A scan output carries the last flop of its chain, which nothing outside may sample while
+# scan_en is 0 (interface, Scan). Its setup is timed in shift mode only; hold stays.
+set_false_path -setup -to [concat $core_scan_out $mem_scan_out]
 
 # resets
 # rst_core_n and rst_mem_n are asynchronous and reach only the clear pins of their own
