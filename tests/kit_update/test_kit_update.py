@@ -46,6 +46,9 @@ def expect_failure(name, result, out, words):
     lines = result.stderr.strip().splitlines()
     check(result.returncode != 0 and len(lines) == 1 and words in result.stderr and not out.exists(),
           f"{name}: exit {result.returncode}, {result.stderr.strip()!r}")
+    # an output that a faulty run left in the test's own folder would fail the cases after it
+    if out.exists() and out.parent.name == "out":
+        shutil.rmtree(out.parent)
 
 
 # views of a platform
