@@ -367,3 +367,65 @@ four-input AOI and OAI cell in all Vts and raising wire capacitance by 10% on
 M1 to M7. The ECO swaps the banned cells on each level's routed database and
 repairs timing with the outline, macro placement and pins frozen, changing
 fewer than 15% of the instances of each level.
+
+The updated platform is written by ``scripts/kit_update.py`` (``make kit``).
+It reads the installed platform, ``$FLOW_HOME/platforms/asap7`` unless
+``--kit`` names another, and writes a complete platform folder to
+``build/kit/asap7`` with a list of every change in ``build/kit/changes.txt``.
+Files that the update leaves alone are links to the installed ones, and the
+file names are kept, so the folder serves as ``PLATFORM_DIR`` for the flow
+and as the platform LEF, corner Liberty and extraction rules of the ECO's
+sign-off variant. Make runs the script again when its content, the ban or
+the content of any installed platform file changes. The script never
+writes into the installed kit or the tracked part of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - Liberty of the cells (every group, Vt and corner)
+     - the cell groups of the banned cells are removed
+   * - cell LEF of each Vt
+     - the MACRO blocks of the banned cells are removed
+   * - ``setRC.tcl``
+     - capacitance of M1 to M7 and of the signal and clock wire averages
+       times 1.1
+   * - ``rcx_patterns.rules``
+     - coupling and fringe capacitance of every table of metals 1 to 7
+       times 1.1, with distances, resistances and the resistance tables kept
+   * - technology LEF
+     - none, since it has no capacitance on the routing layers
+
+The ban is ``banned()`` in ``scripts/cell_counts.py``, which also counts the
+banned cells of each netlist. It takes INVxp33, INVxp67, the AOI and OAI
+cells whose input groups add up to four (AOI22, AOI211, AOI31, OAI22,
+OAI211 and OAI31 at every drive), and the compound cells with four inputs
+(A2O1A1I and O2A1O1I). That is 18 cells in each of the four Vts.
+
+The script stops with one line and a non-zero exit on a missing view, on a
+ban or layer that matches nothing, when the cells that leave a Vt's LEF and
+its Liberty at any corner differ, and on an output folder inside the
+installed kit or the repository. ``make kit-test`` runs it on bad platforms
+and bad outputs that it builds under ``build/kit-test``, then on the
+installed kit, and compares the result with the installed views. It also
+has OpenROAD read every LEF and Liberty file of both platforms and fails on
+a message that only the updated one gives.
+
+The bank's finished DEF from the build of commit c2302d6, extracted by
+``tests/kit_update/extract.tcl`` once with the installed rules and once with
+the updated ones, shows the effect on real wires:
+
+.. code-block:: sh
+
+   PLATFORM_DIR=$FLOW_HOME/platforms/asap7 DEF_FILE=build/l2p_bank/l2p_bank.def \
+     RULES_FILE=build/kit/asap7/rcx_patterns.rules SPEF_FILE=build/kit/updated.spef \
+     openroad -no_init -threads 1 -exit tests/kit_update/extract.tcl
+
+The cell
+LEFs are the installed ones in both runs, because the baseline DEF still
+holds banned cells. The capacitance of the 99,041 nets sums to 164.76 pF
+before and 181.24 pF after (1.1000 times), and net3081, the largest, goes
+from 40.65 fF to 44.72 fF. Two nets rise by 10.5% and 12.3%, because a
+coupling capacitance that the extractor dropped below its threshold is kept
+after the update.
