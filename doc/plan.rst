@@ -426,6 +426,7 @@ The cell
 LEFs are the installed ones in both runs, because the baseline DEF still
 holds banned cells. The capacitance of the 99,041 nets sums to 164.76 pF
 before and 181.24 pF after (1.1000 times), and net3081, the largest, goes
-from 40.65 fF to 44.72 fF. Two nets rise by 10.5% and 12.3%, because a
-coupling capacitance that the extractor dropped below its threshold is kept
-after the update.
+from 40.65 fF to 44.72 fF. Two nets rise by 10.5% and 12.3%, where a
+coupling capacitance near the extractor's 0.1 fF threshold crosses it (the
+extractor keeps 1,710,610 coupling capacitances after the update against
+1,710,608 before).
