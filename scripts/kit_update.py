@@ -177,6 +177,7 @@ def scale_set_rc(text, layers, scale):
             changes.append((match[2], f"{SET_RC} set_layer_rc -capacitance", match[3], after))
             covered.add(match[2])
             continue
+        # The wire averages stand for every rated layer, so they scale only when all of them do.
         match = re.match(r"(\s*set_wire_rc\s+-(signal|clock)\s.*-capacitance\s+)(\S+)(.*)$", line)
         if match and rated <= set(layers):
             after = scaled(match[3], scale, ".7E")
