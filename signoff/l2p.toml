@@ -1,11 +1,12 @@
-include = "signoff/l2p.limits.toml"
+# The variant picks the layout, the kit and the banks' views: base is the signed-off layout
+# on the kit as installed, eco the kit update's ECO of it on the updated kit
+# (signoff run ... -D variant=eco).
+include = ["signoff/l2p.limits.toml", "signoff/l2p-$variant.toml"]
 design = "designs/l2p.json"
 patience = 2
 
-[files]
-synth = "build/l2p/synth/l2p.v"
-def = "build/l2p/l2p.def"
-gds = "build/l2p/l2p.gds"
+[vars]
+variant = "base"
 
 [[mode]]
 name = "func"
@@ -40,12 +41,6 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-
-[[macro]]
-name = "l2p_bank"
-lef = "build/l2p_bank/l2p_bank.lef"
-gds = "build/l2p_bank/l2p_bank.gds"
-lib = { slow = "build/l2p_bank/l2p_bank_ss.lib", typical = "build/l2p_bank/l2p_bank_tt.lib", fast = "build/l2p_bank/l2p_bank_ff.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"

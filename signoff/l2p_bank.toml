@@ -1,13 +1,13 @@
-include = "signoff/l2p_bank.limits.toml"
+# The variant picks the layout and the kit: base is the signed-off layout on the kit as
+# installed, eco the kit update's ECO of it on the updated kit (signoff run ... -D variant=eco).
+include = ["signoff/l2p_bank.limits.toml", "signoff/l2p_bank-$variant.toml"]
 design = "designs/l2p_bank.json"
 # The timing audit reads every endpoint with full parasitics, and it took over an hour
 # on a loaded machine.
 patience = 3
 
-[files]
-synth = "build/l2p_bank/synth/l2p_bank.v"
-def = "build/l2p_bank/l2p_bank.def"
-gds = "build/l2p_bank/l2p_bank.gds"
+[vars]
+variant = "base"
 
 [[mode]]
 name = "func"
