@@ -185,3 +185,14 @@ one.
      - passes
      - 15,655 (top cells)
      - 012-top-crossings.rst
+   * - 013
+     - l2p_bank
+     - ae5b660
+     - kit update ECO, routed
+     - 0.007
+     - 0
+     - 0.025 (FF)
+     - none short of tracks
+     - 0
+     - 16,016
+     - 013-eco-bank.rst
