@@ -56,7 +56,6 @@ check_placement -verbose
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 run_hook finish
 save_design
-write_def $results/$design.def
 write_verilog $results/$design.v
 write_verilog -include_pwr_gnd $results/${design}_power.v
 write_sdc $results/$design.sdc
