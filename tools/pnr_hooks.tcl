@@ -3,5 +3,8 @@
 # The tree builder spends skew on timing unless it is bounded.
 set ::hook_args(clock_tree_synthesis) [list -max_skew $::cts_max_skew]
 
-# An ECO's repair moves no cell that it does not change.
-set ::hook_args(repair_timing) -skip_cell_moves
+# An ECO's repair moves no cell that it does not change, and pads only the ends that miss
+# the hold margin. Without -hold_missed_only the hold repair padded every end near the
+# margin against crosstalk, which no limit asks for: 2,917 buffers at the top that moved
+# its worst hold slack by nothing.
+set ::hook_args(repair_timing) {-skip_cell_moves -hold_missed_only}
