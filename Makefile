@@ -141,9 +141,13 @@ eco: l2p_bank-eco l2p-eco
 signoff:
 	$(MAKE) l2p_bank-gds l2p_bank-views
 	$(MAKE) l2p-gds
+	$(MAKE) kit
+	$(MAKE) eco
 	rm -f $(BUILD_DIR)/signoff_failed
 	signoff run signoff/l2p_bank.toml || echo l2p_bank >> $(BUILD_DIR)/signoff_failed
 	signoff run signoff/l2p.toml || echo l2p >> $(BUILD_DIR)/signoff_failed
+	signoff run signoff/l2p_bank.toml -D variant=eco || echo l2p_bank-eco >> $(BUILD_DIR)/signoff_failed
+	signoff run signoff/l2p.toml -D variant=eco || echo l2p-eco >> $(BUILD_DIR)/signoff_failed
 	$(MAKE) -k checks || echo checks >> $(BUILD_DIR)/signoff_failed
 	@if [ -s $(BUILD_DIR)/signoff_failed ]; then echo "failed: $$(cat $(BUILD_DIR)/signoff_failed)"; exit 1; fi
 
