@@ -187,12 +187,23 @@ one.
      - 012-top-crossings.rst
    * - 013
      - l2p_bank
-     - ae5b660
+     - 6ee204b
      - kit update ECO, routed
      - 0.007
      - 0
-     - 0.025 (FF)
+     - 0.024 (FF)
      - none short of tracks
      - 0
-     - 16,016
+     - 15,773
      - 013-eco-bank.rst
+   * - 014
+     - l2p
+     - 6ee204b
+     - kit update ECO, routed
+     - -0.166
+     - -1.256
+     - 0.012 (FF)
+     - none short of tracks
+     - 0
+     - 15,850 (top cells)
+     - 014-eco-top.rst
