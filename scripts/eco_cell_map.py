@@ -5,9 +5,9 @@ Writes a Tcl list of rows {BANNED FIRST FIRST_INPUTS SECOND SECOND_INPUTS}. FIRS
 the banned cell's name and place. Without a SECOND cell it drives the banned cell's
 output net; with one, it drives a new net into the SECOND cell, which then drives the
 output. Each INPUTS list pairs a pin of the new cell with a pin of the banned cell, or
-with "-" for the new net. The choice is, in this order: one cell of the same function,
-the complement followed by an inverter, or a three-input cell followed by a two-input
-gate, each of the banned cell's Vt and of the smallest area.
+with "-" for the new net. One cell of the same function is taken where the kit has one,
+else the smaller of the complement with an inverter and a cell of all inputs but one with
+a two-input gate, all of the banned cell's Vt.
 """
 import argparse
 import fnmatch

@@ -1,10 +1,8 @@
 #!/usr/bin/env bash
-# Runs scripts/eco_changes.py on small netlists written here: one good ECO, which must
-# pass with the expected counts, and three bad ones, which must each fail.
 set -u
+cd "$(dirname "$0")/../.."
 work=${BUILD_DIR:-build}/tests/eco_changes
 mkdir -p "$work"
-cd "$(dirname "$0")/../.."
 failures=0
 
 # baseline of 30 cells: two banned, the rest inverters
