@@ -112,11 +112,26 @@ margin against crosstalk. It added 2,038 hold buffers, changed 7.61% of the
 instances and left the same slack within 1 ps. The repair now pads only the
 ends that miss the margin (tools/README.rst).
 
+Sign-off's slack and electrical groups pass on this layout, at commit
+b3b015b:
+
+.. code-block:: text
+
+   signoff run signoff/l2p_bank.toml -D variant=eco --only slack,electrical -j 4 --out build/signoff-eco-bank
+
+   PASS  electrical   13 of 13 items passed, 750 s
+   PASS  slack        36 of 36 items passed, 751 s
+   setup/func/SS  0.000411 ns, fill_data[129] to fill_data_q[129]$_DFF_P_/D
+   hold/func/FF   0.024201 ns, u_update.entry_line[8][22]$_DFFE_PP_/QN to u_update.entry_line[0][38]$_DFFE_PP_/SI
+
+Setup at SS is met by 0.4 ps there, on an input port under sign-off's own
+port budget and driver, where the flow read 7.3 ps on an internal path.
+
 Unchecked
 ---------
 
-The sign-off command has not run on the ECO (signoff/l2p_bank-eco.toml), so
-the figures above are the flow's own. Hold at FF ends 0.8 ps under the
+The other groups of sign-off have not run on the ECO, among them frozen,
+drc, lvs and equiv. Hold at FF ends 0.8 ps under the
 25 ps margin that the bank keeps for the difference between the router's
 extraction and sign-off's, while the ECO already times OpenROAD's. The
 updated rules hold one extraction model, so one SPEF serves every corner, as
