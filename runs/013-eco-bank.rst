@@ -127,11 +127,22 @@ b3b015b:
 Setup at SS is met by 0.4 ps there, on an input port under sign-off's own
 port budget and driver, where the flow read 7.3 ps on an internal path.
 
+A second run (``--only frozen,routing,antenna``, same folder rule) passed
+routing, found antenna not applicable, and errored in frozen: the check reads
+the baseline DEF with the updated kit's LEFs, which no longer hold the
+banned cells it places.
+
+.. code-block:: text
+
+   [WARNING ODB-0092] error: unknown library cell referenced (OAI22x1_ASAP7_75t_SL) for instance (_073966_)
+   [ERROR ODB-0421] DEF parser returns an error!
+
 Unchecked
 ---------
 
-The other groups of sign-off have not run on the ECO, among them frozen,
-drc, lvs and equiv. Hold at FF ends 0.8 ps under the
+The frozen table of the ECO's configuration needs a start that the updated
+kit can read. The other groups of sign-off have not run on the ECO, among
+them drc, lvs and equiv. Hold at FF ends 0.8 ps under the
 25 ps margin that the bank keeps for the difference between the router's
 extraction and sign-off's, while the ECO already times OpenROAD's. The
 updated rules hold one extraction model, so one SPEF serves every corner, as
