@@ -127,12 +127,13 @@ b3b015b:
 Setup at SS is met by 0.4 ps there, on an input port under sign-off's own
 port budget and driver, where the flow read 7.3 ps on an internal path.
 
-A second run (``--only frozen,routing,antenna``, same folder rule) passed
-routing, found antenna not applicable, and errored in frozen: the check reads
-the baseline DEF with the updated kit's LEFs, which no longer hold the
-banned cells it places.
+A second run passed routing, found antenna not applicable, and errored in
+frozen, because the check reads the baseline DEF with the updated kit's
+LEFs, which no longer hold the banned cells that it places.
 
 .. code-block:: text
+
+   signoff run signoff/l2p_bank.toml -D variant=eco --only frozen,routing,antenna -j 4 --out build/signoff-eco-bank-layout
 
    [WARNING ODB-0092] error: unknown library cell referenced (OAI22x1_ASAP7_75t_SL) for instance (_073966_)
    [ERROR ODB-0421] DEF parser returns an error!
