@@ -5,6 +5,7 @@ SHA256 := sha256sum
 
 include tools/tools.mk
 include flow/common/flow.mk
+include flow/eco/eco.mk
 -include model/model.mk
 
 LEVELS := l2p_bank l2p
@@ -99,13 +100,54 @@ STAGE_TARGETS := synth floorplan place cts route finish views gds equiv
 $(foreach target,$(STAGE_TARGETS),$(eval $(target): $(foreach level,$(LEVELS),$(level)-$(target))))
 .PHONY: $(STAGE_TARGETS) signoff ci
 
+# kit update: the installed platform with the late release's ban and wire capacitance,
+# redone when the content of the script or of the installed platform changes
+KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
+KIT_DIR := $(BUILD_DIR)/kit
+
+$(KIT_DIR)/.inputs/kit.sha256: flow-force
+	@mkdir -p $(@D)
+	@{ $(SHA256) scripts/kit_update.py scripts/cell_counts.py; \
+		cd $(KIT_SOURCE) && find -L . -type f | LC_ALL=C sort | xargs $(SHA256); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(KIT_DIR)/changes.txt: $(KIT_DIR)/.inputs/kit.sha256
+	$(PYTHON) scripts/kit_update.py --kit $(KIT_SOURCE) --out $(KIT_DIR)/asap7 --changes $@
+
+kit: $(KIT_DIR)/changes.txt
+
+kit-test:
+	$(PYTHON) tests/kit_update/test_kit_update.py --kit $(KIT_SOURCE) --work $(BUILD_DIR)/kit-test --openroad $(OPENROAD)
+.PHONY: kit kit-test
+
+# kit update ECO of each level, the top around the bank's ECO views and GDS
+$(eval $(call eco_level,l2p_bank,flow/bank))
+l2p_ECO_EXTRA_LEFS := $(BUILD_DIR)/eco/l2p_bank/l2p_bank.lef
+l2p_ECO_EXTRA_GDS := $(BUILD_DIR)/eco/l2p_bank/l2p_bank.gds
+l2p_ECO_EXTRA_INPUTS := $(l2p_ECO_EXTRA_LEFS) $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/eco/l2p_bank/l2p_bank_$(corner).lib)
+$(eval $(call eco_level,l2p,flow/top))
+
+$(LEVELS:%=%-eco-equiv): %-eco-equiv: $(BUILD_DIR)/eco/%/route.odb
+	$(call prove_equal,$*,$(BUILD_DIR)/eco/$*/$*.v,$($*_SYNTH_DIR)/stages,$(BUILD_DIR)/eco/$*/equiv,$($*_SYNTH_DIR)/files.f) \
+		> $(BUILD_DIR)/eco/$*/equiv.log 2>&1 || { tail -5 $(BUILD_DIR)/eco/$*/equiv.log; exit 1; }
+
+eco-changes-test:
+	bash tests/eco_changes/run.sh
+
+eco: l2p_bank-eco l2p-eco
+.PHONY: eco eco-changes-test $(LEVELS:%=%-eco-equiv)
+
 # sign-off from a clean checkout: every level to GDS, then the command and the project's checks
 signoff:
 	$(MAKE) l2p_bank-gds l2p_bank-views
 	$(MAKE) l2p-gds
+	$(MAKE) kit
+	$(MAKE) eco
 	rm -f $(BUILD_DIR)/signoff_failed
 	signoff run signoff/l2p_bank.toml || echo l2p_bank >> $(BUILD_DIR)/signoff_failed
 	signoff run signoff/l2p.toml || echo l2p >> $(BUILD_DIR)/signoff_failed
+	signoff run signoff/l2p_bank.toml -D variant=eco || echo l2p_bank-eco >> $(BUILD_DIR)/signoff_failed
+	signoff run signoff/l2p.toml -D variant=eco || echo l2p-eco >> $(BUILD_DIR)/signoff_failed
 	$(MAKE) -k checks || echo checks >> $(BUILD_DIR)/signoff_failed
 	@if [ -s $(BUILD_DIR)/signoff_failed ]; then echo "failed: $$(cat $(BUILD_DIR)/signoff_failed)"; exit 1; fi
 
