@@ -22,7 +22,7 @@ proc extract_from_def {name} {
     write_def $::results/$name.def
     exec env EXTRACT_LEFS=$::lefs EXTRACT_DEF=$::results/$name.def EXTRACT_SPEF=$::results/$name.spef \
         PLATFORM_DIR=$::platform $::env(OPENROAD) -no_splash -exit $::env(FLOW_DIR)/extract.tcl \
-        > $::results/logs/extract_$name.log 2>&1
+        >& $::results/logs/extract_$name.log
     foreach corner $::corners {
         read_spef -corner $corner $::results/$name.spef
     }
