@@ -30,7 +30,7 @@ rcx = "build/kit/asap7/rcx_patterns.rules"
 # The ECO swaps and adds cells and repairs timing with the cells of the updated kit; the
 # outline, the pins and their order stay as signed off.
 [frozen]
-start = "build/l2p/l2p.def"
+start = "build/eco/l2p/frozen_start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a kit update taken by ECO on the signed-off layout"
 

@@ -43,10 +43,16 @@ $$($(1)_ECO)/changes.txt: $$($(1)_ECO)/route.odb scripts/eco_changes.py
 		--limit-pct $$(ECO_CHANGE_LIMIT_PCT) --list $$($(1)_ECO)/changed_instances.txt > $$@.new; \
 		status=$$$$?; cat $$@.new; mv $$@.new $$@; exit $$$$status
 
+# The frozen check's start: the signed-off outline, rows and pins. The updated kit no longer
+# defines the banned cells, so the baseline's own DEF cannot be read with it.
+$$($(1)_ECO)/frozen_start.def: $$(BUILD_DIR)/$(1)/$(1).def scripts/frozen_start.py
+	@mkdir -p $$(@D)
+	$$(PYTHON) scripts/frozen_start.py $$< $$@
+
 $(1)-eco-views: $$($(1)_ECO)/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_ECO)/$(1)_$$(corner).lib)
 $(1)-eco-gds: $$($(1)_ECO)/$(1).gds
 $(1)-eco-changes: $$($(1)_ECO)/changes.txt
-$(1)-eco: $(1)-eco-gds $(1)-eco-changes $$(if $$(wildcard $(2)/abstract.tcl),$(1)-eco-views)
+$(1)-eco: $(1)-eco-gds $(1)-eco-changes $$($(1)_ECO)/frozen_start.def $$(if $$(wildcard $(2)/abstract.tcl),$(1)-eco-views)
 .PHONY: $(1)-eco $(1)-eco-views $(1)-eco-gds $(1)-eco-changes
 endef
 
