@@ -164,6 +164,8 @@ module top_mem_core
   logic [BANKS-1:0] queue_drop;
   logic [SOURCES-1:0] grant_q;
   logic [SOURCES-1:0] second_q;
+  logic free_first_q;
+  logic free_second_q;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
     logic [MEM_W+LINE_W:0] head;
@@ -224,7 +226,7 @@ module top_mem_core
       assign valid = queue_valid[s] && !queue_stale[s];
       assign stale = stale_bank[s];
     end else begin : g_free
-      assign valid = free_valid;
+      assign valid = free_valid && !free_first_q && !free_second_q;
       assign stale = stale_window;
     end
 
@@ -250,12 +252,14 @@ module top_mem_core
   end
 
   // pick stage
-  // Each source's granted word is registered beside its own queue before the sources are
-  // merged, because the four bank queues lie along the north band and one select across
-  // them did not fit the cycle. It adds one cycle to every command.
+  // Each bank's granted word is registered beside its own queue before the sources are
+  // merged, because the four bank queues lie along the east column and one select across
+  // them did not fit the cycle. The free list instead holds its word a cycle longer and
+  // is popped a cycle later, because its pick registers landed beside the free list,
+  // some 450 um from the grant. Either way a command takes one cycle more.
   logic [SOURCES-1:0] active;
-  mem_t picked_request [SOURCES];
-  logic [127:0] picked_wdata [SOURCES];
+  mem_t picked_request [BANKS];
+  logic [127:0] picked_wdata [BANKS];
   logic [SOURCES-1:0] picked_source;
   logic pick_command;
   logic pick_wdata;
@@ -266,9 +270,13 @@ module top_mem_core
     if (!rst_n || !mem_up) begin
       pick_command <= 1'b0;
       pick_wdata <= 1'b0;
+      free_first_q <= 1'b0;
+      free_second_q <= 1'b0;
     end else begin
       pick_command <= (grant_q != '0);
       pick_wdata <= write_first || (second_q != '0);
+      free_first_q <= grant_q[BANKS];
+      free_second_q <= second_q[BANKS];
     end
   end
 
@@ -276,24 +284,10 @@ module top_mem_core
     picked_source <= active;
   end
 
-  for (genvar s = 0; s < SOURCES; s++) begin : g_pick
-    mem_t request_word;
-    logic [LINE_W-1:0] write_word;
+  for (genvar s = 0; s < BANKS; s++) begin : g_pick
     logic pick_clk;
     mem_t request_q;
     logic [127:0] wdata_q;
-
-    if (s < BANKS) begin : g_bank
-      assign request_word = queue_request[s];
-      assign write_word = queue_wdata[s];
-    end else begin : g_free
-      always_comb begin
-        request_word = '0;
-        request_word.write = free_write;
-        request_word.line = free_line;
-      end
-      assign write_word = free_wdata;
-    end
 
     l2p_clock_gate u_pick_gate (
       .clk(clk),
@@ -303,8 +297,8 @@ module top_mem_core
     );
 
     always_ff @(posedge pick_clk) begin
-      request_q <= active[s] ? request_word : '0;
-      wdata_q <= !active[s] ? '0 : second_q[s] ? write_word[255:128] : write_word[127:0];
+      request_q <= active[s] ? queue_request[s] : '0;
+      wdata_q <= !active[s] ? '0 : second_q[s] ? queue_wdata[s][255:128] : queue_wdata[s][127:0];
     end
 
     assign picked_request[s] = request_q;
@@ -312,17 +306,21 @@ module top_mem_core
   end
 
   // merge stage
-  // A source's pick register is cleared during reset and in the cycle after its grant, so the
+  // A bank's pick register is cleared during reset and in the cycle after its grant, so the
   // words merge by OR.
   logic [2:0] id_source;
   mem_t chosen;
   logic [127:0] chosen_wdata;
 
   always_comb begin
-    chosen = '0;
-    chosen_wdata = '0;
-    id_source = '0;
-    for (int s = 0; s < SOURCES; s++) begin
+    mem_t free_request;
+    free_request = '0;
+    free_request.write = free_write;
+    free_request.line = free_line;
+    chosen = {MEM_W{picked_source[BANKS]}} & free_request;
+    chosen_wdata = free_second_q ? free_wdata[255:128] : {128{free_first_q}} & free_wdata[127:0];
+    id_source = {3{picked_source[BANKS]}} & FREE_SOURCE;
+    for (int s = 0; s < BANKS; s++) begin
       chosen = chosen | picked_request[s];
       chosen_wdata = chosen_wdata | picked_wdata[s];
       id_source = id_source | ({3{picked_source[s]}} & 3'(s));
@@ -364,7 +362,7 @@ module top_mem_core
     end
   end
 
-  assign free_ready = second_q[BANKS] || (grant_q[BANKS] && !free_write);
+  assign free_ready = free_second_q || (free_first_q && !free_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
