@@ -92,6 +92,7 @@ l2p_COMMON_INPUTS += $(l2p_BANK_VIEWS)
 $(foreach stage,$(FLOW_STAGES),$(BUILD_DIR)/l2p/.inputs/$(stage).sha256): $(l2p_BANK_VIEWS)
 l2p_EXTRA_LEFS := $(BUILD_DIR)/l2p_bank/l2p_bank.lef
 l2p_place_EXTRA := flow/top/anchors.tcl
+l2p_COMMON_INPUTS += flow/top/wire_rc.tcl
 l2p_finish_EXTRA := flow/top/extract.tcl
 l2p_EXTRA_GDS := $(BUILD_DIR)/l2p_bank/l2p_bank.gds
 

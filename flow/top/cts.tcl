@@ -6,6 +6,8 @@ set_thread_count $thread_count
 
 load_design $corners
 read_constraints
+source $::env(FLOW_DIR)/wire_rc.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 
 # Feed each bank through a line of buffers of its own, from the net in the west column or
 # the north band whose arrival plus the line's delay comes nearest to bank_clock_lead ahead
@@ -168,6 +170,8 @@ report_bank_clocks clk_core
 # Port budgets count from the mean clock arrival, which only the built tree gives.
 set ::clock_tree_built 1
 read_constraints
+source $::env(FLOW_DIR)/wire_rc.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

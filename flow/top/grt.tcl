@@ -6,6 +6,8 @@ set_thread_count $thread_count
 load_design $corners
 set ::clock_tree_built 1
 read_constraints
+source $::env(FLOW_DIR)/wire_rc.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 
 # Signals stop at M7. M8 and M9 carry power alone, and M1 only pin access and rails.
@@ -16,7 +18,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # repair on global routes
 # Long nets that timing repair had buffered still broke the slew limit after routing.
 estimate_parasitics -global_routing
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $grt_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

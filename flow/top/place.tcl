@@ -6,6 +6,8 @@ set_thread_count $thread_count
 
 load_design $corners
 read_constraints
+source $::env(FLOW_DIR)/wire_rc.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

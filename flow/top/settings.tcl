@@ -188,6 +188,12 @@ set eco_setup_margin 0
 set eco_hold_margin 10
 set eco_bank_hold_uncertainty 35
 
+# The repair after global routing aims 30% under the slew limit, because sign-off's
+# extraction read up to 1.18 times the routed estimate's slew on nets that can be
+# buffered. In three trial layouts it left setup within 6.3 ps of met at the finish stage,
+# where the seed alone had moved it by 100 ps (runs 017).
+set grt_slew_margin 30
+
 # routing
 # Signals route on M2 to M7 and take M1 only for pin access. M8 and M9 carry power alone.
 # The adjustment is below the bank's, because at 0.25 and 0.15 the repair buffers along
