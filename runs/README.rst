@@ -218,3 +218,14 @@ one.
      - 0 (router)
      - 
      - 017-wire-rc-fit.rst
+   * - 018
+     - l2p
+     - 5d8f3fd
+     - GDS, sign-off slack and electrical
+     - -0.0165
+     - -0.18
+     - 0.012
+     - none short of tracks
+     - 0 (router)
+     - 
+     - 018-top-memory-core.rst
