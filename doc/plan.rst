@@ -105,6 +105,39 @@ cycle 5, and the 4 x 64-bit key compare with the way select and the next set
 index share cycle 6, so each of these must fit one period with the SRAM's
 clock-to-output at SS.
 
+Update entries and lock waits
+-----------------------------
+
+The update unit of a bank works on one operation at a time, in four
+cycles. It takes an installed count line first, then a parked operation that
+is ready again, and only then the head of its update channel, so the
+channel's operations are taken in order. An operation that hits the count
+cache is answered at once. One that misses parks in one of the 16 update
+entries until its count line is installed, and may take any free entry. A
+lock request (COW_LOCK) on an extent whose lock the bank holds waits for the
+lock in an entry, but only while more than four entries are free, so that
+four are always left for misses. The rules below are checked at the bank's
+ports in every run of the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - COW_LOCK on an extent whose lock the bank holds
+     - parked if more than four update entries are free, else answered
+       REP_BUSY at once. It is never granted while the lock is held.
+   * - operation that misses the count cache, or whose line is being
+       refilled
+     - parked in any free entry. The channel waits only while all 16
+       entries are taken, or while a dirty victim waits for room in the
+       writeback buffer.
+   * - context answered REP_BUSY
+     - sends COW_LOCK again 16 cycles later. At the ports of its bank the
+       retry leaves 19 cycles after the reply arrives, or later by the
+       cycles in which the context request port carries other requests or
+       waits for a credit.
+
 Sizing
 ------
 
@@ -130,9 +163,9 @@ of them are kept for cache misses alone, so that lock waits cannot block the
 operations that would release them.
 
 A lock wait that finds no free entry beyond those four is answered
-REP_BUSY and the context sends COW_LOCK again, so a lock wait never blocks
-the head of the update channel, and the holder's COW_DEC_RELEASE behind it
-always reaches the bank.
+REP_BUSY and the context sends COW_LOCK again (see Update entries and lock
+waits), so a lock wait never blocks the head of the update channel, and the
+holder's COW_DEC_RELEASE behind it always reaches the bank.
 
 **Count fetch.** One cycle after the dispatch accepts a COW that has
 reserved an extent, the CoW unit sends a fetch for the count line of that

@@ -1397,6 +1397,43 @@ module automatic l2p_tb;
     wait_idle();
   endtask
 
+  // COW writes from every bank whose entries hold one extent of bank 0, more of them than its update entries
+  // can park for the lock (tests/cases/bank_lock_wait_busy.txt)
+  task automatic scenario_lock_wait_busy();
+    bit [15:0] step = make_step(23, 8);
+    bit [15:0] base_step = make_step(0, 6);
+    bit [25:0] shared = new_pen_in_bank(0);
+    bit [31:0] lbas[$];
+
+    flush_and_check();
+    set_version(23, '{step, base_step});
+    set_namespace(15, 23);
+    while (lbas.size() < 40) begin
+      bit [31:0] lba = fresh_lba(lbas.size() % 4, host_version[23]);
+      if (host_direct(step, lba, shared))
+        lbas.push_back(lba);
+    end
+    host_count(shared, model.count_of(shared) + 2);
+
+    // Free extents come from the other banks only, so that the update entries of bank 0 hold nothing but
+    // the lock requests on the shared extent.
+    host_depth = 0;
+    host_pushes.delete();
+    for (int i = 0; i < 48; i++) begin
+      bit [25:0] pen = new_pen_in_bank(1 + i % 3);
+      host_count(pen, 0);
+      host_pushes.push_back(pen);
+    end
+    configure();
+
+    foreach (lbas[i])
+      cow(15, lbas[i]);
+    wait_idle();
+    foreach (lbas[i])
+      lookup(15, lbas[i]);
+    wait_idle();
+  endtask
+
   task automatic test_collide();
     bit [15:0] base_step = make_step(0, 6);
     bit [15:0] v12 = make_step(12, 4);
@@ -1417,7 +1454,7 @@ module automatic l2p_tb;
     bit [31:0] order_second;
     int evict_count = 600;
     bit [31:0] behind_flush[$];
-    bit [12:0] scenarios = '1;
+    bit [13:0] scenarios = '1;
     void'($value$plusargs("evict=%d", evict_count));
 
     u_memory.read_jitter = 16;
@@ -1575,6 +1612,8 @@ module automatic l2p_tb;
       scenario_empty_pool();
     if (scenarios[12])
       scenario_flush_behind_cows(behind_flush);
+    if (scenarios[13])
+      scenario_lock_wait_busy();
     flush_and_check();
   endtask
 

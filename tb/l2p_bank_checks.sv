@@ -1,0 +1,269 @@
+// The rules are judged at the bank's ports alone, because the mutant check simulates the bank as a
+// flattened netlist that keeps no inner names.
+module automatic l2p_bank_checks
+  import l2p_pkg::*;
+(
+  input logic clk_core,
+  input logic rst_core_n,
+  input logic req_upd_valid,
+  input logic [UPD_W-1:0] req_upd_data,
+  input logic req_upd_credit,
+  input logic req_rep_valid,
+  input logic [REP_IN_W-1:0] req_rep_data,
+  input logic fill_restart,
+  input logic fill_valid,
+  input logic [MEM_TAG_W-1:0] fill_tag,
+  input logic rsp_host_valid,
+  input logic [95:0] rsp_host_data,
+  input logic rsp_cow_valid,
+  input logic [COW_W-1:0] rsp_cow_data,
+  input logic rsp_cow_credit,
+  input logic rsp_rep_valid,
+  input logic [REP_OUT_W-1:0] rsp_rep_data,
+  input logic rsp_rep_credit,
+  input logic mem_valid,
+  input logic [MEM_W-1:0] mem_data
+);
+
+  localparam int ENTRIES = 16;
+  localparam int MISS_RESERVE = 4;
+  // the context waits 16 cycles, and three registers lie between the reply port and the request port
+  localparam int RETRY_CYCLES = 19;
+  localparam int RETRY_MARGIN = 2;
+  // a fetch whose fate the ports do not show is counted as parked until its count refills are over
+  localparam int FETCH_SETTLE_CYCLES = 1000;
+  // Installs and woken entries go ahead of the input fifo, at four cycles each, so the head of the fifo
+  // can wait about 70 cycles behind the last fill, reply or pop.
+  localparam int HEAD_WAIT_CYCLES = 120;
+  localparam int INIT_CYCLES = 300;
+
+  // The port registers of the bank leave reset two cycles after rst_core_n. Nothing is judged before the
+  // first reset, because the ports may carry anything until then.
+  logic [1:0] reset_line;
+  logic reset_seen = 1'b0;
+  logic in_reset;
+
+  always_ff @(posedge clk_core) begin
+    reset_line <= {reset_line[0], !rst_core_n};
+    if (rst_core_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  assign in_reset = !reset_seen || rst_core_n !== 1'b1 || reset_line != 2'b00;
+
+  upd_t upd_in;
+  rep_out_t reply;
+  rep_in_t reply_in;
+  cow_t request;
+  mem_t memory_request;
+
+  assign upd_in = req_upd_data;
+  assign reply = rsp_rep_data;
+  assign reply_in = req_rep_data;
+  assign request = rsp_cow_data;
+  assign memory_request = mem_data;
+
+  // update operations
+  upd_t arrived[$];
+  longint arrived_at[$];
+  longint last_event = 0;
+  longint reset_end = 0;
+  bit counts_clean = 1;
+  bit open[4][32];
+  upd_t open_op[4][32];
+  int parked = 0;
+  int locks[bit [PEN_W-1:0]];
+  int reply_credits = REP_CREDITS;
+  int fetch_doubt = 0;
+  int count_reads = 0;
+  longint cycle = 0;
+  longint last_fetch = 0;
+
+  // lock retries of this bank's contexts
+  bit retry_wait[32];
+  longint retry_start[32];
+  int retry_blocked[32];
+  int request_credits = COW_CREDITS;
+
+  int judged_locks = 0;
+  int judged_busy = 0;
+  int judged_retries = 0;
+
+  function automatic void clear();
+    arrived.delete();
+    arrived_at.delete();
+    counts_clean = 1;
+    foreach (open[bank, ctx])
+      open[bank][ctx] = 0;
+    parked = 0;
+    locks.delete();
+    reply_credits = REP_CREDITS;
+    fetch_doubt = 0;
+    count_reads = 0;
+    request_credits = COW_CREDITS;
+    foreach (retry_wait[ctx])
+      retry_wait[ctx] = 0;
+  endfunction
+
+  function automatic bit held(bit [PEN_W-1:0] pen);
+    return locks.exists(pen) && locks[pen] > 0;
+  endfunction
+
+  // a reply closes the operation of its context, and moves the lock of its extent
+  function automatic void close(upd_t op, bit [1:0] code);
+    if (op.kind == UPD_LOCK && code == REP_LOCKED)
+      locks[op.pen] = 1;
+    if (op.kind == UPD_DEC_RELEASE)
+      locks.delete(op.pen);
+    if (op.kind == UPD_SET_ONE || op.kind == UPD_DEC_RELEASE)
+      counts_clean = 0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    if (in_reset) begin
+      clear();
+      reset_end = cycle;
+    end else begin
+      // operation leaving the input fifo, and its reply in the same cycle if it had no wait
+      if (req_upd_credit) begin
+        upd_t op;
+        bit at_once;
+        a_credit: assert (arrived.size() > 0)
+          else $error("bank update credit with no operation received");
+        if (arrived.size() > 0) begin
+          op = arrived.pop_front();
+          void'(arrived_at.pop_front());
+          at_once = rsp_rep_valid && reply.dst_bank == op.src_bank && reply.dst_ctx == op.src_ctx;
+          if (op.kind == UPD_FETCH) begin
+            fetch_doubt++;
+            last_fetch = cycle;
+          end else if (op.kind == UPD_LOCK && held(op.pen) && reply_credits >= 2) begin
+            judged_locks++;
+            judged_busy += int'(at_once && reply.code == REP_BUSY);
+            a_never_granted: assert (!at_once || reply.code == REP_BUSY)
+              else $error("lock request on held extent %07h answered %0d instead of parked or BUSY", op.pen,
+                          reply.code);
+            a_busy_reserve: assert (!(at_once && reply.code == REP_BUSY)
+                                    || parked + fetch_doubt >= ENTRIES - MISS_RESERVE)
+              else $error("lock request on held extent %07h answered BUSY with %0d update entries taken", op.pen,
+                          parked);
+            a_park_reserve: assert (at_once || parked < ENTRIES - MISS_RESERVE)
+              else $error("lock request on held extent %07h parked with %0d update entries taken", op.pen,
+                          parked);
+          end
+          if (op.kind != UPD_FETCH) begin
+            a_one_operation: assert (!open[op.src_bank][op.src_ctx])
+              else $error("second update operation of context %0d.%0d", op.src_bank, op.src_ctx);
+            open[op.src_bank][op.src_ctx] = 1;
+            open_op[op.src_bank][op.src_ctx] = op;
+            parked++;
+          end
+        end
+      end
+
+      if (rsp_rep_valid) begin
+        a_reply_owner: assert (open[reply.dst_bank][reply.dst_ctx])
+          else $error("update reply to context %0d.%0d, which has no operation in the bank", reply.dst_bank,
+                      reply.dst_ctx);
+        if (open[reply.dst_bank][reply.dst_ctx]) begin
+          upd_t op;
+          op = open_op[reply.dst_bank][reply.dst_ctx];
+          a_reply_extent: assert (op.pen == reply.pen)
+            else $error("update reply for extent %07h to an operation on %07h", reply.pen, op.pen);
+          close(op, reply.code);
+          open[reply.dst_bank][reply.dst_ctx] = 0;
+          parked--;
+        end
+      end
+      reply_credits = reply_credits - int'(rsp_rep_valid) + int'(rsp_rep_credit);
+
+      if (req_upd_valid) begin
+        arrived.push_back(upd_in);
+        arrived_at.push_back(cycle);
+      end
+
+      // A flush starts with every update entry free and leaves the count cache clean.
+      if (rsp_host_valid && rsp_host_data[95:92] == ST_DONE && rsp_host_data[91:88] == OP_FLUSH) begin
+        fetch_doubt = 0;
+        counts_clean = 1;
+      end
+
+      // With no dirty count line to evict, only a full set of entries stops the head of the fifo.
+      if (req_upd_credit || rsp_rep_valid || fill_restart || (fill_valid && fill_tag[MEM_TAG_W-1]))
+        last_event = cycle;
+      if (arrived.size() > 0 && counts_clean && fetch_doubt == 0 && reply_credits >= 2
+          && cycle - reset_end > INIT_CYCLES && cycle - arrived_at[0] > HEAD_WAIT_CYCLES
+          && cycle - last_event > HEAD_WAIT_CYCLES) begin
+        a_head_moves: assert (parked >= ENTRIES)
+          else $error("update operation on %07h waits %0d cycles at the head with %0d of %0d entries taken",
+                      arrived[0].pen, cycle - arrived_at[0], parked, ENTRIES);
+        last_event = cycle;
+      end
+
+      // count refills in flight, for the fetches
+      if (mem_valid && !memory_request.write && memory_request.tag[MEM_TAG_W-1])
+        count_reads++;
+      if (fill_valid && fill_tag[MEM_TAG_W-1] && count_reads > 0)
+        count_reads--;
+      if (fetch_doubt > 0 && count_reads == 0 && cycle - last_fetch > FETCH_SETTLE_CYCLES)
+        fetch_doubt = 0;
+
+      // BUSY retries
+      if (req_rep_valid && reply_in.code == REP_BUSY) begin
+        retry_wait[reply_in.ctx] = 1;
+        retry_start[reply_in.ctx] = cycle;
+        retry_blocked[reply_in.ctx] = 0;
+      end
+      foreach (retry_wait[ctx]) begin
+        if (!retry_wait[ctx])
+          continue;
+        if (rsp_cow_valid && request.src_ctx == CTX_W'(ctx)) begin
+          longint delay;
+          delay = cycle - retry_start[ctx];
+          retry_wait[ctx] = 0;
+          judged_retries++;
+          a_retry_kind: assert (request.kind == COW_LOCK)
+            else $error("context %0d sent %0d after a BUSY reply instead of COW_LOCK", ctx, request.kind);
+          a_retry_delay: assert (delay >= RETRY_CYCLES
+                                 && delay <= RETRY_CYCLES + retry_blocked[ctx] + RETRY_MARGIN)
+            else $error("context %0d retried COW_LOCK %0d cycles after BUSY, expected %0d, %0d more with the port taken",
+                        ctx, delay, RETRY_CYCLES, retry_blocked[ctx]);
+        end else if (cycle - retry_start[ctx] >= RETRY_CYCLES - 2
+                     && (rsp_cow_valid || request_credits <= 1)) begin
+          retry_blocked[ctx]++;
+        end
+      end
+      request_credits = request_credits - int'(rsp_cow_valid) + int'(rsp_cow_credit);
+    end
+  end
+
+  final
+    if (judged_locks > 0 || judged_retries > 0)
+      $display("bank checks %m: %0d lock requests on held extents (%0d BUSY), %0d BUSY retries", judged_locks,
+               judged_busy, judged_retries);
+
+endmodule
+
+bind l2p_bank l2p_bank_checks u_checks (
+  .clk_core(clk_core),
+  .rst_core_n(rst_core_n),
+  .req_upd_valid(req_upd_valid),
+  .req_upd_data(req_upd_data),
+  .req_upd_credit(req_upd_credit),
+  .req_rep_valid(req_rep_valid),
+  .req_rep_data(req_rep_data),
+  .fill_restart(fill_restart),
+  .fill_valid(fill_valid),
+  .fill_tag(fill_tag),
+  .rsp_host_valid(rsp_host_valid),
+  .rsp_host_data(rsp_host_data),
+  .rsp_cow_valid(rsp_cow_valid),
+  .rsp_cow_data(rsp_cow_data),
+  .rsp_cow_credit(rsp_cow_credit),
+  .rsp_rep_valid(rsp_rep_valid),
+  .rsp_rep_data(rsp_rep_data),
+  .rsp_rep_credit(rsp_rep_credit),
+  .mem_valid(mem_valid),
+  .mem_data(mem_data)
+);
