@@ -105,6 +105,29 @@ cycle 5, and the 4 x 64-bit key compare with the way select and the next set
 index share cycle 6, so each of these must fit one period with the SRAM's
 clock-to-output at SS.
 
+Bank caches
+-----------
+
+The node cache and the count cache of a bank each have 256 sets of two ways.
+The set and the tag of a line follow from the line's number alone, as the
+table gives them, so a test can place several lines in one set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cache
+     - Line
+     - Set
+     - Tag
+   * - node cache
+     - node n (28 bits), 256 bits
+     - n[7:0] ^ n[15:8] ^ n[23:16] ^ n[27:24]
+     - n
+   * - count cache
+     - the four counts of the PENs p that share p[25:4], 64 bits
+     - p[11:4]
+     - p[25:12]
+
 Update entries and lock waits
 -----------------------------
 

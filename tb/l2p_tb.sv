@@ -1085,9 +1085,12 @@ module automatic l2p_tb;
     configure();
   endtask
 
-  // folded node number, as the node cache of a bank indexes its sets
+  // node cache set: the node number folded by XOR in pieces of eight bits
   function automatic bit [7:0] node_cache_set(bit [27:0] node);
-    return node[7:0] ^ node[15:8] ^ node[23:16] ^ {4'd0, node[27:24]};
+    bit [7:0] set = '0;
+    for (int low = 0; low < 28; low += 8)
+      set ^= 8'(node >> low);
+    return set;
   endfunction
 
   // a root made dirty, evicted, written again and evicted again while its first write has no response
