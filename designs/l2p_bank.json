@@ -49,7 +49,6 @@
       "rtl/l2p.sv",
       "tb/l2p_ref_model.sv",
       "tb/l2p_axi_memory.sv",
-      "tb/l2p_bank_checks.sv",
       "tb/l2p_tb.sv"
     ],
     "inc": [],

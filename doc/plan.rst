@@ -139,8 +139,8 @@ cache is answered at once. One that misses parks in one of the 16 update
 entries until its count line is installed, and may take any free entry. A
 lock request (COW_LOCK) on an extent whose lock the bank holds waits for the
 lock in an entry, but only while more than four entries are free, so that
-four are always left for misses. The rules below are checked at the bank's
-ports in every run of the testbench.
+four are always left for misses. The bank's own testbench checks the rules
+below at the bank's ports.
 
 .. list-table::
    :header-rows: 1

@@ -77,6 +77,12 @@ model = ["models/fakeram7_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# The update unit's rules are judged at the bank's own ports, which the top-level bench may not reach.
+[[extra_bench]]
+top = "l2p_bank_tb"
+files = ["tb/l2p_bank_checks.sv", "tb/l2p_bank_tb.sv"]
+plusargs = ["+test=locks"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

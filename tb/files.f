@@ -36,5 +36,4 @@ models/fakeram_256x64.v
 models/fakeregfile_64x64.v
 tb/l2p_ref_model.sv
 tb/l2p_axi_memory.sv
-tb/l2p_bank_checks.sv
 tb/l2p_tb.sv

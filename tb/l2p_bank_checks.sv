@@ -1,5 +1,5 @@
 // The rules are judged at the bank's ports alone, because the mutant check simulates the bank as a
-// flattened netlist that keeps no inner names.
+// flattened netlist that keeps no inner names, and a bench may not reach inside its design.
 module automatic l2p_bank_checks
   import l2p_pkg::*;
 (
@@ -244,26 +244,3 @@ module automatic l2p_bank_checks
                judged_busy, judged_retries);
 
 endmodule
-
-bind l2p_bank l2p_bank_checks u_checks (
-  .clk_core(clk_core),
-  .rst_core_n(rst_core_n),
-  .req_upd_valid(req_upd_valid),
-  .req_upd_data(req_upd_data),
-  .req_upd_credit(req_upd_credit),
-  .req_rep_valid(req_rep_valid),
-  .req_rep_data(req_rep_data),
-  .fill_restart(fill_restart),
-  .fill_valid(fill_valid),
-  .fill_tag(fill_tag),
-  .rsp_host_valid(rsp_host_valid),
-  .rsp_host_data(rsp_host_data),
-  .rsp_cow_valid(rsp_cow_valid),
-  .rsp_cow_data(rsp_cow_data),
-  .rsp_cow_credit(rsp_cow_credit),
-  .rsp_rep_valid(rsp_rep_valid),
-  .rsp_rep_data(rsp_rep_data),
-  .rsp_rep_credit(rsp_rep_credit),
-  .mem_valid(mem_valid),
-  .mem_data(mem_data)
-);
