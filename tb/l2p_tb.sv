@@ -1085,9 +1085,12 @@ module automatic l2p_tb;
     configure();
   endtask
 
-  // folded node number, as the node cache of a bank indexes its sets
+  // node cache set: the node number folded by XOR in pieces of eight bits
   function automatic bit [7:0] node_cache_set(bit [27:0] node);
-    return node[7:0] ^ node[15:8] ^ node[23:16] ^ {4'd0, node[27:24]};
+    bit [7:0] set = '0;
+    for (int low = 0; low < 28; low += 8)
+      set ^= 8'(node >> low);
+    return set;
   endfunction
 
   // a root made dirty, evicted, written again and evicted again while its first write has no response
@@ -1397,6 +1400,43 @@ module automatic l2p_tb;
     wait_idle();
   endtask
 
+  // COW writes from every bank whose entries hold one extent of bank 0, more of them than its update entries
+  // can park for the lock (tests/cases/bank_lock_wait_busy.txt)
+  task automatic scenario_lock_wait_busy();
+    bit [15:0] step = make_step(23, 8);
+    bit [15:0] base_step = make_step(0, 6);
+    bit [25:0] shared = new_pen_in_bank(0);
+    bit [31:0] lbas[$];
+
+    flush_and_check();
+    set_version(23, '{step, base_step});
+    set_namespace(15, 23);
+    while (lbas.size() < 40) begin
+      bit [31:0] lba = fresh_lba(lbas.size() % 4, host_version[23]);
+      if (host_direct(step, lba, shared))
+        lbas.push_back(lba);
+    end
+    host_count(shared, model.count_of(shared) + 2);
+
+    // Free extents come from the other banks only, so that the update entries of bank 0 hold nothing but
+    // the lock requests on the shared extent.
+    host_depth = 0;
+    host_pushes.delete();
+    for (int i = 0; i < 48; i++) begin
+      bit [25:0] pen = new_pen_in_bank(1 + i % 3);
+      host_count(pen, 0);
+      host_pushes.push_back(pen);
+    end
+    configure();
+
+    foreach (lbas[i])
+      cow(15, lbas[i]);
+    wait_idle();
+    foreach (lbas[i])
+      lookup(15, lbas[i]);
+    wait_idle();
+  endtask
+
   task automatic test_collide();
     bit [15:0] base_step = make_step(0, 6);
     bit [15:0] v12 = make_step(12, 4);
@@ -1417,7 +1457,7 @@ module automatic l2p_tb;
     bit [31:0] order_second;
     int evict_count = 600;
     bit [31:0] behind_flush[$];
-    bit [12:0] scenarios = '1;
+    bit [13:0] scenarios = '1;
     void'($value$plusargs("evict=%d", evict_count));
 
     u_memory.read_jitter = 16;
@@ -1575,6 +1615,8 @@ module automatic l2p_tb;
       scenario_empty_pool();
     if (scenarios[12])
       scenario_flush_behind_cows(behind_flush);
+    if (scenarios[13])
+      scenario_lock_wait_busy();
     flush_and_check();
   endtask
 
