@@ -159,6 +159,65 @@ rests on the free list handing out extents in order, four to a line. At
 245 writes per 1,000 cycles the lock misses alone would hold about 18
 entries in each bank.
 
+**Operating point of the rate runs.** The specification states both rates
+at 90% node hits, two probes per lookup and 290-cycle refills. Two testbench
+runs stand at that point, test=lookup_rate and test=cow_rate, and their
+figures are the lookup and CoW rates of the specification. Each run also
+prints the figures of its point and fails when a hit ratio lies more than one
+point from the table below, or another figure more than 1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - test=lookup_rate
+     - test=cow_rate
+   * - node hits per walk probe
+     - 90%
+     - 90%
+   * - walk probes per request
+     - 2.00
+     - 2.00
+   * - refill time
+     - 290 cycles
+     - 290 cycles
+   * - count-cache hits per count-line access
+     -
+     - 82.5%
+
+The node hit ratio is one minus the node refill reads divided by the walk
+probes of the requests that complete in the window, and the count-cache hit
+ratio is one minus the count refill reads divided by two accesses a write. A
+probe that finds its line already pending would count as a hit, so each
+missed line in these runs is wanted by one request only. The refill time is the memory's mean read latency in core
+cycles plus 12 cycles for the path on chip, which is the testbench's
+estimate, and the memory answers reads after 193 clk_mem cycles in these runs.
+Lines that a run keeps cached are placed in sets 0 to 127 of the node and
+count caches and the lines that it misses in sets 128 to 255, so that no miss
+evicts a kept line and the ratios hold at every context count.
+
+Every lookup of the lookup run finds its mapping behind a child entry of the
+newest version's root, so it takes exactly two probes. Nine lookups in ten
+go to 1,024 LBAs whose roots and child nodes stay cached, and the tenth to a
+group of its own whose root and child are both missed, which is 0.2 misses in
+two probes.
+
+A CoW write walks like a lookup and then reads two count lines, the old
+extent's at COW_LOCK and the new extent's for the fetch or COW_SET_ONE. The
+count cache has the node cache's shape, 512 lines of four in each bank, so it
+covers as many extents as the node cache covers entries. The run takes the
+four extents of a child node from one count line, as host software that
+allocates a map's extents in order does, so the old extent's line is cached
+when the write's child node is, which is 90% of the time. New extents leave the free list in order, four to a count line,
+so three in four of their lines are cached. The two accesses together hit
+(90 + 75) / 2 = 82.5% of the time. A child node holds four entries and a
+replacing write uses up one of them, so writes alone cannot keep 90% of
+their probes hitting. The CoW run therefore writes one LBA of each kept group
+before the window opens, which brings in its root, its child node and its
+count line, as an earlier write of the same group would. The window writes
+the other three LBAs of the kept groups in random order, and one write in ten
+goes to a group whose root, child node and count line are all missed.
+
 **Rates at 16 contexts.** A walk context stays allocated through every
 refill that its request waits for, so the rates follow from Little's law
 with the refill time. The workload run measures 0.27 node misses per lookup
