@@ -69,6 +69,8 @@
     "plusargs": [
       "+test=workload",
       "+test=cow",
+      "+test=lookup_rate",
+      "+test=cow_rate",
       "+test=latency",
       "+test=collide",
       "+test=reset_core",

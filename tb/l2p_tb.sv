@@ -874,8 +874,8 @@ module automatic l2p_tb;
              u_memory.reads == 0 ? 0.0 : 1.0 * u_memory.read_cycles / u_memory.reads);
     $display("workload: request port not ready in %0d cycles of the window, bench idle in %0d", window_stalled,
              window_idle);
-    $display("FIGURE lookups_per_kcycle %0d", int'($floor(lookups_per_kcycle)));
-    $display("FIGURE refill_cycles %0d", int'($floor(refill + 0.5)));
+    $display("FIGURE stress_lookups_per_kcycle %0d", int'($floor(lookups_per_kcycle)));
+    $display("FIGURE stress_refill_cycles %0d", int'($floor(refill + 0.5)));
   endtask
 
   // sustained CoW writes, each replacing an entry of count 2
@@ -928,9 +928,352 @@ module automatic l2p_tb;
              window, model.cow_in_place, model.cow_inserted);
     $display("cow: request port not ready in %0d cycles of the window, bench idle in %0d", window_stalled,
              window_idle);
-    $display("FIGURE cow_writes_per_kcycle %0d", int'($floor(rate)));
+    $display("FIGURE stress_cow_writes_per_kcycle %0d", int'($floor(rate)));
     if (rate < COW_RATE_FLOOR)
       fail($sformatf("CoW rate %0.1f per 1,000 cycles, below the floor of %0d", rate, COW_RATE_FLOOR));
+  endtask
+
+  // operating point of the rate runs, from the specification: hit ratios in percent of node probes and of
+  // count-line accesses, walk probes per request and refill time in core cycles
+  localparam real POINT_NODE_HIT_PCT = 90.0;
+  localparam real POINT_PROBES = 2.0;
+  localparam real POINT_REFILL_CYCLES = 290.0;
+  localparam real POINT_COUNT_HIT_PCT = 82.5;
+
+  // with the on-chip estimate this gives 290-cycle refills
+  localparam int POINT_READ_LATENCY = 193;
+
+  // Lines that a rate run keeps cached go to sets 0 to 127 and lines that it misses to sets 128 to 255,
+  // in the node caches and the count caches alike, so that a miss never evicts a kept line.
+  int unsigned kept_lines[4][256];
+  int unsigned count_lines_taken[2];
+  int unsigned free_pens_taken = 0;
+
+  // walk probes of each LBA that a rate run sends, and what the window saw
+  int point_probes_of[bit [31:0]];
+  int unsigned point_probes = 0;
+  int unsigned point_requests = 0;
+  int unsigned point_node_reads = 0;
+  int unsigned point_count_reads = 0;
+
+  always @(posedge clk_mem)
+    if (rst_mem_n && m_axi_arvalid && m_axi_arready && cycle >= window_start && cycle < window_end) begin
+      if (m_axi_araddr >= NODE_BASE && m_axi_araddr < COUNT_BASE)
+        point_node_reads++;
+      else if (m_axi_araddr >= COUNT_BASE && m_axi_araddr < FREE_BASE - 40'd32)
+        point_count_reads++;
+    end
+
+  always @(posedge clk_core)
+    if (rst_core_n && checking && rsp_valid && rsp_ready && cycle >= window_start && cycle < window_end
+        && point_probes_of.exists(rsp_data[31:0])) begin
+      if (result_opcode(rsp_data) == OP_LOOKUP
+          || (result_opcode(rsp_data) == OP_COW && result_status(rsp_data) == ST_MAPPED && !rsp_data[60])) begin
+        point_probes += point_probes_of[rsp_data[31:0]];
+        point_requests++;
+      end
+    end
+
+  // the next child node number lands in a kept or a missed set of its bank
+  function void place_child(int bank, bit kept);
+    bit [27:0] node = next_child + 28'd1;
+    bit [7:0] set = node_cache_set(node);
+    while (set[7] == kept || (kept && kept_lines[bank][set] >= 2)) begin
+      node++;
+      set = node_cache_set(node);
+    end
+    next_child = node - 28'd1;
+    if (kept)
+      kept_lines[bank][set]++;
+  endfunction
+
+  // a root of a kept set with room left, or 0 if the slot does not qualify
+  function bit take_kept_root(bit [15:0] step, bit [31:0] lba);
+    bit [27:0] root = root_of(step, lba);
+    bit [7:0] set = node_cache_set(root);
+    int bank = lba_bank(lba);
+    if (set[7] || kept_lines[bank][set] >= 2 || model.nodes.exists(root))
+      return 0;
+    kept_lines[bank][set]++;
+    return 1;
+  endfunction
+
+  // a group under a root of its own, both in missed sets, that nothing else uses
+  function bit [31:0] missed_group(bit [15:0] step);
+    forever begin
+      bit [31:0] lba = {random.word()[31:18] | 14'h1, random.word()[17:2], 2'd0};
+      bit [27:0] root = root_of(step, lba);
+      bit [7:0] set = node_cache_set(root);
+      if (!set[7] || model.nodes.exists(root))
+        continue;
+      place_child(lba_bank(lba), 0);
+      return lba;
+    end
+  endfunction
+
+  // first PEN of a fresh count line; the line's bank turns with every call
+  function bit [25:0] count_line_pen(bit kept);
+    int unsigned index = count_lines_taken[kept]++;
+    int unsigned line = index / 4;
+    bit [21:0] number = 22'h1_0000 + 22'((line / 128) * 256 + line % 128 + (kept ? 0 : 128));
+    return {number, 2'(index % 4), 2'd0};
+  endfunction
+
+  // free extents in order, four to a count line, all in missed count sets
+  function bit [25:0] next_free_pen();
+    int unsigned index = free_pens_taken++;
+    int unsigned line = index / 16;
+    bit [21:0] number = 22'h2_0000 + 22'((line / 128) * 256 + line % 128 + 128);
+    return {number, 4'(index % 16)};
+  endfunction
+
+  function void shuffle_lbas(ref bit [31:0] lbas[$]);
+    for (int i = lbas.size() - 1; i > 0; i--) begin
+      int j = random.below(i + 1);
+      bit [31:0] swap = lbas[i];
+      lbas[i] = lbas[j];
+      lbas[j] = swap;
+    end
+  endfunction
+
+  // hit ratios must lie within one point of the stated ones, other figures within 1%
+  function void check_point(string name, real measured, real stated, bit ratio);
+    real margin = ratio ? 1.0 : stated / 100.0;
+    if (measured > stated + margin || measured < stated - margin)
+      fail($sformatf("%s %0.2f is off the operating point %0.2f by more than %0.2f", name, measured, stated,
+                     margin));
+  endfunction
+
+  function real point_refill();
+    if (u_memory.reads == 0)
+      return 0.0;
+    return 1.0 * u_memory.read_cycles / u_memory.reads * 1.25 / period_ns + REFILL_ON_CHIP_CYCLES;
+  endfunction
+
+  // lookups at the operating point: every lookup takes a child entry of the newest root and then the
+  // child, and one in ten goes to a group whose root and child are both missed
+  task automatic test_lookup_rate();
+    int warmup = 2000;
+    int window = 8000;
+    bit [15:0] step = make_step(1, 12);
+    bit [15:0] base_step = make_step(0, 4);
+    bit [31:0] hot[$];
+    bit [31:0] cold[$];
+    int cold_next = 0;
+    int cold_slot;
+    int sent_in_ten = 0;
+    real rate;
+    real node_hits;
+    real probes;
+    real refill;
+    void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("window=%d", window));
+
+    set_version(0, '{base_step});
+    set_version(1, '{step, base_step});
+    set_namespace(0, 1);
+
+    // kept groups: 16 roots a bank with four children each
+    for (int bank = 0; bank < 4; bank++) begin
+      int roots = 0;
+      for (int slot = 0; slot < 4096 && roots < 16; slot++) begin
+        bit [31:0] first = {18'd0, 12'(slot), 2'd0};
+        if (lba_bank(first) != 2'(bank) || !take_kept_root(step, first))
+          continue;
+        roots++;
+        for (int group = 0; group < 4; group++) begin
+          place_child(bank, 1);
+          for (int low = 0; low < 4; low++) begin
+            bit [31:0] lba = {14'd0, 4'(group), 12'(slot), 2'(low)};
+            if (host_child(step, lba, new_pen()))
+              hot.push_back(lba);
+          end
+        end
+      end
+    end
+
+    while (cold.size() < (warmup + window) / 10 + 200) begin
+      bit [31:0] lba = missed_group(step);
+      lba[1:0] = 2'(random.below(4));
+      if (host_child(step, lba, new_pen()))
+        cold.push_back(lba);
+    end
+    foreach (hot[i])
+      point_probes_of[hot[i]] = model.walk(host_version[1], 2, hot[i]).probes;
+    foreach (cold[i])
+      point_probes_of[cold[i]] = model.walk(host_version[1], 2, cold[i]).probes;
+    $display("lookup_rate map: %0d kept LBAs, %0d missed groups, %0d nodes", hot.size(), cold.size(),
+             model.nodes.size());
+
+    u_memory.read_latency = POINT_READ_LATENCY;
+    start_engine(0);
+    shuffle_lbas(hot);
+    foreach (hot[i])
+      lookup(0, hot[i]);
+    wait_idle(100_000);
+
+    window_start = cycle + longint'(warmup);
+    window_end = window_start + longint'(window);
+    cold_slot = random.below(10);
+    while (cycle < window_end + 200) begin
+      if (unsent() < 4) begin
+        if (sent_in_ten == cold_slot && cold_next < cold.size())
+          lookup(0, cold[cold_next++]);
+        else
+          lookup(0, hot[random.below(hot.size())]);
+        sent_in_ten++;
+        if (sent_in_ten == 10) begin
+          sent_in_ten = 0;
+          cold_slot = random.below(10);
+        end
+      end
+      @(posedge clk_core);
+    end
+    if (cold_next >= cold.size())
+      fail("lookup rate run ran out of missed groups before the window closed");
+    wait_idle();
+    flush_and_check();
+
+    rate = 1000.0 * window_lookups / window;
+    probes = point_requests == 0 ? 0.0 : 1.0 * point_probes / point_requests;
+    node_hits = point_probes == 0 ? 0.0 : 100.0 * (1.0 - 1.0 * point_node_reads / point_probes);
+    refill = point_refill();
+    $display("lookup_rate: %0d lookups in a window of %0d cycles, %0d probes, %0d node reads", window_lookups,
+             window, point_probes, point_node_reads);
+    $display("lookup_rate: request port not ready in %0d cycles of the window, bench idle in %0d",
+             window_stalled, window_idle);
+    $display("FIGURE lookups_per_kcycle %0d", int'($floor(rate)));
+    $display("FIGURE lookup_node_hit_pct %0.1f", node_hits);
+    $display("FIGURE lookup_probes %0.2f", probes);
+    $display("FIGURE lookup_refill_cycles %0d", int'($floor(refill + 0.5)));
+    check_point("node hits per probe", node_hits, POINT_NODE_HIT_PCT, 1);
+    check_point("probes per lookup", probes, POINT_PROBES, 0);
+    check_point("refill cycles", refill, POINT_REFILL_CYCLES, 0);
+  endtask
+
+  // CoW writes at the operating point, each replacing an entry of count 2. A child node holds four
+  // entries, and a write uses one of them, so the run writes one LBA of each kept group before the window,
+  // which brings in its root, its child and the count line of its four extents.
+  task automatic test_cow_rate();
+    int warmup = 1000;
+    int window = 6000;
+    bit [15:0] step_a = make_step(1, 12);
+    bit [15:0] step_b = make_step(2, 12);
+    bit [15:0] base_step = make_step(0, 4);
+    bit [31:0] first[$];
+    bit [31:0] hot[$];
+    bit [31:0] cold[$];
+    int hot_next = 0;
+    int cold_next = 0;
+    int cold_slot;
+    int sent_in_ten = 0;
+    real rate;
+    real node_hits;
+    real count_hits;
+    real probes;
+    real refill;
+    void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("window=%d", window));
+
+    set_version(0, '{base_step});
+    set_version(1, '{step_a, base_step});
+    set_version(2, '{step_b, base_step});
+    set_namespace(0, 1);
+    set_namespace(1, 2);
+
+    // kept groups: 46 roots a bank with four children each, the clone mapping the same extents
+    for (int bank = 0; bank < 4; bank++) begin
+      int roots = 0;
+      for (int slot = 0; slot < 4096 && roots < 46; slot++) begin
+        bit [31:0] lba0 = {18'd0, 12'(slot), 2'd0};
+        if (lba_bank(lba0) != 2'(bank) || !take_kept_root(step_a, lba0))
+          continue;
+        roots++;
+        for (int group = 0; group < 4; group++) begin
+          bit [25:0] pen = count_line_pen(1);
+          place_child(bank, 1);
+          for (int low = 0; low < 4; low++) begin
+            bit [31:0] lba = {14'd0, 4'(group), 12'(slot), 2'(low)};
+            if (!host_child(step_a, lba, pen + 26'(low)) || !host_child(step_b, lba, pen + 26'(low)))
+              fail("cow rate map: no room for a kept entry");
+            else if (low == 0)
+              first.push_back(lba);
+            else
+              hot.push_back(lba);
+          end
+        end
+      end
+    end
+
+    while (cold.size() < (warmup + window) / 25 + 100) begin
+      bit [31:0] lba = missed_group(step_a);
+      bit [25:0] pen = count_line_pen(0);
+      if (host_child(step_a, lba, pen) && host_child(step_b, lba, pen))
+        cold.push_back(lba);
+    end
+    shuffle_lbas(hot);
+    foreach (hot[i])
+      point_probes_of[hot[i]] = model.walk(host_version[1], 2, hot[i]).probes;
+    foreach (cold[i])
+      point_probes_of[cold[i]] = model.walk(host_version[1], 2, cold[i]).probes;
+    $display("cow_rate map: %0d kept groups, %0d missed groups, %0d nodes", first.size(), cold.size(),
+             model.nodes.size());
+
+    for (int i = 0; i < 600; i++) begin
+      bit [25:0] pen = next_free_pen();
+      host_count(pen, 0);
+      host_pushes.push_back(pen);
+    end
+    u_memory.read_latency = POINT_READ_LATENCY;
+    start_engine(0);
+    shuffle_lbas(first);
+    foreach (first[i]) begin
+      cow(0, first[i]);
+      free_push(next_free_pen());
+    end
+    wait_idle(100_000);
+
+    window_start = cycle + longint'(warmup);
+    window_end = window_start + longint'(window);
+    cold_slot = random.below(10);
+    while (cycle < window_end + 100 && hot_next < hot.size()) begin
+      if (unsent() < 4) begin
+        if (sent_in_ten == cold_slot && cold_next < cold.size())
+          cow(0, cold[cold_next++]);
+        else
+          cow(0, hot[hot_next++]);
+        free_push(next_free_pen());
+        sent_in_ten++;
+        if (sent_in_ten == 10) begin
+          sent_in_ten = 0;
+          cold_slot = random.below(10);
+        end
+      end
+      @(posedge clk_core);
+    end
+    if (hot_next >= hot.size() || cold_next >= cold.size())
+      fail("cow rate run ran out of prepared LBAs before the window closed");
+    wait_idle();
+    flush_and_check();
+
+    rate = 1000.0 * window_cows / window;
+    probes = point_requests == 0 ? 0.0 : 1.0 * point_probes / point_requests;
+    node_hits = point_probes == 0 ? 0.0 : 100.0 * (1.0 - 1.0 * point_node_reads / point_probes);
+    count_hits = point_requests == 0 ? 0.0 : 100.0 * (1.0 - 0.5 * point_count_reads / point_requests);
+    refill = point_refill();
+    $display("cow_rate: %0d replacing writes in a window of %0d cycles, %0d probes, %0d node reads, %0d count reads",
+             window_cows, window, point_probes, point_node_reads, point_count_reads);
+    $display("cow_rate: request port not ready in %0d cycles of the window, bench idle in %0d", window_stalled,
+             window_idle);
+    $display("FIGURE cow_writes_per_kcycle %0d", int'($floor(rate)));
+    $display("FIGURE cow_node_hit_pct %0.1f", node_hits);
+    $display("FIGURE cow_count_hit_pct %0.1f", count_hits);
+    $display("FIGURE cow_probes %0.2f", probes);
+    $display("FIGURE cow_refill_cycles %0d", int'($floor(refill + 0.5)));
+    check_point("node hits per probe", node_hits, POINT_NODE_HIT_PCT, 1);
+    check_point("count hits per access", count_hits, POINT_COUNT_HIT_PCT, 1);
+    check_point("probes per write", probes, POINT_PROBES, 0);
+    check_point("refill cycles", refill, POINT_REFILL_CYCLES, 0);
   endtask
 
   // newest-version hits, one at a time, after the lines are warm
@@ -1841,6 +2184,8 @@ module automatic l2p_tb;
     case (test)
       "workload": test_workload();
       "cow": test_cow();
+      "lookup_rate": test_lookup_rate();
+      "cow_rate": test_cow_rate();
       "latency": test_latency();
       "collide": test_collide();
       "reset_core": test_reset_core();
