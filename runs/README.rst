@@ -185,3 +185,14 @@ one.
      - passes
      - 15,655 (top cells)
      - 012-top-crossings.rst
+   * - 015
+     - l2p
+     - e6ac2f5
+     - testbench rate runs, 8 to 32 contexts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22,534 a bank at 25 contexts (synthesis)
+     - 015-rates.rst
