@@ -60,14 +60,14 @@ Plan review
      - serious
      - A 16-entry input queue in each bank, sizing by simulation of the
        workload, and 290 core cycles from refill request to fill.
-     - test=workload (980 lookups per 1,000 cycles)
+     - test=lookup_rate (980 lookups per 1,000 cycles), test=workload
    * - R6
      - An update that misses the count cache blocks its whole class, so the
        class serves one COW per 22 cycles.
      - serious
      - Sixteen update entries per bank hold misses and lock waits, and later
        updates pass a parked one except on the same line or extent.
-     - test=cow, bank pipeline model
+     - test=cow_rate, test=cow, bank pipeline model
    * - R7
      - A lock request for a held extent at the head of the update channel
        blocks the holder's release behind it.
@@ -233,8 +233,11 @@ with the count fetch and the FLUSH wait for COWs in flight (plan, Sizing).
        and the measured rate rests on extents handed out in order.
      - rate
      - The plan derives the bound (about 110 writes per 1,000 cycles at 12
-       entries per bank). The CoW rate stays a listed miss.
-     - test=cow
+       entries per bank) for writes that all miss. At the specification's
+       operating point 245 writes keep about 6.5 entries busy in a bank, and
+       the update pipeline's four cycles an operation bound the rate
+       instead. The CoW rate stays a listed miss.
+     - test=cow_rate, test=cow
    * - F3
      - A COW that waits for a free stack block ahead of a FLUSH would wait
        forever if the hold began when the FLUSH is accepted at the port.

@@ -120,8 +120,8 @@ estimate gives 16 / 70 = 0.23 lookups per cycle per bank, just under the 0.25
 of the full rate, and the 16-entry input queue lets the in-order dispatch
 pass a bank that is briefly full. At 8 contexts a bank completes at most 8 / 70 = 0.11 lookups
 per cycle, so four banks give about 0.46 per cycle, which halves the rate. At
-32 the port limits the rate. The measured rate is the workload run's figure,
-not this estimate.
+32 the port limits the rate. The measured rate is the lookup rate run's
+figure, not this estimate.
 
 **Update entries.** At one CoW write every four cycles each bank receives
 about 0.19 update operations per cycle. Sixteen entries per bank hold the
@@ -150,10 +150,10 @@ and cannot bring a stale count line back after DONE. A FLUSH also waits at
 the ingress until no COW is in flight, so no update or fetch reaches a bank
 after its flush has started.
 
-The update entries bound the CoW rate as well. Each write that misses holds
-one entry for about 290 cycles at COW_LOCK and one for the new extent's
-count line, whether the fetch or COW_SET_ONE takes it. With 12 entries per
-bank open to them, the bound is about 64 / 580 = 110 writes per 1,000 cycles
+The update entries bound the CoW rate as well when every write misses, as in
+the CoW stress run. Each write that misses holds one entry for about 290
+cycles at COW_LOCK and one for the new extent's count line, whether the
+fetch or COW_SET_ONE takes it. With 12 entries per bank open to them, the bound is about 64 / 580 = 110 writes per 1,000 cycles
 when consecutive extents do not share a count line, and the measured 106
 rests on the free list handing out extents in order, four to a line. At
 245 writes per 1,000 cycles the lock misses alone would hold about 18
@@ -219,29 +219,48 @@ the other three LBAs of the kept groups in random order, and one write in ten
 goes to a group whose root, child node and count line are all missed.
 
 **Rates at 16 contexts.** A walk context stays allocated through every
-refill that its request waits for, so the rates follow from Little's law
-with the refill time. The workload run measures 0.27 node misses per lookup
-(13% of probes) and 0.06 waits on another context's refill, so a lookup
-holds a context for about 100 cycles, and four banks complete at most
-4 x 16 / 100 = 0.64 lookups per cycle. The run gives 599 per 1,000 cycles.
-The request port is not ready in 40% of the window because the dispatch
-waits for the bank with the most misses, which has 1.5 of its 16 contexts
-free on average. Requests spread evenly over the banks, so that bank sets
-the rate in any dispatch order, and a dispatch that passes a full bank would
-only smooth bursts. Input queues of 64 entries instead of 16 gave 648
-lookups per 1,000 cycles, which bounds what such a dispatch can add. In the
-CoW run almost every write misses the node cache during its walk and the
-count cache at COW_LOCK, one refill after the other, so a write holds its
-context for about 580 cycles and 64 contexts give about 110 writes per 1,000
-cycles (109 measured with the count fetch, 86 without). Entries that hold a
-COW outside its context while it waits for the reply to COW_LOCK were tried
-and left out. Four per bank gave 117 writes per 1,000 cycles for 5,400 more
-cells, and sixteen gave 132 for 12,600 more cells and 24,153 flops, more
-than the bank's scan chains hold. The specification's 980 lookups per 1,000
-cycles need about 0.245 x 100 = 25 lookups in flight in each bank, and its
-245 CoW writes about 0.245 x 580 = 142 writes in flight in the four banks,
-whether they wait in walk contexts or in smaller entries that hold a request
-through its refill, which this plan does not have.
+refill that its request waits for, so the lookup rate follows from Little's
+law with the refill time. At the operating point a lookup misses 0.2 times
+and holds its context for about 70 cycles, so four banks of 16 contexts
+could complete about 0.9 lookups per cycle. The lookup rate run gives 718 to
+759 per 1,000 cycles over seeds 1 to 4, because misses arrive in bursts and
+the in-order dispatch waits for the bank that has the most. The rate grows
+with the contexts and first reaches 980 on every seed at 25 contexts, at
+89,056 synthesized cells a bank (run 015).
+
+The CoW rate is bounded by the bank's update pipeline instead. It takes
+four cycles for each operation (selection, SRAM read, latch and decision),
+and a write at the operating point costs about 4.4 operations in the banks:
+COW_LOCK, COW_SET_ONE and COW_DEC_RELEASE, a fetch unless the channel was
+busy, an install for each count-line miss and a retry for each operation
+that missed. With the operations spread evenly, four banks serve at most
+4 x 1,000 / (4 x 4.4) = 227 writes per 1,000 cycles. The CoW rate run gives 173 to 177 at 16
+contexts and 163 to 183 from 20 to 32. The specification's 245 writes need
+an update pipeline that takes an operation at least every three cycles. The
+update entries are not the limit at this point. A write misses 0.35 count
+lines, each miss holds an entry for about 300 cycles, and 245 writes per
+1,000 cycles would keep about 0.245 x 0.35 x 300 = 26 entries busy, 6.5 in
+each bank against 16.
+
+**Stress runs.** The earlier streams stay in the testbench as stress runs
+(test=workload and test=cow), with their own figures. The workload run sends
+one lookup in ten to a cold group, and its hot set adds conflict misses, so
+it measures 0.27 node misses per lookup (13% of probes) and 0.06 waits on
+another context's refill. A lookup then holds a context for about 100
+cycles, and four banks complete at most 4 x 16 / 100 = 0.64 lookups per
+cycle. The run gives 538 to 595 per 1,000 cycles over seeds 1 to 4. Its
+request port is not ready in 41% to 46% of the window because the dispatch
+waits for the bank with the most misses. Input queues of 64 entries instead
+of 16 gave 648 lookups per 1,000 cycles, which bounds what a dispatch that
+passes a full bank can add. In the CoW stress run each LBA is written once,
+at random, so almost every write misses the node cache during its walk and
+the count cache at COW_LOCK, one refill after the other. A write holds its
+context for about 580 cycles, and 64 contexts give 108 to 110 writes per
+1,000 cycles (86 without the count fetch, at an earlier commit). Entries
+that hold a COW outside its context while it waits for the reply to COW_LOCK
+were tried and left out. Four per bank gave 117 writes per 1,000 cycles for
+5,400 more cells, and sixteen gave 132 for 12,600 more cells and 24,153
+flops, more than the bank's scan chains hold.
 
 **Scan chains.** A chain holds at most 1,500 flops. A bank has 16 chains
 (24,000 flops of capacity against 21,856 flops at 16 contexts). The top's own
