@@ -940,8 +940,8 @@ module automatic l2p_tb;
   localparam real POINT_REFILL_CYCLES = 290.0;
   localparam real POINT_COUNT_HIT_PCT = 82.5;
 
-  // with the on-chip estimate this gives 290-cycle refills
-  localparam int POINT_READ_LATENCY = 193;
+  // a lone refill then takes 290 core cycles, measured at the ports
+  localparam int POINT_READ_LATENCY = 180;
 
   // Lines that a rate run keeps cached go to sets 0 to 127 and lines that it misses to sets 128 to 255,
   // in the node caches and the count caches alike, so that a miss never evicts a kept line.
@@ -1044,11 +1044,39 @@ module automatic l2p_tb;
                      margin));
   endfunction
 
-  function real point_refill();
-    if (u_memory.reads == 0)
-      return 0.0;
-    return 1.0 * u_memory.read_cycles / u_memory.reads * 1.25 / period_ns + REFILL_ON_CHIP_CYCLES;
+  // lone lookups whose root and child are both missed
+  bit [31:0] refill_lbas[$];
+
+  function void add_refill_lbas(bit [15:0] step);
+    while (refill_lbas.size() < 9) begin
+      bit [31:0] lba = missed_group(step);
+      if (host_child(step, lba, new_pen()))
+        refill_lbas.push_back(lba);
+    end
   endfunction
+
+  // Two missed lines add two refills to a lone lookup. Half the difference from the same lookup with its
+  // lines cached, the median of nine, is the refill time with the probe that follows the fill.
+  task automatic measure_refill(output real refill);
+    real samples[$];
+    foreach (refill_lbas[i]) begin
+      int cold;
+      int warm;
+      tick(4);
+      lookup(0, refill_lbas[i]);
+      wait_idle();
+      cold = int'(rsp_rise_cycle - last_accept_cycle);
+      tick(4);
+      lookup(0, refill_lbas[i]);
+      wait_idle();
+      warm = int'(rsp_rise_cycle - last_accept_cycle);
+      samples.push_back((cold - warm) / 2.0);
+    end
+    samples.sort();
+    refill = samples[4];
+    $display("refill: %0.1f core cycles, %0.1f to %0.1f over nine lone lookups, memory latency %0d clk_mem cycles",
+             refill, samples[0], samples[8], u_memory.read_latency);
+  endtask
 
   // lookups at the operating point: every lookup takes a child entry of the newest root and then the
   // child, and one in ten goes to a group whose root and child are both missed
@@ -1098,6 +1126,7 @@ module automatic l2p_tb;
       if (host_child(step, lba, new_pen()))
         cold.push_back(lba);
     end
+    add_refill_lbas(step);
     foreach (hot[i])
       point_probes_of[hot[i]] = model.walk(host_version[1], 2, hot[i]).probes;
     foreach (cold[i])
@@ -1107,6 +1136,7 @@ module automatic l2p_tb;
 
     u_memory.read_latency = POINT_READ_LATENCY;
     start_engine(0);
+    measure_refill(refill);
     shuffle_lbas(hot);
     foreach (hot[i])
       lookup(0, hot[i]);
@@ -1137,7 +1167,6 @@ module automatic l2p_tb;
     rate = 1000.0 * window_lookups / window;
     probes = point_requests == 0 ? 0.0 : 1.0 * point_probes / point_requests;
     node_hits = point_probes == 0 ? 0.0 : 100.0 * (1.0 - 1.0 * point_node_reads / point_probes);
-    refill = point_refill();
     $display("lookup_rate: %0d lookups in a window of %0d cycles, %0d probes, %0d node reads", window_lookups,
              window, point_probes, point_node_reads);
     $display("lookup_rate: request port not ready in %0d cycles of the window, bench idle in %0d",
@@ -1211,6 +1240,7 @@ module automatic l2p_tb;
       if (host_child(step_a, lba, pen) && host_child(step_b, lba, pen))
         cold.push_back(lba);
     end
+    add_refill_lbas(step_a);
     shuffle_lbas(hot);
     foreach (hot[i])
       point_probes_of[hot[i]] = model.walk(host_version[1], 2, hot[i]).probes;
@@ -1226,6 +1256,7 @@ module automatic l2p_tb;
     end
     u_memory.read_latency = POINT_READ_LATENCY;
     start_engine(0);
+    measure_refill(refill);
     shuffle_lbas(first);
     foreach (first[i]) begin
       cow(0, first[i]);
@@ -1260,7 +1291,6 @@ module automatic l2p_tb;
     probes = point_requests == 0 ? 0.0 : 1.0 * point_probes / point_requests;
     node_hits = point_probes == 0 ? 0.0 : 100.0 * (1.0 - 1.0 * point_node_reads / point_probes);
     count_hits = point_requests == 0 ? 0.0 : 100.0 * (1.0 - 0.5 * point_count_reads / point_requests);
-    refill = point_refill();
     $display("cow_rate: %0d replacing writes in a window of %0d cycles, %0d probes, %0d node reads, %0d count reads",
              window_cows, window, point_probes, point_node_reads, point_count_reads);
     $display("cow_rate: request port not ready in %0d cycles of the window, bench idle in %0d", window_stalled,
