@@ -538,5 +538,6 @@ Performance
        new entry)
 
 The testbench's memory model answers a read 190 clk_mem cycles after the
-address transfer, which with the on-chip path gives about 290 clk_core cycles
-from a bank's refill request to its fill.
+address transfer, which with the path on chip gives about 305 clk_core cycles
+from a bank's refill request to its fill. The lookup and CoW rate runs set
+180 clk_mem cycles, which gives the 290 of the conditions above.

@@ -189,11 +189,14 @@ The node hit ratio is one minus the node refill reads divided by the walk
 probes of the requests that complete in the window, and the count-cache hit
 ratio is one minus the count refill reads divided by two accesses a write. A
 probe that finds its line already pending would count as a hit, so each
-missed line in these runs is wanted by one request only. The refill time is the memory's mean read latency in core
-cycles plus 12 cycles for the path on chip, which is the testbench's
-estimate, and the memory answers reads after 193 clk_mem cycles in these runs.
-Lines that a run keeps cached are placed in sets 0 to 127 of the node and
-count caches and the lines that it misses in sets 128 to 255, so that no miss
+missed line in these runs is wanted by one request only. The refill time is
+measured at the ports before the window. A lone lookup whose root and child
+are both missed takes two refills more than the same lookup with its lines
+cached, and half the difference, the median of nine such lookups, is the
+refill time with the probe that follows the fill. The memory answers reads
+after 180 clk_mem cycles in these runs, which gives 290 core cycles. Lines
+that a run keeps cached are placed in sets 0 to 127 of the node and count
+caches and the lines that it misses in sets 128 to 255, so that no miss
 evicts a kept line and the ratios hold at every context count.
 
 Every lookup of the lookup run finds its mapping behind a child entry of the
@@ -222,25 +225,25 @@ goes to a group whose root, child node and count line are all missed.
 refill that its request waits for, so the lookup rate follows from Little's
 law with the refill time. At the operating point a lookup misses 0.2 times
 and holds its context for about 70 cycles, so four banks of 16 contexts
-could complete about 0.9 lookups per cycle. The lookup rate run gives 718 to
-759 per 1,000 cycles over seeds 1 to 4, because misses arrive in bursts and
+could complete about 0.9 lookups per cycle. The lookup rate run gives 750 to
+803 per 1,000 cycles over seeds 1 to 4, because misses arrive in bursts and
 the in-order dispatch waits for the bank that has the most. The rate grows
-with the contexts and first reaches 980 on every seed at 25 contexts, at
-89,056 synthesized cells a bank (run 015).
+with the contexts and first reaches 980 on every seed at 24 contexts, at
+86,359 synthesized cells a bank (run 015).
 
-The CoW rate is bounded by the bank's update pipeline instead. It takes
-four cycles for each operation (selection, SRAM read, latch and decision),
-and a write at the operating point costs about 4.4 operations in the banks:
+The CoW rate is bounded by the bank's update pipeline instead. It takes four
+cycles for each operation (selection, SRAM read, latch and decision), and a
+write at the operating point costs about 4.4 operations in the banks:
 COW_LOCK, COW_SET_ONE and COW_DEC_RELEASE, a fetch unless the channel was
 busy, an install for each count-line miss and a retry for each operation
-that missed. With the operations spread evenly, four banks serve at most
-4 x 1,000 / (4 x 4.4) = 227 writes per 1,000 cycles. The CoW rate run gives 173 to 177 at 16
-contexts and 163 to 183 from 20 to 32. The specification's 245 writes need
-an update pipeline that takes an operation at least every three cycles. The
-update entries are not the limit at this point. A write misses 0.35 count
-lines, each miss holds an entry for about 300 cycles, and 245 writes per
-1,000 cycles would keep about 0.245 x 0.35 x 300 = 26 entries busy, 6.5 in
-each bank against 16.
+that missed. With the operations spread evenly, four banks serve at most 4 x
+1,000 / (4 x 4.4) = 227 writes per 1,000 cycles. The CoW rate run gives 175
+to 185 at 16 contexts and 169 to 189 from 20 to 32. The specification's 245
+writes need an update pipeline that takes an operation at least every three
+cycles. The update entries are not the limit at this point. A write misses
+0.35 count lines, each miss holds an entry for about 300 cycles, and 245
+writes per 1,000 cycles would keep about 0.245 x 0.35 x 300 = 26 entries
+busy, 6.5 in each bank against 16.
 
 **Stress runs.** The earlier streams stay in the testbench as stress runs
 (test=workload and test=cow), with their own figures. The workload run sends
@@ -249,6 +252,9 @@ it measures 0.27 node misses per lookup (13% of probes) and 0.06 waits on
 another context's refill. A lookup then holds a context for about 100
 cycles, and four banks complete at most 4 x 16 / 100 = 0.64 lookups per
 cycle. The run gives 538 to 595 per 1,000 cycles over seeds 1 to 4. Its
+memory answers after 190 clk_mem cycles, and a lone refill takes about 305
+core cycles, because the path on chip takes about 31 cycles. Its refill
+figure (285) adds the testbench's older estimate of 12 cycles instead. Its
 request port is not ready in 41% to 46% of the window because the dispatch
 waits for the bank with the most misses. Input queues of 64 entries instead
 of 16 gave 648 lookups per 1,000 cycles, which bounds what a dispatch that

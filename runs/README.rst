@@ -187,12 +187,12 @@ one.
      - 012-top-crossings.rst
    * - 015
      - l2p
-     - e6ac2f5
+     - 6ed778a
      - testbench rate runs, 8 to 32 contexts
      - 
      - 
      - 
      - 
      - 
-     - 22,534 a bank at 25 contexts (synthesis)
+     - 22,146 a bank at 24 contexts (synthesis)
      - 015-rates.rst
