@@ -5,6 +5,7 @@ SHA256 := sha256sum
 
 include tools/tools.mk
 include flow/common/flow.mk
+include flow/eco/eco.mk
 -include model/model.mk
 
 LEVELS := l2p_bank l2p
@@ -91,6 +92,7 @@ l2p_COMMON_INPUTS += $(l2p_BANK_VIEWS)
 $(foreach stage,$(FLOW_STAGES),$(BUILD_DIR)/l2p/.inputs/$(stage).sha256): $(l2p_BANK_VIEWS)
 l2p_EXTRA_LEFS := $(BUILD_DIR)/l2p_bank/l2p_bank.lef
 l2p_place_EXTRA := flow/top/anchors.tcl
+l2p_COMMON_INPUTS += flow/top/wire_rc.tcl
 l2p_finish_EXTRA := flow/top/extract.tcl
 l2p_EXTRA_GDS := $(BUILD_DIR)/l2p_bank/l2p_bank.gds
 
@@ -119,13 +121,34 @@ kit-test:
 	$(PYTHON) tests/kit_update/test_kit_update.py --kit $(KIT_SOURCE) --work $(BUILD_DIR)/kit-test --openroad $(OPENROAD)
 .PHONY: kit kit-test
 
+# kit update ECO of each level, the top around the bank's ECO views and GDS
+$(eval $(call eco_level,l2p_bank,flow/bank))
+l2p_ECO_EXTRA_LEFS := $(BUILD_DIR)/eco/l2p_bank/l2p_bank.lef
+l2p_ECO_EXTRA_GDS := $(BUILD_DIR)/eco/l2p_bank/l2p_bank.gds
+l2p_ECO_EXTRA_INPUTS := $(l2p_ECO_EXTRA_LEFS) $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/eco/l2p_bank/l2p_bank_$(corner).lib)
+$(eval $(call eco_level,l2p,flow/top))
+
+$(LEVELS:%=%-eco-equiv): %-eco-equiv: $(BUILD_DIR)/eco/%/route.odb
+	$(call prove_equal,$*,$(BUILD_DIR)/eco/$*/$*.v,$($*_SYNTH_DIR)/stages,$(BUILD_DIR)/eco/$*/equiv,$($*_SYNTH_DIR)/files.f) \
+		> $(BUILD_DIR)/eco/$*/equiv.log 2>&1 || { tail -5 $(BUILD_DIR)/eco/$*/equiv.log; exit 1; }
+
+eco-changes-test:
+	bash tests/eco_changes/run.sh
+
+eco: l2p_bank-eco l2p-eco
+.PHONY: eco eco-changes-test $(LEVELS:%=%-eco-equiv)
+
 # sign-off from a clean checkout: every level to GDS, then the command and the project's checks
 signoff:
 	$(MAKE) l2p_bank-gds l2p_bank-views
 	$(MAKE) l2p-gds
+	$(MAKE) kit
+	$(MAKE) eco
 	rm -f $(BUILD_DIR)/signoff_failed
 	signoff run signoff/l2p_bank.toml || echo l2p_bank >> $(BUILD_DIR)/signoff_failed
 	signoff run signoff/l2p.toml || echo l2p >> $(BUILD_DIR)/signoff_failed
+	signoff run signoff/l2p_bank.toml -D variant=eco || echo l2p_bank-eco >> $(BUILD_DIR)/signoff_failed
+	signoff run signoff/l2p.toml -D variant=eco || echo l2p-eco >> $(BUILD_DIR)/signoff_failed
 	$(MAKE) -k checks || echo checks >> $(BUILD_DIR)/signoff_failed
 	@if [ -s $(BUILD_DIR)/signoff_failed ]; then echo "failed: $$(cat $(BUILD_DIR)/signoff_failed)"; exit 1; fi
 
@@ -175,6 +198,24 @@ $(FLAT_CORNERS:%=l2p-flat-%): l2p-flat-%:
 		status=$$?; cd $(BUILD_DIR)/l2p/flat; \
 		grep -E '^(FAIL|pass|tns|[0-9]+ drivers)' $*.log || tail -n 2 $*.log; \
 		[ $$status -eq 0 ] && grep -q '^pass flat timing' $*.log
+
+# wire model fitted to each level's extraction, and the estimates of its longest nets
+l2p_bank_WIRE_LAYERS := --fit-layers M2-M6 --write-layers M1-M6 --signal-layers M2-M6 --clock-layers M4-M6
+l2p_WIRE_LAYERS := --fit-layers M2-M7 --write-layers M1-M7 --signal-layers M2-M7 --clock-layers M4-M7
+WIRE_RC_NETS ?= 1000
+
+$(LEVELS:%=%-wire-rc): %-wire-rc:
+	@mkdir -p $(BUILD_DIR)/$*/wire_rc
+	set -o pipefail; $(PYTHON) scripts/fit_wire_rc.py --def $(BUILD_DIR)/$*/$*.def --spef $(BUILD_DIR)/$*/$*.spef \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --platform-rc $(PLATFORM_DIR)/setRC.tcl $($*_WIRE_LAYERS) \
+		--commit $$(git rev-parse --short HEAD) --output $(BUILD_DIR)/$*/wire_rc/wire_rc.tcl \
+		--longest $(WIRE_RC_NETS) --longest-file $(BUILD_DIR)/$*/wire_rc/longest.txt | tee $(BUILD_DIR)/$*/wire_rc/fit.log
+	$($*_ENV) COMPARE_DEF=$(BUILD_DIR)/$*/$*.def COMPARE_SPEF=$(BUILD_DIR)/$*/$*.spef \
+		COMPARE_NETS=$(BUILD_DIR)/$*/wire_rc/longest.txt COMPARE_RC=$(BUILD_DIR)/$*/wire_rc/wire_rc.tcl \
+		COMPARE_REPORT=$(BUILD_DIR)/$*/wire_rc/compare.tsv \
+		$(PNR) scripts/compare_wire_rc.tcl > $(BUILD_DIR)/$*/wire_rc/compare.log 2>&1; \
+		status=$$?; tail -n 13 $(BUILD_DIR)/$*/wire_rc/compare.log; exit $$status
+.PHONY: $(LEVELS:%=%-wire-rc)
 
 # floorplan, scan and threshold targets of each level's last layout
 $(LEVELS:%=%-final-targets): %-final-targets:

@@ -185,6 +185,28 @@ one.
      - passes
      - 15,655 (top cells)
      - 012-top-crossings.rst
+   * - 013
+     - l2p_bank
+     - 6ee204b
+     - kit update ECO, routed
+     - 0.007
+     - 0
+     - 0.024 (FF)
+     - none short of tracks
+     - 0
+     - 15,773
+     - 013-eco-bank.rst
+   * - 014
+     - l2p
+     - 6ee204b
+     - kit update ECO, routed
+     - -0.166
+     - -1.256
+     - 0.012 (FF)
+     - none short of tracks
+     - 0
+     - 15,850 (top cells)
+     - 014-eco-top.rst
    * - 015
      - l2p
      - 6ed778a
@@ -196,3 +218,25 @@ one.
      - 
      - 22,146 a bank at 24 contexts (synthesis)
      - 015-rates.rst
+   * - 017
+     - l2p
+     - 2e2e448
+     - finish (wire model fit and trial)
+     - -0.150 to -0.001 (flow, seven runs)
+     - -0.74 to 0 (flow)
+     - 0.011 to 0.013 (FF, flow)
+     - 
+     - 0 (router)
+     - 
+     - 017-wire-rc-fit.rst
+   * - 018
+     - l2p
+     - 5d8f3fd
+     - GDS, sign-off slack and electrical
+     - -0.0165
+     - -0.18
+     - 0.012
+     - none short of tracks
+     - 0 (router)
+     - 
+     - 018-top-memory-core.rst
