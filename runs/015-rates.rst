@@ -266,6 +266,10 @@ and its goals read the rate runs:
            fail bench_lookups_per_kcycle: 803 (at least 980) [open: ...]
            fail bench_cow_writes_per_kcycle: 181 (at least 245) [open: ...]
 
+After the merge with the memory core's later changes (commit 903a70a), the
+four rate and stress runs gave the same figures at 16 contexts on seeds 1 to
+4. The other counts were not run again.
+
 Gate simulation, coverage and mutants were not run with the new runs, and
 the bank's own configuration does not list them. The 12-cycle on-chip part
 of the refill time is the testbench's estimate and was not measured at the
