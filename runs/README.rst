@@ -207,6 +207,17 @@ one.
      - 0
      - 15,850 (top cells)
      - 014-eco-top.rst
+   * - 015
+     - l2p
+     - 6ed778a
+     - testbench rate runs, 8 to 32 contexts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22,146 a bank at 24 contexts (synthesis)
+     - 015-rates.rst
    * - 017
      - l2p
      - 2e2e448
