@@ -15,6 +15,8 @@ SIM_THREADS ?= 2
 # $(call simulate,FILE_LIST,TOP,PARAMETERS), four-state
 simulate = $(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	$(foreach parameter,$(3),-G $(parameter))
+# $(call simulate_bench,FILE_LIST,TOP,PLUSARGS), a testbench whose delays are written in ns and ps
+simulate_bench = $(call simulate,$(1),$(2)) --timescale 1ns/1ps --seed 1 $(3)
 # gate netlists run without the cells' timing paths and checks
 simulate_gates = $(call simulate,$(1),$(2),$(3)) -nospecify
 
