@@ -140,6 +140,21 @@ l2p-reset-x:
 		grep -E ' after the reset$$|^reset X check' sim.log || tail -n 3 sim.log; \
 		[ $$status -eq 0 ] && grep -q ', 0 unknown$$' sim.log
 
+# the bank's own testbench in the four-state simulator, one run a test
+BANK_BENCH_TESTS := locks retries
+
+l2p_bank-bench:
+	@mkdir -p $(BUILD_DIR)/l2p_bank/bench
+	printf '%s\n' $(l2p_bank_RTL) models/ICGx1_ASAP7_75t_R.v $(call macro_models,$(l2p_bank_MACROS)) \
+		tb/l2p_bank_checks.sv tb/l2p_bank_tb.sv > $(BUILD_DIR)/l2p_bank/bench/files.f
+	for test in $(BANK_BENCH_TESTS); do \
+		$(call simulate_bench,$(BUILD_DIR)/l2p_bank/bench/files.f,l2p_bank_tb,+test=$$test +period_ns=0.869) \
+			> $(BUILD_DIR)/l2p_bank/bench/$$test.log 2>&1; \
+		grep -E "^(BENCH|bank checks|$$test:)" $(BUILD_DIR)/l2p_bank/bench/$$test.log || tail -n 3 $(BUILD_DIR)/l2p_bank/bench/$$test.log; \
+		grep -q '^BENCH PASS' $(BUILD_DIR)/l2p_bank/bench/$$test.log || exit 1; \
+	done
+.PHONY: l2p_bank-bench
+
 # flat timing of the top with the four banks, one corner a run
 STA ?= sta
 STA_THREADS ?= 3
