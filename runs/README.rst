@@ -185,3 +185,14 @@ one.
      - passes
      - 15,655 (top cells)
      - 012-top-crossings.rst
+   * - 014
+     - l2p_bank
+     - d211b6e
+     - sign-off, mutants only (27 of 30)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 014-bank-mutants.rst
