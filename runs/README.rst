@@ -240,3 +240,14 @@ one.
      - 0 (router)
      - 
      - 018-top-memory-core.rst
+   * - 019
+     - l2p_bank
+     - d211b6e
+     - sign-off, mutants only (27 of 30)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 019-bank-mutants.rst
