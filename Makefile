@@ -173,3 +173,85 @@ checks: $(CHECKS)
 
 ci:
 	.ci/run
+
+# hand-off views
+# Every view of a variant's routed levels is copied to build/handoff/VARIANT/LEVEL beside
+# the committed constraints of both modes, with parasitics extracted from the routed DEF
+# as sign-off extracts it and the scan chains read from the database. The kit has one RC
+# set, so the SS, TT and FF parasitics are the same extraction.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_VARIANTS := baseline eco
+HANDOFF_THREADS ?= 2
+ECO_PLATFORM_DIR ?= $(BUILD_DIR)/kit/asap7
+baseline_ROOT := $(BUILD_DIR)
+baseline_PLATFORM = $(PLATFORM_DIR)
+eco_ROOT := $(BUILD_DIR)/eco
+eco_PLATFORM = $(ECO_PLATFORM_DIR)
+
+# $(call kit_lefs,LEVEL,PLATFORM)
+kit_lefs = $(2)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(2)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$($(1)_MACROS),$(2)/lef/$(macro).lef)
+
+# $(call handoff_level,VARIANT,LEVEL)
+define handoff_level
+$(1)_$(2)_RESULTS := $$($(1)_ROOT)/$(2)
+$(1)_$(2)_OUT := $$(HANDOFF_DIR)/$(1)/$(2)
+$(1)_$(2)_BLOCKS := $$(foreach block,$$($(2)_BLACKBOX),$$($(1)_ROOT)/$$(block)/$$(block))
+$(1)_$(2)_FILES := $$(addprefix $$($(1)_$(2)_OUT)/,$(2).gds $(2).lef $$(VIEW_CORNERS:%=$(2)_%.lib) $(2).v \
+	$(2)_power.v $$(VIEW_CORNERS:%=$(2)_%.spef) $(2)_func.sdc $(2)_shift.sdc $(2)_scan_chains.txt $(2).def)
+$(1)_HANDOFF_FILES += $$($(1)_$(2)_FILES)
+$(1)_$(2)_ENV = DESIGN_NAME=$(2) FLOW_DIR=$$($(2)_FLOW_DIR) FLOW_COMMON=$$(FLOW_COMMON) PLATFORM_DIR=$$($(1)_PLATFORM) \
+	RESULTS_DIR=$$($(1)_$(2)_RESULTS) INPUT_DB=$$($(1)_$(2)_RESULTS)/finish.odb SDC_FILE=constraints/$(2)_func.sdc
+
+# written by the finish stage
+$$(addprefix $$($(1)_$(2)_RESULTS)/,$(2).v $(2)_power.v $(2).def): $$($(1)_$(2)_RESULTS)/finish.odb ;
+
+$$($(1)_$(2)_RESULTS)/$(2)_rcx.spef: $$($(1)_$(2)_RESULTS)/$(2).def $$(addsuffix .lef,$$($(1)_$(2)_BLOCKS)) flow/top/extract.tcl
+	@mkdir -p $$(@D)/logs
+	EXTRACT_LEFS="$$(call kit_lefs,$(2),$$($(1)_PLATFORM)) $$(addsuffix .lef,$$($(1)_$(2)_BLOCKS))" \
+		EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ PLATFORM_DIR=$$($(1)_PLATFORM) \
+		$$(OPENROAD) -threads $$(HANDOFF_THREADS) -no_splash -exit flow/top/extract.tcl \
+		> $$($(1)_$(2)_RESULTS)/logs/handoff_extract.log 2>&1 || { tail -5 $$($(1)_$(2)_RESULTS)/logs/handoff_extract.log; exit 1; }
+
+# The top's chains run through the banks' own, which are read from the banks' chain lists.
+$$($(1)_$(2)_RESULTS)/$(2)_scan_chains.txt: $$($(1)_$(2)_RESULTS)/finish.odb scripts/scan_chains.tcl \
+		$$(addsuffix _scan_chains.txt,$$($(1)_$(2)_BLOCKS))
+	@mkdir -p $$(@D)/logs
+	$$($(1)_$(2)_ENV) BLOCK_CHAINS="$$(addsuffix _scan_chains.txt,$$($(1)_$(2)_BLOCKS))" CHAINS_FILE=$$@ \
+		$$(PNR) scripts/scan_chains.tcl > $$($(1)_$(2)_RESULTS)/logs/scan_chains.log 2>&1 \
+		|| { tail -5 $$($(1)_$(2)_RESULTS)/logs/scan_chains.log; exit 1; }
+
+# clock latency at each corner, on the same parasitics
+$(1)-$(2)-clock-latency: $$($(1)_$(2)_RESULTS)/$(2)_rcx.spef
+	for corner in $$(VIEW_CORNERS); do \
+		log=$$($(1)_$(2)_RESULTS)/logs/clock_latency_$$$$corner.log; \
+		$$($(1)_$(2)_ENV) VIEW_CORNER=$$$$corner SPEF_FILE=$$< $$(PNR) scripts/clock_latency.tcl > $$$$log 2>&1 \
+			|| { tail -5 $$$$log; exit 1; }; \
+		grep '^latency' $$$$log; \
+	done
+.PHONY: $(1)-$(2)-clock-latency
+
+$$($(1)_$(2)_OUT)/%: $$($(1)_$(2)_RESULTS)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_$(2)_OUT)/$(2)_%.spef: $$($(1)_$(2)_RESULTS)/$(2)_rcx.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_$(2)_OUT)/$(2)_%.sdc: constraints/$(2)_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach variant,$(HANDOFF_VARIANTS),$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(variant),$(level)))))
+
+# The manifest gives every file's SHA-256, size and the commit that it was built from, and
+# fails on a missing or empty view or on uncommitted changes.
+define handoff_variant
+handoff-$(1): $$($(1)_HANDOFF_FILES)
+	$$(PYTHON) scripts/handoff_manifest.py --root $$(HANDOFF_DIR) --out $$(HANDOFF_DIR)/$(1)/manifest.txt $$^
+endef
+$(foreach variant,$(HANDOFF_VARIANTS),$(eval $(call handoff_variant,$(variant))))
+
+handoff: $(HANDOFF_VARIANTS:%=handoff-%)
+.PHONY: handoff $(HANDOFF_VARIANTS:%=handoff-%)
