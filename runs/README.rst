@@ -185,3 +185,36 @@ one.
      - passes
      - 15,655 (top cells)
      - 012-top-crossings.rst
+   * - 013
+     - l2p_bank
+     - 6ee204b
+     - kit update ECO, routed
+     - 0.007
+     - 0
+     - 0.024 (FF)
+     - none short of tracks
+     - 0
+     - 15,773
+     - 013-eco-bank.rst
+   * - 014
+     - l2p
+     - 6ee204b
+     - kit update ECO, routed
+     - -0.166
+     - -1.256
+     - 0.012 (FF)
+     - none short of tracks
+     - 0
+     - 15,850 (top cells)
+     - 014-eco-top.rst
+   * - 017
+     - l2p
+     - 2e2e448
+     - finish (wire model fit and trial)
+     - -0.150 to -0.001 (flow, seven runs)
+     - -0.74 to 0 (flow)
+     - 0.011 to 0.013 (FF, flow)
+     - 
+     - 0 (router)
+     - 
+     - 017-wire-rc-fit.rst
