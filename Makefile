@@ -243,11 +243,12 @@ ci:
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_VARIANTS := baseline eco
 HANDOFF_THREADS ?= 2
-ECO_PLATFORM_DIR ?= $(BUILD_DIR)/kit/asap7
 baseline_ROOT := $(BUILD_DIR)
 baseline_PLATFORM = $(PLATFORM_DIR)
+baseline_DB := finish.odb
 eco_ROOT := $(BUILD_DIR)/eco
 eco_PLATFORM = $(ECO_PLATFORM_DIR)
+eco_DB := route.odb
 
 # $(call kit_lefs,LEVEL,PLATFORM)
 kit_lefs = $(2)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(2)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -262,10 +263,10 @@ $(1)_$(2)_FILES := $$(addprefix $$($(1)_$(2)_OUT)/,$(2).gds $(2).lef $$(VIEW_COR
 	$(2)_power.v $$(VIEW_CORNERS:%=$(2)_%.spef) $(2)_func.sdc $(2)_shift.sdc $(2)_scan_chains.txt $(2).def)
 $(1)_HANDOFF_FILES += $$($(1)_$(2)_FILES)
 $(1)_$(2)_ENV = DESIGN_NAME=$(2) FLOW_DIR=$$($(2)_FLOW_DIR) FLOW_COMMON=$$(FLOW_COMMON) PLATFORM_DIR=$$($(1)_PLATFORM) \
-	RESULTS_DIR=$$($(1)_$(2)_RESULTS) INPUT_DB=$$($(1)_$(2)_RESULTS)/finish.odb SDC_FILE=constraints/$(2)_func.sdc
+	RESULTS_DIR=$$($(1)_$(2)_RESULTS) INPUT_DB=$$($(1)_$(2)_RESULTS)/$$($(1)_DB) SDC_FILE=constraints/$(2)_func.sdc
 
-# written by the finish stage
-$$(addprefix $$($(1)_$(2)_RESULTS)/,$(2).v $(2)_power.v $(2).def): $$($(1)_$(2)_RESULTS)/finish.odb ;
+# written by the last stage
+$$(addprefix $$($(1)_$(2)_RESULTS)/,$(2).v $(2)_power.v $(2).def): $$($(1)_$(2)_RESULTS)/$$($(1)_DB) ;
 
 $$($(1)_$(2)_RESULTS)/$(2)_rcx.spef: $$($(1)_$(2)_RESULTS)/$(2).def $$(addsuffix .lef,$$($(1)_$(2)_BLOCKS)) flow/top/extract.tcl
 	@mkdir -p $$(@D)/logs
@@ -275,7 +276,7 @@ $$($(1)_$(2)_RESULTS)/$(2)_rcx.spef: $$($(1)_$(2)_RESULTS)/$(2).def $$(addsuffix
 		> $$($(1)_$(2)_RESULTS)/logs/handoff_extract.log 2>&1 || { tail -5 $$($(1)_$(2)_RESULTS)/logs/handoff_extract.log; exit 1; }
 
 # The top's chains run through the banks' own, which are read from the banks' chain lists.
-$$($(1)_$(2)_RESULTS)/$(2)_scan_chains.txt: $$($(1)_$(2)_RESULTS)/finish.odb scripts/scan_chains.tcl \
+$$($(1)_$(2)_RESULTS)/$(2)_scan_chains.txt: $$($(1)_$(2)_RESULTS)/$$($(1)_DB) scripts/scan_chains.tcl \
 		$$(addsuffix _scan_chains.txt,$$($(1)_$(2)_BLOCKS))
 	@mkdir -p $$(@D)/logs
 	$$($(1)_$(2)_ENV) BLOCK_CHAINS="$$(addsuffix _scan_chains.txt,$$($(1)_$(2)_BLOCKS))" CHAINS_FILE=$$@ \
