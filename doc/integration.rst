@@ -1,75 +1,449 @@
 Quelea-L2P integration notes
 ============================
 
-``l2p`` is delivered as a hardened block with its GDS, LEF, Liberty at SS, TT
-and FF, netlist, SPEF and the constraints of both modes. The map bank
-``l2p_bank`` is hardened inside it and is delivered with the same views for
-flat timing. The behaviour at the ports is specified in the Quelea-L2P
-interface document.
+``l2p`` is delivered as a hardened block of 373.248 x 680.4 um on ASAP7. It
+contains four instances of the hardened map bank ``l2p_bank`` (276.048 x
+138.24 um), stacked in one column, and 12 SRAM and register file macros of its
+own. The behaviour at the ports is specified in the Quelea-L2P interface
+document, and the floorplan and clocking are derived in the implementation
+plan. **The block is not signed off.** The open items at the end of this
+document say what is missed and by how much.
 
-Ports and edges
----------------
+Views
+-----
+
+``make handoff`` builds both levels from the checkout when needed and writes
+their views for the baseline and for the kit update ECO:
+
+.. code-block:: sh
+
+   make handoff            # both variants
+   make handoff-baseline   # the baseline alone
+   make handoff-eco        # the ECO alone
+
+Every file of a level stands in ``build/handoff/VARIANT/LEVEL/``, where
+VARIANT is ``baseline`` or ``eco`` and LEVEL is ``l2p`` or ``l2p_bank``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - File
+     - Content
+   * - LEVEL.gds
+     - Layout. The top's GDS includes the banks' own.
+   * - LEVEL.lef
+     - Abstract with pins, supply pins and obstructions on every layer used
+   * - LEVEL_ss.lib, LEVEL_tt.lib, LEVEL_ff.lib
+     - Timing model at each corner, clock insertion included in every arc
+   * - LEVEL.v
+     - Final netlist. It is also the scan netlist (see below).
+   * - LEVEL_power.v
+     - Final netlist with supply pins, for LVS and power-aware simulation
+   * - LEVEL_ss.spef, LEVEL_tt.spef, LEVEL_ff.spef
+     - Parasitics of the routed DEF
+   * - LEVEL_func.sdc, LEVEL_shift.sdc
+     - Constraints of the functional and the shift mode
+   * - LEVEL_scan_chains.txt
+     - Scan chain definition
+   * - LEVEL.def
+     - Placed and routed layout
+
+``build/handoff/VARIANT/manifest.txt`` lists every file with its SHA-256,
+its size in bytes, the commit that it was built from and its view. The
+target fails if a view is missing or empty, or if the checkout has
+uncommitted changes.
+
+The chains are stitched at placement, and every later stage keeps them, so
+the final netlist is the scan netlist. The netlist after the scan stage has
+its flops swapped for scan flops with open scan inputs and is of no use for
+test generation, so it is not delivered.
+
+The parasitics are extracted from the routed DEF with the kit's extraction
+rules, as sign-off extracts them (the ECO with the updated kit's rules). The
+kit has one set of rules, which sign-off takes for every corner, so the SS,
+TT and FF files are one extraction and have the same checksum. The Liberty
+views are written one corner a session. The top's, and both levels' in the
+ECO, are timed on the same extraction of the DEF as the delivered SPEF. The
+baseline bank's are timed on the router's own extraction, which breaks each
+wire into pieces of about 50 ohm (tools/README.rst).
+
+The constraints place the port budgets at the mean clock arrival at the
+level's own registers through the sign-off tool's SDC helper
+(``at_mean_arrival``). Without it, the budgets can be applied against the
+clock with the mean latencies of the table under Clocks.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional mode
+     - Shift mode
+   * - clk_core
+     - clk_core, north edge, x = 187.1 um
+     - 0.869 ns (1.15 GHz)
+     - 5.0 ns
+   * - clk_mem
+     - clk_mem, north edge, x = 152.3 um
+     - 1.25 ns (800 MHz), asynchronous to clk_core
+     - 5.0 ns, from the same source as clk_core
+
+The uncertainty is 26 ps for setup and 8 ps for hold in both modes. Every
+path between the clocks ends at the first stage of a two-flop synchronizer
+and is bounded to one clk_core period (the scan period in shift mode) with
+its hold check cut.
+
+The latencies below are the clock arrival at the registers, midway between
+the early and late arrival (5% derate each way), over the flops, the macros
+and the banks' clock pins of each level. They come from
+``make baseline-LEVEL-clock-latency`` on the build of commit 5d8f3fd,
+with the parasitics of the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Sinks
+     - SS
+     - TT
+     - FF
+   * - l2p, clk_core
+     - 21,456 flops
+     - 510 (457 to 577)
+     - 402 (360 to 455)
+     - 346 (310 to 393)
+   * - l2p, clk_core
+     - 9 macro clock pins
+     - 514 (474 to 563)
+     - 405 (374 to 446)
+     - 349 (322 to 385)
+   * - l2p, clk_core
+     - 4 bank clock pins
+     - 328 (290 to 387)
+     - 266 (232 to 321)
+     - 233 (202 to 286)
+   * - l2p, clk_mem
+     - 1,040 flops
+     - 164 (137 to 186)
+     - 125 (105 to 141)
+     - 104 (88 to 117)
+   * - l2p, clk_mem
+     - 3 macro clock pins
+     - 170 (156 to 184)
+     - 131 (121 to 141)
+     - 111 (103 to 119)
+   * - l2p_bank, clk_core, from its own pin
+     - 21,865 flops
+     - 394 (338 to 460)
+     - 282 (242 to 332)
+     - 218 (188 to 261)
+   * - l2p_bank, clk_core, from its own pin
+     - 9 SRAMs
+     - 410 (327 to 486)
+     - 300 (245 to 355)
+     - 238 (199 to 282)
+
+Figures are the mean latency in ps, with the earliest early and the latest
+late arrival in parentheses. On the ECO variant
+(``make eco-LEVEL-clock-latency``) every figure is 2 to 21 ps later, from
+the heavier wires of the updated kit.
+
+Each bank's clock pin is fed by a buffered line of its own, set to arrive
+about 250 ps ahead of the mean arrival at the top's registers, because a bank
+drives its outputs 550 to 620 ps after its clock pin at SS. On this build the
+bank pins lead the top's flops by 182 ps at SS. The bank's
+Liberty arcs include the bank's own insertion from its clock pin, so a tool
+that times the top against the banks' views sees the bank registers at the
+sum of both.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each is released inside
+the block through a two-flop synchronizer of its own clock. Both clocks must
+run during either reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Note
+   * - rst_core_n (west edge)
+     - 32 clk_core cycles
+     - req_ready stays 0 after the release until the mem side has drained
+       every AXI transaction already issued. The engine then starts held.
+   * - rst_mem_n (north edge)
+     - 32 clk_mem cycles
+     - It must also reset the AXI interconnect and memory port behind
+       m_axi, so that no transaction issued before it is answered after it.
+   * - both
+     - 32 cycles of each clock
+     -
+
+Each reset input is bounded to one period of its clock (0.869 and 1.25 ns)
+from the port to its synchronizer, with the hold check cut.
+
+Port timing
+-----------
+
+Budgets are the delays outside the block, counted from the mean clock
+arrival at the block's own registers. The minimum delay is 0 for every port.
+Ports are driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
      - Edge
      - Clock
-     - Budget outside the block
-   * - req_valid, req_ready, req_data[127:0]
-     - west, mid-height
+     - Functional mode
+     - Shift mode
+   * - req_valid, req_data[127:0] in, req_ready out
+     - west, y = 194.9 to 394.7 um
      - clk_core
-     - 390 ps, from the mean clock arrival at the port registers
-   * - rsp_valid, rsp_ready, rsp_data[95:0]
-     - east, mid-height
+     - 390 ps
+     - 2,250 ps
+   * - rsp_ready in, rsp_valid, rsp_data[95:0] out
+     - east, y = 218.5 to 256.8 um
      - clk_core
      - 435 ps
-   * - m_axi_*
-     - north
+     - 2,250 ps
+   * - m_axi_* (726 pins)
+     - north, x = 2.0 to 208.9 um
      - clk_mem
-     - 500 ps each way
-   * - clk_core, rst_core_n
-     - west
-     -
-     -
-   * - clk_mem, rst_mem_n
-     - north
-     -
-     -
-   * - scan_en, scan_in[79:0], scan_out[79:0]
+     - 500 ps
+     - 2,000 ps
+   * - scan_en, scan_in[78:0], scan_out[78:0]
+     - see Scan
+     - clk_core
+     - 174 ps
+     - 1,000 ps
+   * - scan_in[79], scan_out[79]
      - south
-     - shift clock on both clock ports
-     - 20% of the period
+     - clk_mem
+     - 250 ps
+     - 1,000 ps
 
-Signals route on M1 to M7. M8 and M9 carry power only, and the supply is
-taken from bump sites on M9 at a pitch of 40 um over the bank column.
+In functional mode the scan outputs carry no function, and only their hold
+is timed. Pins are on M4 on the west and east edges and on M5 on the north
+and south edges. The positions are those of the build of commit 5d8f3fd.
+The pin placer may move a pin within its span from one build to the next, so
+the LEF of the delivered variant is the reference. The ECO keeps the
+baseline's pins.
 
-Clocks, resets and modes
-------------------------
-
-clk_core runs at 1.15 GHz and clk_mem at 800 MHz, asynchronous to each
-other. In the shift mode both clock ports carry the 200 MHz scan clock and
-scan_en is 1. Both resets are asynchronous, active low, and must be held for
-at least 32 cycles of their own clock with both clocks running. rst_mem_n
-must also reset the AXI interconnect and memory port behind m_axi, so that
-no transaction issued before it is answered after it.
+The bank's budgets, for timing it inside the top, are 521 ps outside for
+every functional port and 174 ps for its scan ports in functional mode, and
+3,000 and 1,000 ps in shift mode. Every bank input is on its west edge and
+every output on its east edge.
 
 Scan
 ----
 
-The block has 80 chains of at most 1,500 flops: 0 to 63 run through the
-four banks (16 each), 64 to 78 through the top's clk_core logic and 79
-through its clk_mem logic. A chain shifts on one clock. The scan cells of
-ASAP7 have only an inverted output, so a chain may invert between its input
-and output; the shift simulation of the project gives the polarity of each
-chain. The reset synchronizer flops are not on any chain.
+The block has 80 chains. In shift mode scan_en is 1 and both clock ports
+carry the 200 MHz scan clock. Clock gates are ICG cells whose test enable is
+scan_en, so every gated register shifts. The project's shift simulation
+holds both resets deasserted during shift. For capture, scan_en is 0.
 
-Map bank
---------
+.. list-table::
+   :header-rows: 1
 
-Each bank takes every input on its west edge and drives every output from its
-east edge, and every bank port is one register away from its pin. The
-bank's supply pins are its M6 straps, which the top joins from M7. Its
-Liberty arcs include its own clock insertion delay, so the top's clock tree
-is balanced against the latency that the views give.
+   * - Chains
+     - Flops
+     - Clock
+     - Ports
+   * - 0 to 63
+     - the banks, bank b holding chains 16b to 16b + 15
+     - clk_core
+     - scan_in on the west edge and scan_out on the east edge, beside the
+       bank
+   * - 64 to 78
+     - the top's own clk_core flops
+     - clk_core
+     - south edge
+   * - 79
+     - the top's own clk_mem flops
+     - clk_mem
+     - south edge
+
+The lengths below are those of the baseline on the build of commit
+5d8f3fd (``make handoff``). The chain lists of each variant are the
+reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - scan_out inverted
+   * - 16b to 16b + 14 of each bank b
+     - 1,367
+     - yes
+   * - 16b + 15 of each bank b
+     - 1,360
+     - no
+   * - 64 to 77
+     - 1,431
+     - yes
+   * - 78
+     - 1,418
+     - no
+   * - 79
+     - 1,038
+     - no
+
+That is 109,950 scan flops, 21,865 in each bank, against the limit of 1,500
+flops a chain.
+
+No ASAP7 scan flop has a Q output, so each flop inverts the bit that it
+passes on. The reset synchronizer flops are the only ones on no chain, and
+no chain ends on a synchronizer's first stage.
+
+A chain list gives one line for each chain, followed by one line for each of
+its flops in shift order, the flop next to scan_in first:
+
+.. code-block:: text
+
+   chain index 0 in scan_in[0] out scan_out[0] clock clk_core length 1367 inverted 1
+   flop 0 u_bank0/upd_data_q[28]$_DFF_P_ 0
+   flop 1 u_bank0/upd_data_q[32]$_DFF_P_ 1
+
+``inverted`` on a chain line says that scan_out shows the complement of the
+bit that entered at scan_in, and on a flop line that the flop holds the
+complement. Names are the netlist's instance names without the escape
+backslash, and the top's list names a bank flop through its instance
+(``u_bank0/``). The script reads the chains from the database, through the
+buffers and inverters that repair placed, and stops on a chain that is open,
+a net that reaches two scan loads, or a scan flop that is on no chain. The
+lengths and inversions of the chain lists equal those that the project's
+shift simulation measures (``make l2p_bank-scan-shift l2p-scan-shift``) for
+the bank's 16 chains on the builds of commits c2302d6 and 5d8f3fd, and for
+the top's 80 chains on the build of commit c2302d6.
+
+Power
+-----
+
+The supply nets are VDD and VSS. A bank takes its supply on its M6 straps,
+which are its supply pins, and the top joins them from M7. The top carries
+its supply on M7, M8 and M9 and is fed from bump sites on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps at the top
+   * - M9
+     - 1.9 um, two of each rail in every 40 um, 10 um apart
+   * - M8
+     - 1.9 um, every 10 um
+   * - M7
+     - 0.544 um, pitch 10.8 um
+   * - M6
+     - 0.288 um, pitch 5.4 um, outside the banks
+   * - M5
+     - 0.12 um, pitch 2.7 um
+   * - M1, M2
+     - rails, 0.018 um
+
+The bump sites stand on a 40 um grid for each rail: VDD at (20 + 40 i,
+20 + 40 j) um and VSS 20 um east of each VDD site, with i from 0 to 8 and j
+from 0 to 16, so 153 sites for each rail. Each VDD M9 strap runs through a
+column of VDD sites. The LEF abstract gives the whole grid as supply pin
+shapes, but the block is meant to be fed at the bump sites only.
+
+The specification's 3% static drop on each rail is shared as 2.5% for the
+top, from the bumps to the bank pins, and 0.5% inside a bank. The analysis
+takes SRAM power as 6 mW per 256x128, 3 mW per other single-port macro and
+2 mW per register file, and the kit's SRAM views are typical only, so these
+drops are estimates. The bank meets its share in sign-off (run 012). The top
+drops 5.94% on VDD and 4.11% on VSS (run 012), at bank 0's feed.
+
+Keep-outs
+---------
+
+The top routes signals on M1 to M7, and M8 and M9 carry only the supply.
+The abstract blocks every layer from M1 to M9 over the whole outline, so
+the chip must not route over the block, and its bumps over the block must
+sit on the sites above. Inside the block nothing crosses a bank but the
+supply and the top's M7 wires, and the channels between the banks are
+10.8 um. The core is 2.16 um inside the die edge on every side, and that
+margin holds only the pins and their wires.
+
+Kit update
+----------
+
+The ECO variant is built on a copy of the kit with the late release
+applied: INVxp33, INVxp67 and every four-input AOI and OAI cell banned in
+all Vts, and 10% more wire capacitance on M1 to M7. The outline, macro
+placement and pins are those of the baseline, so the LEF of either variant
+fits the same place in the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Banned cells before and after
+     - Instances changed
+     - Setup at SS after the ECO
+     - Record
+   * - l2p_bank
+     - 2,522 to 0
+     - 5.44%
+     - +7.3 ps in the flow, +0.4 ps in sign-off's slack group
+     - run 013
+   * - l2p
+     - 821 to 0
+     - 1.97%
+     - -165.9 ps in the flow (baseline -142.0 ps)
+     - run 014
+
+The sign-off command has run on the bank's ECO for its slack, electrical
+and routing groups only, and not yet on the top's ECO.
+
+Open items
+----------
+
+Each item stands in the project's list of open items with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Effect for integration
+   * - top setup at SS
+     - -70 ps on 26 endpoints (run 012); -165.9 ps in the flow after the
+       ECO (run 014)
+     - The top does not meet 1.15 GHz at SS.
+   * - top scan outputs in shift timing
+     - -99 ps on 17 outputs of banks 0 and 1 (run 012)
+     - The scan_out ports of banks 0 and 1 miss their 174 ps budget.
+   * - top slew
+     - 243 pins over 0.32 ns (run 012)
+     - None at the ports. The pins are the far ends of long nets.
+   * - top static drop
+     - 5.94% on VDD and 4.11% on VSS against 2.5% (run 012)
+     - The grid and the bump sites may still change.
+   * - flat timing of the top with the banks
+     - setup -184.0 ps at SS and hold -5.9 ps at FF (build of commit
+       cc2eba7)
+     - A flat analysis of the chip will show these paths.
+   * - lookup and CoW rates
+     - 571 and 110 per 1,000 cycles against 980 and 245
+     - The block does not sustain the specified throughput.
+   * - bank mutant catch
+     - 24 of 30 against 85% (run 012)
+     - None at the ports.
+   * - planned cell counts
+     - locked at twice the specification's estimates
+     - None.
+   * - ECO sign-off
+     - not run on the top, partial on the bank (runs 013 and 014)
+     - The ECO views are not signed off.
+
+Not done for integration: test patterns (no ATPG has run on the chains), a
+capture-mode simulation, and timing of the ECO variant in sign-off at the
+top.
