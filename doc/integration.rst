@@ -320,8 +320,8 @@ buffers and inverters that repair placed, and stops on a chain that is open,
 a net that reaches two scan loads, or a scan flop that is on no chain. The
 lengths and inversions of the chain lists equal those that the project's
 shift simulation measures (``make l2p_bank-scan-shift l2p-scan-shift``) for
-the bank's 16 chains on the builds of commits c2302d6 and 5d8f3fd, and for
-the top's 80 chains on the build of commit c2302d6.
+the bank's 16 chains and the top's 80 on the builds of commits c2302d6 and
+5d8f3fd.
 
 Power
 -----
