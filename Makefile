@@ -160,21 +160,31 @@ l2p-reset-x:
 		grep -E ' after the reset$$|^reset X check' sim.log || tail -n 3 sim.log; \
 		[ $$status -eq 0 ] && grep -q ', 0 unknown$$' sim.log
 
-# flat timing of the top with the four banks, one corner a run
+# flat timing of the top with the four banks, one mode and one corner a session
 STA ?= sta
 STA_THREADS ?= 3
+FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
+FLAT_TARGETS := $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS:%=l2p-flat-$(mode)-%))
+FLAT_TOP_NETLIST = $(call routed_netlist,l2p)
+FLAT_TOP_SPEF = $(call routed_spef,l2p)
+FLAT_BANK_NETLIST = $(call routed_netlist,l2p_bank)
+FLAT_BANK_SPEF = $(call routed_spef,l2p_bank)
+FLAT_DIR = $(BUILD_DIR)/l2p/flat
+flat_mode = $(word 1,$(subst -, ,$*))
+flat_corner = $(word 2,$(subst -, ,$*))
 
-$(FLAT_CORNERS:%=l2p-flat-%): l2p-flat-%:
-	@mkdir -p $(BUILD_DIR)/l2p/flat
-	CORNER=$* PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/l2p_func.sdc REPORT_DIR=$(BUILD_DIR)/l2p/flat \
-		TOP_NETLIST=$(call routed_netlist,l2p) TOP_SPEF=$(call routed_spef,l2p) \
-		BANK_NETLIST=$(call routed_netlist,l2p_bank) BANK_SPEF=$(call routed_spef,l2p_bank) \
+$(FLAT_TARGETS): l2p-flat-%:
+	@mkdir -p $(FLAT_DIR)
+	MODE=$(flat_mode) CORNER=$(flat_corner) SDC_FILE=$(or $(FLAT_SDC),constraints/l2p_$(flat_mode).sdc) \
+		PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(FLAT_DIR) \
+		TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+		BANK_NETLIST=$(FLAT_BANK_NETLIST) BANK_SPEF=$(FLAT_BANK_SPEF) \
 		MACROS="$(sort $(l2p_MACROS) $(l2p_bank_MACROS))" \
-		$(STA) -threads $(STA_THREADS) -no_init -exit scripts/flat_timing.tcl > $(BUILD_DIR)/l2p/flat/$*.log 2>&1; \
-		status=$$?; cd $(BUILD_DIR)/l2p/flat; \
-		grep -E '^(FAIL|pass|tns|[0-9]+ drivers)' $*.log || tail -n 2 $*.log; \
-		[ $$status -eq 0 ] && grep -q '^pass flat timing' $*.log
+		$(STA) -threads $(STA_THREADS) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
+		status=$$?; cd $(FLAT_DIR); \
+		grep -E '^(FAIL|pass|setup worst|hold worst|port reference|[0-9]+ drivers)' $*.log || tail -n 2 $*.log; \
+		[ $$status -eq 0 ] && [ $$(grep -cE '^(setup|hold) worst' $*.log) -eq 2 ] && grep -q '^pass flat timing' $*.log
 
 # floorplan, scan and threshold targets of each level's last layout
 $(LEVELS:%=%-final-targets): %-final-targets:
@@ -187,7 +197,7 @@ $(LEVELS:%=%-final-targets): %-final-targets:
 ir-split:
 	tclsh scripts/ir_split.tcl $(BUILD_DIR)/signoff
 
-CHECKS := $(LEVELS:%=%-scan-shift) l2p-reset-x $(FLAT_CORNERS:%=l2p-flat-%) $(LEVELS:%=%-final-targets) ir-split
+CHECKS := $(LEVELS:%=%-scan-shift) l2p-reset-x $(FLAT_TARGETS) $(LEVELS:%=%-final-targets) ir-split
 checks: $(CHECKS)
 .PHONY: checks $(CHECKS)
 
