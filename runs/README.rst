@@ -185,3 +185,14 @@ one.
      - passes
      - 15,655 (top cells)
      - 012-top-crossings.rst
+   * - 016
+     - l2p, flat with the banks
+     - 9dbe9f7
+     - flat timing, func and shift at SS and FF
+     - -0.073 (func)
+     - -0.16 (func)
+     - -0.009 (SS, both modes)
+     - 
+     - 
+     - 
+     - 016-flat-timing.rst
