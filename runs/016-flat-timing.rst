@@ -104,20 +104,27 @@ Before and after:
 
    * - Figure
      - Former check, build of cc2eba7
+     - Former check, build of 9dbe9f7
      - This check, build of 9dbe9f7
    * - setup at SS
      - -184.0 ps (TNS -16.0 ns), shift paths and ports
+     - -95.6 ps (TNS -14.6 ns), rsp_ready to u_egress.out_data[70]
      - -72.9 ps in func, met in shift
    * - hold at SS
+     - not judged
      - not judged
      - -9.2 ps in both modes
    * - hold at FF
      - -5.9 ps at rsp_data[37]
-     - +1.2 ps in both modes
+     - +2.2 ps, u_bank1/fill_data_q[120]
+     - +1.2 ps in both modes, req_data[48]
 
-The builds differ, so the table shows the change of the check together with
-that of the layout. The functional constraints of 9dbe9f7 also no longer
-time the scan outputs' setup.
+The former check on the build of 9dbe9f7 ran as the script of commit c2302d6
+with the same inputs and the functional constraints of this commit, which no
+longer time the scan outputs' setup. Its reference, the mean over every register
+with the banks', lay later, so the input ports lost setup (rsp_ready, -95.6
+ps, and most of its TNS) and gained hold, and the hold paths from req_data
+stayed out of its worst three.
 
 Worst paths
 -----------
