@@ -262,3 +262,14 @@ one.
      - 
      - 
      - 016-flat-timing.rst
+   * - 020
+     - l2p_bank
+     - 0841127
+     - sign-off, whole run: SIGNOFF PASS
+     - 0.0035
+     - 0
+     - 0.025
+     - 
+     - 0
+     - 15,648
+     - 020-bank-signoff.rst
