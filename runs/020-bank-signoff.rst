@@ -38,8 +38,10 @@ layout; the bench group had finished before the first of them.
      - 27 of 30 (run 019)
 
 Only the mutant check changed verdict, through the bank's own testbench of
-run 019. A first whole run, started at 13:41 on the older bench, was stopped
-before its end when the new tests landed, and left no record.
+run 019. Sign-off notes that the design's own bench alone catches 80%, which
+is what binds at a release. Two earlier whole runs of the day left no record:
+the first ended after five minutes with a layout build that shared its
+process group, and the second was stopped when the new tests landed.
 
 The top's levels check can now count the bank. The bank's ECO on the updated
 kit has not had a whole run (runs 013 and 021).
