@@ -132,11 +132,16 @@ $(LEVELS:%=%-eco-equiv): %-eco-equiv: $(BUILD_DIR)/eco/%/route.odb
 	$(call prove_equal,$*,$(BUILD_DIR)/eco/$*/$*.v,$($*_SYNTH_DIR)/stages,$(BUILD_DIR)/eco/$*/equiv,$($*_SYNTH_DIR)/files.f) \
 		> $(BUILD_DIR)/eco/$*/equiv.log 2>&1 || { tail -5 $(BUILD_DIR)/eco/$*/equiv.log; exit 1; }
 
+# outline, rows, pins and macros of each ECO against its signed-off start, which the frozen
+# check of sign-off cannot read with the updated kit
+$(LEVELS:%=%-eco-frozen): %-eco-frozen: $(BUILD_DIR)/eco/%/route.odb
+	$(PYTHON) scripts/frozen_outline.py $(BUILD_DIR)/$*/$*.def $(BUILD_DIR)/eco/$*/$*.def
+
 eco-changes-test:
 	bash tests/eco_changes/run.sh
 
 eco: l2p_bank-eco l2p-eco
-.PHONY: eco eco-changes-test $(LEVELS:%=%-eco-equiv)
+.PHONY: eco eco-changes-test $(LEVELS:%=%-eco-equiv) $(LEVELS:%=%-eco-frozen)
 
 # sign-off from a clean checkout: every level to GDS, then the command and the project's checks
 signoff:
