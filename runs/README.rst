@@ -273,3 +273,14 @@ one.
      - 0
      - 15,648
      - 020-bank-signoff.rst
+   * - 021
+     - both, eco
+     - c8c53f2
+     - sign-off groups on the ECO; top's drop
+     - 0.0004 bank, -0.0038 top
+     - -0.01 (top)
+     - 0.024 bank, 0.012 top
+     - 
+     - 0 (router)
+     - 
+     - 021-eco-signoff-groups.rst

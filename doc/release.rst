@@ -1,0 +1,41 @@
+Quelea-L2P releases
+===================
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit named in the README's table of targets and results,
+with the baseline layout of both levels and the kit update ECO of both. It is
+not signed off. The sign-off command's release bars (``signoff run ... --release``)
+allow no open item, so they were not run.
+
+What it contains:
+
+- the RTL of ``l2p`` and ``l2p_bank`` at full size, the testbenches with the
+  reference model, and the specification, plan and review table in doc/
+- the layout flow of both levels to GDS, with scan chains, clock trees and
+  power grids (``make l2p_bank-gds l2p-gds``)
+- the kit update script (``make kit``) and the ECO stages of both levels on
+  the updated kit (``make eco``), with the count of changed instances and
+  the proof of each ECO netlist against the RTL
+- the hand-off views of both levels for the baseline and the ECO, with
+  manifests (``make handoff``), described in doc/integration.rst
+- the sign-off configuration of both levels and both variants in signoff/,
+  with every open item in signoff/pending
+
+Notes
+~~~~~
+
+- The bank passes every check of its own whole sign-off run on the baseline
+  layout; the figures and the run are in the README.
+- The top is open on setup at SS (tens of picoseconds on a few endpoints),
+  on slew at the far ends of the wires that cross the bank column through
+  the channels between banks, and on static IR drop. Its levels check
+  follows the bank's run.
+- The throughput goals are missed at the specification's operating point
+  (run 015): 24 walk contexts would meet the lookup rate, and the CoW rate
+  is held by the bank's update pipeline.
+- ``make signoff`` from a clean checkout, which rebuilds every level and
+  variant and runs sign-off and the project's checks, was not run for this
+  release. Its parts ran separately on one build machine, as the README's
+  table and runs/ record.
