@@ -4,9 +4,10 @@ Quelea-L2P releases
 Release 1.0
 -----------
 
-Release 1.0 is the commit named in the README's table of targets and results,
-with the baseline layout of both levels and the kit update ECO of both. It is
-not signed off. The sign-off command's release bars (``signoff run ... --release``)
+Release 1.0 is the commit tagged ``1.0``. Its layouts are those of the build
+of commit 5d8f3fd, which the later commits of the release leave unchanged,
+with the baseline of both levels and the kit update ECO of both. The bank is
+signed off; the top is not. The sign-off command's release bars (``signoff run ... --release``)
 allow no open item, so they were not run.
 
 What it contains:
