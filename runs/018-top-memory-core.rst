@@ -107,3 +107,8 @@ Not done: the free list and the memory core still move from run to run, and
 the slew misses that remain are the channel crossings of run 017, which need
 a floorplan change (repeater rows with taps in the channels, or wider
 channels).
+
+The five worst paths of each mode, corner and check of sign-off's slack
+check on the build of 5d8f3fd are in runs/excerpts/l2p-5d8f3fd-worst-paths.txt,
+taken from its reports with
+``awk '/^Startpoint/{s=$2} /^Endpoint/{e=$2} /slack \(/{print $1, s, "->", e}' MODE/CORNER/CHECK.rpt | sort -g | head -5``.
