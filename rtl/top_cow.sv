@@ -285,21 +285,19 @@ module top_cow
 
   // completions from the egress
   // The completion crosses the die from the east column, so it is registered here. A decrement one
-  // cycle late only holds a namespace busy for one more cycle. The accept pulse is not registered,
-  // because the ingress reads busy in the cycle after it.
-  logic late_done_valid;
-  logic [NS_W-1:0] late_done_ns;
+  // cycle late only holds a namespace busy for one more cycle. The completion is decoded to its
+  // namespace ahead of the register, so that each counter reads its own flop. The accept pulse is
+  // not registered, because the ingress reads busy in the cycle after it.
+  logic [15:0] late_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      late_done_valid <= 1'b0;
+      late_done <= '0;
     end else begin
-      late_done_valid <= done_valid;
+      for (int n = 0; n < 16; n++) begin
+        late_done[n] <= done_valid && done_ns == NS_W'(n);
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    late_done_ns <= done_ns;
   end
 
   // copy-on-write writes in flight, per namespace
@@ -309,7 +307,7 @@ module top_cow
     logic down;
 
     assign up = accept_valid && accept_ns == NS_W'(n);
-    assign down = late_done_valid && late_done_ns == NS_W'(n);
+    assign down = late_done[n];
 
     // both arms are ready before the late accept pulse selects one
     always_ff @(posedge clk) begin
