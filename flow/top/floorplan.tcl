@@ -133,6 +133,21 @@ tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
+# repeater rows in the channels
+# Wires that cross the bank column run some 240 um through the channels between banks.
+# The channels keep their rows, so that the repair can put repeaters half way along; a
+# soft blockage over each keeps the placer's logic out, while the legalizer still places
+# the repair's buffers there.
+set channel_blockages 0
+foreach lower [lrange $banks 0 end-1] upper [lrange $banks 1 end] {
+    set low [$lower getBBox]
+    set high [$upper getBBox]
+    set blockage [odb::dbBlockage_create $block [$low xMin] [$low yMax] [$low xMax] [$high yMin]]
+    $blockage setSoft
+    incr channel_blockages
+}
+puts "floorplan: $channel_blockages channels between banks with rows under a soft blockage"
+
 # pins
 # Requests and results sit at mid-height, across from the version tables and the egress,
 # and the core clock over the middle of the bank column.

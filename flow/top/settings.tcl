@@ -51,9 +51,10 @@ set macro_row {
 set pin_channel 5.4
 set back_gap 1.08
 
-# The halo takes the rows out of the channels between banks, which are too short for taps.
+# The halo keeps rows 1.08 um (four rows) off each macro's north and south edges, so that the
+# channels between banks keep rows for repeaters (see floorplan.tcl).
 set macro_halo_x [expr {$pin_channel / 2}]
-set macro_halo_y [expr {$bank_channel / 2}]
+set macro_halo_y 1.08
 set tap_distance 25
 
 # pins
@@ -98,7 +99,7 @@ set m9_strap {1.9 18.1}
 set m9_second_offset 10.0
 set bump_pitch 40.0
 set bump_offset 20.0
-set sram_grid_halo [list 2.0 1.08 2.0 2.0]
+set sram_grid_halo [list 2.0 1.08 2.0 1.08]
 
 # The platform gives M8 and M9 no resistance, which stops the power analysis. These are
 # the extraction rules' values, in ohm per square.
