@@ -336,11 +336,12 @@ its supply on M7, M8 and M9 and is fed from bump sites on M9.
    * - Layer
      - Straps at the top
    * - M9
-     - 1.9 um, two of each rail in every 40 um, 10 um apart
+     - 1.9 um, VDD and VSS alternating every 4 um, through the bump columns
    * - M8
-     - 1.9 um, every 10 um
+     - 1.9 um, VDD and VSS alternating every 2.9 um
    * - M7
-     - 0.544 um, pitch 10.8 um
+     - 0.544 um, a VDD and VSS pair every 5.4 um, one pair centred on the
+       bank column's centre line (x = 192.024 um)
    * - M6
      - 0.288 um, pitch 5.4 um, outside the banks
    * - M5
@@ -348,11 +349,13 @@ its supply on M7, M8 and M9 and is fed from bump sites on M9.
    * - M1, M2
      - rails, 0.018 um
 
-The bump sites stand on a 40 um grid for each rail: VDD at (20 + 40 i,
-20 + 40 j) um and VSS 20 um east of each VDD site, with i from 0 to 8 and j
-from 0 to 16, so 153 sites for each rail. Each VDD M9 strap runs through a
-column of VDD sites. The LEF abstract gives the whole grid as supply pin
-shapes, but the block is meant to be fed at the bump sites only.
+The bump sites stand on a 40 um grid for each rail: VDD at (30.024 + 40 i,
+10 + 40 j) um and VSS at (34.024 + 40 i, 30 + 40 j) um, with i from 0 to 8
+and j from 0 to 16, so 153 sites for each rail. A VDD column and a VSS
+column stand 2 um either side of the bank column's centre line, and each
+site lies on an M9 strap of its rail. The LEF abstract gives the whole grid
+as supply pin shapes, but the block is meant to be fed at the bump sites
+only.
 
 The specification's 3% static drop on each rail is shared as 2.5% for the
 top, from the bumps to the bank pins, and 0.5% inside a bank. The analysis

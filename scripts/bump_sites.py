@@ -1,19 +1,40 @@
 #!/usr/bin/env python3
-"""Rewrite the power sources of signoff/l2p.toml from the top's die and bump grid."""
+"""Rewrite the power sources of signoff/l2p.toml from the top's die and bump grid.
+
+The bump grid is read from the bump lines of flow/top/settings.tcl (bump_pitch,
+vdd_bump_x, vdd_bump_y, vss_bump_x, vss_bump_y); the die size is the top's outline.
+Each site becomes one source point on M9. The script fails when a setting is missing
+or a site falls outside the die.
+"""
 import re
 import sys
 
-die_width, die_height = 371.52, 680.4
-pitch, offset, rail_step = 40.0, 20.0, 20.0
+DIE_WIDTH, DIE_HEIGHT = 371.52, 680.4
+SETTINGS = "flow/top/settings.tcl"
+NAMES = ("bump_pitch", "vdd_bump_x", "vdd_bump_y", "vss_bump_x", "vss_bump_y")
 
 
-def sites(first_x):
+def settings(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+([-0-9.]+)\s*$", line)
+        if match and match.group(1) in NAMES:
+            values[match.group(1)] = float(match.group(2))
+    missing = [name for name in NAMES if name not in values]
+    if missing:
+        sys.exit("bump_sites: %s sets no %s" % (path, ", ".join(missing)))
+    return values
+
+
+def sites(first_x, first_y, pitch):
+    if not (0 < first_x < pitch and 0 < first_y < pitch):
+        sys.exit("bump_sites: the first site (%.3f, %.3f) is not within one pitch of the die's corner" % (first_x, first_y))
     points = []
-    y = offset
-    while y < die_height:
+    y = first_y
+    while y < DIE_HEIGHT:
         x = first_x
-        while x < die_width:
-            points.append('["M9", %.1f, %.1f]' % (x, y))
+        while x < DIE_WIDTH:
+            points.append('["M9", %.3f, %.1f]' % (x, y))
             x += pitch
         y += pitch
     return points
@@ -25,8 +46,14 @@ def block(net, points):
 
 
 path = sys.argv[1] if len(sys.argv) > 1 else "signoff/l2p.toml"
+grid = settings(sys.argv[2] if len(sys.argv) > 2 else SETTINGS)
 text = open(path).read()
 head, power = text.split("[power]\n", 1)
-power = re.sub(r"sources\.VDD = \[.*?\n\]\n", lambda m: block("VDD", sites(offset)), power, flags=re.S)
-power = re.sub(r"sources\.VSS = \[.*?\n\]\n", lambda m: block("VSS", sites(offset + rail_step)), power, flags=re.S)
+vdd = sites(grid["vdd_bump_x"], grid["vdd_bump_y"], grid["bump_pitch"])
+vss = sites(grid["vss_bump_x"], grid["vss_bump_y"], grid["bump_pitch"])
+power, n_vdd = re.subn(r"sources\.VDD = \[.*?\n\]\n", lambda m: block("VDD", vdd), power, flags=re.S)
+power, n_vss = re.subn(r"sources\.VSS = \[.*?\n\]\n", lambda m: block("VSS", vss), power, flags=re.S)
+if n_vdd != 1 or n_vss != 1:
+    sys.exit("bump_sites: %s has no single sources.VDD and sources.VSS list" % path)
 open(path, "w").write(head + "[power]\n" + power)
+print("bump_sites: %d VDD and %d VSS sites written to %s" % (len(vdd), len(vss), path))

@@ -107,74 +107,75 @@ what = "unread_input"
 names = ["req_data[64]", "req_data[65]", "req_data[66]", "req_data[67]", "req_data[68]", "req_data[69]", "req_data[70]", "req_data[71]", "req_data[72]", "req_data[73]", "req_data[74]", "req_data[75]", "req_data[76]", "req_data[77]", "req_data[78]", "req_data[79]", "req_data[80]", "req_data[81]", "req_data[82]", "req_data[83]", "req_data[84]", "req_data[85]", "req_data[86]", "req_data[87]", "req_data[112]", "req_data[113]", "req_data[114]", "req_data[115]"]
 reason = "request bits that no request format uses, written as 0 and ignored by the interface specification"
 
-# Bumps on M9 at a 40 um pitch for each rail, with the two rails 20 um apart, over the
-# whole die and so over the bank column. The sources are written by scripts/bump_sites.py
+# Bumps on M9 at a 40 um pitch for each rail over the whole die and so over the bank
+# column: VDD columns 2 um west and VSS columns 2 um east of the bank column's centre line,
+# and the two rails' rows 20 um apart. The sources are written by scripts/bump_sites.py
 # from the die size and the bump grid of flow/top/settings.tcl.
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 20.0, 20.0], ["M9", 60.0, 20.0], ["M9", 100.0, 20.0], ["M9", 140.0, 20.0], ["M9", 180.0, 20.0],
-    ["M9", 220.0, 20.0], ["M9", 260.0, 20.0], ["M9", 300.0, 20.0], ["M9", 340.0, 20.0], ["M9", 20.0, 60.0],
-    ["M9", 60.0, 60.0], ["M9", 100.0, 60.0], ["M9", 140.0, 60.0], ["M9", 180.0, 60.0], ["M9", 220.0, 60.0],
-    ["M9", 260.0, 60.0], ["M9", 300.0, 60.0], ["M9", 340.0, 60.0], ["M9", 20.0, 100.0], ["M9", 60.0, 100.0],
-    ["M9", 100.0, 100.0], ["M9", 140.0, 100.0], ["M9", 180.0, 100.0], ["M9", 220.0, 100.0], ["M9", 260.0, 100.0],
-    ["M9", 300.0, 100.0], ["M9", 340.0, 100.0], ["M9", 20.0, 140.0], ["M9", 60.0, 140.0], ["M9", 100.0, 140.0],
-    ["M9", 140.0, 140.0], ["M9", 180.0, 140.0], ["M9", 220.0, 140.0], ["M9", 260.0, 140.0], ["M9", 300.0, 140.0],
-    ["M9", 340.0, 140.0], ["M9", 20.0, 180.0], ["M9", 60.0, 180.0], ["M9", 100.0, 180.0], ["M9", 140.0, 180.0],
-    ["M9", 180.0, 180.0], ["M9", 220.0, 180.0], ["M9", 260.0, 180.0], ["M9", 300.0, 180.0], ["M9", 340.0, 180.0],
-    ["M9", 20.0, 220.0], ["M9", 60.0, 220.0], ["M9", 100.0, 220.0], ["M9", 140.0, 220.0], ["M9", 180.0, 220.0],
-    ["M9", 220.0, 220.0], ["M9", 260.0, 220.0], ["M9", 300.0, 220.0], ["M9", 340.0, 220.0], ["M9", 20.0, 260.0],
-    ["M9", 60.0, 260.0], ["M9", 100.0, 260.0], ["M9", 140.0, 260.0], ["M9", 180.0, 260.0], ["M9", 220.0, 260.0],
-    ["M9", 260.0, 260.0], ["M9", 300.0, 260.0], ["M9", 340.0, 260.0], ["M9", 20.0, 300.0], ["M9", 60.0, 300.0],
-    ["M9", 100.0, 300.0], ["M9", 140.0, 300.0], ["M9", 180.0, 300.0], ["M9", 220.0, 300.0], ["M9", 260.0, 300.0],
-    ["M9", 300.0, 300.0], ["M9", 340.0, 300.0], ["M9", 20.0, 340.0], ["M9", 60.0, 340.0], ["M9", 100.0, 340.0],
-    ["M9", 140.0, 340.0], ["M9", 180.0, 340.0], ["M9", 220.0, 340.0], ["M9", 260.0, 340.0], ["M9", 300.0, 340.0],
-    ["M9", 340.0, 340.0], ["M9", 20.0, 380.0], ["M9", 60.0, 380.0], ["M9", 100.0, 380.0], ["M9", 140.0, 380.0],
-    ["M9", 180.0, 380.0], ["M9", 220.0, 380.0], ["M9", 260.0, 380.0], ["M9", 300.0, 380.0], ["M9", 340.0, 380.0],
-    ["M9", 20.0, 420.0], ["M9", 60.0, 420.0], ["M9", 100.0, 420.0], ["M9", 140.0, 420.0], ["M9", 180.0, 420.0],
-    ["M9", 220.0, 420.0], ["M9", 260.0, 420.0], ["M9", 300.0, 420.0], ["M9", 340.0, 420.0], ["M9", 20.0, 460.0],
-    ["M9", 60.0, 460.0], ["M9", 100.0, 460.0], ["M9", 140.0, 460.0], ["M9", 180.0, 460.0], ["M9", 220.0, 460.0],
-    ["M9", 260.0, 460.0], ["M9", 300.0, 460.0], ["M9", 340.0, 460.0], ["M9", 20.0, 500.0], ["M9", 60.0, 500.0],
-    ["M9", 100.0, 500.0], ["M9", 140.0, 500.0], ["M9", 180.0, 500.0], ["M9", 220.0, 500.0], ["M9", 260.0, 500.0],
-    ["M9", 300.0, 500.0], ["M9", 340.0, 500.0], ["M9", 20.0, 540.0], ["M9", 60.0, 540.0], ["M9", 100.0, 540.0],
-    ["M9", 140.0, 540.0], ["M9", 180.0, 540.0], ["M9", 220.0, 540.0], ["M9", 260.0, 540.0], ["M9", 300.0, 540.0],
-    ["M9", 340.0, 540.0], ["M9", 20.0, 580.0], ["M9", 60.0, 580.0], ["M9", 100.0, 580.0], ["M9", 140.0, 580.0],
-    ["M9", 180.0, 580.0], ["M9", 220.0, 580.0], ["M9", 260.0, 580.0], ["M9", 300.0, 580.0], ["M9", 340.0, 580.0],
-    ["M9", 20.0, 620.0], ["M9", 60.0, 620.0], ["M9", 100.0, 620.0], ["M9", 140.0, 620.0], ["M9", 180.0, 620.0],
-    ["M9", 220.0, 620.0], ["M9", 260.0, 620.0], ["M9", 300.0, 620.0], ["M9", 340.0, 620.0], ["M9", 20.0, 660.0],
-    ["M9", 60.0, 660.0], ["M9", 100.0, 660.0], ["M9", 140.0, 660.0], ["M9", 180.0, 660.0], ["M9", 220.0, 660.0],
-    ["M9", 260.0, 660.0], ["M9", 300.0, 660.0], ["M9", 340.0, 660.0],
+    ["M9", 30.024, 10.0], ["M9", 70.024, 10.0], ["M9", 110.024, 10.0], ["M9", 150.024, 10.0], ["M9", 190.024, 10.0],
+    ["M9", 230.024, 10.0], ["M9", 270.024, 10.0], ["M9", 310.024, 10.0], ["M9", 350.024, 10.0], ["M9", 30.024, 50.0],
+    ["M9", 70.024, 50.0], ["M9", 110.024, 50.0], ["M9", 150.024, 50.0], ["M9", 190.024, 50.0], ["M9", 230.024, 50.0],
+    ["M9", 270.024, 50.0], ["M9", 310.024, 50.0], ["M9", 350.024, 50.0], ["M9", 30.024, 90.0], ["M9", 70.024, 90.0],
+    ["M9", 110.024, 90.0], ["M9", 150.024, 90.0], ["M9", 190.024, 90.0], ["M9", 230.024, 90.0], ["M9", 270.024, 90.0],
+    ["M9", 310.024, 90.0], ["M9", 350.024, 90.0], ["M9", 30.024, 130.0], ["M9", 70.024, 130.0], ["M9", 110.024, 130.0],
+    ["M9", 150.024, 130.0], ["M9", 190.024, 130.0], ["M9", 230.024, 130.0], ["M9", 270.024, 130.0], ["M9", 310.024, 130.0],
+    ["M9", 350.024, 130.0], ["M9", 30.024, 170.0], ["M9", 70.024, 170.0], ["M9", 110.024, 170.0], ["M9", 150.024, 170.0],
+    ["M9", 190.024, 170.0], ["M9", 230.024, 170.0], ["M9", 270.024, 170.0], ["M9", 310.024, 170.0], ["M9", 350.024, 170.0],
+    ["M9", 30.024, 210.0], ["M9", 70.024, 210.0], ["M9", 110.024, 210.0], ["M9", 150.024, 210.0], ["M9", 190.024, 210.0],
+    ["M9", 230.024, 210.0], ["M9", 270.024, 210.0], ["M9", 310.024, 210.0], ["M9", 350.024, 210.0], ["M9", 30.024, 250.0],
+    ["M9", 70.024, 250.0], ["M9", 110.024, 250.0], ["M9", 150.024, 250.0], ["M9", 190.024, 250.0], ["M9", 230.024, 250.0],
+    ["M9", 270.024, 250.0], ["M9", 310.024, 250.0], ["M9", 350.024, 250.0], ["M9", 30.024, 290.0], ["M9", 70.024, 290.0],
+    ["M9", 110.024, 290.0], ["M9", 150.024, 290.0], ["M9", 190.024, 290.0], ["M9", 230.024, 290.0], ["M9", 270.024, 290.0],
+    ["M9", 310.024, 290.0], ["M9", 350.024, 290.0], ["M9", 30.024, 330.0], ["M9", 70.024, 330.0], ["M9", 110.024, 330.0],
+    ["M9", 150.024, 330.0], ["M9", 190.024, 330.0], ["M9", 230.024, 330.0], ["M9", 270.024, 330.0], ["M9", 310.024, 330.0],
+    ["M9", 350.024, 330.0], ["M9", 30.024, 370.0], ["M9", 70.024, 370.0], ["M9", 110.024, 370.0], ["M9", 150.024, 370.0],
+    ["M9", 190.024, 370.0], ["M9", 230.024, 370.0], ["M9", 270.024, 370.0], ["M9", 310.024, 370.0], ["M9", 350.024, 370.0],
+    ["M9", 30.024, 410.0], ["M9", 70.024, 410.0], ["M9", 110.024, 410.0], ["M9", 150.024, 410.0], ["M9", 190.024, 410.0],
+    ["M9", 230.024, 410.0], ["M9", 270.024, 410.0], ["M9", 310.024, 410.0], ["M9", 350.024, 410.0], ["M9", 30.024, 450.0],
+    ["M9", 70.024, 450.0], ["M9", 110.024, 450.0], ["M9", 150.024, 450.0], ["M9", 190.024, 450.0], ["M9", 230.024, 450.0],
+    ["M9", 270.024, 450.0], ["M9", 310.024, 450.0], ["M9", 350.024, 450.0], ["M9", 30.024, 490.0], ["M9", 70.024, 490.0],
+    ["M9", 110.024, 490.0], ["M9", 150.024, 490.0], ["M9", 190.024, 490.0], ["M9", 230.024, 490.0], ["M9", 270.024, 490.0],
+    ["M9", 310.024, 490.0], ["M9", 350.024, 490.0], ["M9", 30.024, 530.0], ["M9", 70.024, 530.0], ["M9", 110.024, 530.0],
+    ["M9", 150.024, 530.0], ["M9", 190.024, 530.0], ["M9", 230.024, 530.0], ["M9", 270.024, 530.0], ["M9", 310.024, 530.0],
+    ["M9", 350.024, 530.0], ["M9", 30.024, 570.0], ["M9", 70.024, 570.0], ["M9", 110.024, 570.0], ["M9", 150.024, 570.0],
+    ["M9", 190.024, 570.0], ["M9", 230.024, 570.0], ["M9", 270.024, 570.0], ["M9", 310.024, 570.0], ["M9", 350.024, 570.0],
+    ["M9", 30.024, 610.0], ["M9", 70.024, 610.0], ["M9", 110.024, 610.0], ["M9", 150.024, 610.0], ["M9", 190.024, 610.0],
+    ["M9", 230.024, 610.0], ["M9", 270.024, 610.0], ["M9", 310.024, 610.0], ["M9", 350.024, 610.0], ["M9", 30.024, 650.0],
+    ["M9", 70.024, 650.0], ["M9", 110.024, 650.0], ["M9", 150.024, 650.0], ["M9", 190.024, 650.0], ["M9", 230.024, 650.0],
+    ["M9", 270.024, 650.0], ["M9", 310.024, 650.0], ["M9", 350.024, 650.0],
 ]
 sources.VSS = [
-    ["M9", 40.0, 20.0], ["M9", 80.0, 20.0], ["M9", 120.0, 20.0], ["M9", 160.0, 20.0], ["M9", 200.0, 20.0],
-    ["M9", 240.0, 20.0], ["M9", 280.0, 20.0], ["M9", 320.0, 20.0], ["M9", 360.0, 20.0], ["M9", 40.0, 60.0],
-    ["M9", 80.0, 60.0], ["M9", 120.0, 60.0], ["M9", 160.0, 60.0], ["M9", 200.0, 60.0], ["M9", 240.0, 60.0],
-    ["M9", 280.0, 60.0], ["M9", 320.0, 60.0], ["M9", 360.0, 60.0], ["M9", 40.0, 100.0], ["M9", 80.0, 100.0],
-    ["M9", 120.0, 100.0], ["M9", 160.0, 100.0], ["M9", 200.0, 100.0], ["M9", 240.0, 100.0], ["M9", 280.0, 100.0],
-    ["M9", 320.0, 100.0], ["M9", 360.0, 100.0], ["M9", 40.0, 140.0], ["M9", 80.0, 140.0], ["M9", 120.0, 140.0],
-    ["M9", 160.0, 140.0], ["M9", 200.0, 140.0], ["M9", 240.0, 140.0], ["M9", 280.0, 140.0], ["M9", 320.0, 140.0],
-    ["M9", 360.0, 140.0], ["M9", 40.0, 180.0], ["M9", 80.0, 180.0], ["M9", 120.0, 180.0], ["M9", 160.0, 180.0],
-    ["M9", 200.0, 180.0], ["M9", 240.0, 180.0], ["M9", 280.0, 180.0], ["M9", 320.0, 180.0], ["M9", 360.0, 180.0],
-    ["M9", 40.0, 220.0], ["M9", 80.0, 220.0], ["M9", 120.0, 220.0], ["M9", 160.0, 220.0], ["M9", 200.0, 220.0],
-    ["M9", 240.0, 220.0], ["M9", 280.0, 220.0], ["M9", 320.0, 220.0], ["M9", 360.0, 220.0], ["M9", 40.0, 260.0],
-    ["M9", 80.0, 260.0], ["M9", 120.0, 260.0], ["M9", 160.0, 260.0], ["M9", 200.0, 260.0], ["M9", 240.0, 260.0],
-    ["M9", 280.0, 260.0], ["M9", 320.0, 260.0], ["M9", 360.0, 260.0], ["M9", 40.0, 300.0], ["M9", 80.0, 300.0],
-    ["M9", 120.0, 300.0], ["M9", 160.0, 300.0], ["M9", 200.0, 300.0], ["M9", 240.0, 300.0], ["M9", 280.0, 300.0],
-    ["M9", 320.0, 300.0], ["M9", 360.0, 300.0], ["M9", 40.0, 340.0], ["M9", 80.0, 340.0], ["M9", 120.0, 340.0],
-    ["M9", 160.0, 340.0], ["M9", 200.0, 340.0], ["M9", 240.0, 340.0], ["M9", 280.0, 340.0], ["M9", 320.0, 340.0],
-    ["M9", 360.0, 340.0], ["M9", 40.0, 380.0], ["M9", 80.0, 380.0], ["M9", 120.0, 380.0], ["M9", 160.0, 380.0],
-    ["M9", 200.0, 380.0], ["M9", 240.0, 380.0], ["M9", 280.0, 380.0], ["M9", 320.0, 380.0], ["M9", 360.0, 380.0],
-    ["M9", 40.0, 420.0], ["M9", 80.0, 420.0], ["M9", 120.0, 420.0], ["M9", 160.0, 420.0], ["M9", 200.0, 420.0],
-    ["M9", 240.0, 420.0], ["M9", 280.0, 420.0], ["M9", 320.0, 420.0], ["M9", 360.0, 420.0], ["M9", 40.0, 460.0],
-    ["M9", 80.0, 460.0], ["M9", 120.0, 460.0], ["M9", 160.0, 460.0], ["M9", 200.0, 460.0], ["M9", 240.0, 460.0],
-    ["M9", 280.0, 460.0], ["M9", 320.0, 460.0], ["M9", 360.0, 460.0], ["M9", 40.0, 500.0], ["M9", 80.0, 500.0],
-    ["M9", 120.0, 500.0], ["M9", 160.0, 500.0], ["M9", 200.0, 500.0], ["M9", 240.0, 500.0], ["M9", 280.0, 500.0],
-    ["M9", 320.0, 500.0], ["M9", 360.0, 500.0], ["M9", 40.0, 540.0], ["M9", 80.0, 540.0], ["M9", 120.0, 540.0],
-    ["M9", 160.0, 540.0], ["M9", 200.0, 540.0], ["M9", 240.0, 540.0], ["M9", 280.0, 540.0], ["M9", 320.0, 540.0],
-    ["M9", 360.0, 540.0], ["M9", 40.0, 580.0], ["M9", 80.0, 580.0], ["M9", 120.0, 580.0], ["M9", 160.0, 580.0],
-    ["M9", 200.0, 580.0], ["M9", 240.0, 580.0], ["M9", 280.0, 580.0], ["M9", 320.0, 580.0], ["M9", 360.0, 580.0],
-    ["M9", 40.0, 620.0], ["M9", 80.0, 620.0], ["M9", 120.0, 620.0], ["M9", 160.0, 620.0], ["M9", 200.0, 620.0],
-    ["M9", 240.0, 620.0], ["M9", 280.0, 620.0], ["M9", 320.0, 620.0], ["M9", 360.0, 620.0], ["M9", 40.0, 660.0],
-    ["M9", 80.0, 660.0], ["M9", 120.0, 660.0], ["M9", 160.0, 660.0], ["M9", 200.0, 660.0], ["M9", 240.0, 660.0],
-    ["M9", 280.0, 660.0], ["M9", 320.0, 660.0], ["M9", 360.0, 660.0],
+    ["M9", 34.024, 30.0], ["M9", 74.024, 30.0], ["M9", 114.024, 30.0], ["M9", 154.024, 30.0], ["M9", 194.024, 30.0],
+    ["M9", 234.024, 30.0], ["M9", 274.024, 30.0], ["M9", 314.024, 30.0], ["M9", 354.024, 30.0], ["M9", 34.024, 70.0],
+    ["M9", 74.024, 70.0], ["M9", 114.024, 70.0], ["M9", 154.024, 70.0], ["M9", 194.024, 70.0], ["M9", 234.024, 70.0],
+    ["M9", 274.024, 70.0], ["M9", 314.024, 70.0], ["M9", 354.024, 70.0], ["M9", 34.024, 110.0], ["M9", 74.024, 110.0],
+    ["M9", 114.024, 110.0], ["M9", 154.024, 110.0], ["M9", 194.024, 110.0], ["M9", 234.024, 110.0], ["M9", 274.024, 110.0],
+    ["M9", 314.024, 110.0], ["M9", 354.024, 110.0], ["M9", 34.024, 150.0], ["M9", 74.024, 150.0], ["M9", 114.024, 150.0],
+    ["M9", 154.024, 150.0], ["M9", 194.024, 150.0], ["M9", 234.024, 150.0], ["M9", 274.024, 150.0], ["M9", 314.024, 150.0],
+    ["M9", 354.024, 150.0], ["M9", 34.024, 190.0], ["M9", 74.024, 190.0], ["M9", 114.024, 190.0], ["M9", 154.024, 190.0],
+    ["M9", 194.024, 190.0], ["M9", 234.024, 190.0], ["M9", 274.024, 190.0], ["M9", 314.024, 190.0], ["M9", 354.024, 190.0],
+    ["M9", 34.024, 230.0], ["M9", 74.024, 230.0], ["M9", 114.024, 230.0], ["M9", 154.024, 230.0], ["M9", 194.024, 230.0],
+    ["M9", 234.024, 230.0], ["M9", 274.024, 230.0], ["M9", 314.024, 230.0], ["M9", 354.024, 230.0], ["M9", 34.024, 270.0],
+    ["M9", 74.024, 270.0], ["M9", 114.024, 270.0], ["M9", 154.024, 270.0], ["M9", 194.024, 270.0], ["M9", 234.024, 270.0],
+    ["M9", 274.024, 270.0], ["M9", 314.024, 270.0], ["M9", 354.024, 270.0], ["M9", 34.024, 310.0], ["M9", 74.024, 310.0],
+    ["M9", 114.024, 310.0], ["M9", 154.024, 310.0], ["M9", 194.024, 310.0], ["M9", 234.024, 310.0], ["M9", 274.024, 310.0],
+    ["M9", 314.024, 310.0], ["M9", 354.024, 310.0], ["M9", 34.024, 350.0], ["M9", 74.024, 350.0], ["M9", 114.024, 350.0],
+    ["M9", 154.024, 350.0], ["M9", 194.024, 350.0], ["M9", 234.024, 350.0], ["M9", 274.024, 350.0], ["M9", 314.024, 350.0],
+    ["M9", 354.024, 350.0], ["M9", 34.024, 390.0], ["M9", 74.024, 390.0], ["M9", 114.024, 390.0], ["M9", 154.024, 390.0],
+    ["M9", 194.024, 390.0], ["M9", 234.024, 390.0], ["M9", 274.024, 390.0], ["M9", 314.024, 390.0], ["M9", 354.024, 390.0],
+    ["M9", 34.024, 430.0], ["M9", 74.024, 430.0], ["M9", 114.024, 430.0], ["M9", 154.024, 430.0], ["M9", 194.024, 430.0],
+    ["M9", 234.024, 430.0], ["M9", 274.024, 430.0], ["M9", 314.024, 430.0], ["M9", 354.024, 430.0], ["M9", 34.024, 470.0],
+    ["M9", 74.024, 470.0], ["M9", 114.024, 470.0], ["M9", 154.024, 470.0], ["M9", 194.024, 470.0], ["M9", 234.024, 470.0],
+    ["M9", 274.024, 470.0], ["M9", 314.024, 470.0], ["M9", 354.024, 470.0], ["M9", 34.024, 510.0], ["M9", 74.024, 510.0],
+    ["M9", 114.024, 510.0], ["M9", 154.024, 510.0], ["M9", 194.024, 510.0], ["M9", 234.024, 510.0], ["M9", 274.024, 510.0],
+    ["M9", 314.024, 510.0], ["M9", 354.024, 510.0], ["M9", 34.024, 550.0], ["M9", 74.024, 550.0], ["M9", 114.024, 550.0],
+    ["M9", 154.024, 550.0], ["M9", 194.024, 550.0], ["M9", 234.024, 550.0], ["M9", 274.024, 550.0], ["M9", 314.024, 550.0],
+    ["M9", 354.024, 550.0], ["M9", 34.024, 590.0], ["M9", 74.024, 590.0], ["M9", 114.024, 590.0], ["M9", 154.024, 590.0],
+    ["M9", 194.024, 590.0], ["M9", 234.024, 590.0], ["M9", 274.024, 590.0], ["M9", 314.024, 590.0], ["M9", 354.024, 590.0],
+    ["M9", 34.024, 630.0], ["M9", 74.024, 630.0], ["M9", 114.024, 630.0], ["M9", 154.024, 630.0], ["M9", 194.024, 630.0],
+    ["M9", 234.024, 630.0], ["M9", 274.024, 630.0], ["M9", 314.024, 630.0], ["M9", 354.024, 630.0], ["M9", 34.024, 670.0],
+    ["M9", 74.024, 670.0], ["M9", 114.024, 670.0], ["M9", 154.024, 670.0], ["M9", 194.024, 670.0], ["M9", 234.024, 670.0],
+    ["M9", 274.024, 670.0], ["M9", 314.024, 670.0], ["M9", 354.024, 670.0],
 ]

@@ -48,7 +48,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 # to 20 ps worse than the banks' timing views, so those paths are repaired with more margin.
 set bank_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $block_masters 0]" *] -filter "is_clock"]
 set_clock_uncertainty -hold $eco_bank_hold_uncertainty $bank_clock_pins
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 unset_clock_uncertainty -hold $bank_clock_pins
 
 set locked {}

@@ -16,8 +16,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# VDD leads, so that each M9 VDD strap is centred on a VDD bump and VSS follows 20 um
-# east. The offset counts from the core edge to the centre of the first strap.
+# The M7 pairs are centred on the bank column's centre line, where sign-off's analysis
+# puts each bank's current, and the M9 straps run through the bump columns. Each offset
+# counts from the core edge to the centre of the first VDD strap.
+set bank_centre {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $block_masters} {
+        set box [$inst getBBox]
+        set centre [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        if {$bank_centre ne "" && abs($centre - $bank_centre) > 0.001} {
+            error "pdn: the banks do not stand in one column ([format %.3f $centre] against [format %.3f $bank_centre] um)"
+        }
+        set bank_centre $centre
+    }
+}
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -25,15 +37,21 @@ lassign $m5_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 lassign $m6_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
-lassign $m7_strap width spacing pitch offset
-add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $m7_strap width spacing pitch
+set first [expr {$bank_centre - ($width + $spacing) / 2 - $core_left}]
+set m7_offset [expr {$first - $pitch * floor($first / $pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $m7_offset
 lassign $m8_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
 lassign $m9_strap width spacing
-set offset [expr {$bump_offset - $core_left}]
-add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $bump_pitch -offset $offset
-add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $bump_pitch \
-    -offset [expr {$offset + $m9_second_offset}]
+if {abs(($vss_bump_x - $vdd_bump_x) - ($width + $spacing)) > 0.001 || abs(fmod($bump_pitch, $m9_pitch)) > 0.001} {
+    error "pdn: the M9 straps miss the bump columns"
+}
+set first [expr {$vdd_bump_x - $core_left}]
+set m9_offset [expr {$first - $m9_pitch * floor($first / $m9_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $m9_pitch -offset $m9_offset
+puts [format "pdn: bank column centre %.3f um, first M7 VDD strap at %.3f um, first M9 VDD strap at %.3f um" \
+    $bank_centre [expr {$core_left + $m7_offset}] [expr {$core_left + $m9_offset}]]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

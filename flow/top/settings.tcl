@@ -82,23 +82,36 @@ set pin_layer_vertical M5
 # M1 and M2 rails and M5 straps feed the top's cells. M5 and M7 both run north, so M6
 # straps outside the banks join them; without those, the M5 straps met M7 at one place and
 # the static drop was several volts. M7 straps join the banks' M6 straps, and M8 and M9
-# carry the supply from the bumps. The bumps sit on M9 at a pitch of 40 um
-# for each rail, VDD at x = 20 + 40 k and VSS 20 um east of it, so the M9 straps run
-# through them. A second M9 strap of each rail runs 10 um east of the first, and M8
-# straps stand every 10 um, all at 1.9 um, just under the kit's widest metal of 2 um.
-# With one M9 strap a rail and M8 every 20 um at 1.6 um, sign-off read 62 mV of drop
-# at the north band's register files, most of it along 13 um of M9 and 20 um of M8
-# between a bump and its load, at 0.4 ohm a square.
+# carry the supply from the bumps.
+# Sign-off's drop analysis puts a bank's current on the middle of each of its M6 supply
+# pins, that is on the bank column's centre line. With M7 at 10.8 um, M8 every 10 um and
+# two M9 straps of each rail in 40 um, it read 41.6 mV at bank 0 on VDD (run 022): the
+# current crossed up to 12 um of M8 to the nearest bump column and 5 um of the banks' own
+# M6 pins to the nearest M7 strap. So a VDD and VSS pair of M7 straps stands on that centre
+# line and repeats every 5.4 um, M8 straps of 1.9 um alternate between the rails every
+# 2.9 um, M9 straps of 1.9 um every 4 um, and a bump column of each rail stands 2 um from
+# the centre line.
 set rail_width 0.018
 set m5_strap {0.12 0.072 2.7 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m6_bank_gap 0.2
-set m7_strap {0.544 1.376 10.8 1.0}
-set m8_strap {1.9 3.1 10.0 2.0}
-set m9_strap {1.9 18.1}
-set m9_second_offset 10.0
+# width, spacing and pitch; the VDD strap of a pair is centred 0.33 um west of the bank
+# column's centre line and its VSS strap 0.33 um east
+set m7_strap {0.544 0.116 5.4}
+set m8_strap {1.9 1.0 5.8 2.0}
+# width and spacing; VDD and VSS alternate every 4 um, so that every VDD site lies on a
+# VDD strap and every VSS site on a VSS strap
+set m9_strap {1.9 2.1}
+set m9_pitch 8.0
+# Bump sites, a 40 um grid for each rail: VDD columns 2 um west of the bank column's
+# centre line (192.024 um) and every 40 um from there, VSS columns 2 um east of it, each
+# rail's rows 40 um apart and the two rails' rows 20 um apart. scripts/bump_sites.py
+# writes sign-off's sources from these lines.
 set bump_pitch 40.0
-set bump_offset 20.0
+set vdd_bump_x 30.024
+set vdd_bump_y 10.0
+set vss_bump_x 34.024
+set vss_bump_y 30.0
 set sram_grid_halo [list 2.0 1.08 2.0 1.08]
 
 # The platform gives M8 and M9 no resistance, which stops the power analysis. These are
@@ -185,7 +198,10 @@ set setup_margin 0
 set hold_margin 0
 # Hold at the fast corner in sign-off fell 8 ps short of the flow's, on the scan and fill
 # inputs of the banks, whose clock arrives late inside the bank.
-set eco_setup_margin 0
+# Sign-off read setup 2.8 ps worse than the finish stage's own timing on the same extraction
+# (commit 4908a22: -2.7 against +0.1 ps, on two request inputs behind their hold buffers), so
+# the ECO repairs setup with a margin, and its hold repair keeps that margin.
+set eco_setup_margin 8
 set eco_hold_margin 10
 set eco_bank_hold_uncertainty 35
 
