@@ -347,3 +347,24 @@ $(foreach variant,$(HANDOFF_VARIANTS),$(eval $(call handoff_variant,$(variant)))
 
 handoff: $(HANDOFF_VARIANTS:%=handoff-%)
 .PHONY: handoff $(HANDOFF_VARIANTS:%=handoff-%)
+
+# pictures of the top's last layout and its sign-off drop: placed with its units in colours,
+# and the static drop on each rail from a sign-off run's ir reports (SIGNOFF_IR, default
+# the whole run's). The routed picture (scripts/layout_picture.tcl) needs the router's GUI,
+# whose image writer failed on this machine, so it is not part of this target.
+PICTURE_DIR := $(BUILD_DIR)/l2p/pictures
+SIGNOFF_IR ?= $(BUILD_DIR)/signoff/l2p/ir
+l2p_PICTURE_UNITS := ingress=u_ingress.* egress=u_egress.* cow=u_cow.* free_list=u_free_list.* \
+	mem_core=u_mem_core.* mem_axi=u_mem_axi.*,u_*_fifo.* relays=g_relay*,u_result_relay.* \
+	clock_tree=clkbuf*,clkload*
+
+l2p-pictures:
+	@mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/placement_picture.py --def $(BUILD_DIR)/l2p/l2p.def --platform $(PLATFORM_DIR) \
+		--lef $(BUILD_DIR)/l2p_bank/l2p_bank.lef --units $(l2p_PICTURE_UNITS) --width 480 \
+		--out $(PICTURE_DIR)/l2p_placement.png
+	$(PYTHON) scripts/drop_map.py --csv $(SIGNOFF_IR)/VDD.voltage.csv --supply 0.7 --die 371.52 680.4 \
+		--limit-pct 2.5 --out $(PICTURE_DIR)/l2p_drop_vdd.png
+	$(PYTHON) scripts/drop_map.py --csv $(SIGNOFF_IR)/VSS.voltage.csv --supply 0.7 --ground --die 371.52 680.4 \
+		--limit-pct 2.5 --out $(PICTURE_DIR)/l2p_drop_vss.png
+.PHONY: l2p-pictures

@@ -40,24 +40,31 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set mem [at_mean_arrival clk_mem]
 
+# Each port budget is timed against the register nearest the mean clock arrival. Sign-off
+# finds that register for each corner alone, the layout flow for both corners at once, so
+# the two can take different registers and differ by several picoseconds. The flow sets
+# ::port_margin (ps) to time its maximum budgets that much tighter; sign-off leaves it
+# unset, and the budgets below are the specification's.
+set port_margin [expr {[info exists ::port_margin] ? $::port_margin : 0}]
+
 # request port
-set_input_delay {*}$core -max 390 [get_ports {req_valid req_data*}]
+set_input_delay {*}$core -max [expr {390 + $port_margin}] [get_ports {req_valid req_data*}]
 set_input_delay {*}$core -min 0 [get_ports {req_valid req_data*}]
-set_output_delay {*}$core -max 390 [get_ports req_ready]
+set_output_delay {*}$core -max [expr {390 + $port_margin}] [get_ports req_ready]
 set_output_delay {*}$core -min 0 [get_ports req_ready]
 
 # result port
-set_input_delay {*}$core -max 435 [get_ports rsp_ready]
+set_input_delay {*}$core -max [expr {435 + $port_margin}] [get_ports rsp_ready]
 set_input_delay {*}$core -min 0 [get_ports rsp_ready]
-set_output_delay {*}$core -max 435 [get_ports {rsp_valid rsp_data*}]
+set_output_delay {*}$core -max [expr {435 + $port_margin}] [get_ports {rsp_valid rsp_data*}]
 set_output_delay {*}$core -min 0 [get_ports {rsp_valid rsp_data*}]
 
 # AXI4 master
 set axi_inputs [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bid* m_axi_bresp* m_axi_arready m_axi_rvalid m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_awvalid m_axi_awid* m_axi_awaddr* m_axi_awlen* m_axi_awsize* m_axi_awburst* m_axi_wvalid m_axi_wdata* m_axi_wstrb* m_axi_wlast m_axi_bready m_axi_arvalid m_axi_arid* m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set_input_delay {*}$mem -max 500 $axi_inputs
+set_input_delay {*}$mem -max [expr {500 + $port_margin}] $axi_inputs
 set_input_delay {*}$mem -min 0 $axi_inputs
-set_output_delay {*}$mem -max 500 $axi_outputs
+set_output_delay {*}$mem -max [expr {500 + $port_margin}] $axi_outputs
 set_output_delay {*}$mem -min 0 $axi_outputs
 
 # scan ports

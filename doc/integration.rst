@@ -350,7 +350,7 @@ its supply on M7, M8 and M9 and is fed from bump sites on M9.
      - rails, 0.018 um
 
 The bump sites stand on a 40 um grid for each rail: VDD at (30.024 + 40 i,
-10 + 40 j) um and VSS at (34.024 + 40 i, 30 + 40 j) um, with i from 0 to 8
+14 + 40 j) um and VSS at (34.024 + 40 i, 34 + 40 j) um, with i from 0 to 8
 and j from 0 to 16, so 153 sites for each rail. A VDD column and a VSS
 column stand 2 um either side of the bank column's centre line, and each
 site lies on an M9 strap of its rail. The LEF abstract gives the whole grid

@@ -16,10 +16,10 @@ l2p,setup_slack_ns,-0.099117
 l2p,synth_cells,53079
 l2p,timed_endpoints,94788
 l2p,wire_length_um,1.575e+06
-l2p_bank,bench_cow_writes_per_kcycle,108
 l2p_bank,bench_hit_latency_cycles,12
-l2p_bank,bench_lookups_per_kcycle,564
-l2p_bank,bench_refill_cycles,285
+l2p_bank,bench_stress_cow_writes_per_kcycle,108
+l2p_bank,bench_stress_lookups_per_kcycle,564
+l2p_bank,bench_stress_refill_cycles,285
 l2p_bank,cell_area_um2,15648.2
 l2p_bank,core_area_um2,37270.7
 l2p_bank,die_area_um2,38160.9
@@ -32,3 +32,19 @@ l2p_bank,setup_slack_ns,0.003489
 l2p_bank,synth_cells,70370
 l2p_bank,timed_endpoints,90208
 l2p_bank,wire_length_um,931387
+l2p_bank-eco,bench_hit_latency_cycles,12
+l2p_bank-eco,bench_stress_cow_writes_per_kcycle,108
+l2p_bank-eco,bench_stress_lookups_per_kcycle,564
+l2p_bank-eco,bench_stress_refill_cycles,285
+l2p_bank-eco,cell_area_um2,15772.9
+l2p_bank-eco,core_area_um2,37270.7
+l2p_bank-eco,die_area_um2,38160.9
+l2p_bank-eco,excepted_endpoints,0
+l2p_bank-eco,exceptions,2
+l2p_bank-eco,hold_slack_ns,0.024201
+l2p_bank-eco,period_ns,0.869
+l2p_bank-eco,power_mw,90.7543
+l2p_bank-eco,setup_slack_ns,0.000411
+l2p_bank-eco,synth_cells,70370
+l2p_bank-eco,timed_endpoints,90208
+l2p_bank-eco,wire_length_um,935004

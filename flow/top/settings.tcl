@@ -105,13 +105,17 @@ set m9_strap {1.9 2.1}
 set m9_pitch 8.0
 # Bump sites, a 40 um grid for each rail: VDD columns 2 um west of the bank column's
 # centre line (192.024 um) and every 40 um from there, VSS columns 2 um east of it, each
-# rail's rows 40 um apart and the two rails' rows 20 um apart. scripts/bump_sites.py
-# writes sign-off's sources from these lines.
+# rail's rows 40 um apart and the two rails' rows 20 um apart. The rows put a VDD row
+# 10 um below and a VSS row 10 um above the register files along the north edge (centre
+# 664 um): with VDD rows at 10 + 40 j the files read 23.9 mV on VDD (build of commit
+# ca2e039), and 17.0 mV with the same layout fed from these rows. The top VSS row stays
+# on the VSS M9 straps, which end at 675 um. scripts/bump_sites.py writes sign-off's
+# sources from these lines.
 set bump_pitch 40.0
 set vdd_bump_x 30.024
-set vdd_bump_y 10.0
+set vdd_bump_y 14.0
 set vss_bump_x 34.024
-set vss_bump_y 30.0
+set vss_bump_y 34.0
 set sram_grid_halo [list 2.0 1.08 2.0 1.08]
 
 # The platform gives M8 and M9 no resistance, which stops the power analysis. These are
@@ -202,6 +206,10 @@ set hold_margin 0
 # (commit 4908a22: -2.7 against +0.1 ps, on two request inputs behind their hold buffers), so
 # the ECO repairs setup with a margin, and its hold repair keeps that margin.
 set eco_setup_margin 8
+# Sign-off took another register as the port reference than the flow (build of commit
+# ca2e039) and read the request inputs 8 ps worse; the flow times every port budget 15 ps
+# tighter (see constraints/l2p_func.sdc).
+set ::port_margin 15
 set eco_hold_margin 10
 set eco_bank_hold_uncertainty 35
 
