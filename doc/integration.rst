@@ -361,8 +361,11 @@ The specification's 3% static drop on each rail is shared as 2.5% for the
 top, from the bumps to the bank pins, and 0.5% inside a bank. The analysis
 takes SRAM power as 6 mW per 256x128, 3 mW per other single-port macro and
 2 mW per register file, and the kit's SRAM views are typical only, so these
-drops are estimates. The bank meets its share in sign-off (run 012). The top
-drops 5.94% on VDD and 4.11% on VSS (run 012), at bank 0's feed.
+drops are estimates. The bank drops 0.25% (run 022). The top drops 2.43% on
+VDD, at the register files along the north edge, and 2.35% on VSS, at bank
+0 (run 023). Sign-off's analysis draws each bank's current at the middle of
+its M6 supply pins, on the bank column's centre line, which is where the
+top's M7 pairs and bump columns stand.
 
 Keep-outs
 ---------
@@ -395,16 +398,19 @@ fits the same place in the chip.
    * - l2p_bank
      - 2,522 to 0
      - 5.44%
-     - +7.3 ps in the flow, +0.4 ps in sign-off's slack group
-     - run 013
+     - +0.4 ps in sign-off's whole run (hold +24.2 ps)
+     - runs 013, 022
    * - l2p
-     - 821 to 0
-     - 1.97%
-     - -165.9 ps in the flow (baseline -142.0 ps)
-     - run 014
+     - 683 to 0
+     - 1.43%
+     - +9.3 ps in sign-off's slack group (hold +12.1 ps), on the ECO of the
+       build of commit e06efbc
+     - runs 014, 024
 
-The sign-off command has run on the bank's ECO for its slack, electrical
-and routing groups only, and not yet on the top's ECO.
+The bank's ECO has had a whole sign-off run, which failed on its
+configuration (the baseline's synthesized netlist and a duplicated Liberty
+file); the corrected groups pass (run 022). The top's ECO has had sign-off
+groups only (run 024).
 
 Open items
 ----------
@@ -417,34 +423,23 @@ Each item stands in the project's list of open items with its figure.
    * - Item
      - Figure
      - Effect for integration
-   * - top setup at SS
-     - -70 ps on 26 endpoints (run 012); -165.9 ps in the flow after the
-       ECO (run 014)
-     - The top does not meet 1.15 GHz at SS.
-   * - top scan outputs in shift timing
-     - -99 ps on 17 outputs of banks 0 and 1 (run 012)
-     - The scan_out ports of banks 0 and 1 miss their 174 ps budget.
-   * - top slew
-     - 243 pins over 0.32 ns (run 012)
-     - None at the ports. The pins are the far ends of long nets.
-   * - top static drop
-     - 5.94% on VDD and 4.11% on VSS against 2.5% (run 012)
-     - The grid and the bump sites may still change.
    * - flat timing of the top with the banks
-     - setup -184.0 ps at SS and hold -5.9 ps at FF (build of commit
-       cc2eba7)
-     - A flat analysis of the chip will show these paths.
+     - hold -5.8 ps at SS on one fill path into bank 3, setup met (run
+       023); shift mode and FF not read on the last build
+     - A flat analysis of the chip will show this path.
    * - lookup and CoW rates
-     - 571 and 110 per 1,000 cycles against 980 and 245
+     - 803 and 181 per 1,000 cycles at the specification's operating point
+       against 980 and 245 (run 015)
      - The block does not sustain the specified throughput.
-   * - bank mutant catch
-     - 24 of 30 against 85% (run 012)
-     - None at the ports.
+   * - static drop margin
+     - 2.43% on VDD against the top's 2.5% (run 023)
+     - Bumps must sit on the listed sites; a weaker feed breaks the limit.
    * - planned cell counts
      - locked at twice the specification's estimates
      - None.
    * - ECO sign-off
-     - not run on the top, partial on the bank (runs 013 and 014)
+     - frozen check cannot read the start (tool); no whole run of either
+       ECO on its corrected configuration
      - The ECO views are not signed off.
 
 Not done for integration: test patterns (no ATPG has run on the chains), a

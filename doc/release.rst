@@ -40,3 +40,20 @@ Notes
   variant and runs sign-off and the project's checks, was not run for this
   release. Its parts ran separately on one build machine, as the README's
   table and runs/ record.
+
+After release 1.0
+-----------------
+
+The commits after the tag ``1.0`` change the top's layout and one top RTL
+unit, and are not yet a release:
+
+- the CoW unit decodes its completions ahead of their register (a change
+  after RTL freeze, for the worst path of the top's sign-off report);
+- the channels between banks keep rows for repeaters, and the top's grid,
+  bump sites and port budgets in the flow were redone (run 023);
+- the eco variant's sign-off configuration reads the ECO's netlist and the
+  platform's own Liberty lists (run 022).
+
+On the build of commit e06efbc the top meets setup, hold, slew and its
+share of the static drop in sign-off (run 023); its whole run is run 024.
+The bank's layout and views are those of release 1.0.

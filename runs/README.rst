@@ -284,3 +284,25 @@ one.
      - 0 (router)
      - 
      - 021-eco-signoff-groups.rst
+   * - 022
+     - l2p_bank, baseline and eco
+     - 1a39935
+     - sign-off, whole runs: PASS (baseline), FAIL on configuration (eco)
+     - 0.0035 baseline, 0.0004 eco
+     - 0
+     - 0.025 baseline, 0.024 eco
+     - 
+     - 0
+     - 15,648 baseline, 15,773 eco
+     - 022-bank-whole-runs.rst
+   * - 023
+     - l2p
+     - e06efbc
+     - sign-off groups on three builds: setup, slew, drop; flat func SS
+     - 0.015
+     - 0
+     - 0.012 (FF)
+     - 2 tracks
+     - 
+     - 
+     - 023-top-closure.rst
