@@ -405,12 +405,12 @@ fits the same place in the chip.
      - 1.43%
      - +9.3 ps in sign-off's slack group (hold +12.1 ps), on the ECO of the
        build of commit e06efbc
-     - runs 014, 024
+     - run 014; sign-off groups on the build of e06efbc
 
 The bank's ECO has had a whole sign-off run, which failed on its
 configuration (the baseline's synthesized netlist and a duplicated Liberty
 file); the corrected groups pass (run 022). The top's ECO has had sign-off
-groups only (run 024).
+groups only (slack, electrical, corners, size, equiv, power, ir, routing pass; frozen open as a tool: row).
 
 Open items
 ----------

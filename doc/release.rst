@@ -55,5 +55,5 @@ unit, and are not yet a release:
   platform's own Liberty lists (run 022).
 
 On the build of commit e06efbc the top meets setup, hold, slew and its
-share of the static drop in sign-off (run 023); its whole run is run 024.
+share of the static drop in sign-off (run 023); its whole run had not ended when this was recorded.
 The bank's layout and views are those of release 1.0.
