@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 BUILD_DIR := build
 PYTHON := python3
+# a Python with the klayout module, for the layout pictures
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SHA256 := sha256sum
 
 include tools/tools.mk
@@ -349,9 +351,10 @@ handoff: $(HANDOFF_VARIANTS:%=handoff-%)
 .PHONY: handoff $(HANDOFF_VARIANTS:%=handoff-%)
 
 # pictures of the top's last layout and its sign-off drop: placed with its units in colours,
+# routed (the top's own wires on M2 to M7 from its GDS, each bank and macro as its outline),
 # and the static drop on each rail from a sign-off run's ir reports (SIGNOFF_IR, default
-# the whole run's). The routed picture (scripts/layout_picture.tcl) needs the router's GUI,
-# whose image writer failed on this machine, so it is not part of this target.
+# the whole run's). The routed picture is drawn by KLayout from the GDS, because the
+# router's GUI (scripts/layout_picture.tcl) failed to write the top's image on this machine.
 PICTURE_DIR := $(BUILD_DIR)/l2p/pictures
 SIGNOFF_IR ?= $(BUILD_DIR)/signoff/l2p/ir
 l2p_PICTURE_UNITS := ingress=u_ingress.* egress=u_egress.* cow=u_cow.* free_list=u_free_list.* \
@@ -363,6 +366,9 @@ l2p-pictures:
 	$(PYTHON) scripts/placement_picture.py --def $(BUILD_DIR)/l2p/l2p.def --platform $(PLATFORM_DIR) \
 		--lef $(BUILD_DIR)/l2p_bank/l2p_bank.lef --units $(l2p_PICTURE_UNITS) --width 480 \
 		--out $(PICTURE_DIR)/l2p_placement.png
+	$(KLAYOUT_PYTHON) scripts/routed_picture.py --gds $(BUILD_DIR)/l2p/l2p.gds \
+		--lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --width 600 \
+		--show-layers 20/0,30/0,40/0,50/0,60/0,70/0 --out $(PICTURE_DIR)/l2p.png
 	$(PYTHON) scripts/drop_map.py --csv $(SIGNOFF_IR)/VDD.voltage.csv --supply 0.7 --die 371.52 680.4 \
 		--limit-pct 2.5 --out $(PICTURE_DIR)/l2p_drop_vdd.png
 	$(PYTHON) scripts/drop_map.py --csv $(SIGNOFF_IR)/VSS.voltage.csv --supply 0.7 --ground --die 371.52 680.4 \
