@@ -43,8 +43,10 @@ $$($(1)_ECO)/changes.txt: $$($(1)_ECO)/route.odb scripts/eco_changes.py
 		--limit-pct $$(ECO_CHANGE_LIMIT_PCT) --list $$($(1)_ECO)/changed_instances.txt > $$@.new; \
 		status=$$$$?; cat $$@.new; mv $$@.new $$@; exit $$$$status
 
-# The frozen check's start: the signed-off outline, rows and pins. The updated kit no longer
-# defines the banned cells, so the baseline's own DEF cannot be read with it.
+# The frozen check's start: the signed-off DEF with its outline, rows, pins and every cell
+# that the updated kit still defines, without wiring. The updated kit no longer defines the
+# banned cells, so the baseline's own DEF cannot be read with it, and a start without cells
+# stops the check.
 $$($(1)_ECO)/frozen_start.def: $$(BUILD_DIR)/$(1)/$(1).def scripts/frozen_start.py
 	@mkdir -p $$(@D)
 	$$(PYTHON) scripts/frozen_start.py $$< $$@
