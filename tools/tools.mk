@@ -7,6 +7,10 @@ synthesize = $(SYNTH) tools/synth.tcl top $(1) out $(2) sdc $(3) files $(4) thre
 
 # place and route
 PNR := laypnr -exit -no_splash
+# flat timing of the top with its banks: laypnr's timer joins the two parts of a net that
+# crosses a bank's edge (the top's parasitics and the bank's); sta kept one part
+STA := laypnr
+STA_THREADS ?= 4
 PNR_HOOKS ?= tools/pnr_hooks.tcl
 
 # simulation
