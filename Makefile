@@ -206,8 +206,7 @@ l2p_bank-bench:
 .PHONY: l2p_bank-bench
 
 # flat timing of the top with the four banks, one mode and one corner a session
-STA ?= sta
-STA_THREADS ?= 3
+# $(STA) is the timer named in the tools' make include
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_TARGETS := $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS:%=l2p-flat-$(mode)-%))

@@ -130,8 +130,14 @@ foreach name [split [string trim $pins] \n] {
 puts "$count drivers without parasitics, [llength $unannotated] of them with loads [lrange $unannotated 0 4]"
 puts "$partial drivers with partial parasitics"
 
+# A net that crosses a bank's edge has one part in the top's parasitics and one in the
+# bank's. A reader that keeps only one part times the driver without the other part's
+# wire: on the build of commit e06efbc one such reader saw 4,312 partial drivers and read
+# a fill input of bank 3 with 1.1 of its 24.9 fF, 54 ps of hold short of the full net.
+# Every part must be read.
+set failed [expr {[llength $unannotated] > 0 || $partial > 0}]
+
 # worst paths
-set failed [expr {[llength $unannotated] > 0}]
 set figures {}
 foreach {check path_type} {setup max hold min} {
     report_checks -path_delay $path_type -group_path_count 5 -sort_by_slack -fields {slew cap fanout} \
@@ -152,6 +158,6 @@ foreach {check path_type} {setup max hold min} {
     }
 }
 
-puts [format "%s flat timing %s %s: %s, %d loaded drivers without parasitics" \
-    [expr {$failed ? "FAIL" : "pass"}] $mode $corner [join $figures ", "] [llength $unannotated]]
+puts [format "%s flat timing %s %s: %s, %d loaded drivers without parasitics, %d with partial parasitics" \
+    [expr {$failed ? "FAIL" : "pass"}] $mode $corner [join $figures ", "] [llength $unannotated] $partial]
 exit $failed
