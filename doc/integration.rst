@@ -323,6 +323,17 @@ shift simulation measures (``make l2p_bank-scan-shift l2p-scan-shift``) for
 the bank's 16 chains and the top's 80 on the builds of commits c2302d6 and
 5d8f3fd.
 
+Flat timing
+~~~~~~~~~~~
+
+The top read flat, with the four banks' routed netlists and parasitics,
+meets setup and hold in both modes at SS and FF (``make l2p-flat-MODE-CORNER``
+on the build of commit e06efbc's layout, run 024): hold +26.7 ps at SS and
++11.9 ps at FF, setup +17.5 ps in func mode at SS. A net that enters a bank
+has two parts, one in the top's parasitics and one in the bank's; a flat
+analysis must join them. A timer that kept only the top's part read hold at
+bank 3's fill input 52 as -5.8 ps, against +48.4 ps with both parts.
+
 Power
 -----
 
@@ -410,7 +421,8 @@ fits the same place in the chip.
 The bank's ECO has had a whole sign-off run, which failed on its
 configuration (the baseline's synthesized netlist and a duplicated Liberty
 file); the corrected groups pass (run 022). The top's ECO has had sign-off
-groups only (slack, electrical, corners, size, equiv, power, ir, routing pass; frozen open as a tool: row).
+groups only (slack, electrical, corners, size, equiv, power, ir, routing and frozen pass;
+frozen in run 024, on a start that keeps every cell the updated kit defines).
 
 Open items
 ----------
@@ -423,10 +435,6 @@ Each item stands in the project's list of open items with its figure.
    * - Item
      - Figure
      - Effect for integration
-   * - flat timing of the top with the banks
-     - hold -5.8 ps at SS on one fill path into bank 3, setup met (run
-       023); shift mode and FF not read on the last build
-     - A flat analysis of the chip will show this path.
    * - lookup and CoW rates
      - 803 and 181 per 1,000 cycles at the specification's operating point
        against 980 and 245 (run 015)
@@ -438,8 +446,8 @@ Each item stands in the project's list of open items with its figure.
      - locked at twice the specification's estimates
      - None.
    * - ECO sign-off
-     - frozen check cannot read the start (tool); no whole run of either
-       ECO on its corrected configuration
+     - no whole run of either ECO on its corrected configuration; its
+       sign-off groups pass, the frozen check included (runs 022 and 024)
      - The ECO views are not signed off.
 
 Not done for integration: test patterns (no ATPG has run on the chains), a

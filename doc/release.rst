@@ -52,7 +52,12 @@ unit, and are not yet a release:
 - the channels between banks keep rows for repeaters, and the top's grid,
   bump sites and port budgets in the flow were redone (run 023);
 - the eco variant's sign-off configuration reads the ECO's netlist and the
-  platform's own Liberty lists (run 022).
+  platform's own Liberty lists (run 022), and the frozen check's start keeps
+  every cell that the updated kit defines, so that the check can read it
+  (run 024);
+- flat timing of the top with its banks runs in a timer that joins both
+  parts of each net across a bank's edge, and passes in both modes at SS and
+  FF (run 024).
 
 On the build of commit e06efbc the top meets setup, hold, slew and its
 share of the static drop in sign-off (run 023); its whole run had not ended when this was recorded.

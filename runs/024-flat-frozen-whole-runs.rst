@@ -1,0 +1,126 @@
+024: flat timing's reader, the ECO's frozen start, and whole runs on a new machine
+==================================================================================
+
+Every layout of this record was rebuilt on a new machine from commit 1611cfb
+(``make l2p_bank-gds l2p_bank-views``, ``make l2p-gds``, ``make kit
+l2p_bank-eco``, ``make l2p-eco``). Later commits of this record change no
+input of either level's layout. The top's stage table repeats run 023's
+build of e06efbc figure for figure (finish: setup +15.0 ps at SS, hold +26.7 ps
+at SS and +12.1 ps at FF, 420,157 instances), so the layouts rebuild from
+committed files.
+
+Flat timing
+-----------
+
+Run 023 listed one hold miss in the flat timing of the top with its banks:
+-5.8 ps at SS on the fill relay into bank 3's fill register 52. The same
+script in laypnr's timer read +48.4 ps on that path. The two timers agree on
+every cell delay but two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point of the path
+     - sta
+     - laypnr
+   * - ``rebuffer3489/Y`` (top), drives the bank's pin ``fill_data[52]``
+     - 38.7 ps
+     - 60.3 ps, 25.2 fF
+   * - ``u_bank3/rebuffer313/Y`` (inside the bank)
+     - 38.0 ps
+     - 85.9 ps
+   * - capture clock at ``u_bank3/fill_data_q[52]``
+     - 735.5 ps
+     - 751.0 ps
+   * - hold slack
+     - -5.8 ps
+     - +48.4 ps
+
+The net from ``rebuffer3489`` crosses the bank's edge: its top part in the
+top's parasitics holds 1.07 fF, its bank part (bank pin to
+``rebuffer313``) 23.77 fF in the bank's. laypnr loads the driver with both
+(25.2 fF with the pin); sta reported 4,312 drivers with partial parasitics
+and timed this one with the top's part alone, which also sharpened the
+slew into ``rebuffer313``. The same holds for the clock net into each bank.
+The -5.8 ps came from that reader, not from the layout.
+
+``scripts/flat_timing.tcl`` now fails on any driver with partial parasitics,
+and was seen to fail so with sta (``tools/logs/flat/sta-func-SS.log``: "FAIL
+flat timing func SS: ... 4312 with partial parasitics"). The timer is
+laypnr's (tools/README.rst), which takes 20 seconds and 2.5 GB a run against
+sta's 21 minutes and 15 GB. ``make l2p-flat-MODE-CORNER`` on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Partial drivers
+   * - func, SS
+     - +17.5 ps
+     - +26.7 ps
+     - 0
+   * - func, FF
+     - +208.7 ps
+     - +11.9 ps
+     - 0
+   * - shift, SS
+     - +2328.4 ps
+     - +26.7 ps
+     - 0
+   * - shift, FF
+     - +2519.9 ps
+     - +11.9 ps
+     - 0
+
+The worst hold path in each run is the top's own (relay stages), the same
+ends as in sign-off's top-level timing (+26.7 ps at SS, +12.1 ps at FF).
+Both flat rows leave the pending list.
+
+The ECO's frozen check
+----------------------
+
+The frozen check read its start, the signed-off DEF stripped of every cell
+and wire, with the updated kit's LEFs, and stopped: "start.v holds no cell".
+``scripts/frozen_start.py`` now keeps every cell that the updated kit still
+defines and leaves out only the banned cells (which the ECO replaces) and
+the wiring; the items that the check compares (ports, pins, pin order,
+outline) are the signed-off DEF's. The script fails on a DEF without
+COMPONENTS and on one that holds no banned cell.
+
+.. code-block:: text
+
+   frozen_start: build/eco/l2p_bank/frozen_start.def from build/l2p_bank/l2p_bank.def: 210550 of 213072 cells, 2522 banned cells and the NETS and SPECIALNETS left out
+   frozen_start: build/eco/l2p/frozen_start.def from build/l2p/l2p.def: 419474 of 420157 cells, 683 banned cells and the NETS and SPECIALNETS left out
+
+   signoff run signoff/l2p_bank.toml -D variant=eco --only frozen --out build/signoff/eco-bank-frozen
+   PASS  frozen       4 of 4 items passed, 101 s
+   signoff run signoff/l2p.toml -D variant=eco --only frozen --out build/signoff/eco-top-frozen
+   PASS  frozen       4 of 4 items passed, 144 s
+
+The two tool: rows for frozen leave the pending list.
+
+Routed picture of the top
+-------------------------
+
+doc/images/l2p.png is drawn by KLayout from the top's GDS
+(``scripts/routed_picture.py``, part of ``make l2p-pictures``): the top's own
+wires on M2 to M7, each bank and macro as its outline. The router's GUI,
+which drew the older picture, fails to write the top's image here. The
+script fails on a missing file, a layer that the layer table lacks and a
+blank picture (seen once, with the hierarchy depth at 0).
+
+Whole run of the bank
+---------------------
+
+.. code-block:: text
+
+   signoff run signoff/l2p_bank.toml --record -j 8
+   SIGNOFF PASS l2p_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The run took 97 minutes; its last 55 went to the constraint audits of the
+two SS modes alone, after every other group had passed (mutants at 41
+minutes). Its figures equal run 022's
+(setup +3.5 ps, hold +24.6 ps, 90.6 mW, drop 0.25%), so runs/signoff.csv
+is unchanged. The top's levels check reads this run.
