@@ -349,7 +349,8 @@ $(foreach variant,$(HANDOFF_VARIANTS),$(eval $(call handoff_variant,$(variant)))
 handoff: $(HANDOFF_VARIANTS:%=handoff-%)
 .PHONY: handoff $(HANDOFF_VARIANTS:%=handoff-%)
 
-# pictures of the top's last layout and its sign-off drop: placed with its units in colours,
+# pictures of the bank's and the top's last layouts and the top's sign-off drop: placed with
+# the units in colours,
 # routed (the top's own wires on M2 to M7 from its GDS, each bank and macro as its outline),
 # and the static drop on each rail from a sign-off run's ir reports (SIGNOFF_IR, default
 # the whole run's). The routed picture is drawn by KLayout from the GDS, because the
@@ -360,9 +361,18 @@ l2p_PICTURE_UNITS := ingress=u_ingress.* egress=u_egress.* cow=u_cow.* free_list
 	mem_core=u_mem_core.* mem_axi=u_mem_axi.*,u_*_fifo.* relays=g_relay*,u_result_relay.* \
 	clock_tree=clkbuf*,clkload*
 
+# The bank's synthesis keeps unit names on its registers only, so its picture colours each
+# unit's registers and the clock tree, and leaves the rest of the logic grey.
+l2p_bank_PICTURE_UNITS := walk=u_walk.* update=u_update.* writeback=u_writeback.* queue=u_queue.* \
+	flush=u_flush.* port_registers=fill_*_q*,work_*_q*,upd_*_q*,base_*_q*,rep_*_q* \
+	clock_tree=clkbuf*,clkload*
+
 l2p-pictures:
 	@mkdir -p $(PICTURE_DIR)
-	$(PYTHON) scripts/placement_picture.py --def $(BUILD_DIR)/l2p/l2p.def --platform $(PLATFORM_DIR) \
+	$(KLAYOUT_PYTHON) scripts/placement_picture.py --def $(BUILD_DIR)/l2p_bank/l2p_bank.def \
+		--platform $(PLATFORM_DIR) --units $(l2p_bank_PICTURE_UNITS) --width 900 \
+		--out $(PICTURE_DIR)/l2p_bank_placement.png
+	$(KLAYOUT_PYTHON) scripts/placement_picture.py --def $(BUILD_DIR)/l2p/l2p.def --platform $(PLATFORM_DIR) \
 		--lef $(BUILD_DIR)/l2p_bank/l2p_bank.lef --units $(l2p_PICTURE_UNITS) --width 480 \
 		--out $(PICTURE_DIR)/l2p_placement.png
 	$(KLAYOUT_PYTHON) scripts/routed_picture.py --gds $(BUILD_DIR)/l2p/l2p.gds \
