@@ -60,5 +60,7 @@ unit, and are not yet a release:
   FF (run 024).
 
 On the build of commit e06efbc the top meets setup, hold, slew and its
-share of the static drop in sign-off (run 023); its whole run had not ended when this was recorded.
+share of the static drop in sign-off (run 023). Its whole run on a rebuild of
+that layout ends SIGNOFF OPEN, with every check passed but the throughput
+goals (run 024).
 The bank's layout and views are those of release 1.0.

@@ -124,3 +124,49 @@ two SS modes alone, after every other group had passed (mutants at 41
 minutes). Its figures equal run 022's
 (setup +3.5 ps, hold +24.6 ps, 90.6 mW, drop 0.25%), so runs/signoff.csv
 is unchanged. The top's levels check reads this run.
+
+Whole run of the top
+--------------------
+
+Made after the bank's run above, whose PASS the top's levels check reads.
+
+.. code-block:: text
+
+   signoff run signoff/l2p.toml --record -j 8
+   SIGNOFF OPEN l2p (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 77 minutes: the constraint audits ended at 35, routing at 49,
+mutants at 59 and drc, on 525 of the die's 2,622 windows, at 76. Every check
+passed but goals, whose two failing items are the rates on the pending list
+(803 lookups and 181 CoW writes per 1,000 cycles against 980 and 245). The
+figures equal run 023's sign-off groups on the build of e06efbc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This run
+   * - setup at SS, func
+     - +15.0 ps (42 of 42 slack items)
+   * - hold
+     - +12.1 ps (FF)
+   * - static drop, VDD / VSS
+     - 2.43% / 2.35%; with the bank's 0.25% / 0.24%, 2.68% / 2.58%
+       (``make ir-split``)
+   * - power at TT
+     - 475.3 mW, each bank counted with its own run's 90.55 mW
+   * - bench, gate simulation
+     - 16 of 16, 24 of 24
+   * - mutants
+     - pass; survivors 7 (the bridge's early clear acknowledge) and 26
+       (the core reset synchronizer's first stage unreset) with every
+       bench, and 91 (a parked update entry's wait) with the design's bench
+       alone
+   * - placed cells, synthesized cells
+     - 420,157 instances; 54,678 synthesized
+
+The five worst paths of each mode, corner and check are in
+runs/excerpts/l2p-1611cfb-worst-paths.txt, and the bank's in
+runs/excerpts/l2p_bank-1611cfb-worst-paths.txt (``scripts/worst_paths.sh``).
+``make l2p-pictures`` on this build and run redraws every committed picture
+of the top and the bank's placement bit for bit.

@@ -306,3 +306,14 @@ one.
      - 
      - 
      - 023-top-closure.rst
+   * - 024
+     - l2p_bank, l2p
+     - 1611cfb (layouts), 2333b7e
+     - whole runs of both levels (bank PASS); flat timing in both modes at SS and FF; frozen on both ECOs
+     - 0.0035 bank, 0.015 top
+     - 0
+     - 0.025 bank, 0.012 top (FF)
+     - 
+     - 0
+     - 15,648 bank
+     - 024-flat-frozen-whole-runs.rst
