@@ -418,9 +418,9 @@ fits the same place in the chip.
        build of commit e06efbc
      - run 014; sign-off groups on the build of e06efbc
 
-The bank's ECO has had a whole sign-off run, which failed on its
-configuration (the baseline's synthesized netlist and a duplicated Liberty
-file); the corrected groups pass (run 022). The top's ECO has had sign-off
+The bank's ECO ends SIGNOFF PASS in a whole run on the updated kit, 28
+checks (run 024), after an earlier whole run had failed on its
+configuration (run 022). The top's ECO has had sign-off
 groups only (slack, electrical, corners, size, equiv, power, ir, routing and frozen pass;
 frozen in run 024, on a start that keeps every cell the updated kit defines).
 
@@ -445,10 +445,10 @@ Each item stands in the project's list of open items with its figure.
    * - planned cell counts
      - locked at twice the specification's estimates
      - None.
-   * - ECO sign-off
-     - no whole run of either ECO on its corrected configuration; its
-       sign-off groups pass, the frozen check included (runs 022 and 024)
-     - The ECO views are not signed off.
+   * - ECO sign-off, top
+     - the bank's ECO is signed off (run 024); the top's ECO has passing
+       sign-off groups, the frozen check included, and no whole run yet
+     - The top's ECO views are not signed off.
 
 Not done for integration: test patterns (no ATPG has run on the chains), a
 capture-mode simulation, and timing of the ECO variant in sign-off at the

@@ -170,3 +170,49 @@ runs/excerpts/l2p-1611cfb-worst-paths.txt, and the bank's in
 runs/excerpts/l2p_bank-1611cfb-worst-paths.txt (``scripts/worst_paths.sh``).
 ``make l2p-pictures`` on this build and run redraws every committed picture
 of the top and the bank's placement bit for bit.
+
+Whole run of the bank's kit update ECO
+--------------------------------------
+
+On the bank's ECO rebuilt on the same machine (``make kit l2p_bank-eco``), with
+the configuration corrected in commit ede6d1a and the frozen start of this
+record:
+
+.. code-block:: text
+
+   signoff run signoff/l2p_bank.toml -D variant=eco --record -j 8
+   SIGNOFF PASS l2p_bank-eco: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+
+The run took 74 minutes. On the updated kit (no banned cell in its views,
+10% more capacitance on M1 to M7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Baseline, this record
+     - ECO, this run
+   * - setup at SS, func
+     - +3.5 ps
+     - +0.4 ps
+   * - hold
+     - +24.6 ps
+     - +24.2 ps
+   * - static drop, VDD / VSS
+     - 0.25% / 0.24%
+     - 0.25% / 0.24% (1.72 / 1.66 mV)
+   * - power at TT
+     - 90.6 mW
+     - 90.8 mW
+   * - corners
+     - 11 of 11
+     - 17 of 17
+   * - frozen (ports, pins, pin order, outline)
+     - not applicable
+     - 4 of 4
+   * - mutants, design's bench alone
+     - 80%
+     - 80%
+
+Changed instances and banned cells are as in run 022 (2,522 banned cells to
+0, 5.44% of instances changed).

@@ -54,6 +54,6 @@ l2p_bank-eco,hold_slack_ns,0.024201
 l2p_bank-eco,period_ns,0.869
 l2p_bank-eco,power_mw,90.7543
 l2p_bank-eco,setup_slack_ns,0.000411
-l2p_bank-eco,synth_cells,70370
+l2p_bank-eco,synth_cells,100392
 l2p_bank-eco,timed_endpoints,90208
 l2p_bank-eco,wire_length_um,935004
