@@ -410,19 +410,19 @@ fits the same place in the chip.
      - 2,522 to 0
      - 5.44%
      - +0.4 ps in sign-off's whole run (hold +24.2 ps)
-     - runs 013, 022
+     - runs 013, 022, 024
    * - l2p
      - 683 to 0
      - 1.43%
-     - +9.3 ps in sign-off's slack group (hold +12.1 ps), on the ECO of the
-       build of commit e06efbc
-     - run 014; sign-off groups on the build of e06efbc
+     - +9.3 ps in sign-off's whole run (hold +12.1 ps), on the ECO of the
+       layout of commit e06efbc
+     - runs 014, 024
 
 The bank's ECO ends SIGNOFF PASS in a whole run on the updated kit, 28
 checks (run 024), after an earlier whole run had failed on its
-configuration (run 022). The top's ECO has had sign-off
-groups only (slack, electrical, corners, size, equiv, power, ir, routing and frozen pass;
-frozen in run 024, on a start that keeps every cell the updated kit defines).
+configuration (run 022). The top's ECO ends SIGNOFF OPEN in
+its whole run, 29 checks passed and only the throughput goals open (run 024);
+the frozen check reads a start that keeps every cell the updated kit defines.
 
 Open items
 ----------
@@ -446,9 +446,9 @@ Each item stands in the project's list of open items with its figure.
      - locked at twice the specification's estimates
      - None.
    * - ECO sign-off, top
-     - the bank's ECO is signed off (run 024); the top's ECO has passing
-       sign-off groups, the frozen check included, and no whole run yet
-     - The top's ECO views are not signed off.
+     - the bank's ECO is signed off (run 024); the top's ECO whole run ends
+       SIGNOFF OPEN on the rate goals alone, as the baseline's (run 024)
+     - The top's ECO views pass every check but the throughput goals.
 
 Not done for integration: test patterns (no ATPG has run on the chains), a
 capture-mode simulation, and timing of the ECO variant in sign-off at the

@@ -64,4 +64,5 @@ share of the static drop in sign-off (run 023). Its whole run on a rebuild of
 that layout ends SIGNOFF OPEN, with every check passed but the throughput
 goals (run 024).
 The bank's layout and views are those of release 1.0. The bank's kit update
-ECO ends SIGNOFF PASS in a whole run on the updated kit (run 024).
+ECO ends SIGNOFF PASS in a whole run on the updated kit, and the top's ECO
+SIGNOFF OPEN on the throughput goals alone (run 024).

@@ -216,3 +216,44 @@ The run took 74 minutes. On the updated kit (no banned cell in its views,
 
 Changed instances and banned cells are as in run 022 (2,522 banned cells to
 0, 5.44% of instances changed).
+
+Whole run of the top's kit update ECO
+-------------------------------------
+
+Made after the bank's ECO run above, whose PASS the levels check reads, on
+the top's ECO rebuilt around the bank's ECO views (``make l2p-eco``):
+
+.. code-block:: text
+
+   signoff run signoff/l2p.toml -D variant=eco --record -j 8
+   SIGNOFF OPEN l2p-eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+The run took 78 minutes. Every check passed but goals, on the same two rates
+as the baseline's run (the RTL is unchanged by the ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Baseline, this record
+     - ECO, this run
+   * - setup at SS, func
+     - +15.0 ps
+     - +9.3 ps
+   * - hold
+     - +12.1 ps
+     - +12.1 ps
+   * - static drop, VDD / VSS
+     - 2.43% / 2.35%
+     - 2.43% / 2.35% (17.0 / 16.5 mV)
+   * - power at TT
+     - 475.3 mW
+     - 476.4 mW
+   * - frozen (ports, pins, pin order, outline)
+     - not applicable
+     - 4 of 4
+   * - mutants
+     - pass, survivors 7, 26 and 91
+     - pass, the same survivors
+
+Banned cells 683 to 0 and 1.43% of instances changed, as in run 023.

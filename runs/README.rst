@@ -309,7 +309,7 @@ one.
    * - 024
      - l2p_bank, l2p
      - 1611cfb (layouts), 2333b7e
-     - whole runs: bank PASS, top OPEN (goals), bank ECO PASS; flat timing in both modes at SS and FF; frozen on both ECOs
+     - whole runs: bank PASS, top OPEN (goals), bank ECO PASS, top ECO OPEN (goals); flat timing in both modes at SS and FF; frozen on both ECOs
      - 0.0035 bank, 0.015 top
      - 0
      - 0.025 bank, 0.012 top (FF)

@@ -25,6 +25,32 @@ l2p,setup_slack_ns,0.014965
 l2p,synth_cells,54678
 l2p,timed_endpoints,97666
 l2p,wire_length_um,1.49909e+06
+l2p-eco,bench_cow_count_hit_pct,82.5
+l2p-eco,bench_cow_node_hit_pct,89.8
+l2p-eco,bench_cow_probes,2
+l2p-eco,bench_cow_refill_cycles,291
+l2p-eco,bench_cow_writes_per_kcycle,181
+l2p-eco,bench_hit_latency_cycles,12
+l2p-eco,bench_lookup_node_hit_pct,90
+l2p-eco,bench_lookup_probes,2
+l2p-eco,bench_lookup_refill_cycles,291
+l2p-eco,bench_lookups_per_kcycle,803
+l2p-eco,bench_stress_cow_writes_per_kcycle,108
+l2p-eco,bench_stress_lookups_per_kcycle,564
+l2p-eco,bench_stress_refill_cycles,285
+l2p-eco,cell_area_um2,15251.1
+l2p-eco,core_area_um2,249425
+l2p-eco,die_area_um2,253958
+l2p-eco,excepted_endpoints,348
+l2p-eco,exceptions,19
+l2p-eco,hold_slack_ns,0.012082
+l2p-eco,max_delays_ns,7.119
+l2p-eco,period_ns,0.869
+l2p-eco,power_mw,476.404
+l2p-eco,setup_slack_ns,0.009269
+l2p-eco,synth_cells,99172
+l2p-eco,timed_endpoints,97666
+l2p-eco,wire_length_um,1.50059e+06
 l2p_bank,bench_hit_latency_cycles,12
 l2p_bank,bench_stress_cow_writes_per_kcycle,108
 l2p_bank,bench_stress_lookups_per_kcycle,564
