@@ -8,3 +8,12 @@ set ::hook_args(clock_tree_synthesis) [list -max_skew $::cts_max_skew]
 # margin against crosstalk, which no limit asks for: 2,917 buffers at the top that moved
 # its worst hold slack by nothing.
 set ::hook_args(repair_timing) {-skip_cell_moves -hold_missed_only}
+
+# The bank's repair stopped at -35 ps after the tree with room to spare (15,800 um2 free), as
+# its price of area per unit of slack was reached. It may spend up to 20% of area for 1% of
+# the period, and closes every end within reach rather than the worst alone.
+namespace eval hook {
+    proc repair {} {
+        set_opt_config -area_per_period 20 -close_reachable 1
+    }
+}
