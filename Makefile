@@ -167,10 +167,10 @@ macro_models = $(sort $(foreach macro,$(1),models/$(macro).v))
 # scan shift through every chain of a level's netlist, the top's with the banks' inside
 l2p_bank_SCAN_NETLISTS = $(call routed_netlist,l2p_bank)
 l2p_bank_SCAN_MODELS = $(call macro_models,$(l2p_bank_MACROS))
-l2p_bank_SCAN_PARAMETERS := CHAINS=16
+l2p_bank_SCAN_PARAMETERS := CHAINS=20
 l2p_SCAN_NETLISTS = $(call routed_netlist,l2p) $(call routed_netlist,l2p_bank)
 l2p_SCAN_MODELS = $(call macro_models,$(l2p_MACROS) $(l2p_bank_MACROS))
-l2p_SCAN_PARAMETERS := TOP_LEVEL=1 CHAINS=80
+l2p_SCAN_PARAMETERS := TOP_LEVEL=1 CHAINS=96
 
 $(LEVELS:%=%-scan-shift): %-scan-shift:
 	$(PYTHON) scripts/gate_models.py --platform $(PLATFORM_DIR) --out $(BUILD_DIR)/$*/scan \

@@ -68,15 +68,15 @@ set_output_delay {*}$mem -max [expr {500 + $port_margin}] $axi_outputs
 set_output_delay {*}$mem -min 0 $axi_outputs
 
 # scan ports
-# Chains 0 to 78 shift on clk_core (64 through the banks, 15 in the top) and chain 79 on
+# Chains 0 to 94 shift on clk_core (80 through the banks, 15 in the top) and chain 95 on
 # clk_mem. Scan inputs are timed at 20% of the period outside, so that the flow's timing
 # of the open scan enable stays within reach.
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 set mem_scan_in {}
 set mem_scan_out {}
-for {set chain 0} {$chain < 80} {incr chain} {
-    if {$chain < 79} {
+for {set chain 0} {$chain < 96} {incr chain} {
+    if {$chain < 95} {
         lappend core_scan_in [get_ports scan_in\[$chain\]]
         lappend core_scan_out [get_ports scan_out\[$chain\]]
     } else {

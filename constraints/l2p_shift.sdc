@@ -31,14 +31,14 @@ set core [at_mean_arrival clk_core]
 set mem [at_mean_arrival clk_mem]
 
 # scan ports
-# Chains 0 to 78 shift on clk_core and chain 79 on clk_mem, with 20% of the
+# Chains 0 to 94 shift on clk_core and chain 95 on clk_mem, with 20% of the
 # scan period outside.
 set core_scan_in {}
 set core_scan_out {}
 set mem_scan_in {}
 set mem_scan_out {}
-for {set chain 0} {$chain < 80} {incr chain} {
-    if {$chain < 79} {
+for {set chain 0} {$chain < 96} {incr chain} {
+    if {$chain < 95} {
         lappend core_scan_in [get_ports scan_in\[$chain\]]
         lappend core_scan_out [get_ports scan_out\[$chain\]]
     } else {

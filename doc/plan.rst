@@ -131,10 +131,26 @@ table gives them, so a test can place several lines in one set.
 Update entries and lock waits
 -----------------------------
 
-The update unit of a bank works on one operation at a time, in four
-cycles. It takes an installed count line first, then a parked operation that
-is ready again, and only then the head of its update channel, so the
-channel's operations are taken in order. An operation that hits the count
+The update unit of a bank works on one operation at a time: it selects it,
+reads the count cache, latches the read and decides. It takes an installed
+count line first, then a parked operation that is ready again, and only then
+the head of its update channel, so the channel's operations are taken in
+order. The next operation is selected in the decision cycle of the one
+before, so back-to-back operations take three cycles each. That selection
+sees the entries as they were before the decision, leaves out the operation
+being decided, and takes nothing from the channel when the decision wakes
+parked operations (an install, a release, or a lock request that ends
+without the lock). The woken operations then go ahead of later ones from the
+channel, as they would after a select cycle of its own. An operation found
+in the decision cycle otherwise waits for the select cycle. The update
+channel has 8 credits.
+
+Every update operation that a context sends gets a reply. A context whose
+write replaces an entry sends COW_SET_ONE and goes on to wait for earlier
+results of its LBA and to send COW_DEC_RELEASE without waiting for the first
+reply. It ends only when both replies are back, in either order, so every
+update of a write has been applied in its bank when the result leaves. A
+write that adds an entry waits for the reply to its COW_SET_ONE. An operation that hits the count
 cache is answered at once. One that misses parks in one of the 16 update
 entries until its count line is installed, and may take any free entry. A
 lock request (COW_LOCK) on an extent whose lock the bank holds waits for the
@@ -169,15 +185,23 @@ the full rate. A lookup probes twice on average, so with 90% node hits it
 misses at least once with probability 1 - 0.9^2 = 0.19, and each miss costs
 a 290-cycle refill. Its mean lifetime is about 8 + 0.19 x 290 = 63 cycles, or
 about 70 with queueing, and Little's law gives 0.25 x 70 = 18 contexts busy
-on average in each bank. The plan's 24 contexts would cover bursts of
-misses, but the bank came to 86,952 cells at 24 and 69,088 at 16, so
-WALK_CONTEXTS is 16, the value nearest the planned 68,000 cells. At 16 the
-estimate gives 16 / 70 = 0.23 lookups per cycle per bank, just under the 0.25
-of the full rate, and the 16-entry input queue lets the in-order dispatch
-pass a bank that is briefly full. At 8 contexts a bank completes at most 8 / 70 = 0.11 lookups
-per cycle, so four banks give about 0.46 per cycle, which halves the rate. At
-32 the port limits the rate. The measured rate is the lookup rate run's
-figure, not this estimate.
+on average in each bank. Misses arrive in bursts, and the in-order dispatch
+waits for the bank that has the most, so WALK_CONTEXTS is 24 as planned: 22
+contexts miss 980 lookups per 1,000 cycles on two of four seeds, and 24 are
+the fewest tested that reach it on every seed (run 015). At 8 contexts a
+bank completes at most 8 / 70 = 0.11 lookups per cycle, so four banks give
+about 0.46 per cycle, which halves the rate. At 32 the port limits the rate.
+The measured rate is the lookup rate run's figure, not this estimate.
+
+**Bank size.** The requirements estimate 68,000 cells a bank. Synthesis
+gives 87,620 cells and 27,077 registers at 24 contexts (run 025), 29%
+more. A context costs about 630 registers and 1,800 cells, three cells for
+each stored bit with its enable and its share of the read multiplexers, and
+the bank without its contexts about 43,000 cells. The estimate allows
+about 1,000 cells a context. The current node (256 bits) is over a third of
+a context, and the COW state, the result and the lock-wait vector, which
+most requests never use, are another 150 bits (run 015). They stay in the
+context, because sharing them changes what a context holds.
 
 **Update entries.** At one CoW write every four cycles each bank receives
 about 0.19 update operations per cycle. Sixteen entries per bank hold the
@@ -277,29 +301,34 @@ count line, as an earlier write of the same group would. The window writes
 the other three LBAs of the kept groups in random order, and one write in ten
 goes to a group whose root, child node and count line are all missed.
 
-**Rates at 16 contexts.** A walk context stays allocated through every
-refill that its request waits for, so the lookup rate follows from Little's
-law with the refill time. At the operating point a lookup misses 0.2 times
-and holds its context for about 70 cycles, so four banks of 16 contexts
-could complete about 0.9 lookups per cycle. The lookup rate run gives 750 to
-803 per 1,000 cycles over seeds 1 to 4, because misses arrive in bursts and
-the in-order dispatch waits for the bank that has the most. The rate grows
-with the contexts and first reaches 980 on every seed at 24 contexts, at
-86,359 synthesized cells a bank (run 015).
+**Rates.** A walk context stays allocated through every refill that its
+request waits for, so the lookup rate follows from Little's law with the
+refill time. At the operating point a lookup misses 0.2 times and holds its
+context for about 70 cycles, so four banks of 24 contexts could complete
+about 1.4 lookups per cycle, and the request port's one a cycle binds. The
+lookup rate run gives 990 to 1,000 per 1,000 cycles over seeds 1 to 4
+(run 025).
 
-The CoW rate is bounded by the bank's update pipeline instead. It takes four
-cycles for each operation (selection, SRAM read, latch and decision), and a
-write at the operating point costs about 4.4 operations in the banks:
-COW_LOCK, COW_SET_ONE and COW_DEC_RELEASE, a fetch unless the channel was
-busy, an install for each count-line miss and a retry for each operation
-that missed. With the operations spread evenly, four banks serve at most 4 x
-1,000 / (4 x 4.4) = 227 writes per 1,000 cycles. The CoW rate run gives 175
-to 185 at 16 contexts and 169 to 189 from 20 to 32. The specification's 245
-writes need an update pipeline that takes an operation at least every three
-cycles. The update entries are not the limit at this point. A write misses
-0.35 count lines, each miss holds an entry for about 300 cycles, and 245
-writes per 1,000 cycles would keep about 0.245 x 0.35 x 300 = 26 entries
-busy, 6.5 in each bank against 16.
+A CoW write holds its context for its whole sequence. At the operating
+point it costs about 4.6 operations in the update pipelines: COW_LOCK,
+COW_SET_ONE and COW_DEC_RELEASE, a fetch unless the channel was busy, an
+install for each count-line miss and a retry for each operation that
+missed, counted in a prototype (run 025). With back-to-back operations at
+three cycles, four banks serve at most 4 x 1,000 / (3 x 4.6) = 290 writes
+per 1,000 cycles. The CoW rate run
+gives 219 to 221 at 24 contexts with 8 update credits (run 025). In a
+prototype with counters, the update pipelines were busy about 75% of the
+window, their channels full 8% to 19% of it, and the contexts of the most
+loaded bank waited to send to the CoW unit most of the time, so the update
+pipelines and the credit loops in front of them bind together. The
+specification's 245 writes need about 2.6 cycles an operation at the same
+load, which an
+update pipeline that reads the next line while it decides the last one
+would give, with a bypass for two operations on one set. That is not built.
+The update entries are not the limit. A write misses 0.35 count lines,
+each miss holds an entry for about 300 cycles, and 245 writes per 1,000
+cycles would keep about 0.245 x 0.35 x 300 = 26 entries busy, 6.5 in each
+bank against 16.
 
 **Stress runs.** The earlier streams stay in the testbench as stress runs
 (test=workload and test=cow), with their own figures. The workload run sends
@@ -324,12 +353,12 @@ were tried and left out. Four per bank gave 117 writes per 1,000 cycles for
 5,400 more cells, and sixteen gave 132 for 12,600 more cells and 24,153
 flops, more than the bank's scan chains hold.
 
-**Scan chains.** A chain holds at most 1,500 flops. A bank has 16 chains
-(24,000 flops of capacity against 21,856 flops at 16 contexts). The top's own
-logic has about 20,400 flops on clk_core, which take 15 chains, and about
-1,030 on clk_mem, which take one, so the top has 80 scan inputs and outputs:
-0 to 63 through the banks, 64 to 78 on clk_core and 79 on clk_mem. The ports
-of a bank's 16 chains stand beside that bank, the inputs on the west edge and
+**Scan chains.** A chain holds at most 1,500 flops. A bank has 20 chains
+(30,000 flops of capacity against 27,077 registers at 24 contexts). The top's
+own logic has about 20,400 flops on clk_core, which take 15 chains, and about
+1,030 on clk_mem, which take one, so the top has 96 scan inputs and outputs:
+0 to 79 through the banks, 80 to 94 on clk_core and 95 on clk_mem. The ports
+of a bank's 20 chains stand beside that bank, the inputs on the west edge and
 the outputs on the east edge. A bank drives its scan outputs about 850 ps
 after its clock pin at SS, which leaves too little of the period for a wire
 to the south edge. The ports of the top's own chains are on the south edge.

@@ -584,6 +584,52 @@ module bank_update
     end
   end
 
+  // next operation, chosen in the decision cycle
+  // The choice reads the entries as they were before this decision, so it leaves out the current
+  // entry, and it takes no new operation when the decision wakes parked entries, because those
+  // must go ahead of later updates on the same line or extent.
+  logic [ENTRIES-1:0] other_entries;
+  logic next_install_found;
+  logic [EW-1:0] next_install_index;
+  logic next_ready_found;
+  logic [EW-1:0] next_ready_index;
+  logic next_fifo_found;
+  upd_t next_fifo_op;
+  logic wakes;
+  logic issue_next;
+
+  always_comb begin
+    other_entries = '1;
+    if (source != SRC_FIFO) begin
+      other_entries[current_entry] = 1'b0;
+    end
+    next_install_found = 1'b0;
+    next_install_index = '0;
+    next_ready_found = 1'b0;
+    next_ready_index = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (entry_filled[e] && other_entries[e]) begin
+        next_install_found = 1'b1;
+        next_install_index = EW'(e);
+      end
+      if (ready_vector[e] && other_entries[e]) begin
+        next_ready_found = 1'b1;
+        next_ready_index = EW'(e);
+      end
+    end
+    if (source == SRC_FIFO) begin
+      next_fifo_found = (fifo_count > (FW+1)'(1));
+      next_fifo_op = fifo[FW'(fifo_read + 1'b1)];
+    end else begin
+      next_fifo_found = (fifo_count != '0);
+      next_fifo_op = fifo_head;
+    end
+    wakes = (decision == D_INSTALL)
+            || (decision == D_REPLY && (op.kind == UPD_DEC_RELEASE || (op.kind == UPD_LOCK && !take_lock)));
+    issue_next = (decision != D_STALL) && !(decision == D_REPLY && !reply_send)
+                 && (next_install_found || next_ready_found || (next_fifo_found && !wakes));
+  end
+
   // sequencing
   assign park_index = (source == SRC_ENTRY) ? current_entry : free_index;
   assign flush_line_lane = op.pen[3:2];
@@ -654,6 +700,21 @@ module bank_update
 
         U_LOOK: begin
           state <= U_IDLE;
+          if (issue_next) begin
+            state <= U_READ;
+            if (next_install_found) begin
+              source <= SRC_INSTALL;
+              current_entry <= next_install_index;
+              op <= entry_op[next_install_index];
+            end else if (next_ready_found) begin
+              source <= SRC_ENTRY;
+              current_entry <= next_ready_index;
+              op <= entry_op[next_ready_index];
+            end else begin
+              source <= SRC_FIFO;
+              op <= next_fifo_op;
+            end
+          end
           reply_hold.dst_bank <= op.src_bank;
           reply_hold.dst_ctx <= op.src_ctx;
           reply_hold.code <= reply_code;
@@ -675,7 +736,9 @@ module bank_update
               end
             end
             D_REPLY: begin
-              state <= reply_send ? U_IDLE : U_REPLY;
+              if (!reply_send) begin
+                state <= U_REPLY;
+              end
               if (|hit) begin
                 lru[set] <= !hit_way;
               end

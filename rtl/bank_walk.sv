@@ -168,6 +168,7 @@ module bank_walk
   logic [7:0] probe_set [N];
   logic [NODE_W-1:0] cow_node [N];
   logic [N-1:0] cow_own;
+  logic [N-1:0] set_owed;
   logic [1:0] phase [N];
   logic [PEN_W-1:0] found_pen [N];
   logic [3:0] result_status [N];
@@ -1076,6 +1077,7 @@ module bank_walk
         state[i] <= C_FREE;
         owner[i] <= 1'b0;
         refill_request[i] <= 1'b0;
+        set_owed[i] <= 1'b0;
       end
     end else begin
       for (int i = 0; i < N; i++) begin
@@ -1094,6 +1096,7 @@ module bank_walk
           level[i] <= 1'b0;
           write_mode[i] <= 1'b0;
           cow_own[i] <= 1'b0;
+          set_owed[i] <= 1'b0;
           probe_node[i] <= new_root;
           probe_set[i] <= new_set;
           cow_node[i] <= new_root;
@@ -1203,11 +1206,24 @@ module bank_walk
           state[i] <= C_FREE;
         end
 
+        // A replacing write goes on to its decrement without waiting for the reply to COW_SET_ONE, and
+        // ends only when both replies are in, in either order.
         if (cow_send && cow_ctx == id) begin
           state[i] <= (phase[i] == PH_FREE) ? C_RESULT : C_WAIT;
+          if (phase[i] == PH_SET && cow_own[i]) begin
+            state[i] <= C_CHECK;
+            set_owed[i] <= 1'b1;
+            result_status[i] <= ST_MAPPED;
+            result_version[i] <= ctx_req[i].path[0].version;
+            result_in_place[i] <= 1'b0;
+            result_pen[i] <= ctx_req[i].new_pen;
+          end
         end
 
-        if (rep_valid && rep_data.ctx == CTX_W'(id) && state[i] == C_WAIT) begin
+        if (rep_valid && rep_data.ctx == CTX_W'(id) && set_owed[i]
+            && (state[i] != C_WAIT || phase[i] == PH_DEC)) begin
+          set_owed[i] <= 1'b0;
+        end else if (rep_valid && rep_data.ctx == CTX_W'(id) && state[i] == C_WAIT) begin
           case (phase[i])
             PH_LOCK: begin
               if (rep_data.code == REP_IN_PLACE) begin

@@ -1,9 +1,9 @@
-// scan_in[79:64] feed the top's own chains, which are stitched after synthesis
+// scan_in[95:80] feed the top's own chains, which are stitched after synthesis
 /* verilator lint_off UNUSEDSIGNAL */
 module l2p
   import l2p_pkg::*;
 #(
-  parameter int SCAN_CHAINS = 80
+  parameter int SCAN_CHAINS = 96
 ) (
   input  logic clk_core,
   input  logic rst_core_n,
@@ -636,15 +636,15 @@ module l2p
   );
 
   // scan, the top's own chains are stitched after synthesis
-  assign scan_out[SCAN_CHAINS-1:4*16] = '0;
+  assign scan_out[SCAN_CHAINS-1:4*20] = '0;
 
   // map banks, stacked in one column
   l2p_bank u_bank0 (
     .clk_core(clk_core),
     .rst_core_n(bank_rst_n[0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:0]),
-    .scan_out(scan_out[15:0]),
+    .scan_in(scan_in[19:0]),
+    .scan_out(scan_out[19:0]),
     .req_work_valid(work_valid[0]),
     .req_work_data(work_data[0]),
     .req_work_credit(bank_work_credit[0]),
@@ -679,8 +679,8 @@ module l2p
     .clk_core(clk_core),
     .rst_core_n(bank_rst_n[1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[31:16]),
-    .scan_out(scan_out[31:16]),
+    .scan_in(scan_in[39:20]),
+    .scan_out(scan_out[39:20]),
     .req_work_valid(work_valid[1]),
     .req_work_data(work_data[1]),
     .req_work_credit(bank_work_credit[1]),
@@ -715,8 +715,8 @@ module l2p
     .clk_core(clk_core),
     .rst_core_n(bank_rst_n[2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[47:32]),
-    .scan_out(scan_out[47:32]),
+    .scan_in(scan_in[59:40]),
+    .scan_out(scan_out[59:40]),
     .req_work_valid(work_valid[2]),
     .req_work_data(work_data[2]),
     .req_work_credit(bank_work_credit[2]),
@@ -751,8 +751,8 @@ module l2p
     .clk_core(clk_core),
     .rst_core_n(bank_rst_n[3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[63:48]),
-    .scan_out(scan_out[63:48]),
+    .scan_in(scan_in[79:60]),
+    .scan_out(scan_out[79:60]),
     .req_work_valid(work_valid[3]),
     .req_work_data(work_data[3]),
     .req_work_credit(bank_work_credit[3]),

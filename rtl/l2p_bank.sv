@@ -1,8 +1,8 @@
 module l2p_bank
   import l2p_pkg::*;
 #(
-  parameter int WALK_CONTEXTS = 16,
-  parameter int SCAN_CHAINS = 16
+  parameter int WALK_CONTEXTS = 24,
+  parameter int SCAN_CHAINS = 20
 ) (
   input  logic clk_core,
   input  logic rst_core_n,

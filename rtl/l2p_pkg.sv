@@ -21,7 +21,7 @@ package l2p_pkg;
 
   // channel depths behind the bank ports
   localparam int WORK_CREDITS = 16;
-  localparam int UPD_CREDITS = 4;
+  localparam int UPD_CREDITS = 8;
   localparam int HOST_CREDITS = 8;
   localparam int COW_CREDITS = 4;
   localparam int REP_CREDITS = 4;

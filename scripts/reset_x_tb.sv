@@ -14,7 +14,7 @@ module reset_x_tb;
   logic rst_core_n;
   logic rst_mem_n;
   logic scan_en;
-  logic [79:0] scan_in;
+  logic [95:0] scan_in;
   logic req_valid;
   logic [127:0] req_data;
   logic rsp_ready;

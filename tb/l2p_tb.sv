@@ -32,8 +32,8 @@ module automatic l2p_tb;
   logic rst_core_n = 0;
   logic rst_mem_n = 0;
   logic scan_en = 0;
-  logic [79:0] scan_in = '0;
-  logic [79:0] scan_out;
+  logic [95:0] scan_in = '0;
+  logic [95:0] scan_out;
 
   logic req_valid = 0;
   logic req_ready;

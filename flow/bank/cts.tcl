@@ -20,6 +20,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair at both corners
+run_hook repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

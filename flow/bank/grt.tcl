@@ -14,6 +14,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # repair on global routes
 estimate_parasitics -global_routing
+run_hook repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

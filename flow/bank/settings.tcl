@@ -10,8 +10,9 @@ set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 # Outline from the synthesized cell area A: (g A + 8,124 um2 of SRAM) / 0.62, twice as wide
 # as tall. The growth g covers the scan flops, the tree, hold buffers and repair. On the
 # bank's first netlist (84,600 cells, A = 14,040 um2, 26,700 flops) these added 13.6%, 5.5%,
-# 8% and 2% by global routing, so g is 1.30 and the core comes to about 292 x 146 um.
-set cell_growth 1.30
+# 8% and 2% by global routing, so g was set to 1.30. The routed bank at 16 contexts then
+# stood at 64.1%, since the finish stage's repair adds more, so g is 1.37.
+set cell_growth 1.37
 set target_utilization 0.62
 set aspect_ratio 2.0
 set core_margin 1.08

@@ -63,10 +63,10 @@ set tap_distance 25
 # west and outputs east. The top's own scan ports stay on the south edge, off the span
 # under the bank column, where no layer below M7 is free.
 set pin_edges {
-    west  {rst_core_n req_* {scan_in\[[0-9]\]} {scan_in\[[1-5][0-9]\]} {scan_in\[6[0-3]\]}}
-    east  {rsp_* {scan_out\[[0-9]\]} {scan_out\[[1-5][0-9]\]} {scan_out\[6[0-3]\]}}
+    west  {rst_core_n req_* {scan_in\[[0-9]\]} {scan_in\[[1-7][0-9]\]}}
+    east  {rsp_* {scan_out\[[0-9]\]} {scan_out\[[1-7][0-9]\]}}
     north {clk_core clk_mem rst_mem_n m_axi_*}
-    south {scan_en {scan_in\[6[4-9]\]} {scan_in\[7[0-9]\]} {scan_out\[6[4-9]\]} {scan_out\[7[0-9]\]}}
+    south {scan_en {scan_in\[8[0-9]\]} {scan_in\[9[0-5]\]} {scan_out\[8[0-9]\]} {scan_out\[9[0-5]\]}}
 }
 set pin_span 200.0
 # The core clock enters at the middle of the north edge, above the bank column. Nothing
@@ -142,12 +142,12 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set synchronizer_first_stage {*.stage1*}
 
-# Chains 0 to 63 run through the banks as the RTL connects them. The top's own flops
-# follow on chains of their clock only: clk_core from scan port 64 on, clk_mem after it.
+# Chains 0 to 79 run through the banks as the RTL connects them. The top's own flops
+# follow on chains of their clock only: clk_core from scan port 80 on, clk_mem after it.
 # The top has about 20,400 scan flops on clk_core once the relay stages are in, over
 # the 19,500 that 13 chains hold, so clk_core takes 15 chains and clk_mem (about 1,030
 # flops) the last one.
-set bank_chains 64
+set bank_chains 80
 set core_chains 15
 set mem_chains 1
 set max_chain_length 1500
