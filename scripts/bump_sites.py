@@ -9,7 +9,7 @@ or a site falls outside the die.
 import re
 import sys
 
-DIE_WIDTH, DIE_HEIGHT = 371.52, 680.4
+DIE_WIDTH, DIE_HEIGHT = 399.168, 732.24
 SETTINGS = "flow/top/settings.tcl"
 NAMES = ("bump_pitch", "vdd_bump_x", "vdd_bump_y", "vss_bump_x", "vss_bump_y")
 

@@ -32,7 +32,7 @@ module automatic l2p_bank_checks
   localparam int RETRY_MARGIN = 2;
   // a fetch whose fate the ports do not show is counted as parked until its count refills are over
   localparam int FETCH_SETTLE_CYCLES = 1000;
-  // Installs and woken entries go ahead of the input fifo, at four cycles each, so the head of the fifo
+  // Installs and woken entries go ahead of the input fifo, at three or four cycles each, so the head of the fifo
   // can wait about 70 cycles behind the last fill, reply or pop.
   localparam int HEAD_WAIT_CYCLES = 120;
   localparam int INIT_CYCLES = 300;
@@ -69,8 +69,9 @@ module automatic l2p_bank_checks
   longint last_event = 0;
   longint reset_end = 0;
   bit counts_clean = 1;
-  bit open[4][32];
-  upd_t open_op[4][32];
+  // a replacing write may have its COW_SET_ONE and its COW_DEC_RELEASE open together
+  bit open[4][32][2];
+  upd_t open_op[4][32][2];
   int parked = 0;
   int locks[bit [PEN_W-1:0]];
   int reply_credits = REP_CREDITS;
@@ -93,8 +94,8 @@ module automatic l2p_bank_checks
     arrived.delete();
     arrived_at.delete();
     counts_clean = 1;
-    foreach (open[bank, ctx])
-      open[bank][ctx] = 0;
+    foreach (open[bank, ctx, slot])
+      open[bank][ctx][slot] = 0;
     parked = 0;
     locks.delete();
     reply_credits = REP_CREDITS;
@@ -153,26 +154,32 @@ module automatic l2p_bank_checks
                           parked);
           end
           if (op.kind != UPD_FETCH) begin
-            a_one_operation: assert (!open[op.src_bank][op.src_ctx])
+            int slot = int'(op.kind == UPD_SET_ONE);
+            a_one_operation: assert (!open[op.src_bank][op.src_ctx][slot])
               else $error("second update operation of context %0d.%0d", op.src_bank, op.src_ctx);
-            open[op.src_bank][op.src_ctx] = 1;
-            open_op[op.src_bank][op.src_ctx] = op;
+            open[op.src_bank][op.src_ctx][slot] = 1;
+            open_op[op.src_bank][op.src_ctx][slot] = op;
             parked++;
           end
         end
       end
 
       if (rsp_rep_valid) begin
-        a_reply_owner: assert (open[reply.dst_bank][reply.dst_ctx])
+        int slot = -1;
+        a_reply_owner: assert (open[reply.dst_bank][reply.dst_ctx][0] || open[reply.dst_bank][reply.dst_ctx][1])
           else $error("update reply to context %0d.%0d, which has no operation in the bank", reply.dst_bank,
                       reply.dst_ctx);
-        if (open[reply.dst_bank][reply.dst_ctx]) begin
-          upd_t op;
-          op = open_op[reply.dst_bank][reply.dst_ctx];
-          a_reply_extent: assert (op.pen == reply.pen)
-            else $error("update reply for extent %07h to an operation on %07h", reply.pen, op.pen);
-          close(op, reply.code);
-          open[reply.dst_bank][reply.dst_ctx] = 0;
+        for (int s = 0; s < 2; s++)
+          if (open[reply.dst_bank][reply.dst_ctx][s] && open_op[reply.dst_bank][reply.dst_ctx][s].pen == reply.pen)
+            slot = s;
+        if (open[reply.dst_bank][reply.dst_ctx][0] || open[reply.dst_bank][reply.dst_ctx][1]) begin
+          a_reply_extent: assert (slot >= 0)
+            else $error("update reply for extent %07h to context %0d.%0d, which has no operation on it", reply.pen,
+                        reply.dst_bank, reply.dst_ctx);
+        end
+        if (slot >= 0) begin
+          close(open_op[reply.dst_bank][reply.dst_ctx][slot], reply.code);
+          open[reply.dst_bank][reply.dst_ctx][slot] = 0;
           parked--;
         end
       end
