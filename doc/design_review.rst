@@ -5,8 +5,9 @@ The plan was read against the requirements, and concrete cases were worked
 through it step by step: budgets across
 the boundaries, the floorplan and power figures, and the hazards of the CoW
 protocol and the bank pipeline. A second review did the same for the
-specification and the revised plan, and a third for the count fetch, which
-was added to the plan after both. Each row gives a failing case that was
+specification and the revised plan, a third for the count fetch, which
+was added to the plan after both, and a fourth for the rate change of the
+bank's update pipeline and walk contexts. Each row gives a failing case that was
 shown, its severity, the fix or the reason for none, and the test or run that
 covers it. Testbench runs are named by their plusargs.
 
@@ -235,8 +236,8 @@ with the count fetch and the FLUSH wait for COWs in flight (plan, Sizing).
      - The plan derives the bound (about 110 writes per 1,000 cycles at 12
        entries per bank) for writes that all miss. At the specification's
        operating point 245 writes keep about 6.5 entries busy in a bank, and
-       the update pipeline's four cycles an operation bound the rate
-       instead. The CoW rate stays a listed miss.
+       the update pipeline bounds the rate instead (see U1). The CoW rate
+       stays a listed miss.
      - test=cow_rate, test=cow
    * - F3
      - A COW that waits for a free stack block ahead of a FLUSH would wait
@@ -265,3 +266,78 @@ with the count fetch and the FLUSH wait for COWs in flight (plan, Sizing).
      - minor
      - The interface's AXI4 use section states it per source and lane.
      - test=cow, test=collide
+
+Rate change review
+------------------
+
+This review read the requirements, the plan, the interface specification
+and the model notes against the change that raised the rates: the update
+pipeline selects its next operation in the decision cycle, a replacing write
+overlaps the reply to its COW_SET_ONE with its decrement, the update channel
+has 8 credits, and a bank has 24 walk contexts and 20 scan chains. Ordering
+on one count line or extent, lock waiters, the miss reserve, REP_BUSY,
+replies in every context state, the reply register, flush and the widths at
+the new sizes were worked through without a fault. The testbench and the
+bank's own testbench were run in copies of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - At 24 contexts the CoW rate run gives 219 to 221 writes per 1,000
+       cycles on seeds 1 to 4, and 222 to 223 at 32. The update pipelines
+       are busy 78% to 83% of the window at three cycles an operation, and
+       a write costs about 4.9 operations, so 245 would need about 90% of
+       every pipeline.
+     - serious
+     - None in this change. The rate needs fewer operations a write (a
+       count fetch that also sets the new count) or an operation every two
+       cycles. The CoW rate stays a listed miss.
+     - test=cow_rate
+   * - U2
+     - At 24 contexts a bank holds about 27,070 flops, 1,692 a chain on 16
+       chains, over the 1,500 limit.
+     - serious
+     - 20 chains a bank, 96 scan ports at the top (bank chains 0 to 79).
+     - signoff scan check, make l2p_bank-scan-shift
+   * - U3
+     - The wider context multiplexers at 24 contexts missed timing at the
+       first synthesis (run 001) and are over the requirements' estimate of
+       68,000 cells.
+     - serious
+     - The bank was placed and routed at 24 contexts before the change
+       landed (run 025). The size stays a listed item.
+     - run 025, signoff timing
+   * - U4
+     - The change edits the RTL after release 1.0, so the baseline's
+       outlines change and the kit-update ECO's frozen outline and pins no
+       longer match.
+     - serious
+     - The baseline is laid out again and signed off anew, and the ECO is
+       run again on it. Until then the ECO's figures belong to release 1.0.
+     - runs 024, 025
+   * - U5
+     - After every release, every lock request that ends without the lock
+       and every install, the next operation is not taken from the channel
+       even when nothing was woken, about 600 lost cycles a bank over the
+       CoW rate run.
+     - minor
+     - Not fixed: blocking the channel only when a waiter or an entry on
+       the installed line or set wakes gave 221 to 223 writes in a copy,
+       within the spread of the seeds.
+     - test=cow_rate
+   * - U6
+     - The bank's checks allowed one open operation a context, so a
+       replacing write whose COW_SET_ONE waits on a miss while its
+       COW_DEC_RELEASE leaves the channel fires a_one_operation, and the
+       reply is matched against the wrong extent.
+     - minor
+     - The checks keep an open COW_SET_ONE and one other operation for each
+       context and close the one on the reply's extent.
+     - test=locks, test=retries (bank testbench)

@@ -217,12 +217,12 @@ Ports are driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF.
      - clk_mem
      - 500 ps
      - 2,000 ps
-   * - scan_en, scan_in[78:0], scan_out[78:0]
+   * - scan_en, scan_in[94:0], scan_out[94:0]
      - see Scan
      - clk_core
      - 174 ps
      - 1,000 ps
-   * - scan_in[79], scan_out[79]
+   * - scan_in[95], scan_out[95]
      - south
      - clk_mem
      - 250 ps
@@ -243,7 +243,7 @@ every output on its east edge.
 Scan
 ----
 
-The block has 80 chains. In shift mode scan_en is 1 and both clock ports
+The block has 96 chains. In shift mode scan_en is 1 and both clock ports
 carry the 200 MHz scan clock. Clock gates are ICG cells whose test enable is
 scan_en, so every gated register shifts. The project's shift simulation
 holds both resets deasserted during shift. For capture, scan_en is 0.
@@ -255,48 +255,24 @@ holds both resets deasserted during shift. For capture, scan_en is 0.
      - Flops
      - Clock
      - Ports
-   * - 0 to 63
-     - the banks, bank b holding chains 16b to 16b + 15
+   * - 0 to 79
+     - the banks, bank b holding chains 20b to 20b + 19
      - clk_core
      - scan_in on the west edge and scan_out on the east edge, beside the
        bank
-   * - 64 to 78
+   * - 80 to 94
      - the top's own clk_core flops
      - clk_core
      - south edge
-   * - 79
+   * - 95
      - the top's own clk_mem flops
      - clk_mem
      - south edge
 
-The lengths below are those of the baseline on the build of commit
-5d8f3fd (``make handoff``). The chain lists of each variant are the
+A bank's 27,077 scan flops stand in 20 chains of 1,351 or 1,354 flops
+(build of commit efd8306). The lengths of the top's own chains at 96 ports
+were not recorded yet, and the chain lists of ``make handoff`` are the
 reference.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Flops each
-     - scan_out inverted
-   * - 16b to 16b + 14 of each bank b
-     - 1,367
-     - yes
-   * - 16b + 15 of each bank b
-     - 1,360
-     - no
-   * - 64 to 77
-     - 1,431
-     - yes
-   * - 78
-     - 1,418
-     - no
-   * - 79
-     - 1,038
-     - no
-
-That is 109,950 scan flops, 21,865 in each bank, against the limit of 1,500
-flops a chain.
 
 No ASAP7 scan flop has a Q output, so each flop inverts the bit that it
 passes on. The reset synchronizer flops are the only ones on no chain, and

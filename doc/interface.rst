@@ -489,9 +489,9 @@ Scan
 ----
 
 In shift mode scan_en is 1 and both clock ports carry the scan clock. Each of
-the 80 chains shifts one bit a cycle from scan_in to scan_out, chains 0 to 63
-through the banks (16 each, bank b holding chains 16b to 16b+15), 64 to 78
-through the top's own clk_core flops and 79 through its clk_mem flops. In
+the 96 chains shifts one bit a cycle from scan_in to scan_out, chains 0 to 79
+through the banks (20 each, bank b holding chains 20b to 20b+19), 80 to 94
+through the top's own clk_core flops and 95 through its clk_mem flops. In
 functional mode scan_en must be 0, scan_in is ignored, and scan_out carries
 the last flop of each chain. The value of scan_out is undefined in functional
 mode, and the chip must not sample it then, so the constraints time the

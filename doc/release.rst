@@ -66,3 +66,12 @@ goals (run 024).
 The bank's layout and views are those of release 1.0. The bank's kit update
 ECO ends SIGNOFF PASS in a whole run on the updated kit, and the top's ECO
 SIGNOFF OPEN on the throughput goals alone (run 024).
+
+After commit b518708 the bank's RTL changed for the rates (run 025): the
+update pipeline takes an operation every three cycles, a replacing write
+overlaps the reply to its COW_SET_ONE with its decrement, the update
+channel has 8 credits, and a bank has 24 walk contexts and 20 scan chains,
+so the top has 96 scan ports. Both levels were laid out again, with larger
+outlines, and the ECO's frozen outline and pins of release 1.0 no longer
+apply to them. A release of the current RTL needs its whole sign-off runs
+and the kit-update ECO again.

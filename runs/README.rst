@@ -317,3 +317,14 @@ one.
      - 0
      - 15,648 bank
      - 024-flat-frozen-whole-runs.rst
+   * - 025
+     - l2p_bank, l2p
+     - efd8306, 8d5307e
+     - rates at 24 contexts; bank route (flow); top route (flow)
+     - 0.009 bank (flow)
+     - 0 bank
+     - 0.025 bank (FF, flow)
+     - 
+     - 0 bank
+     - 
+     - 025-rates-architecture.rst

@@ -114,78 +114,78 @@ reason = "request bits that no request format uses, written as 0 and ignored by 
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 30.024, 14.0], ["M9", 70.024, 14.0], ["M9", 110.024, 14.0], ["M9", 150.024, 14.0], ["M9", 190.024, 14.0],
-    ["M9", 230.024, 14.0], ["M9", 270.024, 14.0], ["M9", 310.024, 14.0], ["M9", 350.024, 14.0], ["M9", 390.024, 14.0],
-    ["M9", 30.024, 54.0], ["M9", 70.024, 54.0], ["M9", 110.024, 54.0], ["M9", 150.024, 54.0], ["M9", 190.024, 54.0],
-    ["M9", 230.024, 54.0], ["M9", 270.024, 54.0], ["M9", 310.024, 54.0], ["M9", 350.024, 54.0], ["M9", 390.024, 54.0],
-    ["M9", 30.024, 94.0], ["M9", 70.024, 94.0], ["M9", 110.024, 94.0], ["M9", 150.024, 94.0], ["M9", 190.024, 94.0],
-    ["M9", 230.024, 94.0], ["M9", 270.024, 94.0], ["M9", 310.024, 94.0], ["M9", 350.024, 94.0], ["M9", 390.024, 94.0],
-    ["M9", 30.024, 134.0], ["M9", 70.024, 134.0], ["M9", 110.024, 134.0], ["M9", 150.024, 134.0], ["M9", 190.024, 134.0],
-    ["M9", 230.024, 134.0], ["M9", 270.024, 134.0], ["M9", 310.024, 134.0], ["M9", 350.024, 134.0], ["M9", 390.024, 134.0],
-    ["M9", 30.024, 174.0], ["M9", 70.024, 174.0], ["M9", 110.024, 174.0], ["M9", 150.024, 174.0], ["M9", 190.024, 174.0],
-    ["M9", 230.024, 174.0], ["M9", 270.024, 174.0], ["M9", 310.024, 174.0], ["M9", 350.024, 174.0], ["M9", 390.024, 174.0],
-    ["M9", 30.024, 214.0], ["M9", 70.024, 214.0], ["M9", 110.024, 214.0], ["M9", 150.024, 214.0], ["M9", 190.024, 214.0],
-    ["M9", 230.024, 214.0], ["M9", 270.024, 214.0], ["M9", 310.024, 214.0], ["M9", 350.024, 214.0], ["M9", 390.024, 214.0],
-    ["M9", 30.024, 254.0], ["M9", 70.024, 254.0], ["M9", 110.024, 254.0], ["M9", 150.024, 254.0], ["M9", 190.024, 254.0],
-    ["M9", 230.024, 254.0], ["M9", 270.024, 254.0], ["M9", 310.024, 254.0], ["M9", 350.024, 254.0], ["M9", 390.024, 254.0],
-    ["M9", 30.024, 294.0], ["M9", 70.024, 294.0], ["M9", 110.024, 294.0], ["M9", 150.024, 294.0], ["M9", 190.024, 294.0],
-    ["M9", 230.024, 294.0], ["M9", 270.024, 294.0], ["M9", 310.024, 294.0], ["M9", 350.024, 294.0], ["M9", 390.024, 294.0],
-    ["M9", 30.024, 334.0], ["M9", 70.024, 334.0], ["M9", 110.024, 334.0], ["M9", 150.024, 334.0], ["M9", 190.024, 334.0],
-    ["M9", 230.024, 334.0], ["M9", 270.024, 334.0], ["M9", 310.024, 334.0], ["M9", 350.024, 334.0], ["M9", 390.024, 334.0],
-    ["M9", 30.024, 374.0], ["M9", 70.024, 374.0], ["M9", 110.024, 374.0], ["M9", 150.024, 374.0], ["M9", 190.024, 374.0],
-    ["M9", 230.024, 374.0], ["M9", 270.024, 374.0], ["M9", 310.024, 374.0], ["M9", 350.024, 374.0], ["M9", 390.024, 374.0],
-    ["M9", 30.024, 414.0], ["M9", 70.024, 414.0], ["M9", 110.024, 414.0], ["M9", 150.024, 414.0], ["M9", 190.024, 414.0],
-    ["M9", 230.024, 414.0], ["M9", 270.024, 414.0], ["M9", 310.024, 414.0], ["M9", 350.024, 414.0], ["M9", 390.024, 414.0],
-    ["M9", 30.024, 454.0], ["M9", 70.024, 454.0], ["M9", 110.024, 454.0], ["M9", 150.024, 454.0], ["M9", 190.024, 454.0],
-    ["M9", 230.024, 454.0], ["M9", 270.024, 454.0], ["M9", 310.024, 454.0], ["M9", 350.024, 454.0], ["M9", 390.024, 454.0],
-    ["M9", 30.024, 494.0], ["M9", 70.024, 494.0], ["M9", 110.024, 494.0], ["M9", 150.024, 494.0], ["M9", 190.024, 494.0],
-    ["M9", 230.024, 494.0], ["M9", 270.024, 494.0], ["M9", 310.024, 494.0], ["M9", 350.024, 494.0], ["M9", 390.024, 494.0],
-    ["M9", 30.024, 534.0], ["M9", 70.024, 534.0], ["M9", 110.024, 534.0], ["M9", 150.024, 534.0], ["M9", 190.024, 534.0],
-    ["M9", 230.024, 534.0], ["M9", 270.024, 534.0], ["M9", 310.024, 534.0], ["M9", 350.024, 534.0], ["M9", 390.024, 534.0],
-    ["M9", 30.024, 574.0], ["M9", 70.024, 574.0], ["M9", 110.024, 574.0], ["M9", 150.024, 574.0], ["M9", 190.024, 574.0],
-    ["M9", 230.024, 574.0], ["M9", 270.024, 574.0], ["M9", 310.024, 574.0], ["M9", 350.024, 574.0], ["M9", 390.024, 574.0],
-    ["M9", 30.024, 614.0], ["M9", 70.024, 614.0], ["M9", 110.024, 614.0], ["M9", 150.024, 614.0], ["M9", 190.024, 614.0],
-    ["M9", 230.024, 614.0], ["M9", 270.024, 614.0], ["M9", 310.024, 614.0], ["M9", 350.024, 614.0], ["M9", 390.024, 614.0],
-    ["M9", 30.024, 654.0], ["M9", 70.024, 654.0], ["M9", 110.024, 654.0], ["M9", 150.024, 654.0], ["M9", 190.024, 654.0],
-    ["M9", 230.024, 654.0], ["M9", 270.024, 654.0], ["M9", 310.024, 654.0], ["M9", 350.024, 654.0], ["M9", 390.024, 654.0],
-    ["M9", 30.024, 694.0], ["M9", 70.024, 694.0], ["M9", 110.024, 694.0], ["M9", 150.024, 694.0], ["M9", 190.024, 694.0],
-    ["M9", 230.024, 694.0], ["M9", 270.024, 694.0], ["M9", 310.024, 694.0], ["M9", 350.024, 694.0], ["M9", 390.024, 694.0],
+    ["M9", 2.984, 14.0], ["M9", 42.984, 14.0], ["M9", 82.984, 14.0], ["M9", 122.984, 14.0], ["M9", 162.984, 14.0],
+    ["M9", 202.984, 14.0], ["M9", 242.984, 14.0], ["M9", 282.984, 14.0], ["M9", 322.984, 14.0], ["M9", 362.984, 14.0],
+    ["M9", 2.984, 54.0], ["M9", 42.984, 54.0], ["M9", 82.984, 54.0], ["M9", 122.984, 54.0], ["M9", 162.984, 54.0],
+    ["M9", 202.984, 54.0], ["M9", 242.984, 54.0], ["M9", 282.984, 54.0], ["M9", 322.984, 54.0], ["M9", 362.984, 54.0],
+    ["M9", 2.984, 94.0], ["M9", 42.984, 94.0], ["M9", 82.984, 94.0], ["M9", 122.984, 94.0], ["M9", 162.984, 94.0],
+    ["M9", 202.984, 94.0], ["M9", 242.984, 94.0], ["M9", 282.984, 94.0], ["M9", 322.984, 94.0], ["M9", 362.984, 94.0],
+    ["M9", 2.984, 134.0], ["M9", 42.984, 134.0], ["M9", 82.984, 134.0], ["M9", 122.984, 134.0], ["M9", 162.984, 134.0],
+    ["M9", 202.984, 134.0], ["M9", 242.984, 134.0], ["M9", 282.984, 134.0], ["M9", 322.984, 134.0], ["M9", 362.984, 134.0],
+    ["M9", 2.984, 174.0], ["M9", 42.984, 174.0], ["M9", 82.984, 174.0], ["M9", 122.984, 174.0], ["M9", 162.984, 174.0],
+    ["M9", 202.984, 174.0], ["M9", 242.984, 174.0], ["M9", 282.984, 174.0], ["M9", 322.984, 174.0], ["M9", 362.984, 174.0],
+    ["M9", 2.984, 214.0], ["M9", 42.984, 214.0], ["M9", 82.984, 214.0], ["M9", 122.984, 214.0], ["M9", 162.984, 214.0],
+    ["M9", 202.984, 214.0], ["M9", 242.984, 214.0], ["M9", 282.984, 214.0], ["M9", 322.984, 214.0], ["M9", 362.984, 214.0],
+    ["M9", 2.984, 254.0], ["M9", 42.984, 254.0], ["M9", 82.984, 254.0], ["M9", 122.984, 254.0], ["M9", 162.984, 254.0],
+    ["M9", 202.984, 254.0], ["M9", 242.984, 254.0], ["M9", 282.984, 254.0], ["M9", 322.984, 254.0], ["M9", 362.984, 254.0],
+    ["M9", 2.984, 294.0], ["M9", 42.984, 294.0], ["M9", 82.984, 294.0], ["M9", 122.984, 294.0], ["M9", 162.984, 294.0],
+    ["M9", 202.984, 294.0], ["M9", 242.984, 294.0], ["M9", 282.984, 294.0], ["M9", 322.984, 294.0], ["M9", 362.984, 294.0],
+    ["M9", 2.984, 334.0], ["M9", 42.984, 334.0], ["M9", 82.984, 334.0], ["M9", 122.984, 334.0], ["M9", 162.984, 334.0],
+    ["M9", 202.984, 334.0], ["M9", 242.984, 334.0], ["M9", 282.984, 334.0], ["M9", 322.984, 334.0], ["M9", 362.984, 334.0],
+    ["M9", 2.984, 374.0], ["M9", 42.984, 374.0], ["M9", 82.984, 374.0], ["M9", 122.984, 374.0], ["M9", 162.984, 374.0],
+    ["M9", 202.984, 374.0], ["M9", 242.984, 374.0], ["M9", 282.984, 374.0], ["M9", 322.984, 374.0], ["M9", 362.984, 374.0],
+    ["M9", 2.984, 414.0], ["M9", 42.984, 414.0], ["M9", 82.984, 414.0], ["M9", 122.984, 414.0], ["M9", 162.984, 414.0],
+    ["M9", 202.984, 414.0], ["M9", 242.984, 414.0], ["M9", 282.984, 414.0], ["M9", 322.984, 414.0], ["M9", 362.984, 414.0],
+    ["M9", 2.984, 454.0], ["M9", 42.984, 454.0], ["M9", 82.984, 454.0], ["M9", 122.984, 454.0], ["M9", 162.984, 454.0],
+    ["M9", 202.984, 454.0], ["M9", 242.984, 454.0], ["M9", 282.984, 454.0], ["M9", 322.984, 454.0], ["M9", 362.984, 454.0],
+    ["M9", 2.984, 494.0], ["M9", 42.984, 494.0], ["M9", 82.984, 494.0], ["M9", 122.984, 494.0], ["M9", 162.984, 494.0],
+    ["M9", 202.984, 494.0], ["M9", 242.984, 494.0], ["M9", 282.984, 494.0], ["M9", 322.984, 494.0], ["M9", 362.984, 494.0],
+    ["M9", 2.984, 534.0], ["M9", 42.984, 534.0], ["M9", 82.984, 534.0], ["M9", 122.984, 534.0], ["M9", 162.984, 534.0],
+    ["M9", 202.984, 534.0], ["M9", 242.984, 534.0], ["M9", 282.984, 534.0], ["M9", 322.984, 534.0], ["M9", 362.984, 534.0],
+    ["M9", 2.984, 574.0], ["M9", 42.984, 574.0], ["M9", 82.984, 574.0], ["M9", 122.984, 574.0], ["M9", 162.984, 574.0],
+    ["M9", 202.984, 574.0], ["M9", 242.984, 574.0], ["M9", 282.984, 574.0], ["M9", 322.984, 574.0], ["M9", 362.984, 574.0],
+    ["M9", 2.984, 614.0], ["M9", 42.984, 614.0], ["M9", 82.984, 614.0], ["M9", 122.984, 614.0], ["M9", 162.984, 614.0],
+    ["M9", 202.984, 614.0], ["M9", 242.984, 614.0], ["M9", 282.984, 614.0], ["M9", 322.984, 614.0], ["M9", 362.984, 614.0],
+    ["M9", 2.984, 654.0], ["M9", 42.984, 654.0], ["M9", 82.984, 654.0], ["M9", 122.984, 654.0], ["M9", 162.984, 654.0],
+    ["M9", 202.984, 654.0], ["M9", 242.984, 654.0], ["M9", 282.984, 654.0], ["M9", 322.984, 654.0], ["M9", 362.984, 654.0],
+    ["M9", 2.984, 694.0], ["M9", 42.984, 694.0], ["M9", 82.984, 694.0], ["M9", 122.984, 694.0], ["M9", 162.984, 694.0],
+    ["M9", 202.984, 694.0], ["M9", 242.984, 694.0], ["M9", 282.984, 694.0], ["M9", 322.984, 694.0], ["M9", 362.984, 694.0],
 ]
 sources.VSS = [
-    ["M9", 34.024, 34.0], ["M9", 74.024, 34.0], ["M9", 114.024, 34.0], ["M9", 154.024, 34.0], ["M9", 194.024, 34.0],
-    ["M9", 234.024, 34.0], ["M9", 274.024, 34.0], ["M9", 314.024, 34.0], ["M9", 354.024, 34.0], ["M9", 394.024, 34.0],
-    ["M9", 34.024, 74.0], ["M9", 74.024, 74.0], ["M9", 114.024, 74.0], ["M9", 154.024, 74.0], ["M9", 194.024, 74.0],
-    ["M9", 234.024, 74.0], ["M9", 274.024, 74.0], ["M9", 314.024, 74.0], ["M9", 354.024, 74.0], ["M9", 394.024, 74.0],
-    ["M9", 34.024, 114.0], ["M9", 74.024, 114.0], ["M9", 114.024, 114.0], ["M9", 154.024, 114.0], ["M9", 194.024, 114.0],
-    ["M9", 234.024, 114.0], ["M9", 274.024, 114.0], ["M9", 314.024, 114.0], ["M9", 354.024, 114.0], ["M9", 394.024, 114.0],
-    ["M9", 34.024, 154.0], ["M9", 74.024, 154.0], ["M9", 114.024, 154.0], ["M9", 154.024, 154.0], ["M9", 194.024, 154.0],
-    ["M9", 234.024, 154.0], ["M9", 274.024, 154.0], ["M9", 314.024, 154.0], ["M9", 354.024, 154.0], ["M9", 394.024, 154.0],
-    ["M9", 34.024, 194.0], ["M9", 74.024, 194.0], ["M9", 114.024, 194.0], ["M9", 154.024, 194.0], ["M9", 194.024, 194.0],
-    ["M9", 234.024, 194.0], ["M9", 274.024, 194.0], ["M9", 314.024, 194.0], ["M9", 354.024, 194.0], ["M9", 394.024, 194.0],
-    ["M9", 34.024, 234.0], ["M9", 74.024, 234.0], ["M9", 114.024, 234.0], ["M9", 154.024, 234.0], ["M9", 194.024, 234.0],
-    ["M9", 234.024, 234.0], ["M9", 274.024, 234.0], ["M9", 314.024, 234.0], ["M9", 354.024, 234.0], ["M9", 394.024, 234.0],
-    ["M9", 34.024, 274.0], ["M9", 74.024, 274.0], ["M9", 114.024, 274.0], ["M9", 154.024, 274.0], ["M9", 194.024, 274.0],
-    ["M9", 234.024, 274.0], ["M9", 274.024, 274.0], ["M9", 314.024, 274.0], ["M9", 354.024, 274.0], ["M9", 394.024, 274.0],
-    ["M9", 34.024, 314.0], ["M9", 74.024, 314.0], ["M9", 114.024, 314.0], ["M9", 154.024, 314.0], ["M9", 194.024, 314.0],
-    ["M9", 234.024, 314.0], ["M9", 274.024, 314.0], ["M9", 314.024, 314.0], ["M9", 354.024, 314.0], ["M9", 394.024, 314.0],
-    ["M9", 34.024, 354.0], ["M9", 74.024, 354.0], ["M9", 114.024, 354.0], ["M9", 154.024, 354.0], ["M9", 194.024, 354.0],
-    ["M9", 234.024, 354.0], ["M9", 274.024, 354.0], ["M9", 314.024, 354.0], ["M9", 354.024, 354.0], ["M9", 394.024, 354.0],
-    ["M9", 34.024, 394.0], ["M9", 74.024, 394.0], ["M9", 114.024, 394.0], ["M9", 154.024, 394.0], ["M9", 194.024, 394.0],
-    ["M9", 234.024, 394.0], ["M9", 274.024, 394.0], ["M9", 314.024, 394.0], ["M9", 354.024, 394.0], ["M9", 394.024, 394.0],
-    ["M9", 34.024, 434.0], ["M9", 74.024, 434.0], ["M9", 114.024, 434.0], ["M9", 154.024, 434.0], ["M9", 194.024, 434.0],
-    ["M9", 234.024, 434.0], ["M9", 274.024, 434.0], ["M9", 314.024, 434.0], ["M9", 354.024, 434.0], ["M9", 394.024, 434.0],
-    ["M9", 34.024, 474.0], ["M9", 74.024, 474.0], ["M9", 114.024, 474.0], ["M9", 154.024, 474.0], ["M9", 194.024, 474.0],
-    ["M9", 234.024, 474.0], ["M9", 274.024, 474.0], ["M9", 314.024, 474.0], ["M9", 354.024, 474.0], ["M9", 394.024, 474.0],
-    ["M9", 34.024, 514.0], ["M9", 74.024, 514.0], ["M9", 114.024, 514.0], ["M9", 154.024, 514.0], ["M9", 194.024, 514.0],
-    ["M9", 234.024, 514.0], ["M9", 274.024, 514.0], ["M9", 314.024, 514.0], ["M9", 354.024, 514.0], ["M9", 394.024, 514.0],
-    ["M9", 34.024, 554.0], ["M9", 74.024, 554.0], ["M9", 114.024, 554.0], ["M9", 154.024, 554.0], ["M9", 194.024, 554.0],
-    ["M9", 234.024, 554.0], ["M9", 274.024, 554.0], ["M9", 314.024, 554.0], ["M9", 354.024, 554.0], ["M9", 394.024, 554.0],
-    ["M9", 34.024, 594.0], ["M9", 74.024, 594.0], ["M9", 114.024, 594.0], ["M9", 154.024, 594.0], ["M9", 194.024, 594.0],
-    ["M9", 234.024, 594.0], ["M9", 274.024, 594.0], ["M9", 314.024, 594.0], ["M9", 354.024, 594.0], ["M9", 394.024, 594.0],
-    ["M9", 34.024, 634.0], ["M9", 74.024, 634.0], ["M9", 114.024, 634.0], ["M9", 154.024, 634.0], ["M9", 194.024, 634.0],
-    ["M9", 234.024, 634.0], ["M9", 274.024, 634.0], ["M9", 314.024, 634.0], ["M9", 354.024, 634.0], ["M9", 394.024, 634.0],
-    ["M9", 34.024, 674.0], ["M9", 74.024, 674.0], ["M9", 114.024, 674.0], ["M9", 154.024, 674.0], ["M9", 194.024, 674.0],
-    ["M9", 234.024, 674.0], ["M9", 274.024, 674.0], ["M9", 314.024, 674.0], ["M9", 354.024, 674.0], ["M9", 394.024, 674.0],
-    ["M9", 34.024, 714.0], ["M9", 74.024, 714.0], ["M9", 114.024, 714.0], ["M9", 154.024, 714.0], ["M9", 194.024, 714.0],
-    ["M9", 234.024, 714.0], ["M9", 274.024, 714.0], ["M9", 314.024, 714.0], ["M9", 354.024, 714.0], ["M9", 394.024, 714.0],
+    ["M9", 6.984, 34.0], ["M9", 46.984, 34.0], ["M9", 86.984, 34.0], ["M9", 126.984, 34.0], ["M9", 166.984, 34.0],
+    ["M9", 206.984, 34.0], ["M9", 246.984, 34.0], ["M9", 286.984, 34.0], ["M9", 326.984, 34.0], ["M9", 366.984, 34.0],
+    ["M9", 6.984, 74.0], ["M9", 46.984, 74.0], ["M9", 86.984, 74.0], ["M9", 126.984, 74.0], ["M9", 166.984, 74.0],
+    ["M9", 206.984, 74.0], ["M9", 246.984, 74.0], ["M9", 286.984, 74.0], ["M9", 326.984, 74.0], ["M9", 366.984, 74.0],
+    ["M9", 6.984, 114.0], ["M9", 46.984, 114.0], ["M9", 86.984, 114.0], ["M9", 126.984, 114.0], ["M9", 166.984, 114.0],
+    ["M9", 206.984, 114.0], ["M9", 246.984, 114.0], ["M9", 286.984, 114.0], ["M9", 326.984, 114.0], ["M9", 366.984, 114.0],
+    ["M9", 6.984, 154.0], ["M9", 46.984, 154.0], ["M9", 86.984, 154.0], ["M9", 126.984, 154.0], ["M9", 166.984, 154.0],
+    ["M9", 206.984, 154.0], ["M9", 246.984, 154.0], ["M9", 286.984, 154.0], ["M9", 326.984, 154.0], ["M9", 366.984, 154.0],
+    ["M9", 6.984, 194.0], ["M9", 46.984, 194.0], ["M9", 86.984, 194.0], ["M9", 126.984, 194.0], ["M9", 166.984, 194.0],
+    ["M9", 206.984, 194.0], ["M9", 246.984, 194.0], ["M9", 286.984, 194.0], ["M9", 326.984, 194.0], ["M9", 366.984, 194.0],
+    ["M9", 6.984, 234.0], ["M9", 46.984, 234.0], ["M9", 86.984, 234.0], ["M9", 126.984, 234.0], ["M9", 166.984, 234.0],
+    ["M9", 206.984, 234.0], ["M9", 246.984, 234.0], ["M9", 286.984, 234.0], ["M9", 326.984, 234.0], ["M9", 366.984, 234.0],
+    ["M9", 6.984, 274.0], ["M9", 46.984, 274.0], ["M9", 86.984, 274.0], ["M9", 126.984, 274.0], ["M9", 166.984, 274.0],
+    ["M9", 206.984, 274.0], ["M9", 246.984, 274.0], ["M9", 286.984, 274.0], ["M9", 326.984, 274.0], ["M9", 366.984, 274.0],
+    ["M9", 6.984, 314.0], ["M9", 46.984, 314.0], ["M9", 86.984, 314.0], ["M9", 126.984, 314.0], ["M9", 166.984, 314.0],
+    ["M9", 206.984, 314.0], ["M9", 246.984, 314.0], ["M9", 286.984, 314.0], ["M9", 326.984, 314.0], ["M9", 366.984, 314.0],
+    ["M9", 6.984, 354.0], ["M9", 46.984, 354.0], ["M9", 86.984, 354.0], ["M9", 126.984, 354.0], ["M9", 166.984, 354.0],
+    ["M9", 206.984, 354.0], ["M9", 246.984, 354.0], ["M9", 286.984, 354.0], ["M9", 326.984, 354.0], ["M9", 366.984, 354.0],
+    ["M9", 6.984, 394.0], ["M9", 46.984, 394.0], ["M9", 86.984, 394.0], ["M9", 126.984, 394.0], ["M9", 166.984, 394.0],
+    ["M9", 206.984, 394.0], ["M9", 246.984, 394.0], ["M9", 286.984, 394.0], ["M9", 326.984, 394.0], ["M9", 366.984, 394.0],
+    ["M9", 6.984, 434.0], ["M9", 46.984, 434.0], ["M9", 86.984, 434.0], ["M9", 126.984, 434.0], ["M9", 166.984, 434.0],
+    ["M9", 206.984, 434.0], ["M9", 246.984, 434.0], ["M9", 286.984, 434.0], ["M9", 326.984, 434.0], ["M9", 366.984, 434.0],
+    ["M9", 6.984, 474.0], ["M9", 46.984, 474.0], ["M9", 86.984, 474.0], ["M9", 126.984, 474.0], ["M9", 166.984, 474.0],
+    ["M9", 206.984, 474.0], ["M9", 246.984, 474.0], ["M9", 286.984, 474.0], ["M9", 326.984, 474.0], ["M9", 366.984, 474.0],
+    ["M9", 6.984, 514.0], ["M9", 46.984, 514.0], ["M9", 86.984, 514.0], ["M9", 126.984, 514.0], ["M9", 166.984, 514.0],
+    ["M9", 206.984, 514.0], ["M9", 246.984, 514.0], ["M9", 286.984, 514.0], ["M9", 326.984, 514.0], ["M9", 366.984, 514.0],
+    ["M9", 6.984, 554.0], ["M9", 46.984, 554.0], ["M9", 86.984, 554.0], ["M9", 126.984, 554.0], ["M9", 166.984, 554.0],
+    ["M9", 206.984, 554.0], ["M9", 246.984, 554.0], ["M9", 286.984, 554.0], ["M9", 326.984, 554.0], ["M9", 366.984, 554.0],
+    ["M9", 6.984, 594.0], ["M9", 46.984, 594.0], ["M9", 86.984, 594.0], ["M9", 126.984, 594.0], ["M9", 166.984, 594.0],
+    ["M9", 206.984, 594.0], ["M9", 246.984, 594.0], ["M9", 286.984, 594.0], ["M9", 326.984, 594.0], ["M9", 366.984, 594.0],
+    ["M9", 6.984, 634.0], ["M9", 46.984, 634.0], ["M9", 86.984, 634.0], ["M9", 126.984, 634.0], ["M9", 166.984, 634.0],
+    ["M9", 206.984, 634.0], ["M9", 246.984, 634.0], ["M9", 286.984, 634.0], ["M9", 326.984, 634.0], ["M9", 366.984, 634.0],
+    ["M9", 6.984, 674.0], ["M9", 46.984, 674.0], ["M9", 86.984, 674.0], ["M9", 126.984, 674.0], ["M9", 166.984, 674.0],
+    ["M9", 206.984, 674.0], ["M9", 246.984, 674.0], ["M9", 286.984, 674.0], ["M9", 326.984, 674.0], ["M9", 366.984, 674.0],
+    ["M9", 6.984, 714.0], ["M9", 46.984, 714.0], ["M9", 86.984, 714.0], ["M9", 126.984, 714.0], ["M9", 166.984, 714.0],
+    ["M9", 206.984, 714.0], ["M9", 246.984, 714.0], ["M9", 286.984, 714.0], ["M9", 326.984, 714.0], ["M9", 366.984, 714.0],
 ]

@@ -83,6 +83,7 @@ foreach inst [$block getInsts] {
     }
 }
 set trimmed 0
+set cuts {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
         continue
@@ -109,6 +110,7 @@ foreach net [$block getNets] {
                 set layer [$box getTechLayer]
                 set y0 [$box yMin]
                 set y1 [$box yMax]
+                lappend cuts [list $net $y0 $y1 [$box xMin] $x0 $x1 [$box xMax]]
                 set shape [$box getWireShapeType]
                 odb::dbSBox_destroy $box
                 odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape
@@ -117,7 +119,24 @@ foreach net [$block getNets] {
         }
     }
 }
-puts "pdn: $trimmed M6 strap ends pulled back from the banks"
+
+# A via to an M7 strap on the cut-off end would stand alone beside the new end.
+set orphans 0
+foreach cut $cuts {
+    lassign $cut net y0 y1 old_x0 x0 x1 old_x1
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box yMax] < $y0 || [$box yMin] > $y1} {
+                continue
+            }
+            if {([$box xMax] > $x1 && [$box xMin] < $old_x1) || ([$box xMin] < $x0 && [$box xMax] > $old_x0)} {
+                odb::dbSBox_destroy $box
+                incr orphans
+            }
+        }
+    }
+}
+puts "pdn: $trimmed M6 strap ends pulled back from the banks, $orphans vias on their cut-off ends removed"
 
 run_hook pdn
 save_design

@@ -104,7 +104,7 @@ set m8_strap {1.9 1.0 5.8 2.0}
 set m9_strap {1.9 2.1}
 set m9_pitch 8.0
 # Bump sites, a 40 um grid for each rail: VDD columns 2 um west of the bank column's
-# centre line (192.024 um) and every 40 um from there, VSS columns 2 um east of it, each
+# centre line (204.984 um) and every 40 um from there, VSS columns 2 um east of it, each
 # rail's rows 40 um apart and the two rails' rows 20 um apart. The rows put a VDD row
 # 10 um below and a VSS row 10 um above the register files along the north edge (centre
 # 664 um): with VDD rows at 10 + 40 j the files read 23.9 mV on VDD (build of commit
@@ -112,9 +112,9 @@ set m9_pitch 8.0
 # on the VSS M9 straps, which end at 675 um. scripts/bump_sites.py writes sign-off's
 # sources from these lines.
 set bump_pitch 40.0
-set vdd_bump_x 30.024
+set vdd_bump_x 2.984
 set vdd_bump_y 14.0
-set vss_bump_x 34.024
+set vss_bump_x 6.984
 set vss_bump_y 34.0
 set sram_grid_halo [list 2.0 1.08 2.0 1.08]
 
