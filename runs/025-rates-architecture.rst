@@ -187,6 +187,30 @@ memory relay stage in the north band.
 Not run
 -------
 
+The second top layout's finish stage was stopped before it ended, to leave
+memory for the CI run and the bank's whole sign-off run beside it, so the
+top has no finished database, GDS or views on the current RTL. A first
+whole sign-off run of the bank on this layout was ended by the kernel's
+out-of-memory killer after 12 minutes, while four testbench builds of the
+review ran beside it, and was started again on commit 8d5307e.
+
+The bank's whole sign-off run on commit 8d5307e
+(``signoff run signoff/l2p_bank.toml --record -j 6``) passed every group up
+to DRC, slack and corners among them, and failed the mutant bar:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1215 s
+   PASS  ir           2 of 2 items passed, 2213 s
+   PASS  gatesim      20 of 20 items passed, 2676 s
+   PASS  drc          3 of 3 items passed, 3283 s
+   FAIL  mutants      1 of 2 items passed, 3900 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+           note: survivor 17 (all): rtl/bank_walk.sv:1225: the value after 'set_owed[i] <= 1'b0;' stuck at 0
+
+CI on a clean clone of commit 27ae7c6 passed 14 steps with one open item
+(the placed bank's utilization), and the top's mutant bar passed there.
+
 The whole sign-off runs of run 024 belong to the RTL before this change.
 The top was laid out again around the new bank views; its figures are in
 the README. The bank's whole sign-off run on this layout had not ended when
