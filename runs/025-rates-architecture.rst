@@ -195,8 +195,10 @@ out-of-memory killer after 12 minutes, while four testbench builds of the
 review ran beside it, and was started again on commit 8d5307e.
 
 The bank's whole sign-off run on commit 8d5307e
-(``signoff run signoff/l2p_bank.toml --record -j 6``) passed every group up
-to DRC, slack and corners among them, and failed the mutant bar:
+(``signoff run signoff/l2p_bank.toml --record -j 6``, 2 h 13 min) ended
+SIGNOFF FAIL with 26 checks passed and the mutant bar failed. It read
+setup +2.9 ps and hold +23.6 ps, 95.8 mW, 87,611 synthesized cells and a
+die of 45,658 um2 (runs/signoff.csv):
 
 .. code-block:: text
 
@@ -207,13 +209,14 @@ to DRC, slack and corners among them, and failed the mutant bar:
    FAIL  mutants      1 of 2 items passed, 3900 s
            fail all: 83.333 % (at least 85), 25 of 30 caught
            note: survivor 17 (all): rtl/bank_walk.sv:1225: the value after 'set_owed[i] <= 1'b0;' stuck at 0
+   PASS  sdc          20 of 20 items passed, 7492 s
+   SIGNOFF FAIL l2p_bank (not signed off): 26 passed; failed: mutants
 
 CI on a clean clone of commit 27ae7c6 passed 14 steps with one open item
 (the placed bank's utilization), and the top's mutant bar passed there.
 
 The whole sign-off runs of run 024 belong to the RTL before this change.
 The top was laid out again around the new bank views; its figures are in
-the README. The bank's whole sign-off run on this layout had not ended when
-this record was written. The kit-update ECO of both levels, the top's whole
+the README. The kit-update ECO of both levels, the top's whole
 run, flat timing, the scan shift and reset simulations, the hand-off views
 and the Murphi models were not run on this change.
