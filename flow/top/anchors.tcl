@@ -5,8 +5,8 @@
 # These procs pack the flops that a rule names, with the gate on their D and the inverter
 # on their QN, onto free sites beside the bank column, and hold them while the placer
 # runs again. A rule's height is that of the bank pin or flop that drives the flop within
-# two gates (source), the first placement's (self), or the median of the flops that its
-# fourth field names (group).
+# two gates (source), the crossing nearest to that height (channel), the first placement's
+# (self), or the median of the flops that its fourth field names (group).
 
 proc anchor_strip {name} {
     string map {\\ {}} $name
@@ -17,7 +17,10 @@ proc anchor_is_flop {inst} {
 }
 
 # height in dbu of the bank pin or flop that drives the flop's D, or "" if none
+# A bank pin wins over a flop: the relays' valid flops also take the reset from a flop in
+# the north band, and stood there, 640 um from their bank.
 proc anchor_source_y {inst} {
+    set flop_y ""
     set frontier [list $inst]
     set seen [dict create [$inst getName] 1]
     for {set depth 0} {$depth < 3} {incr depth} {
@@ -55,8 +58,11 @@ proc anchor_source_y {inst} {
                     }
                     dict set seen [$driver getName] 1
                     if {[anchor_is_flop $driver]} {
-                        set box [$driver getBBox]
-                        return [expr {([$box yMin] + [$box yMax]) / 2}]
+                        if {$flop_y eq ""} {
+                            set box [$driver getBBox]
+                            set flop_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                        }
+                        continue
                     }
                     lappend next $driver
                 }
@@ -64,7 +70,27 @@ proc anchor_source_y {inst} {
         }
         set frontier $next
     }
-    return ""
+    return $flop_y
+}
+
+# height in dbu of the crossing nearest to y: a channel between two banks, or the top edge
+# of the bank column
+proc anchor_channel_y {y} {
+    set boxes [lsort -integer -index 0 [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[[$inst getMaster] isBlock] ? [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]] : [continue]}
+    }]]
+    set crossings {}
+    for {set i 1} {$i < [llength $boxes]} {incr i} {
+        lappend crossings [expr {([lindex $boxes $i-1 1] + [lindex $boxes $i 0]) / 2}]
+    }
+    lappend crossings [lindex $boxes end 1]
+    set best [lindex $crossings 0]
+    foreach crossing $crossings {
+        if {abs($crossing - $y) < abs($best - $y)} {
+            set best $crossing
+        }
+    }
+    return $best
 }
 
 # The gate that drives only the flop's D (its hold mux), and the inverter on its QN, which
@@ -188,10 +214,12 @@ proc anchor_flops {rules bank_west bank_east bank_top gap} {
         foreach inst $members {
             set box [$inst getBBox]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$height eq "source"} {
+            if {$height in {source channel}} {
                 set source [anchor_source_y $inst]
                 if {$source eq ""} {
                     incr unsourced
+                } elseif {$height eq "channel"} {
+                    set y [anchor_channel_y $source]
                 } else {
                     set y $source
                 }

@@ -4,9 +4,6 @@ source $::env(FLOW_COMMON)/report.tcl
 set_thread_count $thread_count
 
 load_design $corners
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # lefs of this level, as the extraction reads them
@@ -33,6 +30,10 @@ proc extract_from_def {name} {
 # are locked through the legalisation, and only the nets of new, resized or moved cells
 # are routed again.
 extract_from_def eco_in
+# the port reference is taken on the extracted wires
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage eco_in
 
 set before [dict create]

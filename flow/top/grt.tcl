@@ -5,6 +5,14 @@ set_thread_count $thread_count
 
 load_design $corners
 set ::clock_tree_built 1
+# The port budgets take their reference register from the clock arrivals as the
+# constraints are read, so the wires are estimated first. Without them the register taken
+# stood 45 ps after the mean arrival at FF, and hold repair put seven buffers on result
+# outputs, which then missed setup by 44 ps (commit 8d5307e).
+source $::platform/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
 read_constraints
 source $::env(FLOW_DIR)/wire_rc.tcl
 set_wire_rc -clock -layer $clock_wire_layer

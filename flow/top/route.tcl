@@ -4,9 +4,6 @@ source $::env(FLOW_COMMON)/report.tcl
 set_thread_count $thread_count
 
 load_design $corners
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_guides $results/route.guide
@@ -19,4 +16,8 @@ save_design
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 time_extracted $results/route.spef
+# the port reference is taken on the extracted wires
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage route

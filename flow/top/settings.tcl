@@ -157,15 +157,18 @@ set scan_stripe 10.0
 set place_density 0.50
 # Flops held beside the bank column (see anchors.tcl): the first stage of each bank's CoW,
 # reply and memory relays beside the bank pin that drives it, in the east column; the
-# second stage of the CoW and reply relays in the west column, with their readers, so
-# that the crossing runs from flop to flop; the result relay in the east column at the
-# height of the ingress flops that drive it; and the egress's queue of ingress results
-# with the rest of the egress. The work and update credits leave the banks' east edges
+# second stage of the CoW and reply relays in the west column, so that the crossing runs
+# from flop to flop, at the height of the channel nearest to the first stage. No signal
+# layer below M7 crosses a bank, and M7 runs north, so the crossing takes a channel. Left
+# at its first placement's height, bank 0's second stage stood 270 um above its first,
+# and the wire turned twice on the way (-43 ps at global route, commit 8d5307e). The
+# result relay stands in the east column at the height of the ingress flops that drive it,
+# and the egress's queue of ingress results with the rest of the egress. The work and update credits leave the banks' east edges
 # and take their first flop there too, and the egress's CoW completion is registered in
 # the egress before it crosses to the CoW unit.
 set anchor_rules {
     {{^g_relay\[\d\]\.u_(cow|rep|mem)_relay\.g_stages\.(data|control)\[1\]} east source}
-    {{^g_relay\[\d\]\.u_(cow|rep)_relay\.g_stages\.(data|control)\[2\]} west self}
+    {{^g_relay\[\d\]\.u_(cow|rep)_relay\.g_stages\.(data|control)\[2\]} west channel}
     {{^u_result_relay\.g_stages\.(data|control)\[1\]} east source}
     {{^u_egress\.u_top_queue\.} east group {^u_egress\.}}
     {{^(work_credit|upd_credit_near)\[\d\]} east source}
