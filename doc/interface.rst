@@ -426,7 +426,8 @@ Ordering
        lookup's result before any result that lets P be overwritten.
    * - Refill of a block and writeback of the same block
      - The refill returns the written data: a refill whose address matches a
-       writeback that has not had its write response is served on chip.
+       writeback that has not had its write response is served on chip, also
+       when that write response arrives before the data has been served.
    * - Free stack refill and spill
      - A block is read back only after its write response; the ring never
        reads a block that is still being written.

@@ -155,15 +155,21 @@ cache is answered at once. One that misses parks in one of the 16 update
 entries until its count line is installed, and may take any free entry. A
 lock request (COW_LOCK) on an extent whose lock the bank holds waits for the
 lock in an entry, but only while more than four entries are free, so that
-four are always left for misses. The bank's own testbench checks the rules
-below at the bank's ports.
+four are always left for misses. A new lock request queues behind those that
+wait for the lock of its extent, also in the cycles between a release and the
+next grant. COW_SET_ONE and COW_DEC_RELEASE never wait for a lock, and a
+LOOKUP waits only for its node lines and for earlier COWs of its LBA, so each
+has its reply or result within a few refill times. At refills of at most 290
+cycles the bank's testbench allows 2,000 cycles. The bank's own testbench
+checks the rules below at the bank's ports.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - COW_LOCK on an extent whose lock the bank holds
+   * - COW_LOCK on an extent whose lock the bank holds, or for which an
+       earlier COW_LOCK waits in an entry for the lock
      - parked if more than four update entries are free, else answered
        REP_BUSY at once. It is never granted while the lock is held.
    * - operation that misses the count cache, or whose line is being

@@ -5,6 +5,8 @@ module automatic l2p_bank_checks
 (
   input logic clk_core,
   input logic rst_core_n,
+  input logic req_work_valid,
+  input logic [WORK_W-1:0] req_work_data,
   input logic req_upd_valid,
   input logic [UPD_W-1:0] req_upd_data,
   input logic req_upd_credit,
@@ -36,6 +38,8 @@ module automatic l2p_bank_checks
   // can wait about 70 cycles behind the last fill, reply or pop.
   localparam int HEAD_WAIT_CYCLES = 120;
   localparam int INIT_CYCLES = 300;
+  // an answer that waits for lines alone, about six refills of the testbench's memory
+  localparam int ANSWER_CYCLES = 2000;
 
   // The port registers of the bank leave reset two cycles after rst_core_n. Nothing is judged before the
   // first reset, because the ports may carry anything until then.
@@ -51,12 +55,14 @@ module automatic l2p_bank_checks
 
   assign in_reset = !reset_seen || rst_core_n !== 1'b1 || reset_line != 2'b00;
 
+  work_t work_in;
   upd_t upd_in;
   rep_out_t reply;
   rep_in_t reply_in;
   cow_t request;
   mem_t memory_request;
 
+  assign work_in = req_work_data;
   assign upd_in = req_upd_data;
   assign reply = rsp_rep_data;
   assign reply_in = req_rep_data;
@@ -72,13 +78,22 @@ module automatic l2p_bank_checks
   // a replacing write may have its COW_SET_ONE and its COW_DEC_RELEASE open together
   bit open[4][32][2];
   upd_t open_op[4][32][2];
+  longint open_at[4][32][2];
   int parked = 0;
   int locks[bit [PEN_W-1:0]];
+  // lock requests parked for the lock of an extent and not woken since
+  int waiting[bit [PEN_W-1:0]];
   int reply_credits = REP_CREDITS;
   int fetch_doubt = 0;
   int count_reads = 0;
   longint cycle = 0;
   longint last_fetch = 0;
+
+  // work items by tag, and the COWs of each LBA
+  longint work_at[bit [TAG_W-1:0]];
+  work_t work_item[bit [TAG_W-1:0]];
+  bit work_timed[bit [TAG_W-1:0]];
+  int cow_count[bit [LBA_W-1:0]];
 
   // lock retries of this bank's contexts
   bit retry_wait[32];
@@ -98,16 +113,39 @@ module automatic l2p_bank_checks
       open[bank][ctx][slot] = 0;
     parked = 0;
     locks.delete();
+    waiting.delete();
     reply_credits = REP_CREDITS;
     fetch_doubt = 0;
     count_reads = 0;
     request_credits = COW_CREDITS;
+    work_at.delete();
+    work_item.delete();
+    work_timed.delete();
+    cow_count.delete();
     foreach (retry_wait[ctx])
       retry_wait[ctx] = 0;
   endfunction
 
   function automatic bit held(bit [PEN_W-1:0] pen);
     return locks.exists(pen) && locks[pen] > 0;
+  endfunction
+
+  function automatic bit queued(bit [PEN_W-1:0] pen);
+    return waiting.exists(pen) && waiting[pen] > 0;
+  endfunction
+
+  // A release, or a lock request that ends without the lock, wakes the oldest waiter of its extent. The
+  // waiter parks for the lock again only if the lock is still held when it is decided, which is certain
+  // when no release of that extent is parked. Otherwise it is counted as gone, which can only leave a
+  // rule unjudged.
+  function automatic void wake(bit [PEN_W-1:0] pen);
+    bit release_parked = 0;
+    foreach (open[bank, ctx, slot])
+      if (open[bank][ctx][slot] && open_op[bank][ctx][slot].kind == UPD_DEC_RELEASE
+          && open_op[bank][ctx][slot].pen == pen)
+        release_parked = 1;
+    if (queued(pen) && !(held(pen) && !release_parked))
+      waiting[pen]--;
   endfunction
 
   // a reply closes the operation of its context, and moves the lock of its extent
@@ -139,19 +177,22 @@ module automatic l2p_bank_checks
           if (op.kind == UPD_FETCH) begin
             fetch_doubt++;
             last_fetch = cycle;
-          end else if (op.kind == UPD_LOCK && held(op.pen) && reply_credits >= 2) begin
+          end else if (op.kind == UPD_LOCK && (held(op.pen) || queued(op.pen)) && reply_credits >= 2) begin
+            // a request queues behind the waiters of its extent even while the lock is free
             judged_locks++;
             judged_busy += int'(at_once && reply.code == REP_BUSY);
             a_never_granted: assert (!at_once || reply.code == REP_BUSY)
-              else $error("lock request on held extent %07h answered %0d instead of parked or BUSY", op.pen,
-                          reply.code);
+              else $error("lock request on held or awaited extent %07h answered %0d instead of parked or BUSY",
+                          op.pen, reply.code);
             a_busy_reserve: assert (!(at_once && reply.code == REP_BUSY)
                                     || parked + fetch_doubt >= ENTRIES - MISS_RESERVE)
-              else $error("lock request on held extent %07h answered BUSY with %0d update entries taken", op.pen,
-                          parked);
+              else $error("lock request on held or awaited extent %07h answered BUSY with %0d update entries taken",
+                          op.pen, parked);
             a_park_reserve: assert (at_once || parked < ENTRIES - MISS_RESERVE)
-              else $error("lock request on held extent %07h parked with %0d update entries taken", op.pen,
-                          parked);
+              else $error("lock request on held or awaited extent %07h parked with %0d update entries taken",
+                          op.pen, parked);
+            if (!at_once)
+              waiting[op.pen] = queued(op.pen) ? waiting[op.pen] + 1 : 1;
           end
           if (op.kind != UPD_FETCH) begin
             int slot = int'(op.kind == UPD_SET_ONE);
@@ -159,6 +200,7 @@ module automatic l2p_bank_checks
               else $error("second update operation of context %0d.%0d", op.src_bank, op.src_ctx);
             open[op.src_bank][op.src_ctx][slot] = 1;
             open_op[op.src_bank][op.src_ctx][slot] = op;
+            open_at[op.src_bank][op.src_ctx][slot] = cycle;
             parked++;
           end
         end
@@ -178,16 +220,63 @@ module automatic l2p_bank_checks
                         reply.dst_bank, reply.dst_ctx);
         end
         if (slot >= 0) begin
-          close(open_op[reply.dst_bank][reply.dst_ctx][slot], reply.code);
+          upd_t op;
+          op = open_op[reply.dst_bank][reply.dst_ctx][slot];
+          close(op, reply.code);
           open[reply.dst_bank][reply.dst_ctx][slot] = 0;
           parked--;
+          if (op.kind == UPD_DEC_RELEASE || (op.kind == UPD_LOCK && reply.code != REP_LOCKED))
+            wake(op.pen);
         end
       end
       reply_credits = reply_credits - int'(rsp_rep_valid) + int'(rsp_rep_credit);
 
+      // COW_SET_ONE and COW_DEC_RELEASE never wait for a lock
+      foreach (open[bank, ctx, slot]) begin
+        if (open[bank][ctx][slot] && open_op[bank][ctx][slot].kind != UPD_LOCK) begin
+          a_reply_time: assert (cycle - open_at[bank][ctx][slot] != ANSWER_CYCLES)
+            else $error("update operation %0d on %07h of context %0d.%0d has no reply after %0d cycles",
+                        open_op[bank][ctx][slot].kind, open_op[bank][ctx][slot].pen, bank, ctx, ANSWER_CYCLES);
+        end
+      end
+
       if (req_upd_valid) begin
         arrived.push_back(upd_in);
         arrived_at.push_back(cycle);
+      end
+
+      // every work item gets one result, and a lookup that no COW of its LBA holds up gets it soon
+      if (req_work_valid) begin
+        a_work_tag: assert (!work_at.exists(work_in.tag))
+          else $error("work item with tag %04h while another with that tag is in the bank", work_in.tag);
+        work_at[work_in.tag] = cycle;
+        work_item[work_in.tag] = work_in;
+        work_timed[work_in.tag] = work_in.kind == WORK_LOOKUP && !cow_count.exists(work_in.lba);
+        if (work_in.kind == WORK_COW)
+          cow_count[work_in.lba] = cow_count.exists(work_in.lba) ? cow_count[work_in.lba] + 1 : 1;
+      end
+      if (rsp_host_valid) begin
+        bit [TAG_W-1:0] tag;
+        tag = rsp_host_data[87:72];
+        a_result_owner: assert (work_at.exists(tag))
+          else $error("result %024h for tag %04h, which has no work item in the bank", rsp_host_data, tag);
+        if (work_at.exists(tag)) begin
+          if (work_item[tag].kind == WORK_COW) begin
+            cow_count[work_item[tag].lba]--;
+            if (cow_count[work_item[tag].lba] == 0)
+              cow_count.delete(work_item[tag].lba);
+          end
+          work_at.delete(tag);
+          work_item.delete(tag);
+          work_timed.delete(tag);
+        end
+      end
+      foreach (work_at[tag]) begin
+        if (work_timed[tag]) begin
+          a_result_time: assert (cycle - work_at[tag] != ANSWER_CYCLES)
+            else $error("lookup with tag %04h of LBA %08h has no result after %0d cycles", tag, work_item[tag].lba,
+                        ANSWER_CYCLES);
+        end
       end
 
       // A flush starts with every update entry free and leaves the count cache clean.
@@ -247,7 +336,7 @@ module automatic l2p_bank_checks
 
   final
     if (judged_locks > 0 || judged_retries > 0)
-      $display("bank checks %m: %0d lock requests on held extents (%0d BUSY), %0d BUSY retries", judged_locks,
-               judged_busy, judged_retries);
+      $display("bank checks %m: %0d lock requests on held or awaited extents (%0d BUSY), %0d BUSY retries",
+               judged_locks, judged_busy, judged_retries);
 
 endmodule

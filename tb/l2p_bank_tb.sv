@@ -87,6 +87,8 @@ module automatic l2p_bank_tb;
   l2p_bank_checks u_checks (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .req_work_valid(req_work_valid),
+    .req_work_data(req_work_data),
     .req_upd_valid(req_upd_valid),
     .req_upd_data(req_upd_data),
     .req_upd_credit(req_upd_credit),
@@ -136,6 +138,16 @@ module automatic l2p_bank_tb;
   } response_t;
   response_t responses[$];
 
+  // A test may hold every response, or set write responses aside, and release chosen ones by tag ahead
+  // of the others. Only the test's own flow writes these, between rising edges.
+  bit responses_held = 0;
+  bit acks_held = 0;
+  bit [MEM_TAG_W-1:0] releases[$];
+  response_t held_acks[$];
+  int count_reads = 0;
+  bit [MEM_TAG_W-1:0] write_tags[$];
+  bit [MEM_TAG_W-1:0] read_tags[bit [34:0]];
+
   mem_t request;
   assign request = mem_data;
 
@@ -155,13 +167,49 @@ module automatic l2p_bank_tb;
         else
           block = mem_wdata;
         blocks[request.line] = block;
+        write_tags.push_back(request.tag);
+      end else begin
+        read_tags[request.line] = request.tag;
+        count_reads += int'(request.tag[MEM_TAG_W-1]);
       end
-      responses.push_back(response);
+      if (request.write && acks_held)
+        held_acks.push_back(response);
+      else
+        responses.push_back(response);
     end
 
     fill_valid <= 0;
     fill_write_ack <= 0;
-    if (responses.size() > 0 && responses[0].due <= cycle) begin
+    if (releases.size() > 0) begin
+      bit [MEM_TAG_W-1:0] tag;
+      bit sent;
+      tag = releases.pop_front();
+      sent = 0;
+      foreach (held_acks[index]) begin
+        if (held_acks[index].tag == tag) begin
+          fill_write_ack <= 1;
+          fill_tag <= tag;
+          held_acks.delete(index);
+          sent = 1;
+          break;
+        end
+      end
+      foreach (responses[index]) begin
+        if (responses[index].tag == tag && !sent) begin
+          fill_valid <= responses[index].read;
+          fill_write_ack <= !responses[index].read;
+          fill_tag <= tag;
+          fill_data <= blocks.exists(responses[index].line) ? blocks[responses[index].line] : '0;
+          responses.delete(index);
+          break;
+        end
+      end
+    end else if (!acks_held && held_acks.size() > 0) begin
+      response_t response;
+      response = held_acks.pop_front();
+      fill_write_ack <= 1;
+      fill_tag <= response.tag;
+    end else if (!responses_held && responses.size() > 0 && responses[0].due <= cycle) begin
       response_t response;
       response = responses.pop_front();
       fill_valid <= response.read;
@@ -231,7 +279,7 @@ module automatic l2p_bank_tb;
   endfunction
 
   always @(posedge clk_core) begin
-    if (started && rsp_rep_valid) begin
+    if (started && rsp_rep_valid && test == "locks") begin
       int locker;
       locker = int'(reply.dst_ctx) * 3 + int'(reply.dst_bank) - 1;
       if (reply.dst_bank == 0 || locker >= LOCKERS || reply.pen != shared_pen) begin
@@ -274,7 +322,8 @@ module automatic l2p_bank_tb;
     end
   end
 
-  // the CoW unit's side for walk contexts: every lock request is answered BUSY twice, then in place
+  // The CoW unit's side for walk contexts: every lock request is answered BUSY twice, then in place. In
+  // test=served every request is answered LOCKED.
   localparam int WRITERS = 10;
   localparam int BUSY_ROUNDS = 2;
 
@@ -288,7 +337,13 @@ module automatic l2p_bank_tb;
 
   always @(posedge clk_core) begin
     req_rep_valid <= 0;
-    if (started && rsp_cow_valid && context_request.kind == COW_LOCK) begin
+    if (started && rsp_cow_valid && test == "served") begin
+      rep_in_t answer;
+      answer.ctx = context_request.src_ctx;
+      answer.code = REP_LOCKED;
+      replies.push_back(answer);
+      reply_due.push_back(cycle + 3);
+    end else if (started && rsp_cow_valid && context_request.kind == COW_LOCK) begin
       rep_in_t answer;
       answer.ctx = context_request.src_ctx;
       answer.code = busy_given[context_request.src_ctx] < BUSY_ROUNDS ? REP_BUSY : REP_IN_PLACE;
@@ -302,8 +357,11 @@ module automatic l2p_bank_tb;
       void'(reply_due.pop_front());
     end
     if (started && rsp_host_valid) begin
-      if (rsp_host_data[95:92] != ST_MAPPED || rsp_host_data[91:88] != OP_COW || !rsp_host_data[60])
+      if (test == "retries"
+          && (rsp_host_data[95:92] != ST_MAPPED || rsp_host_data[91:88] != OP_COW || !rsp_host_data[60]))
         fail($sformatf("result %024h, expected a COW completed in place", rsp_host_data));
+      if (test == "served" && rsp_host_data[95:92] != ST_MAPPED && rsp_host_data[95:92] != ST_UNMAPPED)
+        fail($sformatf("result %024h, expected MAPPED or UNMAPPED", rsp_host_data));
       results++;
     end
   end
@@ -372,6 +430,255 @@ module automatic l2p_bank_tb;
     $display("locks: %0d grants, %0d BUSY replies in %0d cycles", grants, busy_replies, cycle);
   endtask
 
+  // operations that a test sends of its own, from contexts of bank 1, and their replies
+  int answers[32];
+  bit [1:0] answer_code[32];
+
+  always @(posedge clk_core) begin
+    if (started && rsp_rep_valid && test != "locks") begin
+      if (reply.dst_bank != 2'd1)
+        fail($sformatf("reply %0h to no operation", rsp_rep_data));
+      answers[reply.dst_ctx]++;
+      answer_code[reply.dst_ctx] = reply.code;
+    end
+  end
+
+  function automatic upd_t direct_op(bit [1:0] kind, int ctx, bit [PEN_W-1:0] pen);
+    upd_t op;
+    op.kind = kind;
+    op.src_bank = 2'd1;
+    op.src_ctx = CTX_W'(ctx);
+    op.pen = pen;
+    return op;
+  endfunction
+
+  // work credits, for tests that send more items than the input queue holds
+  int work_credits = WORK_CREDITS;
+
+  always @(posedge clk_core)
+    work_credits = work_credits + int'(started && req_work_credit);
+
+  // Tests that time their steps to the cycle change their inputs at the falling edge, so that the
+  // blocks above see them in a fixed order.
+  task automatic fall(int count = 1);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  function automatic work_t work_item(bit [1:0] kind, int number, bit [31:0] lba, bit [6:0] version,
+                                      bit [3:0] root_bits);
+    work_t item = '0;
+    item.kind = kind;
+    item.tag = 16'(number);
+    item.lba = lba;
+    item.path[0].valid = 1'b1;
+    item.path[0].version = version;
+    item.path[0].root_bits = root_bits;
+    item.new_pen = 26'h0300000 + 26'(number);
+    return item;
+  endfunction
+
+  task automatic send_work(work_t item);
+    while (work_credits == 0)
+      fall();
+    req_work_valid = 1;
+    req_work_data = item;
+    work_credits--;
+    fall();
+    req_work_valid = 0;
+  endtask
+
+  // A refill that matches a line in the writeback buffer is served from the buffer in a cycle that
+  // memory leaves free. Count fills stream back to back so that the serves of two dirty roots wait, the
+  // write response of the later one arrives first, and a third dirty root is evicted while that serve
+  // still waits. The roots of each group share a node set: a written root, an older clean one and one
+  // that evicts the written one.
+  localparam int STREAM = 16;
+  localparam int LEAD = 3;
+  localparam int ACK_AT = 3;
+  localparam int EVICT_AT = 8;
+
+  function automatic bit [31:0] group_lba(int group, int member);
+    bit [15:0] slot = 16'(16'h0101 * member + 16'h0010 * group);
+    return {14'd0, slot, 2'b00};
+  endfunction
+
+  task automatic test_served();
+    bit [6:0] version = 7'd5;
+    bit [3:0] root_bits = 4'd10;
+    int expected = 0;
+    int reads_before;
+    bit [MEM_TAG_W-1:0] later_tag;
+    longint limit;
+
+    read_latency = 40;
+    fall();
+
+    // written roots, then each made the older way of its set
+    for (int group = 0; group < 3; group++)
+      send_work(work_item(WORK_COW, expected++, group_lba(group, 1), version, root_bits));
+    limit = cycle + 1000;
+    while (results < expected && cycle < limit)
+      fall();
+    for (int group = 0; group < 3; group++)
+      send_work(work_item(WORK_LOOKUP, expected++, group_lba(group, 2), version, root_bits));
+    limit = cycle + 1000;
+    while (results < expected && cycle < limit)
+      fall();
+
+    // two evictions and the count reads of the stream, with every response held
+    responses_held = 1;
+    acks_held = 1;
+    write_tags.delete();
+    for (int group = 0; group < 2; group++)
+      send_work(work_item(WORK_LOOKUP, expected++, group_lba(group, 3), version, root_bits));
+    limit = cycle + 1000;
+    while (write_tags.size() < 2 && cycle < limit)
+      fall();
+    if (write_tags.size() < 2) begin
+      fail($sformatf("%0d evictions written instead of 2", write_tags.size()));
+      return;
+    end
+    later_tag = write_tags[1];
+    reads_before = count_reads;
+    // fetches take the entries that a fetch may use, and four updates the ones kept for misses
+    for (int line = 0; line < STREAM; line++) begin
+      bit [PEN_W-1:0] pen = 26'h0001400 + 26'(16 * line);
+      if (line < STREAM - 4)
+        sends.push_back(direct_op(UPD_FETCH, 0, pen));
+      else
+        sends.push_back(direct_op(UPD_SET_ONE, line - (STREAM - 4), pen));
+    end
+    limit = cycle + 1000;
+    while (count_reads - reads_before < STREAM && cycle < limit)
+      fall();
+    fall(read_latency + 10);
+
+    // both written roots read again, the stream, one write response and the third eviction
+    for (int group = 0; group < 2; group++)
+      send_work(work_item(WORK_LOOKUP, expected++, group_lba(group, 1), version, root_bits));
+    fall(LEAD);
+    responses_held = 0;
+    for (int step = 0; step < 40; step++) begin
+      if (step == ACK_AT)
+        releases.push_back(later_tag);
+      req_work_valid = step == EVICT_AT;
+      if (step == EVICT_AT) begin
+        req_work_data = work_item(WORK_LOOKUP, expected++, group_lba(2, 3), version, root_bits);
+        work_credits--;
+      end
+      fall();
+    end
+    acks_held = 0;
+
+    limit = cycle + 3000;
+    while ((results < expected || answers[0] + answers[1] + answers[2] + answers[3] < 4) && cycle < limit)
+      fall();
+    if (results != expected)
+      fail($sformatf("%0d results for %0d requests", results, expected));
+    for (int ctx = 0; ctx < 4; ctx++)
+      if (answers[ctx] != 1)
+        fail($sformatf("COW_SET_ONE of context 1.%0d answered %0d times", ctx, answers[ctx]));
+    $display("served: %0d results and 4 count updates in %0d cycles", results, cycle);
+  endtask
+
+  // waits up to 200 cycles for the replies of context 1.ctx
+  task automatic await(int ctx, int count);
+    longint limit = cycle + 200;
+    while (answers[ctx] < count && cycle < limit)
+      fall();
+    if (answers[ctx] < count)
+      fail($sformatf("context 1.%0d has %0d replies, expected %0d", ctx, answers[ctx], count));
+  endtask
+
+  // A lock request waits behind the earlier waiters of its extent even while the lock is free. The
+  // holder's release misses its count line and parks, and so does an update of a third line of the
+  // set, whose entry lies below the first waiter's. When the line is filled the release frees the lock
+  // and wakes the first waiter, the update then evicts the line again, and the woken waiter parks for
+  // the line. A new lock request in this gap, with more than 12 entries taken, must find the second
+  // waiter still queued and be answered BUSY at once.
+  localparam int HOLDER = 0;
+  localparam int LATE = 6;
+
+  task automatic test_waiters();
+    bit [PEN_W-1:0] extent = 26'h0001500;
+    bit [PEN_W-1:0] younger = 26'h0002500;
+    bit [PEN_W-1:0] evictor = 26'h0003500;
+    bit [PEN_W-1:0] third = 26'h0004500;
+
+    read_latency = 40;
+    fall();
+
+    // the holder takes the lock, and a younger line makes the extent's line the older way
+    set_count(extent, 16'd5);
+    sends.push_back(direct_op(UPD_LOCK, HOLDER, extent));
+    await(HOLDER, 1);
+    sends.push_back(direct_op(UPD_SET_ONE, 4, younger));
+    await(4, 1);
+
+    // two waiters above three entries that are freed again
+    responses_held = 1;
+    for (int ctx = 7; ctx < 10; ctx++)
+      sends.push_back(direct_op(UPD_SET_ONE, ctx, 26'h0001600 + 26'(16 * ctx)));
+    fall(20);
+    sends.push_back(direct_op(UPD_LOCK, 1, extent));
+    sends.push_back(direct_op(UPD_LOCK, 2, extent));
+    fall(20);
+    responses_held = 0;
+    for (int ctx = 7; ctx < 10; ctx++)
+      await(ctx, 1);
+    if (answers[1] != 0 || answers[2] != 0)
+      fail("a waiter was answered while the lock is held");
+
+    // the extent's line evicted, the release and the third line parked, and nine more entries taken
+    responses_held = 1;
+    sends.push_back(direct_op(UPD_SET_ONE, 3, evictor));
+    fall(10);
+    sends.push_back(direct_op(UPD_DEC_RELEASE, HOLDER, extent));
+    fall(10);
+    sends.push_back(direct_op(UPD_SET_ONE, 5, third));
+    fall(10);
+    for (int ctx = 10; ctx < 19; ctx++)
+      sends.push_back(direct_op(UPD_SET_ONE, ctx, 26'h0001700 + 26'(16 * ctx)));
+    fall(40);
+    if (!read_tags.exists(count_line(extent))) begin
+      fail("no refill of the extent's count line");
+      return;
+    end
+
+    // the release and the first waiter go, then the new request
+    releases.push_back(read_tags[count_line(extent)]);
+    await(HOLDER, 2);
+    fall(20);
+    sends.push_back(direct_op(UPD_LOCK, LATE, extent));
+    await(LATE, 1);
+    if (answer_code[LATE] != REP_BUSY)
+      fail($sformatf("the late lock request was answered %0d instead of BUSY", answer_code[LATE]));
+
+    // every waiter takes the lock in turn and releases it
+    responses_held = 0;
+    for (int round = 0; round < 2; round++) begin
+      longint limit = cycle + 1000;
+      int holder = -1;
+      while (holder < 0 && cycle < limit) begin
+        for (int ctx = 1; ctx < 3; ctx++)
+          if (answers[ctx] == 1 && answer_code[ctx] == REP_LOCKED)
+            holder = ctx;
+        fall();
+      end
+      if (holder < 0) begin
+        fail("a waiter never took the lock");
+        return;
+      end
+      fall(10);
+      sends.push_back(direct_op(UPD_DEC_RELEASE, holder, extent));
+      await(holder, 2);
+    end
+    for (int ctx = 3; ctx < 19; ctx++)
+      if (ctx != LATE)
+        await(ctx, 1);
+    $display("waiters: the late request answered BUSY, both waiters served, in %0d cycles", cycle);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -393,6 +700,8 @@ module automatic l2p_bank_tb;
     case (test)
       "locks": test_locks();
       "retries": test_retries();
+      "served": test_served();
+      "waiters": test_waiters();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
