@@ -421,8 +421,10 @@ Floorplan
 8,124 um2 of SRAM) / 0.62, twice as wide as tall, so that the routed
 partition is at 62% utilization. The plan started from g = 1.15 and about
 250 x 125 um. On the first routed bank the scan flops, the clock tree, hold
-buffers and repair added 29% to the cell area, so g is 1.30, and at 16 walk
-contexts the bank is 274.3 x 138.2 um (run 002). The macros stand in one row along the north
+buffers and repair added 29% to the cell area, so g was 1.30, and at 16 walk
+contexts the bank was 274.3 x 138.2 um (run 002). At 24 walk contexts the
+update repair spends more area, g is 1.37, and the bank is 301.968 x 151.2
+um (run 025). The macros stand in one row along the north
 edge in mirrored pairs that share pin channels: node tags, node data for way
 0 and way 1, then the count tag and count data. The band below the row is
 about 35 um tall and cannot hold the context flops, so the contexts and the
@@ -434,7 +436,8 @@ Signals route on M1 to M6.
 **Top.** Planned at about 310 x 620 um, twice as tall as wide. With the
 routed bank's outline, a 52 um west column and a 41 um east column (sized by
 the wires that pass the tables and the egress) and a 91 um north band, the
-top is 371.5 x 680.4 um (run 003). The four banks stand in
+top was 371.5 x 680.4 um (run 003). Around the banks of 24 walk contexts it
+is 399.168 x 732.24 um (run 025). The four banks stand in
 one column with plain channels of at most 12 um. A west column holds the
 ingress, the namespace and version tables at mid-height and the dispatch and
 fill relays. An east column holds the result relays and the egress at
@@ -449,7 +452,7 @@ and M9 carry power only.
 
 Some signals that cross the column pass an extra register, where the cycle
 is free. The update credits return from the banks to the CoW unit two cycles
-later, which its four credits per bank cover at the update rate. The work
+later, which its eight credits per bank cover at the update rate. The work
 credits leave a bank on its east edge and must round the bank to reach the
 ingress, so they return a cycle later through a register of their own. The 16
 credits per bank cover the longer loop. The base addresses reach each bank
