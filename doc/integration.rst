@@ -1,9 +1,9 @@
 Quelea-L2P integration notes
 ============================
 
-``l2p`` is delivered as a hardened block of 373.248 x 680.4 um on ASAP7. It
-contains four instances of the hardened map bank ``l2p_bank`` (276.048 x
-138.24 um), stacked in one column, and 12 SRAM and register file macros of its
+``l2p`` is delivered as a hardened block of 399.168 x 732.24 um on ASAP7. It
+contains four instances of the hardened map bank ``l2p_bank`` (301.968 x
+151.2 um), stacked in one column, and 12 SRAM and register file macros of its
 own. The behaviour at the ports is specified in the Quelea-L2P interface
 document, and the floorplan and clocking are derived in the implementation
 plan. **The block is not signed off.** The open items at the end of this
@@ -83,11 +83,11 @@ Clocks
      - Functional mode
      - Shift mode
    * - clk_core
-     - clk_core, north edge, x = 187.1 um
+     - clk_core, north edge, x = 210.0 um
      - 0.869 ns (1.15 GHz)
      - 5.0 ns
    * - clk_mem
-     - clk_mem, north edge, x = 152.3 um
+     - clk_mem, north edge, x = 151.9 um
      - 1.25 ns (800 MHz), asynchronous to clk_core
      - 5.0 ns, from the same source as clk_core
 
@@ -98,9 +98,9 @@ its hold check cut.
 
 The latencies below are the clock arrival at the registers, midway between
 the early and late arrival (5% derate each way), over the flops, the macros
-and the banks' clock pins of each level. They come from
-``make baseline-LEVEL-clock-latency`` on the build of commit 5d8f3fd,
-with the parasitics of the hand-off.
+and the banks' clock pins of each level. They are taken with the script of
+``make baseline-LEVEL-clock-latency`` on the bank's layout of commit 8d5307e
+and the top's layout of commit d01cdc7, with the parasitics of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -111,50 +111,52 @@ with the parasitics of the hand-off.
      - TT
      - FF
    * - l2p, clk_core
-     - 21,456 flops
-     - 510 (457 to 577)
-     - 402 (360 to 455)
-     - 346 (310 to 393)
+     - 21,471 flops
+     - 536 (479 to 598)
+     - 429 (383 to 480)
+     - 373 (332 to 418)
    * - l2p, clk_core
      - 9 macro clock pins
-     - 514 (474 to 563)
-     - 405 (374 to 446)
-     - 349 (322 to 385)
+     - 535 (496 to 581)
+     - 430 (397 to 467)
+     - 375 (346 to 409)
    * - l2p, clk_core
      - 4 bank clock pins
-     - 328 (290 to 387)
-     - 266 (232 to 321)
-     - 233 (202 to 286)
+     - 396 (277 to 500)
+     - 326 (228 to 405)
+     - 290 (202 to 359)
    * - l2p, clk_mem
      - 1,040 flops
-     - 164 (137 to 186)
-     - 125 (105 to 141)
-     - 104 (88 to 117)
+     - 183 (156 to 208)
+     - 143 (124 to 162)
+     - 122 (107 to 138)
    * - l2p, clk_mem
      - 3 macro clock pins
-     - 170 (156 to 184)
-     - 131 (121 to 141)
-     - 111 (103 to 119)
+     - 184 (167 to 206)
+     - 147 (135 to 162)
+     - 129 (119 to 140)
    * - l2p_bank, clk_core, from its own pin
-     - 21,865 flops
-     - 394 (338 to 460)
-     - 282 (242 to 332)
-     - 218 (188 to 261)
+     - 27,077 flops
+     - 432 (383 to 499)
+     - 308 (274 to 357)
+     - 238 (210 to 280)
    * - l2p_bank, clk_core, from its own pin
      - 9 SRAMs
-     - 410 (327 to 486)
-     - 300 (245 to 355)
-     - 238 (199 to 282)
+     - 439 (302 to 523)
+     - 320 (226 to 381)
+     - 253 (183 to 301)
 
 Figures are the mean latency in ps, with the earliest early and the latest
-late arrival in parentheses. On the ECO variant
-(``make eco-LEVEL-clock-latency``) every figure is 2 to 21 ps later, from
-the heavier wires of the updated kit.
+late arrival in parentheses. The ECO variant has not been measured on
+these layouts. On the previous layouts its figures
+(``make eco-LEVEL-clock-latency``) were 2 to 21 ps later than the
+baseline's, from the heavier wires of the updated kit.
 
 Each bank's clock pin is fed by a buffered line of its own, set to arrive
-about 250 ps ahead of the mean arrival at the top's registers, because a bank
-drives its outputs 550 to 620 ps after its clock pin at SS. On this build the
-bank pins lead the top's flops by 182 ps at SS. The bank's
+about 250 ps ahead of the mean arrival at the top's registers, because a
+bank's functional outputs change 546 to 668 ps after its clock pin at SS
+(the bank's view under the top's loads). On the top's layout of commit
+d01cdc7 the bank pins lead the top's flops by 140 ps at SS. The bank's
 Liberty arcs include the bank's own insertion from its clock pin, so a tool
 that times the top against the banks' views sees the bank registers at the
 sum of both.
@@ -203,17 +205,17 @@ Ports are driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF.
      - Functional mode
      - Shift mode
    * - req_valid, req_data[127:0] in, req_ready out
-     - west, y = 194.9 to 394.7 um
+     - west, y = 220.8 to 420.6 um
      - clk_core
      - 390 ps
      - 2,250 ps
    * - rsp_ready in, rsp_valid, rsp_data[95:0] out
-     - east, y = 218.5 to 256.8 um
+     - east, y = 227.6 to 271.0 um
      - clk_core
      - 435 ps
      - 2,250 ps
    * - m_axi_* (726 pins)
-     - north, x = 2.0 to 208.9 um
+     - north, x = 2.0 to 207.8 um
      - clk_mem
      - 500 ps
      - 2,000 ps
@@ -230,10 +232,10 @@ Ports are driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF.
 
 In functional mode the scan outputs carry no function, and only their hold
 is timed. Pins are on M4 on the west and east edges and on M5 on the north
-and south edges. The positions are those of the build of commit 5d8f3fd.
-The pin placer may move a pin within its span from one build to the next, so
-the LEF of the delivered variant is the reference. The ECO keeps the
-baseline's pins.
+and south edges. The positions are those of the top's layout of commit
+d01cdc7. The pin placer may move a pin within its span from one build to the
+next, so the LEF of the delivered variant is the reference. The ECO keeps
+the baseline's pins.
 
 The bank's budgets, for timing it inside the top, are 521 ps outside for
 every functional port and 174 ps for its scan ports in functional mode, and
@@ -243,10 +245,11 @@ every output on its east edge.
 Scan
 ----
 
-The block has 96 chains. In shift mode scan_en is 1 and both clock ports
-carry the 200 MHz scan clock. Clock gates are ICG cells whose test enable is
-scan_en, so every gated register shifts. The project's shift simulation
-holds both resets deasserted during shift. For capture, scan_en is 0.
+The block has 96 chains and one scan_en port, on the south edge. In shift
+mode scan_en is 1 and both clock ports carry the 200 MHz scan clock. Clock
+gates are ICG cells whose test enable is scan_en, so every gated register
+shifts. The project's shift simulation holds both resets deasserted during
+shift. For capture, scan_en is 0.
 
 .. list-table::
    :header-rows: 1
@@ -269,10 +272,12 @@ holds both resets deasserted during shift. For capture, scan_en is 0.
      - clk_mem
      - south edge
 
-A bank's 27,077 scan flops stand in 20 chains of 1,351 or 1,354 flops
-(build of commit efd8306). The lengths of the top's own chains at 96 ports
-were not recorded yet, and the chain lists of ``make handoff`` are the
-reference.
+A bank's 27,077 scan flops stand in 19 chains of 1,354 flops and one of
+1,351 (chain 19). The top's own 22,505 stand in 14 chains of 1,432 flops and
+one of 1,419 (chain 94) on clk_core and one of 1,038 on clk_mem (chain 95),
+so the longest chain holds 1,432 flops. These are the lengths of the bank's
+layout of commit 8d5307e and the top's layout of commit d01cdc7, and the
+chain lists of ``make handoff`` are the reference.
 
 No ASAP7 scan flop has a Q output, so each flop inverts the bit that it
 passes on. The reset synchronizer flops are the only ones on no chain, and
@@ -283,9 +288,9 @@ its flops in shift order, the flop next to scan_in first:
 
 .. code-block:: text
 
-   chain index 0 in scan_in[0] out scan_out[0] clock clk_core length 1367 inverted 1
-   flop 0 u_bank0/upd_data_q[28]$_DFF_P_ 0
-   flop 1 u_bank0/upd_data_q[32]$_DFF_P_ 1
+   chain index 0 in scan_in[0] out scan_out[0] clock clk_core length 1354 inverted 0
+   flop 0 u_bank0/upd_data_q[1]$_DFF_P_ 0
+   flop 1 u_bank0/upd_data_q[6]$_DFF_P_ 1
 
 ``inverted`` on a chain line says that scan_out shows the complement of the
 bit that entered at scan_in, and on a flop line that the flop holds the
@@ -296,19 +301,21 @@ buffers and inverters that repair placed, and stops on a chain that is open,
 a net that reaches two scan loads, or a scan flop that is on no chain. The
 lengths and inversions of the chain lists equal those that the project's
 shift simulation measures (``make l2p_bank-scan-shift l2p-scan-shift``) for
-the bank's 16 chains and the top's 80 on the builds of commits c2302d6 and
-5d8f3fd.
+the bank's 20 chains and the top's 96 on the same layouts, with no chain
+missed.
 
 Flat timing
 ~~~~~~~~~~~
 
 The top read flat, with the four banks' routed netlists and parasitics,
-meets setup and hold in both modes at SS and FF (``make l2p-flat-MODE-CORNER``
-on the build of commit e06efbc's layout, run 024): hold +26.7 ps at SS and
-+11.9 ps at FF, setup +17.5 ps in func mode at SS. A net that enters a bank
-has two parts, one in the top's parasitics and one in the bank's; a flat
-analysis must join them. A timer that kept only the top's part read hold at
-bank 3's fill input 52 as -5.8 ps, against +48.4 ps with both parts.
+meets setup and hold in both modes at SS and FF (the script of
+``make l2p-flat-MODE-CORNER`` on the bank's layout of commit 8d5307e and the
+top's layout of commit d01cdc7): hold +30.7 ps at SS and +10.1 ps at FF in
+both modes, setup +2.5 ps in func mode at SS. A net that enters a bank has
+two parts, one in the top's parasitics and one in the bank's, and a flat
+analysis must join them. On the layout of commit e06efbc, a timer that kept
+only the top's part read hold at bank 3's fill input 52 as -5.8 ps, against
++48.4 ps with both parts.
 
 Power
 -----
@@ -328,7 +335,7 @@ its supply on M7, M8 and M9 and is fed from bump sites on M9.
      - 1.9 um, VDD and VSS alternating every 2.9 um
    * - M7
      - 0.544 um, a VDD and VSS pair every 5.4 um, one pair centred on the
-       bank column's centre line (x = 192.024 um)
+       bank column's centre line (x = 204.984 um)
    * - M6
      - 0.288 um, pitch 5.4 um, outside the banks
    * - M5
@@ -336,9 +343,9 @@ its supply on M7, M8 and M9 and is fed from bump sites on M9.
    * - M1, M2
      - rails, 0.018 um
 
-The bump sites stand on a 40 um grid for each rail: VDD at (30.024 + 40 i,
-14 + 40 j) um and VSS at (34.024 + 40 i, 34 + 40 j) um, with i from 0 to 8
-and j from 0 to 16, so 153 sites for each rail. A VDD column and a VSS
+The bump sites stand on a 40 um grid for each rail: VDD at (2.984 + 40 i,
+14 + 40 j) um and VSS at (6.984 + 40 i, 34 + 40 j) um, with i from 0 to 9
+and j from 0 to 17, so 180 sites for each rail. A VDD column and a VSS
 column stand 2 um either side of the bank column's centre line, and each
 site lies on an M9 strap of its rail. The LEF abstract gives the whole grid
 as supply pin shapes, but the block is meant to be fed at the bump sites
@@ -348,11 +355,14 @@ The specification's 3% static drop on each rail is shared as 2.5% for the
 top, from the bumps to the bank pins, and 0.5% inside a bank. The analysis
 takes SRAM power as 6 mW per 256x128, 3 mW per other single-port macro and
 2 mW per register file, and the kit's SRAM views are typical only, so these
-drops are estimates. The bank drops 0.25% (run 022). The top drops 2.43% on
-VDD, at the register files along the north edge, and 2.35% on VSS, at bank
-0 (run 023). Sign-off's analysis draws each bank's current at the middle of
-its M6 supply pins, on the bank column's centre line, which is where the
-top's M7 pairs and bump columns stand.
+drops are estimates. On the previous layouts, with 16 walk contexts, the
+bank dropped 0.25% (run 022) and the top 2.43% on VDD, at the register files
+along the north edge, and 2.35% on VSS, at bank 0 (run 023). On the current
+layouts the bank's whole sign-off run passed its 0.5% on both rails
+(run 025), and no drop figure of either level is recorded yet. Sign-off's
+analysis draws each bank's current at the middle of its M6 supply pins, on
+the bank column's centre line, which is where the top's M7 pairs and bump
+columns stand.
 
 Keep-outs
 ---------
@@ -372,7 +382,9 @@ The ECO variant is built on a copy of the kit with the late release
 applied: INVxp33, INVxp67 and every four-input AOI and OAI cell banned in
 all Vts, and 10% more wire capacitance on M1 to M7. The outline, macro
 placement and pins are those of the baseline, so the LEF of either variant
-fits the same place in the chip.
+fits the same place in the chip. The figures below are those of the ECO of
+the previous layouts, with 16 walk contexts. No ECO figure of the current
+layouts is recorded yet.
 
 .. list-table::
    :header-rows: 1
@@ -394,11 +406,11 @@ fits the same place in the chip.
        layout of commit e06efbc
      - runs 014, 024
 
-The bank's ECO ends SIGNOFF PASS in a whole run on the updated kit, 28
-checks (run 024), after an earlier whole run had failed on its
-configuration (run 022). The top's ECO ends SIGNOFF OPEN in
-its whole run, 29 checks passed and only the throughput goals open (run 024);
-the frozen check reads a start that keeps every cell the updated kit defines.
+On those layouts the bank's ECO ended SIGNOFF PASS in a whole run on the
+updated kit, 28 checks (run 024), after an earlier whole run had failed on
+its configuration (run 022). The top's ECO ended SIGNOFF OPEN in its whole
+run, 29 checks passed and only the throughput goals open (run 024). The
+frozen check reads a start that keeps every cell the updated kit defines.
 
 Open items
 ----------
