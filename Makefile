@@ -130,13 +130,13 @@ l2p_ECO_EXTRA_GDS := $(BUILD_DIR)/eco/l2p_bank/l2p_bank.gds
 l2p_ECO_EXTRA_INPUTS := $(l2p_ECO_EXTRA_LEFS) $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/eco/l2p_bank/l2p_bank_$(corner).lib)
 $(eval $(call eco_level,l2p,flow/top))
 
-$(LEVELS:%=%-eco-equiv): %-eco-equiv: $(BUILD_DIR)/eco/%/route.odb
+$(LEVELS:%=%-eco-equiv): %-eco-equiv: $(BUILD_DIR)/eco/%/final.odb
 	$(call prove_equal,$*,$(BUILD_DIR)/eco/$*/$*.v,$($*_SYNTH_DIR)/stages,$(BUILD_DIR)/eco/$*/equiv,$($*_SYNTH_DIR)/files.f) \
 		> $(BUILD_DIR)/eco/$*/equiv.log 2>&1 || { tail -5 $(BUILD_DIR)/eco/$*/equiv.log; exit 1; }
 
 # outline, rows, pins and macros of each ECO against its signed-off start, which the frozen
 # check of sign-off cannot read with the updated kit
-$(LEVELS:%=%-eco-frozen): %-eco-frozen: $(BUILD_DIR)/eco/%/route.odb
+$(LEVELS:%=%-eco-frozen): %-eco-frozen: $(BUILD_DIR)/eco/%/final.odb
 	$(PYTHON) scripts/frozen_outline.py $(BUILD_DIR)/$*/$*.def $(BUILD_DIR)/eco/$*/$*.def
 
 eco-changes-test:
@@ -279,7 +279,7 @@ baseline_PLATFORM = $(PLATFORM_DIR)
 baseline_DB := finish.odb
 eco_ROOT := $(BUILD_DIR)/eco
 eco_PLATFORM = $(ECO_PLATFORM_DIR)
-eco_DB := route.odb
+eco_DB := final.odb
 
 # $(call kit_lefs,LEVEL,PLATFORM)
 kit_lefs = $(2)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(2)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -5,8 +5,8 @@
 
 ECO_PLATFORM_DIR = $(KIT_DIR)/asap7
 ECO_DIR := flow/eco
-ECO_STAGES := replace repair route
-ECO_CHAIN := replace:finish repair:replace route:repair
+ECO_STAGES := replace repair route final
+ECO_CHAIN := replace:finish repair:replace route:repair final:route
 ECO_INPUTS := $(ECO_DIR)/common.tcl scripts/eco_cell_map.py scripts/cell_counts.py flow/top/extract.tcl
 ECO_CHANGE_LIMIT_PCT := 15
 
@@ -23,22 +23,22 @@ $(1)_ECO_ENV = DESIGN_NAME=$(1) FLOW_DIR=$(2) FLOW_COMMON=$$(FLOW_COMMON) ECO_DI
 
 $$(foreach stage,$$(ECO_STAGES),$$(eval $$(call eco_stage,$(1),$(2),$$(stage))))
 
-$$($(1)_ECO)/$(1).gds: $$($(1)_ECO)/route.odb $$(FLOW_COMMON)/merge_gds.py $$($(1)_ECO_EXTRA_GDS)
+$$($(1)_ECO)/$(1).gds: $$($(1)_ECO)/final.odb $$(FLOW_COMMON)/merge_gds.py $$($(1)_ECO_EXTRA_GDS)
 	$$(KLAYOUT) -zz -r $$(FLOW_COMMON)/merge_gds.py \
 		-rd def_file=$$($(1)_ECO)/$(1).def -rd out=$$@ -rd platform=$$(abspath $$(ECO_PLATFORM_DIR)) \
 		-rd lefs="$$($(1)_ECO_EXTRA_LEFS)" -rd gds="$$($(1)_ECO_EXTRA_GDS)" \
 		> $$($(1)_ECO)/logs/gds.log 2>&1
 
-$$($(1)_ECO)/$(1).lef: $$($(1)_ECO)/route.odb $(2)/abstract.tcl
+$$($(1)_ECO)/$(1).lef: $$($(1)_ECO)/final.odb $(2)/abstract.tcl
 	$$($(1)_ECO_ENV) VIEW_CORNER=lef INPUT_DB=$$< \
 		$$(PNR) $(2)/abstract.tcl > $$($(1)_ECO)/logs/abstract_lef.log 2>&1
 
-$$($(1)_ECO)/$(1)_%.lib: $$($(1)_ECO)/route.odb $(2)/abstract.tcl
+$$($(1)_ECO)/$(1)_%.lib: $$($(1)_ECO)/final.odb $(2)/abstract.tcl
 	$$($(1)_ECO_ENV) VIEW_CORNER=$$* INPUT_DB=$$< \
 		$$(PNR) $(2)/abstract.tcl > $$($(1)_ECO)/logs/abstract_$$*.log 2>&1
 
 # changed instances against the baseline's netlist, and the banned cells left
-$$($(1)_ECO)/changes.txt: $$($(1)_ECO)/route.odb scripts/eco_changes.py
+$$($(1)_ECO)/changes.txt: $$($(1)_ECO)/final.odb scripts/eco_changes.py
 	$$(PYTHON) scripts/eco_changes.py $$(BUILD_DIR)/$(1)/$(1).v $$($(1)_ECO)/$(1).v \
 		--limit-pct $$(ECO_CHANGE_LIMIT_PCT) --list $$($(1)_ECO)/changed_instances.txt > $$@.new; \
 		status=$$$$?; cat $$@.new; mv $$@.new $$@; exit $$$$status

@@ -5,13 +5,15 @@ source $::env(ECO_DIR)/common.tcl
 
 load_design $corners
 set block [ord::get_db_block]
+
+# The wires of the baseline stay until the route stage, so the remastered cells and their
+# inverters are timed on the old output wires, which still reach every load. The port
+# budgets take their reference register as the constraints are read, so they are read
+# on the extracted wires.
+extract_from_def repair_in
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-
-# The wires of the baseline stay until the route stage, so the remastered cells and their
-# inverters are timed on the old output wires, which still reach every load.
-extract_from_def repair_in
 report_stage repair_in
 
 set before [snapshot_instances]

@@ -1,0 +1,50 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/report.tcl
+source $::env(ECO_DIR)/common.tcl
+
+load_design $corners
+
+# repair on the routed wires
+# The repair stage times the new cells on the baseline's wires. Once routed with the
+# updated kit's capacitance, setup was 21 ps short at both levels (bank outputs and SRAM
+# inputs), so one more round repairs on the route stage's extraction.
+foreach corner $corners {
+    read_spef -corner $corner $results/$design.spef
+}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+report_stage final_in
+
+set before [snapshot_instances]
+set eco_setup [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
+set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
+
+remove_fillers
+if {[info exists max_wire_length]} {
+    repair_design -max_wire_length $max_wire_length
+} else {
+    repair_design
+}
+repair_timing -setup -setup_margin $eco_setup -skip_pin_swap {*}[hook_args repair_timing]
+if {[info exists eco_bank_hold_uncertainty]} {
+    set bank_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $block_masters 0]" *] -filter "is_clock"]
+    set_clock_uncertainty -hold $eco_bank_hold_uncertainty $bank_clock_pins
+    repair_timing -hold -hold_margin $eco_hold -setup_margin $eco_setup {*}[hook_args repair_timing]
+    unset_clock_uncertainty -hold $bank_clock_pins
+} else {
+    repair_timing -hold -hold_margin $eco_hold -setup_margin $eco_setup {*}[hook_args repair_timing]
+}
+legalize_changed $before
+write_touched $before $results/final.touched
+
+route_changed [read_touched final]
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_routed
+report_stage final
