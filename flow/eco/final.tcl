@@ -17,29 +17,53 @@ read_constraints
 set_propagated_clock [all_clocks]
 report_stage final_in
 
-set before [snapshot_instances]
 set eco_setup [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
 set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
-
 remove_fillers
-if {[info exists max_wire_length]} {
-    repair_design -max_wire_length $max_wire_length
-} else {
-    repair_design
-}
-repair_timing -setup -setup_margin $eco_setup -skip_pin_swap {*}[hook_args repair_timing]
-if {[info exists eco_bank_hold_uncertainty]} {
-    set bank_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $block_masters 0]" *] -filter "is_clock"]
-    set_clock_uncertainty -hold $eco_bank_hold_uncertainty $bank_clock_pins
-    repair_timing -hold -hold_margin $eco_hold -setup_margin $eco_setup {*}[hook_args repair_timing]
-    unset_clock_uncertainty -hold $bank_clock_pins
-} else {
-    repair_timing -hold -hold_margin $eco_hold -setup_margin $eco_setup {*}[hook_args repair_timing]
-}
-legalize_changed $before
-write_touched $before $results/final.touched
 
-route_changed [read_touched final]
+# The routes of the repaired nets come out slower than the repair's estimate (+8 ps became
+# -1.9 ps at the bank), so the round repeats on each new extraction, three times at most.
+set touched_all {}
+for {set round 1} {$round <= 3} {incr round} {
+    if {$round > 1} {
+        extract_from_def final_round
+        if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+            break
+        }
+    }
+    set before [snapshot_instances]
+    if {[info exists max_wire_length]} {
+        repair_design -max_wire_length $max_wire_length
+    } else {
+        repair_design
+    }
+    repair_timing -setup -setup_margin $eco_setup -skip_pin_swap {*}[hook_args repair_timing]
+    if {[info exists eco_bank_hold_uncertainty]} {
+        set bank_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $block_masters 0]" *] -filter "is_clock"]
+        set_clock_uncertainty -hold $eco_bank_hold_uncertainty $bank_clock_pins
+        repair_timing -hold -hold_margin $eco_hold -setup_margin $eco_setup {*}[hook_args repair_timing]
+        unset_clock_uncertainty -hold $bank_clock_pins
+    } else {
+        repair_timing -hold -hold_margin $eco_hold -setup_margin $eco_setup {*}[hook_args repair_timing]
+    }
+    legalize_changed $before
+    write_touched $before $results/final_$round.touched
+    lappend touched_all final_$round
+    route_changed [read_touched final_$round]
+    report_stage final_$round
+}
+
+# every cell changed in the rounds, for the change count
+set out [open $results/final.touched w]
+foreach name [lsort -unique [concat {*}[lmap stage $touched_all {
+    set in [open $results/$stage.touched]
+    set names [split [string trim [read $in]] \n]
+    close $in
+    set names
+}]]] {
+    puts $out $name
+}
+close $out
 
 # fill
 filler_placement $fill_cells
