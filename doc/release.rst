@@ -75,3 +75,12 @@ so the top has 96 scan ports. Both levels were laid out again, with larger
 outlines, and the ECO's frozen outline and pins of release 1.0 no longer
 apply to them. A release of the current RTL needs its whole sign-off runs
 and the kit-update ECO again.
+
+Run 026 laid the top out again with the port reference taken on routed
+wires and the relay stages held at the channels, gave the bank's testbench
+tests for its surviving mutants, and added a final stage to the kit-update
+ECO that repairs on the routed wires. The ECO of the current layouts meets
+timing in the flow at the bank and misses setup by 20.2 ps at the top,
+whose bank clock lead does not yet follow the ECO bank's slower tree; its
+whole runs on the updated kit were not made. No release was cut from the
+current RTL.
