@@ -166,9 +166,11 @@ at most. The repair stage reads the constraints on extracted wires.
      - +30.9, +24.9 ps
      - +30.7, +11.5 ps
 
-Sign-off's timing of the bank's ECO after one round read setup -2.2 ps (an
-SRAM address path) and hold +32.7 ps (SS) and +24.5 ps (FF); it was not run
-on the two-round ECO. The top's ECO misses on bank 3's result outputs. The
+Sign-off's timing of the bank's ECO (``signoff run signoff/l2p_bank.toml -D
+variant=eco --only timing``, stopped after its slack check) read setup
+-2.2 ps after one round, on an SRAM address path, and after the two rounds
+setup +0.4 ps, hold +30.8 ps (SS) and +24.9 ps (FF), with every slack item
+passed. The constraint audits of that group were not waited for. The top's ECO misses on bank 3's result outputs. The
 bank's clock tree is about 25 ps slower on the updated kit (the required
 time of its outputs, which counts from the mean register arrival, moved from
 731.9 to 757.2 ps at SS), so every output of its ECO views leaves later,
