@@ -210,3 +210,30 @@ can land, the rate run needs more prepared LBAs, the bank's testbench needs
 a test of the new path, the plan's rule that an operation on a refilling
 line parks must change, and both levels must be laid out and signed off
 again. It was not synthesized or timed.
+
+Whole run of the bank
+---------------------
+
+A first whole run on commit d828d5b, with the new tests, caught 27 of 30
+mutants (90%, 76.7% by the design's bench alone), but failed its mutant
+check on the stale pending row of run 025, which was removed (commit
+a9c4ae3); it was stopped there. Every other group that it had reached had
+passed. The whole run on commit a9c4ae3 (``signoff run
+signoff/l2p_bank.toml --record -j 6``, 2 h 11 min):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1223 s
+   PASS  ir           2 of 2 items passed, 2797 s
+   PASS  gatesim      20 of 20 items passed, 3405 s
+   PASS  drc          3 of 3 items passed, 3907 s
+   PASS  mutants      2 of 2 items passed, 4473 s
+           note: survivor 6 (all), survivor 16 (all), survivor 17 (all)
+   PASS  sdc          20 of 20 items passed, 7850 s
+   SIGNOFF PASS l2p_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal those of run 025's whole run on the same layout: setup
++2.9 ps, hold +23.6 ps, 95.8 mW, static drop 0.26% (1.8 mV), 87,611
+synthesized cells, so runs/signoff.csv is unchanged. The five worst paths of
+each mode and corner are in runs/excerpts/l2p_bank-a9c4ae3-worst-paths.txt.
+The top's levels check reads this run.
