@@ -358,8 +358,9 @@ takes SRAM power as 6 mW per 256x128, 3 mW per other single-port macro and
 drops are estimates. On the previous layouts, with 16 walk contexts, the
 bank dropped 0.25% (run 022) and the top 2.43% on VDD, at the register files
 along the north edge, and 2.35% on VSS, at bank 0 (run 023). On the current
-layouts the bank's whole sign-off run passed its 0.5% on both rails
-(run 025), and no drop figure of either level is recorded yet. Sign-off's
+layouts the bank drops 0.26% and the top 3.31% on VDD, at the register
+files, and 2.30% on VSS, at bank 0 (run 026), so the top misses its 2.5%
+on VDD. Sign-off's
 analysis draws each bank's current at the middle of its M6 supply pins, on
 the bank column's centre line, which is where the top's M7 pairs and bump
 columns stand.
@@ -423,20 +424,27 @@ Each item stands in the project's list of open items with its figure.
    * - Item
      - Figure
      - Effect for integration
-   * - lookup and CoW rates
-     - 803 and 181 per 1,000 cycles at the specification's operating point
-       against 980 and 245 (run 015)
-     - The block does not sustain the specified throughput.
-   * - static drop margin
-     - 2.43% on VDD against the top's 2.5% (run 023)
-     - Bumps must sit on the listed sites; a weaker feed breaks the limit.
+   * - CoW rate
+     - 219 writes per 1,000 cycles at the specification's operating point
+       against 245; the lookup rate is met at 1,000 against 980 (run 025)
+     - The block does not sustain the specified CoW write rate.
+   * - static drop on VDD
+     - 3.31% at the register files along the north edge against the top's
+       2.5%; VSS 2.30% (run 026)
+     - The top's grid over the north band is not final; the bump rows may
+       move with it.
+   * - M4 spacing inside the banks
+     - eight markers at the left edge of each bank's update tag SRAM, found
+       by the top's DRC sample (run 026)
+     - The bank's GDS needs a correction there before tape-out.
    * - planned cell counts
      - locked at twice the specification's estimates
      - None.
-   * - ECO sign-off, top
-     - the bank's ECO is signed off (run 024); the top's ECO whole run ends
-       SIGNOFF OPEN on the rate goals alone, as the baseline's (run 024)
-     - The top's ECO views pass every check but the throughput goals.
+   * - kit update ECO
+     - bank: setup +0.4 ps in sign-off's timing on the updated kit; top:
+       -20.2 ps in the flow, on bank 3's result outputs (run 026); no whole
+       run on the current layouts
+     - The ECO views of the current layouts are not signed off.
 
 Not done for integration: test patterns (no ATPG has run on the chains), a
 capture-mode simulation, and timing of the ECO variant in sign-off at the

@@ -237,3 +237,48 @@ Its figures equal those of run 025's whole run on the same layout: setup
 synthesized cells, so runs/signoff.csv is unchanged. The five worst paths of
 each mode and corner are in runs/excerpts/l2p_bank-a9c4ae3-worst-paths.txt.
 The top's levels check reads this run.
+
+Whole run of the top
+--------------------
+
+Made on commit 58ef52b, after the bank's PASS above, which its levels
+check read (``signoff run signoff/l2p.toml --record -j 8``, 77 minutes):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 734 s
+   PASS  gatesim      24 of 24 items passed, 1331 s
+   FAIL  ir           1 of 2 items passed, 2097 s
+           fail drop/VDD: 3.3106 % (at most 2.5), 23.2 mV at u_read_data_fifo.g_macro[3].u_regfile.u_macro (144.5, 715.92)
+   PASS  mutants      2 of 2 items passed, 2892 s
+   FAIL  drc          3 of 4 items passed, 4668 s
+           fail rule/M4.S.2: 8 of 'Min. horizontal spacing between M4 : 40nm' at (306.67, 312.53) in l2p, (306.63, 312.53) in l2p, (306.67, 150.53) in l2p and 5 more; stock blocks have none
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF FAIL l2p (not signed off): 26 passed; failed: ir, drc; open: goals
+
+Setup is +4.2 ps (bank 0's memory outputs into their first relay stage),
+hold +10.1 ps at FF, 498.3 mW, and the lookup goal and the hit latency are
+met; runs/signoff.csv holds the run's figures. The five worst paths of each
+mode and corner are in runs/excerpts/l2p-58ef52b-worst-paths.txt, and the
+drop maps in doc/images/l2p_drop_vdd.png and l2p_drop_vss.png.
+
+- **Static drop.** In the taller die the register files along the north
+  edge are centred at 716 um, 22 um above the nearest VDD bump row
+  (14 + 40 j), and read 23.2 mV (3.31%) on VDD. VSS reads 16.1 mV (2.30%),
+  at bank 0, with a row 2.6 um from its pins; the files read 15.5 mV on VSS
+  with a row 2 um away. An ir run with the VDD rows 10 um below the files
+  (26 + 40 j, VSS 20 um above them) read 2.505% on VDD, and its first VSS
+  row fell off the VSS straps; with the rows kept 20 um apart, one rail
+  leaves either the files or bank 0. Moving rows alone does not close both
+  rails, so the grid over the north band needs more metal, which changes
+  the layout. The bump rows were left as the whole run read them
+  (signoff/pending, l2p:ir:drop/VDD).
+- **DRC.** The eight M4.S.2 markers lie inside the banks, at the same place
+  in each: bank-local x = 252.6 um, y = 129.9, 138.4 and 148.4 um, the left
+  edge of the update unit's tag SRAM (fakeram7_256x32), whose pins are on M4.
+  The bank's own whole run checked 100 of its 496 windows and drew none of
+  them, so its PASS does not cover them. The router reported no marker
+  there. Correcting them changes the bank's layout (signoff/pending,
+  l2p:drc:rule/M4.S.2).
+- **Goals.** The CoW rate stays open at 219 (pending).

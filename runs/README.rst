@@ -328,3 +328,14 @@ one.
      - 0 bank
      - 
      - 025-rates-architecture.rst
+   * - 026
+     - l2p_bank, l2p
+     - d01cdc7, a9c4ae3, 58ef52b
+     - top finish (flow); bank whole run SIGNOFF PASS; top whole run SIGNOFF FAIL (ir, drc)
+     - 0.0029 bank, 0.0042 top
+     - 0 both
+     - 0.0236 bank, 0.0101 top (FF)
+     - 
+     - 0 bank; 8 top (inside the banks)
+     - 
+     - 026-top-setup-bank-mutants.rst
