@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/report.tcl
+source $::env(FLOW_COMMON)/pdn.tcl
 
 load_design $corners
 read_constraints
@@ -31,6 +32,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+clear_pin_edge_vias $macro_masters $pin_edge_reach
 
 run_hook pdn
 save_design

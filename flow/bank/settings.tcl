@@ -59,6 +59,7 @@ set m6_strap {0.288 0.096 5.4 0.513}
 # The SRAM grids take no halo above and below, so that the rails just under a macro keep
 # their vias to M5.
 set sram_grid_halo {2.0 0 2.0 0}
+set pin_edge_reach 0.1
 
 # SRAM power for the drop estimate, in watts
 set sram_power {fakeram_256x128 0.006 fakeram7_256x34 0.003 fakeram7_256x32 0.003 fakeram_256x64 0.003}

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/report.tcl
+source $::env(FLOW_COMMON)/pdn.tcl
 set_thread_count $thread_count
 
 load_design $corners
@@ -70,6 +71,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -h
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+clear_pin_edge_vias $macro_masters $pin_edge_reach
 
 # M6 strap ends at the banks
 # pdngen cuts the top's M6 straps at a bank's edge, and a strap in a channel can end a few

@@ -117,6 +117,7 @@ set vdd_bump_y 14.0
 set vss_bump_x 6.984
 set vss_bump_y 34.0
 set sram_grid_halo [list 2.0 1.08 2.0 1.08]
+set pin_edge_reach 0.1
 
 # The platform gives M8 and M9 no resistance, which stops the power analysis. These are
 # the extraction rules' values, in ohm per square.
