@@ -155,6 +155,7 @@ module bank_update
   logic [ENTRIES-1:0] entry_filled;
   logic [63:0] entry_line [ENTRIES];
   logic [ENTRIES-1:0] entry_older [ENTRIES];
+  logic [3:0] entry_ones [ENTRIES];
 
   // physical locks
   logic [LOCKS-1:0] lock_valid;
@@ -211,6 +212,11 @@ module bank_update
   end
 
   // lookup
+  logic [63:0] install_line;
+  logic [1:0] owner_found;
+  logic [EW-1:0] owner_index [2];
+  logic [1:0] owner_found_now;
+  logic [EW-1:0] owner_index_now [2];
   logic [7:0] set;
   logic [13:0] line_tag;
   logic [13:0] way_tag [2];
@@ -248,6 +254,9 @@ module bank_update
   always_ff @(posedge clk) begin
     if (state == U_LATCH) begin
       hit <= read_hit;
+      if (source == SRC_INSTALL) begin
+        hit <= entry_tag[current_entry][8] ? 2'b10 : 2'b01;
+      end
       pending <= read_pending;
       way_state[0] <= tag_rdata[1:0];
       way_state[1] <= tag_rdata[17:16];
@@ -284,6 +293,37 @@ module bank_update
       if (op.pen[1:0] == 2'(lane)) begin
         new_line[16*lane +: 16] = new_count;
       end
+    end
+  end
+
+  // filled line with the counts set to one while it was pending
+  always_comb begin
+    install_line = entry_line[current_entry];
+    for (int lane = 0; lane < 4; lane++) begin
+      if (entry_ones[current_entry][lane]) begin
+        install_line[16*lane +: 16] = 16'd1;
+      end
+    end
+  end
+
+  // refill owners of the two ways of the set
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      owner_found_now[w] = 1'b0;
+      owner_index_now[w] = '0;
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
+        if (entry_valid[e] && entry_owner[e] && entry_tag[e] == {1'(w), set}) begin
+          owner_found_now[w] = 1'b1;
+          owner_index_now[w] = EW'(e);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == U_LATCH) begin
+      owner_found <= owner_found_now;
+      owner_index <= owner_index_now;
     end
   end
 
@@ -331,6 +371,7 @@ module bank_update
   logic take_lock;
   logic write_line;
   logic has_entry;
+  logic set_pending;
 
   always_comb begin
     decision = D_STALL;
@@ -338,6 +379,7 @@ module bank_update
     take_lock = 1'b0;
     write_line = 1'b0;
     has_entry = (source == SRC_ENTRY) || free_found;
+    set_pending = 1'b0;
     if (source == SRC_INSTALL) begin
       decision = D_INSTALL;
     end else if (op.kind == UPD_FETCH) begin
@@ -372,6 +414,11 @@ module bank_update
           reply_code = (new_count == 16'd0) ? REP_ZERO : REP_LOCKED;
         end
       endcase
+    end else if (op.kind == UPD_SET_ONE && (|pending) && owner_found[pending[1]]) begin
+      // The new count does not depend on the line, so it is answered now and kept with the refill's
+      // owner until the install writes it.
+      decision = D_REPLY;
+      set_pending = 1'b1;
     end else if (!has_entry) begin
       decision = D_STALL;
     end else if (|pending) begin
@@ -458,12 +505,12 @@ module bank_update
           tag_we = 1'b1;
           for (int w = 0; w < 2; w++) begin
             if (install_tag[8] == 1'(w)) begin
-              tag_wdata[16*w +: 16] = {install_line_tag, TAG_CLEAN};
+              tag_wdata[16*w +: 16] = {install_line_tag, (entry_ones[current_entry] != '0) ? TAG_DIRTY : TAG_CLEAN};
             end
           end
           data_ce[install_tag[8]] = 1'b1;
           data_we[install_tag[8]] = 1'b1;
-          data_wdata = entry_line[current_entry];
+          data_wdata = line;
         end else if (decision == D_REPLY && write_line) begin
           tag_ce = 1'b1;
           tag_we = 1'b1;
@@ -695,6 +742,9 @@ module bank_update
           tag_word <= tag_rdata;
           way_line[0] <= data_rdata[0];
           way_line[1] <= data_rdata[1];
+          if (source == SRC_INSTALL) begin
+            way_line[install_tag[8]] <= install_line;
+          end
           state <= U_LOOK;
         end
 
@@ -727,6 +777,7 @@ module bank_update
               end
               entry_filled[current_entry] <= 1'b0;
               entry_owner[current_entry] <= 1'b0;
+              entry_ones[current_entry] <= '0;
               entry_refill[current_entry] <= 1'b0;
               for (int e = 0; e < ENTRIES; e++) begin
                 if (entry_valid[e] && ((entry_wait[e] == W_FILL && entry_tag[e] == install_tag)
@@ -738,6 +789,9 @@ module bank_update
             D_REPLY: begin
               if (!reply_send) begin
                 state <= U_REPLY;
+              end
+              if (set_pending) begin
+                entry_ones[owner_index[pending[1]]][op.pen[1:0]] <= 1'b1;
               end
               if (|hit) begin
                 lru[set] <= !hit_way;
@@ -765,6 +819,7 @@ module bank_update
             D_PARK_LOCK, D_PARK_FILL, D_PARK_SET, D_MISS: begin
               entry_valid[park_index] <= 1'b1;
               entry_op[park_index] <= op;
+              entry_ones[park_index] <= '0;
               if (source == SRC_FIFO) begin
                 for (int e = 0; e < ENTRIES; e++) begin
                   entry_older[park_index][e] <= entry_valid[e];
