@@ -13,6 +13,8 @@ const
   WRITERS: 3;
   NEW_PEN: 1;
   MAX_COUNT: 3;
+  -- 1 puts both extents in lanes of one count line, 0 gives each its own line
+  SHARED_COUNT_LINE: 1;
 
 type
   lba_t: 0..LBAS-1;
@@ -29,7 +31,7 @@ type
 
   data_t: record
     entry: array[lba_t] of pen_field_t;
-    count: count_t;
+    count: array[pen_t] of count_t;
   end;
 
   way_state_t: enum { INVALID, VALID, PENDING };
@@ -38,6 +40,7 @@ type
     line: line_t;
     dirty: boolean;
     data: data_t;
+    ones: boolean;
   end;
 
   work_kind_t: enum { LOOKUP, COW };
@@ -111,6 +114,7 @@ var
 
   writer: array[writer_t] of writer_state_t;
   set_one_sent: boolean;
+  set_one_answered: boolean;
 
   refills: record
     size: 0..REFILLS;
@@ -121,7 +125,7 @@ var
     item: array[0..WRITEBACKS-1] of writeback_t;
   end;
 
--- node 0 holds LBAs 0 and 1, node 1 holds LBA 2, count lines are 2 and 3
+-- node 0 holds LBAs 0 and 1, node 1 holds LBA 2, counts are in line 2, or in lines 2 and 3
 
 function node_line(x: lba_t): line_t;
 begin
@@ -130,7 +134,7 @@ end;
 
 function count_line(p: pen_t): line_t;
 begin
-  return 2 + p;
+  if SHARED_COUNT_LINE = 1 then return 2; else return 2 + p; end;
 end;
 
 function cache_of(l: line_t): cache_t;
@@ -194,6 +198,7 @@ begin
     undefine w;
     w.state := PENDING;
     w.line := l;
+    w.ones := false;
     r.line := l;
     if buffered(l) then
       r.from_buffer := true;
@@ -277,7 +282,7 @@ begin
     switch o.kind
     case UPD_LOCK:
       assert !lock_held[o.pen] "lock granted while held";
-      if w.data.count = 1 then
+      if w.data.count[o.pen] = 1 then
         assert writer[o.writer] = W_WAIT "reply that the writer does not expect";
         writer[o.writer] := W_DONE;
       else
@@ -288,17 +293,18 @@ begin
       end;
     case UPD_DEC_RELEASE:
       assert lock_held[o.pen] & lock_holder[o.pen] = o.writer "release by a writer that does not hold the lock";
-      assert w.data.count > 1 "decrement of a count that was not above one";
-      w.data.count := w.data.count - 1;
+      assert w.data.count[o.pen] > 1 "decrement of a count that was not above one";
+      w.data.count[o.pen] := w.data.count[o.pen] - 1;
       w.dirty := true;
-      truth[op_line(o)].count := truth[op_line(o)].count - 1;
+      truth[op_line(o)].count[o.pen] := truth[op_line(o)].count[o.pen] - 1;
       lock_held[o.pen] := false;
       undefine lock_holder[o.pen];
     case UPD_SET_ONE:
-      assert w.data.count = 0 "new extent already counted";
-      w.data.count := 1;
+      assert w.data.count[o.pen] = 0 "new extent already counted";
+      w.data.count[o.pen] := 1;
       w.dirty := true;
-      truth[op_line(o)].count := 1;
+      truth[op_line(o)].count[o.pen] := 1;
+      set_one_answered := true;
     case ENTRY_WRITE:
       assert cows_written[o.lba] = ctx[o.ctx].cows_before "COW writes out of acceptance order";
       cows_written[o.lba] := cows_written[o.lba] + 1;
@@ -317,10 +323,12 @@ begin
     for x: lba_t do
       truth[l].entry[x] := PENS;
     end;
-    truth[l].count := 0;
+    for p: pen_t do
+      truth[l].count[p] := 0;
+    end;
   end;
   truth[0].entry[0] := 0;
-  truth[2].count := 3;
+  truth[count_line(0)].count[0] := 3;
   dram := truth;
   for k: cache_t do
     undefine cache[k];
@@ -351,6 +359,7 @@ begin
     writer[v] := W_START;
   end;
   set_one_sent := false;
+  set_one_answered := false;
   undefine refills;
   refills.size := 0;
   undefine writebacks;
@@ -496,9 +505,31 @@ end;
 
 -- update pipeline
 
+-- A COW_SET_ONE whose line is being refilled is answered at once, whatever is
+-- parked on the line, and its lane is set when the fill is installed. Every
+-- pending line has the entry that started its refill, as in the RTL.
+function set_with_refill(o: op_t): boolean;
+begin
+  return o.kind = UPD_SET_ONE & miss_started(op_line(o));
+end;
+
+procedure set_pending_line(o: op_t);
+begin
+  alias w: cache[cache_of(op_line(o))] do
+    assert o.pen = NEW_PEN "set-one of an extent other than the new one";
+    assert !w.ones "second set-one on a pending line";
+    w.ones := true;
+    assert truth[op_line(o)].count[o.pen] = 0 "new extent already counted";
+    truth[op_line(o)].count[o.pen] := 1;
+    set_one_answered := true;
+  end;
+end;
+
 procedure accept_op(o: op_t);
 begin
-  if blocked_by_miss(o, UPDATE_ENTRIES) then
+  if set_with_refill(o) then
+    set_pending_line(o);
+  elsif blocked_by_miss(o, UPDATE_ENTRIES) then
     park(o, MISS_WAIT_ENTRY);
   elsif !hit(op_line(o)) then
     if !miss_started(op_line(o)) & can_start_miss(op_line(o)) then
@@ -520,7 +551,9 @@ end;
 -- the lock-wait share is answered BUSY at once and needs none
 function op_can_enter(o: op_t): boolean;
 begin
-  if blocked_by_miss(o, UPDATE_ENTRIES) | !hit(op_line(o)) then
+  if set_with_refill(o) then
+    return true;
+  elsif blocked_by_miss(o, UPDATE_ENTRIES) | !hit(op_line(o)) then
     return parked.size < UPDATE_ENTRIES;
   elsif must_wait_lock(o, UPDATE_ENTRIES) then
     return parked.size < UPDATE_ENTRIES | lock_waits() >= UPDATE_ENTRIES - MISS_RESERVED;
@@ -566,16 +599,20 @@ end;
 ruleset e: 0..UPDATE_ENTRIES-1 do
   rule "replay parked"
     e < parked.size &
+    (set_with_refill(parked.item[e].op) |
     !blocked_by_miss(parked.item[e].op, e) &
     (parked.item[e].reason = MISS_WAIT_ENTRY |
      (!lock_held[parked.item[e].op.pen] & !lock_waiter(parked.item[e].op.pen, e))) &
     (hit(op_line(parked.item[e].op)) |
-     (!miss_started(op_line(parked.item[e].op)) & can_start_miss(op_line(parked.item[e].op))))
+     (!miss_started(op_line(parked.item[e].op)) & can_start_miss(op_line(parked.item[e].op)))))
   ==>
   var o: op_t;
   begin
     o := parked.item[e].op;
-    if !hit(op_line(o)) then
+    if set_with_refill(o) then
+      remove_parked(e);
+      set_pending_line(o);
+    elsif !hit(op_line(o)) then
       start_miss(op_line(o));
     elsif parked.item[e].reason = MISS_WAIT_ENTRY & must_wait_lock(o, e) then
       if lock_waits() < UPDATE_ENTRIES - MISS_RESERVED then
@@ -618,12 +655,18 @@ ruleset i: 0..REFILLS-1 do
     else
       d := dram[l];
     end;
-    assert d = truth[l] "refill returns stale data";
     alias w: cache[cache_of(l)] do
       assert w.state = PENDING & w.line = l "refill for a way that is not pending";
+      -- the fill and its install are one step here, with the set lane written over the fill
+      if w.ones then
+        assert d.count[NEW_PEN] = 0 "refill of a set lane that is already counted";
+        d.count[NEW_PEN] := 1;
+      end;
+      assert d = truth[l] "refill returns stale data";
       w.state := VALID;
-      w.dirty := false;
+      w.dirty := w.ones;
       w.data := d;
+      undefine w.ones;
     end;
     for c: ctx_t do
       if ctx[c].state = MISS_WAIT & node_line(ctx[c].lba) = l then
@@ -695,6 +738,10 @@ invariant "cached line is current"
   forall k: cache_t do
     cache[k].state != VALID | cache[k].data = truth[cache[k].line]
   endforall;
+
+invariant "count after the install equals the set value"
+  !set_one_answered | !hit(count_line(NEW_PEN)) |
+  cache[COUNT_CACHE].data.count[NEW_PEN] = 1;
 
 invariant "memory is current for a clean line"
   forall l: line_t do

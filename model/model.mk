@@ -1,4 +1,4 @@
-MODEL_NAMES := cow_protocol bank_pipeline
+MODEL_NAMES := cow_protocol bank_pipeline bank_pipeline_split
 MODEL_BUILD := build/model
 MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
@@ -9,10 +9,20 @@ MODEL_LOGS := $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 .PHONY: model $(MODEL_LOGS)
 model: $(MODEL_LOGS)
 
+$(MODEL_BUILD)/%.m: model/%.m
+	mkdir -p $(MODEL_BUILD)
+	cp $< $@
+
+# the bank pipeline with a count line for each extent, and two writers
+$(MODEL_BUILD)/bank_pipeline_split.m: model/bank_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  SHARED_COUNT_LINE: 1;/  SHARED_COUNT_LINE: 0;/' -e 's/^  WRITERS: 3;/  WRITERS: 2;/' $< > $@
+	grep -q '^  SHARED_COUNT_LINE: 0;' $@
+	grep -q '^  WRITERS: 2;' $@
+
 # the generated verifier takes no options, so threads and deadlock mode are
 # fixed when the C is written
-$(MODEL_SOURCES): $(MODEL_BUILD)/%.c: model/%.m
-	mkdir -p $(MODEL_BUILD)
+$(MODEL_SOURCES): $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
 
 $(MODEL_VERIFIERS): $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
