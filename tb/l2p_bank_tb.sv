@@ -433,6 +433,7 @@ module automatic l2p_bank_tb;
   // operations that a test sends of its own, from contexts of bank 1, and their replies
   int answers[32];
   bit [1:0] answer_code[32];
+  longint answer_cycle[32];
 
   always @(posedge clk_core) begin
     if (started && rsp_rep_valid && test != "locks") begin
@@ -440,8 +441,16 @@ module automatic l2p_bank_tb;
         fail($sformatf("reply %0h to no operation", rsp_rep_data));
       answers[reply.dst_ctx]++;
       answer_code[reply.dst_ctx] = reply.code;
+      answer_cycle[reply.dst_ctx] = cycle;
     end
   end
+
+  // cycle of the last fill of each tag
+  longint fill_cycle[bit [MEM_TAG_W-1:0]];
+
+  always @(posedge clk_core)
+    if (started && fill_valid)
+      fill_cycle[fill_tag] = cycle;
 
   function automatic upd_t direct_op(bit [1:0] kind, int ctx, bit [PEN_W-1:0] pen);
     upd_t op;
@@ -581,9 +590,9 @@ module automatic l2p_bank_tb;
     $display("served: %0d results and 4 count updates in %0d cycles", results, cycle);
   endtask
 
-  // waits up to 200 cycles for the replies of context 1.ctx
-  task automatic await(int ctx, int count);
-    longint limit = cycle + 200;
+  // waits up to 200 cycles, or as told, for the replies of context 1.ctx
+  task automatic await(int ctx, int count, int cycles = 200);
+    longint limit = cycle + longint'(cycles);
     while (answers[ctx] < count && cycle < limit)
       fall();
     if (answers[ctx] < count)
@@ -679,6 +688,122 @@ module automatic l2p_bank_tb;
     $display("waiters: the late request answered BUSY, both waiters served, in %0d cycles", cycle);
   endtask
 
+  // A COW_SET_ONE whose count line is being refilled is answered without the line. Its reply must
+  // arrive within SET_BOUND cycles of the send and before the fill, since the refill takes read_latency
+  // (290) cycles. An idle update unit answers in about ten cycles: the bank's input register, the read,
+  // latch and decision cycles, the reply register and the bank's output register. The bound leaves room
+  // for one operation sent just ahead.
+  localparam int SET_BOUND = 24;
+
+  task automatic expect_code(int ctx, bit [1:0] code, string what);
+    if (answer_code[ctx] != code)
+      fail($sformatf("%s answered %0d instead of %0d", what, answer_code[ctx], code));
+  endtask
+
+  task automatic send_set_one(int ctx, bit [PEN_W-1:0] pen, ref longint sent);
+    sends.push_back(direct_op(UPD_SET_ONE, ctx, pen));
+    sent = cycle;
+  endtask
+
+  task automatic check_early(int ctx, longint sent, bit [34:0] line, string what);
+    longint fill_at;
+    await(ctx, 1, SET_BOUND + 10);
+    // refill tags name a way and set, so an older fill of the same tag is left out
+    fill_at = read_tags.exists(line) && fill_cycle.exists(read_tags[line]) ? fill_cycle[read_tags[line]] : -1;
+    if (answers[ctx] != 1)
+      return;
+    if (answer_cycle[ctx] - sent > SET_BOUND)
+      fail($sformatf("%s answered %0d cycles after its send, bound %0d", what, answer_cycle[ctx] - sent,
+                     SET_BOUND));
+    if (fill_at > sent && fill_at <= answer_cycle[ctx])
+      fail($sformatf("%s answered in cycle %0d, after its line's fill in cycle %0d", what, answer_cycle[ctx],
+                     fill_at));
+    $display("ones: %s answered %0d cycles after its send", what, answer_cycle[ctx] - sent);
+  endtask
+
+  // Count line L holds new extents in lanes 0 and 1, and extents of count 3 and 2 in lanes 2 and 3.
+  // L is brought in by a lock of lane 3 and evicted by two lines of its set, so that the holder's
+  // release misses and owns the refill. Both new extents are set while the release is parked on it.
+  // Line M is fetched as the CoW unit does for a reserved extent, set while the fetch refills it, and
+  // evicted, so that its writeback shows the set lane next to a lane of its own.
+  task automatic test_ones();
+    bit [PEN_W-1:0] line_base = 26'h0005800;
+    bit [PEN_W-1:0] first = line_base;
+    bit [PEN_W-1:0] second = line_base + 26'd1;
+    bit [PEN_W-1:0] neighbour = line_base + 26'd2;
+    bit [PEN_W-1:0] holder = line_base + 26'd3;
+    bit [PEN_W-1:0] fetched = 26'h0005900;
+    bit [PEN_W-1:0] beside = 26'h0005901;
+    longint sent_first;
+    longint sent_second;
+    longint sent_fetched;
+    longint limit;
+
+    fall();
+    set_count(neighbour, 16'd3);
+    set_count(holder, 16'd2);
+    set_count(beside, 16'd7);
+
+    // lock of lane 3, then line L evicted
+    sends.push_back(direct_op(UPD_LOCK, 10, holder));
+    await(10, 1, read_latency + 100);
+    expect_code(10, REP_LOCKED, "lock of lane 3");
+    sends.push_back(direct_op(UPD_SET_ONE, 20, line_base + 26'h0001000));
+    await(20, 1, read_latency + 100);
+    sends.push_back(direct_op(UPD_SET_ONE, 21, line_base + 26'h0002000));
+    await(21, 1, read_latency + 100);
+
+    // release parked on the refill, two lanes set while it waits
+    sends.push_back(direct_op(UPD_DEC_RELEASE, 10, holder));
+    fall(4);
+    send_set_one(11, first, sent_first);
+    send_set_one(12, second, sent_second);
+    check_early(11, sent_first, count_line(first), "set-one of lane 0");
+    check_early(12, sent_second, count_line(second), "set-one of lane 1");
+    if (answers[10] != 1)
+      fail("the release was answered before its line was filled");
+    await(10, 2, read_latency + 100);
+    expect_code(10, REP_LOCKED, "release of lane 3 from a count of 2");
+
+    // every lane of L keeps its own count
+    sends.push_back(direct_op(UPD_LOCK, 13, first));
+    await(13, 1);
+    expect_code(13, REP_IN_PLACE, "lock of lane 0 after its set-one");
+    sends.push_back(direct_op(UPD_DEC_RELEASE, 14, second));
+    await(14, 1);
+    expect_code(14, REP_ZERO, "release of lane 1 after its set-one");
+    sends.push_back(direct_op(UPD_LOCK, 15, neighbour));
+    await(15, 1);
+    expect_code(15, REP_LOCKED, "lock of lane 2 from a count of 3");
+    sends.push_back(direct_op(UPD_DEC_RELEASE, 15, neighbour));
+    await(15, 2);
+    expect_code(15, REP_LOCKED, "release of lane 2 from a count of 3");
+    sends.push_back(direct_op(UPD_LOCK, 16, holder));
+    await(16, 1);
+    expect_code(16, REP_IN_PLACE, "lock of lane 3 after its release");
+
+    // line M: set while its fetch refills it, then evicted and read back
+    sends.push_back(direct_op(UPD_FETCH, 17, fetched));
+    fall(4);
+    send_set_one(17, fetched, sent_fetched);
+    check_early(17, sent_fetched, count_line(fetched), "set-one of a fetched line");
+    limit = cycle + read_latency + 100;
+    while (!fill_cycle.exists(read_tags[count_line(fetched)]) && cycle < limit)
+      fall();
+    fall(20);
+    sends.push_back(direct_op(UPD_SET_ONE, 22, fetched + 26'h0001000));
+    await(22, 1, read_latency + 100);
+    sends.push_back(direct_op(UPD_SET_ONE, 23, fetched + 26'h0002000));
+    await(23, 1, read_latency + 100);
+    if (get_count(fetched) != 16'd1 || get_count(beside) != 16'd7)
+      fail($sformatf("line M written back with counts %0d and %0d, expected 1 and 7", get_count(fetched),
+                     get_count(beside)));
+    sends.push_back(direct_op(UPD_LOCK, 18, fetched));
+    await(18, 1, read_latency + 100);
+    expect_code(18, REP_IN_PLACE, "lock of line M's set lane after the writeback");
+    $display("ones: three set-ones during refills, counts read back, in %0d cycles", cycle);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -702,6 +827,7 @@ module automatic l2p_bank_tb;
       "retries": test_retries();
       "served": test_served();
       "waiters": test_waiters();
+      "ones": test_ones();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
