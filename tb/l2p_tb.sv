@@ -943,9 +943,10 @@ module automatic l2p_tb;
   // a lone refill then takes 290 core cycles, measured at the ports
   localparam int POINT_READ_LATENCY = 180;
 
-  // Lines that a rate run keeps cached go to sets 0 to 127 and lines that it misses to sets 128 to 255,
-  // in the node caches and the count caches alike, so that a miss never evicts a kept line.
+  // Lines that a rate run keeps cached go to the sets below kept_sets and lines that it misses to the sets
+  // above, in the node caches and the count caches alike, so that a miss never evicts a kept line.
   int unsigned kept_lines[4][256];
+  int kept_sets = 128;
   int unsigned count_lines_taken[2];
   int unsigned free_pens_taken = 0;
 
@@ -978,7 +979,7 @@ module automatic l2p_tb;
   function void place_child(int bank, bit kept);
     bit [27:0] node = next_child + 28'd1;
     bit [7:0] set = node_cache_set(node);
-    while (set[7] == kept || (kept && kept_lines[bank][set] >= 2)) begin
+    while ((set < 8'(kept_sets)) != kept || (kept && kept_lines[bank][set] >= 2)) begin
       node++;
       set = node_cache_set(node);
     end
@@ -992,7 +993,7 @@ module automatic l2p_tb;
     bit [27:0] root = root_of(step, lba);
     bit [7:0] set = node_cache_set(root);
     int bank = lba_bank(lba);
-    if (set[7] || kept_lines[bank][set] >= 2 || model.nodes.exists(root))
+    if (set >= 8'(kept_sets) || kept_lines[bank][set] >= 2 || model.nodes.exists(root))
       return 0;
     kept_lines[bank][set]++;
     return 1;
@@ -1004,7 +1005,7 @@ module automatic l2p_tb;
       bit [31:0] lba = {random.word()[31:18] | 14'h1, random.word()[17:2], 2'd0};
       bit [27:0] root = root_of(step, lba);
       bit [7:0] set = node_cache_set(root);
-      if (!set[7] || model.nodes.exists(root))
+      if (set < 8'(kept_sets) || model.nodes.exists(root))
         continue;
       place_child(lba_bank(lba), 0);
       return lba;
@@ -1015,7 +1016,8 @@ module automatic l2p_tb;
   function bit [25:0] count_line_pen(bit kept);
     int unsigned index = count_lines_taken[kept]++;
     int unsigned line = index / 4;
-    bit [21:0] number = 22'h1_0000 + 22'((line / 128) * 256 + line % 128 + (kept ? 0 : 128));
+    int unsigned sets = kept ? kept_sets : 256 - kept_sets;
+    bit [21:0] number = 22'h1_0000 + 22'((line / sets) * 256 + line % sets + (kept ? 0 : kept_sets));
     return {number, 2'(index % 4), 2'd0};
   endfunction
 
@@ -1023,7 +1025,8 @@ module automatic l2p_tb;
   function bit [25:0] next_free_pen();
     int unsigned index = free_pens_taken++;
     int unsigned line = index / 16;
-    bit [21:0] number = 22'h2_0000 + 22'((line / 128) * 256 + line % 128 + 128);
+    int unsigned sets = 256 - kept_sets;
+    bit [21:0] number = 22'h2_0000 + 22'((line / sets) * 256 + line % sets + kept_sets);
     return {number, 4'(index % 16)};
   endfunction
 
@@ -1183,9 +1186,14 @@ module automatic l2p_tb;
   // CoW writes at the operating point, each replacing an entry of count 2. A child node holds four
   // entries, and a write uses one of them, so the run writes one LBA of each kept group before the window,
   // which brings in its root, its child and the count line of its four extents.
+  // Every write takes two request transfers, the write and its free push, so the run can send at most one
+  // write every two cycles. The kept groups are sized for that rate over the whole run, and they need
+  // three quarters of the sets of each cache for it. A miss still lands only in the sets left over.
   task automatic test_cow_rate();
     int warmup = 1000;
     int window = 6000;
+    int sends_most;
+    int roots_per_bank;
     bit [15:0] step_a = make_step(1, 12);
     bit [15:0] step_b = make_step(2, 12);
     bit [15:0] base_step = make_step(0, 4);
@@ -1203,6 +1211,9 @@ module automatic l2p_tb;
     real refill;
     void'($value$plusargs("warmup=%d", warmup));
     void'($value$plusargs("window=%d", window));
+    sends_most = (warmup + window + 100) / 2 + 4;
+    roots_per_bank = (sends_most * 9 / 10 + 47) / 48 + 1;
+    kept_sets = 192;
 
     set_version(0, '{base_step});
     set_version(1, '{step_a, base_step});
@@ -1210,14 +1221,22 @@ module automatic l2p_tb;
     set_namespace(0, 1);
     set_namespace(1, 2);
 
-    // kept groups: 46 roots a bank with four children each, the clone mapping the same extents
+    // kept groups: roots of four children each in every bank, the clone mapping the same extents
     for (int bank = 0; bank < 4; bank++) begin
-      int roots = 0;
-      for (int slot = 0; slot < 4096 && roots < 46; slot++) begin
+      bit [11:0] roots[$];
+
+      // the roots take their sets before the children fill the rest
+      for (int slot = 0; slot < 4096 && roots.size() < roots_per_bank; slot++) begin
         bit [31:0] lba0 = {18'd0, 12'(slot), 2'd0};
-        if (lba_bank(lba0) != 2'(bank) || !take_kept_root(step_a, lba0))
-          continue;
-        roots++;
+        if (lba_bank(lba0) == 2'(bank) && take_kept_root(step_a, lba0))
+          roots.push_back(12'(slot));
+      end
+      if (roots.size() < roots_per_bank)
+        fail($sformatf("cow rate map: %0d kept roots in bank %0d, %0d needed", roots.size(), bank,
+                       roots_per_bank));
+
+      foreach (roots[root]) begin
+        bit [11:0] slot = roots[root];
         for (int group = 0; group < 4; group++) begin
           bit [25:0] pen = count_line_pen(1);
           place_child(bank, 1);
@@ -1234,7 +1253,7 @@ module automatic l2p_tb;
       end
     end
 
-    while (cold.size() < (warmup + window) / 25 + 100) begin
+    while (cold.size() < sends_most / 10 + 8) begin
       bit [31:0] lba = missed_group(step_a);
       bit [25:0] pen = count_line_pen(0);
       if (host_child(step_a, lba, pen) && host_child(step_b, lba, pen))
