@@ -424,6 +424,11 @@ Ordering
        result port. A later COW of another LBA that holds P can complete in
        place on P only after the decrement, so the flash back end sees the
        lookup's result before any result that lets P be overwritten.
+   * - COW whose new extent N has its count block still being read from map
+       memory, then a later COW that finds N
+     - The first COW's result can leave before the count block arrives.
+       count(N) is 1 for every later request that reads it, and in map
+       memory when the next FLUSH's DONE leaves.
    * - Refill of a block and writeback of the same block
      - The refill returns the written data: a refill whose address matches a
        writeback that has not had its write response is served on chip, also

@@ -163,6 +163,29 @@ has its reply or result within a few refill times. At refills of at most 290
 cycles the bank's testbench allows 2,000 cycles. The bank's own testbench
 checks the rules below at the bank's ports.
 
+A COW_SET_ONE whose count line is being refilled does not park. When its
+line is pending in one way of its set and that way has a refill owner (the
+update entry whose miss started the refill, a count fetch included), the
+operation is answered in its decision cycle and takes no entry. Its lane is
+recorded in the owner entry, which holds one bit for each of the line's four
+lanes. The install writes the filled line with those lanes set to 1 and
+marks it dirty, so the counts reach map memory at its eviction or at the
+next flush. Operations of other lanes that wait on the same refill are
+replayed after the install and change only their own lanes. A COW_SET_ONE
+whose line is neither cached nor pending starts the refill and parks as its
+owner, as any other miss does.
+
+The early reply is safe because the new count does not depend on the line
+and nothing else can be pending on that extent. The extent was reserved from
+the free list with a count of 0, so no map entry holds it, and the only other
+operation on it in flight is the CoW unit's count fetch, which changes no
+count. A COW_LOCK of the extent can only come from a later write of the same
+LBA, which is granted its logical lock after the write that set the count
+has both replies. If the line is still pending then, the lock request parks
+on the refill and is decided on the installed line, which holds 1. A bank
+starts its flush only when every update entry is free, owner entries
+included, so every set lane is in the cache before the flush writes it back.
+
 .. list-table::
    :header-rows: 1
 
@@ -177,6 +200,9 @@ checks the rules below at the bank's ports.
      - parked in any free entry. The channel waits only while all 16
        entries are taken, or while a dirty victim waits for room in the
        writeback buffer.
+   * - COW_SET_ONE whose line is being refilled by an owner entry
+     - answered REP_LOCKED at once, with no entry taken. The lane is set to
+       1 when the fill is installed.
    * - context answered REP_BUSY
      - sends COW_LOCK again 16 cycles later. At the ports of its bank the
        retry leaves 19 cycles after the reply arrives, or later by the
@@ -281,9 +307,11 @@ are both missed takes two refills more than the same lookup with its lines
 cached, and half the difference, the median of nine such lookups, is the
 refill time with the probe that follows the fill. The memory answers reads
 after 180 clk_mem cycles in these runs, which gives 290 core cycles. Lines
-that a run keeps cached are placed in sets 0 to 127 of the node and count
-caches and the lines that it misses in sets 128 to 255, so that no miss
-evicts a kept line and the ratios hold at every context count.
+that the lookup run keeps cached are placed in sets 0 to 127 of the node and
+count caches and the lines that it misses in sets 128 to 255, so that no miss
+evicts a kept line and the ratios hold at every context count. The CoW run
+uses sets 0 to 191 and 192 to 255 in the same way, because it needs more
+kept groups (see below).
 
 Every lookup of the lookup run finds its mapping behind a child entry of the
 newest version's root, so it takes exactly two probes. Nine lookups in ten
@@ -306,6 +334,11 @@ before the window opens, which brings in its root, its child node and its
 count line, as an earlier write of the same group would. The window writes
 the other three LBAs of the kept groups in random order, and one write in ten
 goes to a group whose root, child node and count line are all missed.
+Every write takes two request transfers, the COW and the FREE_PUSH that
+refills the free list, so the request port carries at most 500 writes per
+1,000 cycles. The run prepares kept groups for that rate over its warm-up,
+window and drain (7,100 cycles by default), which is 68 roots a bank with
+340 kept node lines, and it fails if it still runs out of them.
 
 **Rates.** A walk context stays allocated through every refill that its
 request waits for, so the lookup rate follows from Little's law with the
@@ -331,6 +364,10 @@ specification's 245 writes need about 2.6 cycles an operation at the same
 load, which an
 update pipeline that reads the next line while it decides the last one
 would give, with a bypass for two operations on one set. That is not built.
+Answering COW_SET_ONE while its line is being refilled (see Update entries
+and lock waits) frees the contexts that waited for those replies, and the
+CoW rate run then gives 286 to 289 writes per 1,000 cycles over seeds 1 to 4
+at 24 contexts, against 220 to 224 without it on the same run.
 The update entries are not the limit. A write misses 0.35 count lines,
 each miss holds an entry for about 300 cycles, and 245 writes per 1,000
 cycles would keep about 0.245 x 0.35 x 300 = 26 entries busy, 6.5 in each
