@@ -6,8 +6,9 @@ through it step by step: budgets across
 the boundaries, the floorplan and power figures, and the hazards of the CoW
 protocol and the bank pipeline. A second review did the same for the
 specification and the revised plan, a third for the count fetch, which
-was added to the plan after both, and a fourth for the rate change of the
-bank's update pipeline and walk contexts. Each row gives a failing case that was
+was added to the plan after both, a fourth for the rate change of the
+bank's update pipeline and walk contexts, and a fifth for the early reply to a
+COW_SET_ONE on a count line being refilled. Each row gives a failing case that was
 shown, its severity, the fix or the reason for none, and the test or run that
 covers it. Testbench runs are named by their plusargs.
 
@@ -341,3 +342,57 @@ bank's own testbench were run in copies of the RTL.
      - The checks keep an open COW_SET_ONE and one other operation for each
        context and close the one on the reply's extent.
      - test=locks, test=retries (bank testbench)
+
+Count refill reply review
+-------------------------
+
+This review read the requirements, the plan and the update unit's RTL against
+the change that answers a COW_SET_ONE at once when its count line is being
+refilled. The lane waits in the refill owner's entry, and the install writes
+it and marks the line dirty. Owner identity between the latch and the
+decision, the install data from memory or from the writeback buffer, the
+dirty bit, eviction after the install, a clk_mem restart during the refill,
+flush, a clk_core reset, the channel classes and credits, and operations on
+the other lanes of the line were worked through without a fault in the RTL.
+The restart case rests on that reading alone, since no directed test
+restarts the memory clock during such a refill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A fetch misses a cold count line and owns its refill, and the
+       COW_SET_ONE of the same extent follows. The reply now leaves about
+       four cycles later and takes no entry, while the plan still parked
+       every operation on a line being refilled and said that a write's
+       updates were applied in its bank before its result left.
+     - medium
+     - The plan's update entries section and outcome table and the
+       interface's ordering rules state the early reply, where the lane
+       waits and why no other operation on that extent can be pending.
+     - test=ones (bank testbench)
+   * - S2
+     - The bank's pipeline model had no early reply, so the one ordering
+       change was not model-checked.
+     - medium
+     - The model answers a COW_SET_ONE on a pending line at once, keeps the
+       lane with the refill and checks that the installed count equals the
+       set value, with the extents on one count line and, in a second
+       variant, on a line each. Both variants end without an error.
+     - make model
+   * - S3
+     - By the plan's pass counts the change saves about a quarter of a
+       pipeline pass a write, which would give about 234 writes per 1,000
+       cycles if the pipelines bound the rate, short of 245.
+     - medium
+     - Measured, not assumed. The walk contexts waiting for COW_SET_ONE
+       replies bound the rate, not the pipelines. The CoW rate run gives
+       286 to 289 writes per 1,000 cycles on seeds 1 to 4, and 220 to 224
+       on the update unit before the change in the same run.
+     - test=cow_rate
