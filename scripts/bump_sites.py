@@ -2,16 +2,18 @@
 """Rewrite the power sources of signoff/l2p.toml from the top's die and bump grid.
 
 The bump grid is read from the bump lines of flow/top/settings.tcl (bump_pitch,
-vdd_bump_x, vdd_bump_y, vss_bump_x, vss_bump_y); the die size is the top's outline.
-Each site becomes one source point on M9. The script fails when a setting is missing
-or a site falls outside the die.
+bump_pad, vdd_bump_x, vdd_bump_y, vss_bump_x, vss_bump_y); the die size is the top's
+outline. A bump's pad lands on the M9 strap of its rail under the site, so each site
+becomes a column of source points on that strap, one strap width apart or closer, that
+spans the pad. The script fails when a setting is missing or a pad falls outside the die.
 """
+import math
 import re
 import sys
 
 DIE_WIDTH, DIE_HEIGHT = 399.168, 732.24
 SETTINGS = "flow/top/settings.tcl"
-NAMES = ("bump_pitch", "vdd_bump_x", "vdd_bump_y", "vss_bump_x", "vss_bump_y")
+NAMES = ("bump_pitch", "bump_pad", "m9_strap_width", "vdd_bump_x", "vdd_bump_y", "vss_bump_x", "vss_bump_y")
 
 
 def settings(path):
@@ -26,22 +28,33 @@ def settings(path):
     return values
 
 
-def sites(first_x, first_y, pitch):
+def pad_offsets(pad, strap):
+    if pad < strap:
+        return [0.0]
+    count = math.ceil(pad / strap)
+    step = (pad - strap) / count
+    return [-(pad - strap) / 2 + step * k for k in range(count + 1)]
+
+
+def sites(first_x, first_y, pitch, pad, strap):
     if not (0 < first_x < pitch and 0 < first_y < pitch):
         sys.exit("bump_sites: the first site (%.3f, %.3f) is not within one pitch of the die's corner" % (first_x, first_y))
+    if first_y < pad / 2:
+        sys.exit("bump_sites: the first row's pad (%.3f um at %.3f um) leaves the die" % (pad, first_y))
     points = []
     y = first_y
-    while y < DIE_HEIGHT:
+    while y + pad / 2 < DIE_HEIGHT:
         x = first_x
         while x < DIE_WIDTH:
-            points.append('["M9", %.3f, %.1f]' % (x, y))
+            for offset in pad_offsets(pad, strap):
+                points.append('["M9", %.3f, %.3f]' % (x, y + offset))
             x += pitch
         y += pitch
     return points
 
 
 def block(net, points):
-    rows = [", ".join(points[i:i + 5]) for i in range(0, len(points), 5)]
+    rows = [", ".join(points[i:i + 4]) for i in range(0, len(points), 4)]
     return "sources.%s = [\n    %s,\n]\n" % (net, ",\n    ".join(rows))
 
 
@@ -49,11 +62,12 @@ path = sys.argv[1] if len(sys.argv) > 1 else "signoff/l2p.toml"
 grid = settings(sys.argv[2] if len(sys.argv) > 2 else SETTINGS)
 text = open(path).read()
 head, power = text.split("[power]\n", 1)
-vdd = sites(grid["vdd_bump_x"], grid["vdd_bump_y"], grid["bump_pitch"])
-vss = sites(grid["vss_bump_x"], grid["vss_bump_y"], grid["bump_pitch"])
+pad = (grid["bump_pad"], grid["m9_strap_width"])
+vdd = sites(grid["vdd_bump_x"], grid["vdd_bump_y"], grid["bump_pitch"], *pad)
+vss = sites(grid["vss_bump_x"], grid["vss_bump_y"], grid["bump_pitch"], *pad)
 power, n_vdd = re.subn(r"sources\.VDD = \[.*?\n\]\n", lambda m: block("VDD", vdd), power, flags=re.S)
 power, n_vss = re.subn(r"sources\.VSS = \[.*?\n\]\n", lambda m: block("VSS", vss), power, flags=re.S)
 if n_vdd != 1 or n_vss != 1:
     sys.exit("bump_sites: %s has no single sources.VDD and sources.VSS list" % path)
 open(path, "w").write(head + "[power]\n" + power)
-print("bump_sites: %d VDD and %d VSS sites written to %s" % (len(vdd), len(vss), path))
+print("bump_sites: %d VDD and %d VSS source points written to %s" % (len(vdd), len(vss), path))

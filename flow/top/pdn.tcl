@@ -50,7 +50,8 @@ if {abs(($vss_bump_x - $vdd_bump_x) - ($width + $spacing)) > 0.001 || abs(fmod($
 }
 set first [expr {$vdd_bump_x - $core_left}]
 set m9_offset [expr {$first - $m9_pitch * floor($first / $m9_pitch)}]
-add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $m9_pitch -offset $m9_offset \
+    -extend_to_boundary
 puts [format "pdn: bank column centre %.3f um, first M7 VDD strap at %.3f um, first M9 VDD strap at %.3f um" \
     $bank_centre [expr {$core_left + $m7_offset}] [expr {$core_left + $m9_offset}]]
 add_pdn_connect -grid core -layers {M1 M2}

@@ -101,21 +101,25 @@ set m7_strap {0.544 0.116 5.4}
 set m8_strap {1.9 1.0 5.8 2.0}
 # width and spacing; VDD and VSS alternate every 4 um, so that every VDD site lies on a
 # VDD strap and every VSS site on a VSS strap
-set m9_strap {1.9 2.1}
+set m9_strap_width 1.9
+set m9_strap [list $m9_strap_width 2.1]
 set m9_pitch 8.0
 # Bump sites, a 40 um grid for each rail: VDD columns 2 um west of the bank column's
 # centre line (204.984 um) and every 40 um from there, VSS columns 2 um east of it, each
-# rail's rows 40 um apart and the two rails' rows 20 um apart. The rows put a VDD row
-# 10 um below and a VSS row 10 um above the register files along the north edge (centre
-# 664 um): with VDD rows at 10 + 40 j the files read 23.9 mV on VDD (build of commit
-# ca2e039), and 17.0 mV with the same layout fed from these rows. The top VSS row stays
-# on the VSS M9 straps, which end at 675 um. scripts/bump_sites.py writes sign-off's
-# sources from these lines.
+# rail's rows 40 um apart and the two rails' rows 20 um apart. The register files along
+# the north edge (centre 716 um) draw their current from below. With the VDD rows at
+# 14 + 40 j, 22 um under them, they dropped 3.31% on VDD (run 026). So the rows stand at
+# 26 + 40 j for VDD and 6 + 40 j for VSS, 10 um either side of the files, with VSS rows
+# on both die edges. A bump's 10 um pad lands on the M9 strap of its rail, so sign-off
+# feeds each site along 10 um of that strap (2.87% with the old rows, 2.04% with
+# these). The M9 straps run to the die edge to carry the outer pads.
+# scripts/bump_sites.py writes sign-off's sources from these lines.
 set bump_pitch 40.0
+set bump_pad 10.0
 set vdd_bump_x 2.984
-set vdd_bump_y 14.0
+set vdd_bump_y 26.0
 set vss_bump_x 6.984
-set vss_bump_y 34.0
+set vss_bump_y 6.0
 set sram_grid_halo [list 2.0 1.08 2.0 1.08]
 set pin_edge_reach 0.1
 
