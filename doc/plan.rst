@@ -460,8 +460,9 @@ partition is at 62% utilization. The plan started from g = 1.15 and about
 250 x 125 um. On the first routed bank the scan flops, the clock tree, hold
 buffers and repair added 29% to the cell area, so g was 1.30, and at 16 walk
 contexts the bank was 274.3 x 138.2 um (run 002). At 24 walk contexts the
-update repair spends more area, g is 1.37, and the bank is 301.968 x 151.2
-um (run 025). The macros stand in one row along the north
+update repair spends more area, g is 1.37, and the bank was 301.968 x 151.2
+um (run 025). The early COW_SET_ONE reply brought synthesis to 87,643 cells (23 more), and the bank
+is 302.4 x 151.2 um (run 027). The macros stand in one row along the north
 edge in mirrored pairs that share pin channels: node tags, node data for way
 0 and way 1, then the count tag and count data. The band below the row is
 about 35 um tall and cannot hold the context flops, so the contexts and the
@@ -474,7 +475,8 @@ Signals route on M1 to M6.
 routed bank's outline, a 52 um west column and a 41 um east column (sized by
 the wires that pass the tables and the egress) and a 91 um north band, the
 top was 371.5 x 680.4 um (run 003). Around the banks of 24 walk contexts it
-is 399.168 x 732.24 um (run 025). The four banks stand in
+was 399.168 x 732.24 um (run 025), and it is 399.6 x 732.24 um around the
+banks of run 027. The four banks stand in
 one column with plain channels of at most 12 um. A west column holds the
 ingress, the namespace and version tables at mid-height and the dispatch and
 fill relays. An east column holds the result relays and the egress at
