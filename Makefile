@@ -191,7 +191,7 @@ l2p-reset-x:
 		[ $$status -eq 0 ] && grep -q ', 0 unknown$$' sim.log
 
 # the bank's own testbench in the four-state simulator, one run a test
-BANK_BENCH_TESTS := locks retries served waiters ones
+BANK_BENCH_TESTS := locks retries served waiters ones owners
 
 l2p_bank-bench:
 	@mkdir -p $(BUILD_DIR)/l2p_bank/bench

@@ -376,7 +376,7 @@ restarts the memory clock during such a refill.
      - The plan's update entries section and outcome table and the
        interface's ordering rules state the early reply, where the lane
        waits and why no other operation on that extent can be pending.
-     - test=ones (bank testbench)
+     - test=ones and test=owners (bank testbench)
    * - S2
      - The bank's pipeline model had no early reply, so the one ordering
        change was not model-checked.

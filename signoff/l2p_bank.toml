@@ -81,7 +81,7 @@ model = ["models/fakeregfile_64x64.v"]
 [[extra_bench]]
 top = "l2p_bank_tb"
 files = ["tb/l2p_bank_checks.sv", "tb/l2p_bank_tb.sv"]
-plusargs = ["+test=locks", "+test=retries", "+test=served", "+test=waiters", "+test=ones"]
+plusargs = ["+test=locks", "+test=retries", "+test=served", "+test=waiters", "+test=ones", "+test=owners"]
 
 [[inserted]]
 hold = { scan_en = 0 }

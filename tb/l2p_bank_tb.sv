@@ -705,7 +705,7 @@ module automatic l2p_bank_tb;
     sent = cycle;
   endtask
 
-  task automatic check_early(int ctx, longint sent, bit [34:0] line, string what);
+  task automatic check_early(int ctx, longint sent, bit [34:0] line, string what, bit report = 1);
     longint fill_at;
     await(ctx, 1, SET_BOUND + 10);
     // refill tags name a way and set, so an older fill of the same tag is left out
@@ -718,7 +718,8 @@ module automatic l2p_bank_tb;
     if (fill_at > sent && fill_at <= answer_cycle[ctx])
       fail($sformatf("%s answered in cycle %0d, after its line's fill in cycle %0d", what, answer_cycle[ctx],
                      fill_at));
-    $display("ones: %s answered %0d cycles after its send", what, answer_cycle[ctx] - sent);
+    if (report)
+      $display("ones: %s answered %0d cycles after its send", what, answer_cycle[ctx] - sent);
   endtask
 
   // Count line L holds new extents in lanes 0 and 1, and extents of count 3 and 2 in lanes 2 and 3.
@@ -804,6 +805,78 @@ module automatic l2p_bank_tb;
     $display("ones: three set-ones during refills, counts read back, in %0d cycles", cycle);
   endtask
 
+  // Sixteen cold count lines of sixteen sets miss in turn with every fill held. Free entries are taken
+  // lowest first, so the owners fill entries 0 to 15 and the pair of each entry (index xor 1) owns a line
+  // of another set. A COW_SET_ONE on each line must still be answered early and land in its own line,
+  // which the read-back of both early lanes shows. The second round refills the same sets into way 1.
+  localparam int OWNED_LINES = 16;
+
+  function automatic bit [PEN_W-1:0] owned_line(int round, int index);
+    return 26'h000A000 + 26'h0001000 * 26'(round) + 26'(16 * index);
+  endfunction
+
+  task automatic test_owners();
+    int slowest = 0;
+
+    fall();
+    for (int round = 0; round < 2; round++) begin
+      longint limit;
+      bit requested;
+
+      foreach (answers[ctx])
+        answers[ctx] = 0;
+      for (int index = 0; index < OWNED_LINES; index++)
+        set_count(owned_line(round, index) + 26'(2 - index % 2), 16'd3);
+
+      // owners of lane 0 in entries 0 to 15
+      responses_held = 1;
+      for (int index = 0; index < OWNED_LINES; index++)
+        sends.push_back(direct_op(UPD_SET_ONE, index, owned_line(round, index)));
+      limit = cycle + 200;
+      do begin
+        fall();
+        requested = 1;
+        for (int index = 0; index < OWNED_LINES; index++)
+          requested &= read_tags.exists(count_line(owned_line(round, index)));
+      end while (!requested && cycle < limit);
+      if (!requested) begin
+        fail($sformatf("round %0d: not every owned line was refilled", round));
+        return;
+      end
+
+      // lane 1 of even lines and lane 2 of odd ones set while the fills wait
+      for (int index = 0; index < OWNED_LINES; index++) begin
+        bit [PEN_W-1:0] pen = owned_line(round, index) + 26'(1 + index % 2);
+        longint sent;
+        send_set_one(OWNED_LINES + index, pen, sent);
+        check_early(OWNED_LINES + index, sent, count_line(pen),
+                    $sformatf("round %0d: set-one of line %0d", round, index), 0);
+        if (answers[OWNED_LINES + index] == 1 && answer_cycle[OWNED_LINES + index] - sent > slowest)
+          slowest = int'(answer_cycle[OWNED_LINES + index] - sent);
+      end
+      responses_held = 0;
+      for (int index = 0; index < OWNED_LINES; index++)
+        await(index, 1, read_latency + 200);
+
+      // read-back: lane 0 and the early lane at 1, the preset lane at 3
+      for (int index = 0; index < OWNED_LINES; index++) begin
+        bit [PEN_W-1:0] base = owned_line(round, index);
+        string what = $sformatf("round %0d, line %0d", round, index);
+        sends.push_back(direct_op(UPD_LOCK, index, base));
+        await(index, 2);
+        expect_code(index, REP_IN_PLACE, {what, ": lock of lane 0"});
+        sends.push_back(direct_op(UPD_LOCK, OWNED_LINES + index, base + 26'(1 + index % 2)));
+        await(OWNED_LINES + index, 2);
+        expect_code(OWNED_LINES + index, REP_IN_PLACE, {what, ": lock of the lane set early"});
+        sends.push_back(direct_op(UPD_DEC_RELEASE, index, base + 26'(2 - index % 2)));
+        await(index, 3);
+        expect_code(index, REP_LOCKED, {what, ": release of the lane of count 3"});
+      end
+    end
+    $display("owners: 32 set-ones on lines owned by entries 0 to 15, slowest reply %0d cycles, in %0d cycles",
+             slowest, cycle);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -828,6 +901,7 @@ module automatic l2p_bank_tb;
       "served": test_served();
       "waiters": test_waiters();
       "ones": test_ones();
+      "owners": test_owners();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
