@@ -1,13 +1,14 @@
 Quelea-L2P integration notes
 ============================
 
-``l2p`` is delivered as a hardened block of 399.168 x 732.24 um on ASAP7. It
-contains four instances of the hardened map bank ``l2p_bank`` (301.968 x
+``l2p`` is delivered as a hardened block of 399.6 x 732.24 um on ASAP7. It
+contains four instances of the hardened map bank ``l2p_bank`` (302.4 x
 151.2 um), stacked in one column, and 12 SRAM and register file macros of its
 own. The behaviour at the ports is specified in the Quelea-L2P interface
 document, and the floorplan and clocking are derived in the implementation
-plan. **The block is not signed off.** The open items at the end of this
-document say what is missed and by how much.
+plan. Both levels end SIGNOFF PASS in whole sign-off runs on the baseline
+kit (run 027). The open items at the end of this document say what is not
+yet done.
 
 Views
 -----
@@ -99,8 +100,9 @@ its hold check cut.
 The latencies below are the clock arrival at the registers, midway between
 the early and late arrival (5% derate each way), over the flops, the macros
 and the banks' clock pins of each level. They are taken with the script of
-``make baseline-LEVEL-clock-latency`` on the bank's layout of commit 8d5307e
-and the top's layout of commit d01cdc7, with the parasitics of the hand-off.
+``make baseline-LEVEL-clock-latency`` on the bank's layout of commit fedb9a0
+and the top's layout of commit 7f7dfb0, with the parasitics of the hand-off
+(run 027).
 
 .. list-table::
    :header-rows: 1
@@ -112,39 +114,39 @@ and the top's layout of commit d01cdc7, with the parasitics of the hand-off.
      - FF
    * - l2p, clk_core
      - 21,471 flops
-     - 536 (479 to 598)
-     - 429 (383 to 480)
-     - 373 (332 to 418)
+     - 653 (596 to 718)
+     - 521 (476 to 572)
+     - 451 (413 to 497)
    * - l2p, clk_core
      - 9 macro clock pins
-     - 535 (496 to 581)
-     - 430 (397 to 467)
-     - 375 (346 to 409)
+     - 673 (613 to 730)
+     - 536 (490 to 582)
+     - 464 (426 to 505)
    * - l2p, clk_core
      - 4 bank clock pins
-     - 396 (277 to 500)
-     - 326 (228 to 405)
-     - 290 (202 to 359)
+     - 469 (413 to 520)
+     - 379 (333 to 424)
+     - 331 (291 to 374)
    * - l2p, clk_mem
      - 1,040 flops
-     - 183 (156 to 208)
-     - 143 (124 to 162)
-     - 122 (107 to 138)
+     - 168 (143 to 184)
+     - 128 (114 to 140)
+     - 107 (96 to 118)
    * - l2p, clk_mem
      - 3 macro clock pins
-     - 184 (167 to 206)
-     - 147 (135 to 162)
-     - 129 (119 to 140)
+     - 167 (153 to 182)
+     - 128 (118 to 139)
+     - 108 (99 to 117)
    * - l2p_bank, clk_core, from its own pin
-     - 27,077 flops
-     - 432 (383 to 499)
-     - 308 (274 to 357)
-     - 238 (210 to 280)
+     - 27,151 flops
+     - 439 (391 to 513)
+     - 313 (277 to 376)
+     - 241 (212 to 297)
    * - l2p_bank, clk_core, from its own pin
      - 9 SRAMs
-     - 439 (302 to 523)
-     - 320 (226 to 381)
-     - 253 (183 to 301)
+     - 411 (321 to 492)
+     - 301 (240 to 357)
+     - 239 (195 to 281)
 
 Figures are the mean latency in ps, with the earliest early and the latest
 late arrival in parentheses. The ECO variant has not been measured on
@@ -156,7 +158,7 @@ Each bank's clock pin is fed by a buffered line of its own, set to arrive
 about 250 ps ahead of the mean arrival at the top's registers, because a
 bank's functional outputs change 546 to 668 ps after its clock pin at SS
 (the bank's view under the top's loads). On the top's layout of commit
-d01cdc7 the bank pins lead the top's flops by 140 ps at SS. The bank's
+7f7dfb0 the bank pins lead the top's flops by 184 ps at SS. The bank's
 Liberty arcs include the bank's own insertion from its clock pin, so a tool
 that times the top against the banks' views sees the bank registers at the
 sum of both.
@@ -233,7 +235,7 @@ Ports are driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF.
 In functional mode the scan outputs carry no function, and only their hold
 is timed. Pins are on M4 on the west and east edges and on M5 on the north
 and south edges. The positions are those of the top's layout of commit
-d01cdc7. The pin placer may move a pin within its span from one build to the
+7f7dfb0. The pin placer may move a pin within its span from one build to the
 next, so the LEF of the delivered variant is the reference. The ECO keeps
 the baseline's pins.
 
@@ -272,11 +274,10 @@ shift. For capture, scan_en is 0.
      - clk_mem
      - south edge
 
-A bank's 27,077 scan flops stand in 19 chains of 1,354 flops and one of
-1,351 (chain 19). The top's own 22,505 stand in 14 chains of 1,432 flops and
+A bank's 27,151 scan flops stand in 20 chains of at most 1,358 flops. The top's own 22,505 stand in 14 chains of 1,432 flops and
 one of 1,419 (chain 94) on clk_core and one of 1,038 on clk_mem (chain 95),
 so the longest chain holds 1,432 flops. These are the lengths of the bank's
-layout of commit 8d5307e and the top's layout of commit d01cdc7, and the
+layout of commit fedb9a0 and the top's layout of commit 7f7dfb0, and the
 chain lists of ``make handoff`` are the reference.
 
 No ASAP7 scan flop has a Q output, so each flop inverts the bit that it
@@ -309,9 +310,9 @@ Flat timing
 
 The top read flat, with the four banks' routed netlists and parasitics,
 meets setup and hold in both modes at SS and FF (the script of
-``make l2p-flat-MODE-CORNER`` on the bank's layout of commit 8d5307e and the
-top's layout of commit d01cdc7): hold +30.7 ps at SS and +10.1 ps at FF in
-both modes, setup +2.5 ps in func mode at SS. A net that enters a bank has
+``make l2p-flat-MODE-CORNER`` on the bank's layout of commit fedb9a0 and the
+top's layout of commit 7f7dfb0): hold +26.7 ps at SS and +12.2 ps at FF in
+both modes, setup +2.1 ps in func mode at SS (run 027). A net that enters a bank has
 two parts, one in the top's parasitics and one in the bank's, and a flat
 analysis must join them. On the layout of commit e06efbc, a timer that kept
 only the top's part read hold at bank 3's fill input 52 as -5.8 ps, against
@@ -330,7 +331,8 @@ its supply on M7, M8 and M9 and is fed from bump sites on M9.
    * - Layer
      - Straps at the top
    * - M9
-     - 1.9 um, VDD and VSS alternating every 4 um, through the bump columns
+     - 1.9 um, VDD and VSS alternating every 4 um, through the bump columns,
+       from die edge to die edge
    * - M8
      - 1.9 um, VDD and VSS alternating every 2.9 um
    * - M7
@@ -344,10 +346,13 @@ its supply on M7, M8 and M9 and is fed from bump sites on M9.
      - rails, 0.018 um
 
 The bump sites stand on a 40 um grid for each rail: VDD at (2.984 + 40 i,
-14 + 40 j) um and VSS at (6.984 + 40 i, 34 + 40 j) um, with i from 0 to 9
-and j from 0 to 17, so 180 sites for each rail. A VDD column and a VSS
-column stand 2 um either side of the bank column's centre line, and each
-site lies on an M9 strap of its rail. The LEF abstract gives the whole grid
+26 + 40 j) um with j from 0 to 17, and VSS at (6.984 + 40 i, 6 + 40 j) um
+with j from 0 to 18, i from 0 to 9, so 180 VDD and 190 VSS sites. A VDD
+column and a VSS column stand 2 um either side of the bank column's centre
+line, and each site lies on an M9 strap of its rail. The analysis takes a
+pad of 10 um on each site, joined to that strap along its length, so the
+package's pads must be at least 10 um long along the straps, and the sites
+along both die edges must be populated. The LEF abstract gives the whole grid
 as supply pin shapes, but the block is meant to be fed at the bump sites
 only.
 
@@ -355,12 +360,11 @@ The specification's 3% static drop on each rail is shared as 2.5% for the
 top, from the bumps to the bank pins, and 0.5% inside a bank. The analysis
 takes SRAM power as 6 mW per 256x128, 3 mW per other single-port macro and
 2 mW per register file, and the kit's SRAM views are typical only, so these
-drops are estimates. On the previous layouts, with 16 walk contexts, the
-bank dropped 0.25% (run 022) and the top 2.43% on VDD, at the register files
-along the north edge, and 2.35% on VSS, at bank 0 (run 023). On the current
-layouts the bank drops 0.26% and the top 3.31% on VDD, at the register
-files, and 2.30% on VSS, at bank 0 (run 026), so the top misses its 2.5%
-on VDD. Sign-off's
+drops are estimates. On the previous layouts, with a single point a bump
+and VDD rows at 14 + 40 j, the top dropped 3.31% on VDD at the register
+files along the north edge (run 026). On the current layouts the bank drops
+0.25% (run 027) and the top 2.04% on VDD and 2.17% on VSS (run 027), so each rail stays within 2.5% at
+the top and within 3% in all. Sign-off's
 analysis draws each bank's current at the middle of its M6 supply pins, on
 the bank column's centre line, which is where the top's M7 pairs and bump
 columns stand.
@@ -384,8 +388,8 @@ applied: INVxp33, INVxp67 and every four-input AOI and OAI cell banned in
 all Vts, and 10% more wire capacitance on M1 to M7. The outline, macro
 placement and pins are those of the baseline, so the LEF of either variant
 fits the same place in the chip. The figures below are those of the ECO of
-the previous layouts, with 16 walk contexts. No ECO figure of the current
-layouts is recorded yet.
+the current layouts, in sign-off's timing on the updated kit (``signoff
+run ... -D variant=eco --only timing``, stopped after the slack check).
 
 .. list-table::
    :header-rows: 1
@@ -393,24 +397,23 @@ layouts is recorded yet.
    * - Level
      - Banned cells before and after
      - Instances changed
-     - Setup at SS after the ECO
+     - Setup at SS, hold at SS and FF after the ECO
      - Record
    * - l2p_bank
-     - 2,522 to 0
-     - 5.44%
-     - +0.4 ps in sign-off's whole run (hold +24.2 ps)
-     - runs 013, 022, 024
+     - 2,484 to 0
+     - 4.77%
+     - +5.4 ps, +31.8 ps, +25.0 ps
+     - run 027
    * - l2p
-     - 683 to 0
-     - 1.43%
-     - +9.3 ps in sign-off's whole run (hold +12.1 ps), on the ECO of the
-       layout of commit e06efbc
-     - runs 014, 024
+     - 749 to 0
+     - 1.66%
+     - +9.2 ps, +26.7 ps, +11.8 ps
+     - run 027
 
-On those layouts the bank's ECO ended SIGNOFF PASS in a whole run on the
-updated kit, 28 checks (run 024), after an earlier whole run had failed on
-its configuration (run 022). The top's ECO ended SIGNOFF OPEN in its whole
-run, 29 checks passed and only the throughput goals open (run 024). The
+Neither ECO of the current layouts had a whole sign-off run. On the
+previous layouts, with 16 walk contexts, the bank's ECO ended SIGNOFF PASS
+in a whole run on the updated kit, 28 checks, and the top's ECO SIGNOFF
+OPEN, 29 checks passed and only the throughput goals open (run 024). The
 frozen check reads a start that keeps every cell the updated kit defines.
 
 Open items
@@ -424,28 +427,13 @@ Each item stands in the project's list of open items with its figure.
    * - Item
      - Figure
      - Effect for integration
-   * - CoW rate
-     - 219 writes per 1,000 cycles at the specification's operating point
-       against 245; the lookup rate is met at 1,000 against 980 (run 025)
-     - The block does not sustain the specified CoW write rate.
-   * - static drop on VDD
-     - 3.31% at the register files along the north edge against the top's
-       2.5%; VSS 2.30% (run 026)
-     - The top's grid over the north band is not final; the bump rows may
-       move with it.
-   * - M4 spacing inside the banks
-     - eight markers at the left edge of each bank's update tag SRAM, found
-       by the top's DRC sample (run 026)
-     - The bank's GDS needs a correction there before tape-out.
    * - planned cell counts
      - locked at twice the specification's estimates
      - None.
    * - kit update ECO
-     - bank: setup +0.4 ps in sign-off's timing on the updated kit; top:
-       -20.2 ps in the flow, on bank 3's result outputs (run 026); no whole
-       run on the current layouts
+     - bank: setup +5.4 ps, top: setup +9.2 ps in sign-off's timing on the
+       updated kit (run 027); no whole run on the current layouts
      - The ECO views of the current layouts are not signed off.
 
-Not done for integration: test patterns (no ATPG has run on the chains), a
-capture-mode simulation, and timing of the ECO variant in sign-off at the
-top.
+Not done for integration: test patterns (no ATPG has run on the chains) and
+a capture-mode simulation.

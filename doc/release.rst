@@ -84,3 +84,12 @@ timing in the flow at the bank and misses setup by 20.2 ps at the top,
 whose bank clock lead does not yet follow the ECO bank's slower tree; its
 whole runs on the updated kit were not made. No release was cut from the
 current RTL.
+
+Run 027 answers a COW_SET_ONE on a count line being refilled at once
+(commit fedb9a0), which met the CoW rate goal, corrected the M4 spacing at
+the bank's tag SRAM and fed the top from bump rows beside the register
+files. Both levels ended SIGNOFF PASS in whole runs on the baseline kit, the
+bank on commit f483110 and the top on commit dde02c6. The ECO of these
+layouts meets timing in sign-off's timing on the updated kit at both levels,
+but its whole runs were not made, so no release was cut from the current
+RTL and release 1.0 remains the last.

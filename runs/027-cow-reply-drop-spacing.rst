@@ -207,5 +207,94 @@ Kit-update ECO on these layouts
      - 1,661 of 100,073 (1.66%)
      - +8.5, +26.7, +11.8 ps
 
-The top's ECO no longer misses on bank 3's result outputs (-20.2 ps in run
-026). Neither ECO had a whole run.
+Sign-off's timing of the ECO variants on the updated kit (``signoff run
+... -D variant=eco --only timing``, stopped after the slack and corners
+checks, whose items had all passed): bank setup +5.4 ps, hold +31.8 ps at
+SS and +25.0 ps at FF; top setup +9.2 ps, hold +26.7 ps at SS and +11.8 ps
+at FF. The top's ECO no longer misses on bank 3's result outputs (-20.2 ps
+in the flow in run 026). Neither ECO had a whole run, since a whole bank
+run takes over two hours and one runs at a time.
+
+Sign-off
+--------
+
+The bank's whole run on commit f483110 (``signoff run
+signoff/l2p_bank.toml --record -j 6``, 2 h 19 min, beside the top's flow
+and the ECO stages):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 100 of the die's 496 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed
+           note: survivor 31 (all): rtl/bank_update.sv:315: bit 0 of a constant inverted in 'entry_tag[e]', in the logic of u_update.owner_found_now
+   SIGNOFF PASS l2p_bank: 27 passed
+
+Setup +0.8 ps, hold +24.1 ps at FF and +45.1 ps at SS, 96.8 mW, drop 0.25%,
+mutants 26 of 30 (survivors 6, 16, 17 and 31). The five worst paths of each
+mode are runs/excerpts/l2p_bank-f483110-worst-paths.txt; the worst setup
+paths are the fill data inputs to their port registers.
+
+Survivor 31 is new: the search for a line's refill owner reads the tag of
+the entry's pair. In test=ones every refill owner stood in entry 0, so a
+mutation of any other entry changed nothing there. test=owners (commit
+caf9854) makes entries 0 to 15 the owners of 16 lines, each with its pair
+owning another set's line, sets a lane of each line early and reads every
+lane back after the fills, in both ways. Copies of the RTL mutated in every
+entry, and in each entry alone, fail it. Sign-off's bench and mutant checks
+on caf9854 (``--only bench,mutants``) pass with 27 of 30 (90.0%),
+survivors 6, 16 and 17. The whole run was not repeated for that test.
+
+Two more samples of the bank's DRC (``--only drc --seed 2`` and ``--seed
+3``, 100 windows each) pass.
+
+The top's whole run on commit dde02c6 (``signoff run signoff/l2p.toml
+--record -j 8``, 82 minutes, after the bank's PASS, which its levels check
+reads):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 592 of the die's 2960 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS l2p: 29 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, sign-off
+     - Commit 58ef52b (run 026)
+     - Commit dde02c6
+   * - verdict
+     - SIGNOFF FAIL (ir, drc), goals open
+     - SIGNOFF PASS, 29 checks
+   * - setup at SS, hold at SS and FF
+     - +4.2, +30.7, +10.1 ps
+     - +11.4, +26.7, +12.2 ps
+   * - static drop, worst rail
+     - 3.31% (VDD)
+     - 2.17% (VSS; VDD 2.04%)
+   * - CoW writes, lookups per 1,000 cycles
+     - 219, 1,000
+     - 287, 1,000
+   * - power
+     - 498.3 mW
+     - 500.9 mW
+   * - mutants
+     - bar passed
+     - 93.3%
+
+The worst setup path runs inside the free list, between two bits of its
+spill count; the five worst paths of each mode are
+runs/excerpts/l2p-dde02c6-worst-paths.txt.
+
+Not done in this run: a whole run of either level on one commit (the bank's
+is on f483110 and the top's on dde02c6, with no file that the bank's run
+reads changed between them), a bank whole run with test=owners, and whole
+runs of the ECO variants.

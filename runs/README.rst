@@ -339,3 +339,14 @@ one.
      - 0 bank; 8 top (inside the banks)
      - 
      - 026-top-setup-bank-mutants.rst
+   * - 027
+     - l2p_bank, l2p
+     - fedb9a0, 7f7dfb0, f483110, dde02c6
+     - bank whole run SIGNOFF PASS; top whole run SIGNOFF PASS
+     - 0.0008 bank, 0.0114 top
+     - 0 both
+     - 0.0241 bank, 0.0122 top (FF)
+     - 
+     - 0 both
+     - 
+     - 027-cow-reply-drop-spacing.rst
