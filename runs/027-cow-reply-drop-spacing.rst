@@ -187,6 +187,8 @@ The project's checks on these layouts:
    pass channels: 4 banks in one column, widest channel 10.80 um
    l2p_bank targets: all checks passed
    l2p targets: all checks passed
+   pass ir_split/VDD: top 2.04% + bank 0.25% = 2.29% (at most 3.0%)
+   pass ir_split/VSS: top 2.17% + bank 0.25% = 2.42% (at most 3.0%)
 
 Kit-update ECO on these layouts
 -------------------------------
