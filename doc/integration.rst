@@ -41,7 +41,9 @@ VARIANT is ``baseline`` or ``eco`` and LEVEL is ``l2p`` or ``l2p_bank``.
    * - LEVEL_power.v
      - Final netlist with supply pins, for LVS and power-aware simulation
    * - LEVEL_ss.spef, LEVEL_tt.spef, LEVEL_ff.spef
-     - Parasitics of the routed DEF
+     - Parasitics of the routed DEF. The kit's flow gives one extraction
+       rule file for every corner, so the three files hold the same
+       extraction under each corner's name
    * - LEVEL_func.sdc, LEVEL_shift.sdc
      - Constraints of the functional and the shift mode
    * - LEVEL_scan_chains.txt

@@ -93,3 +93,10 @@ bank on commit f483110 and the top on commit dde02c6. The ECO of these
 layouts meets timing in sign-off's timing on the updated kit at both levels,
 but its whole runs were not made, so no release was cut from the current
 RTL and release 1.0 remains the last.
+
+Run 028 repeated both whole runs on one commit, 911ba19, and both ended
+SIGNOFF PASS on the baseline kit with the figures of run 027. A fresh clone
+of that commit rebuilt both levels, their kit-update ECOs and the hand-off
+views of both variants (``make handoff``) with the same DEFs and netlists,
+and the project's checks passed on that clean build. ``make signoff`` was
+not run in one go: its four whole runs take about six hours in series.

@@ -350,3 +350,14 @@ one.
      - 0 both
      - 
      - 027-cow-reply-drop-spacing.rst
+   * - 028
+     - l2p_bank, l2p
+     - 911ba19
+     - bank and top whole runs SIGNOFF PASS on one commit; clean rebuild byte for byte
+     - 0.0008 bank, 0.0114 top
+     - 0 both
+     - 0.0241 bank, 0.0122 top (FF)
+     - 
+     - 0 both
+     - 
+     - 028-one-commit-whole-runs.rst
