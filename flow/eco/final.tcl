@@ -5,12 +5,17 @@ source $::env(ECO_DIR)/common.tcl
 
 load_design $corners
 
+# pins over their slew limit and drivers over their capacitance limit, at any corner
+proc electrical_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 # repair on the routed wires
 # The repair stage times the new cells on the baseline's wires. Once routed with the
 # updated kit's capacitance, setup was 21 ps short at both levels (bank outputs and SRAM
 # inputs), so one more round repairs on the route stage's extraction.
 foreach corner $corners {
-    read_spef -corner $corner $results/$design.spef
+    read_spef -corner $corner $results/route.spef
 }
 set ::clock_tree_built 1
 read_constraints
@@ -23,11 +28,23 @@ remove_fillers
 
 # The routes of the repaired nets come out slower than the repair's estimate (+8 ps became
 # -1.9 ps at the bank), so the round repeats on each new extraction, three times at most.
+# A round also repeats on slew and capacitance: the buffers of the bank's second round left
+# three pins at 0.38 ns against 0.32 on their new wires, which no later round read (run 028).
+# The extraction after the last round is read too, and what it leaves open is printed.
 set touched_all {}
-for {set round 1} {$round <= 3} {incr round} {
+set max_rounds 3
+for {set round 1} {1} {incr round} {
     if {$round > 1} {
         extract_from_def final_round
-        if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+        set setup [worst_slack -max]
+        set hold [worst_slack -min]
+        set electrical [electrical_violations]
+        puts "final round $round: setup [format %.1f $setup], hold [format %.1f $hold], $electrical slew and capacitance violations"
+        if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+            break
+        }
+        if {$round > $max_rounds} {
+            puts "final: open after $max_rounds rounds"
             break
         }
     }
