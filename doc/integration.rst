@@ -390,8 +390,9 @@ applied: INVxp33, INVxp67 and every four-input AOI and OAI cell banned in
 all Vts, and 10% more wire capacitance on M1 to M7. The outline, macro
 placement and pins are those of the baseline, so the LEF of either variant
 fits the same place in the chip. The figures below are those of the ECO of
-the current layouts, in sign-off's timing on the updated kit (``signoff
-run ... -D variant=eco --only timing``, stopped after the slack check).
+the current layouts as commit 59e4a27 builds it, in sign-off's timing on
+the updated kit (``signoff run ... -D variant=eco --only timing``, stopped
+after the electrical, slack and corner checks had passed).
 
 .. list-table::
    :header-rows: 1
@@ -403,16 +404,20 @@ run ... -D variant=eco --only timing``, stopped after the slack check).
      - Record
    * - l2p_bank
      - 2,484 to 0
-     - 4.77%
-     - +5.4 ps, +31.8 ps, +25.0 ps
-     - run 027
+     - 4.78%
+     - +3.2 ps, +36.8 ps, +25.0 ps
+     - run 028
    * - l2p
      - 749 to 0
-     - 1.66%
-     - +9.2 ps, +26.7 ps, +11.8 ps
-     - run 027
+     - 1.65%
+     - +9.1 ps, +26.7 ps, +11.8 ps
+     - run 028
 
-Neither ECO of the current layouts had a whole sign-off run. On the
+Neither ECO of the current layouts as commit 59e4a27 builds it had a whole
+sign-off run. The bank's ECO as built before that commit had one on the
+updated kit, and failed on the slew of three pins (0.381 ns against 0.32,
+run 028); commit 59e4a27 repairs them in the ECO's final stage. ECO views
+built before that commit should not be used. On the
 previous layouts, with 16 walk contexts, the bank's ECO ended SIGNOFF PASS
 in a whole run on the updated kit, 28 checks, and the top's ECO SIGNOFF
 OPEN, 29 checks passed and only the throughput goals open (run 024). The
@@ -433,8 +438,9 @@ Each item stands in the project's list of open items with its figure.
      - locked at twice the specification's estimates
      - None.
    * - kit update ECO
-     - bank: setup +5.4 ps, top: setup +9.2 ps in sign-off's timing on the
-       updated kit (run 027); no whole run on the current layouts
+     - bank: setup +3.2 ps, top: setup +9.1 ps in sign-off's timing on the
+       updated kit, electrical checks met (run 028); no whole run of the
+       current ECO
      - The ECO views of the current layouts are not signed off.
 
 Not done for integration: test patterns (no ATPG has run on the chains) and

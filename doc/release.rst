@@ -100,3 +100,12 @@ of that commit rebuilt both levels, their kit-update ECOs and the hand-off
 views of both variants (``make handoff``) with the same DEFs and netlists,
 and the project's checks passed on that clean build. ``make signoff`` was
 not run in one go: its four whole runs take about six hours in series.
+
+The whole run of the bank's kit-update ECO on the updated kit (run 028)
+failed on the slew of three pins that the ECO's final stage left, 0.381 ns
+against 0.32. Commit 59e4a27 repeats that stage's round until slew and
+capacitance are met and makes the stage read the route stage's own
+extraction. The rebuilt ECOs of both levels pass sign-off's electrical,
+slack and corner checks on the updated kit and their proofs against the
+RTL, but have had no whole run, so no release was cut from the current RTL
+and release 1.0 remains the last.

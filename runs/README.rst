@@ -353,7 +353,7 @@ one.
    * - 028
      - l2p_bank, l2p
      - 911ba19
-     - bank and top whole runs SIGNOFF PASS on one commit; clean rebuild byte for byte
+     - bank and top whole runs SIGNOFF PASS on one commit; clean rebuild byte for byte; bank ECO whole run SIGNOFF FAIL (slew, 3 pins), fixed in 59e4a27
      - 0.0008 bank, 0.0114 top
      - 0 both
      - 0.0241 bank, 0.0122 top (FF)

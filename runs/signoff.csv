@@ -68,18 +68,18 @@ l2p_bank,synth_cells,87634
 l2p_bank,timed_endpoints,111394
 l2p_bank,wire_length_um,1.1782e+06
 l2p_bank-eco,bench_hit_latency_cycles,12
-l2p_bank-eco,bench_stress_cow_writes_per_kcycle,108
-l2p_bank-eco,bench_stress_lookups_per_kcycle,564
+l2p_bank-eco,bench_stress_cow_writes_per_kcycle,152
+l2p_bank-eco,bench_stress_lookups_per_kcycle,783
 l2p_bank-eco,bench_stress_refill_cycles,285
-l2p_bank-eco,cell_area_um2,15772.9
-l2p_bank-eco,core_area_um2,37270.7
-l2p_bank-eco,die_area_um2,38160.9
+l2p_bank-eco,cell_area_um2,19528.5
+l2p_bank-eco,core_area_um2,44747.8
+l2p_bank-eco,die_area_um2,45722.9
 l2p_bank-eco,excepted_endpoints,0
 l2p_bank-eco,exceptions,2
-l2p_bank-eco,hold_slack_ns,0.024201
+l2p_bank-eco,hold_slack_ns,0.025038
 l2p_bank-eco,period_ns,0.869
-l2p_bank-eco,power_mw,90.7543
-l2p_bank-eco,setup_slack_ns,0.000411
-l2p_bank-eco,synth_cells,100392
-l2p_bank-eco,timed_endpoints,90208
-l2p_bank-eco,wire_length_um,935004
+l2p_bank-eco,power_mw,97.114
+l2p_bank-eco,setup_slack_ns,0.005428
+l2p_bank-eco,synth_cells,122306
+l2p_bank-eco,timed_endpoints,111394
+l2p_bank-eco,wire_length_um,1.18338e+06
