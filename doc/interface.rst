@@ -62,7 +62,7 @@ Ports
      - AXI4 read channels, 256-bit data, 15-bit ID
    * - scan_en, scan_in, scan_out
      - in, in, out
-     - 1, 80, 80
+     - 1, 96, 96
      - both
      - Scan shift; held at 0 in functional mode
 
@@ -114,8 +114,10 @@ halves. req_data[95] selects the half (0 for steps 0 to 3, 1 for steps 4 to
 7), and req_data[63:0] holds the four steps of that half, step 0 or 4 in
 bits [15:0].
 
-Every request returns exactly one result, with its tag. Results of different
-requests can leave in any order, except as stated under Ordering.
+Every request returns exactly one result, with its tag. Tags need not be
+unique. A configuration packet or FREE_PUSH applies to every request accepted
+after it. Results of different requests can leave in any order, except as
+stated under Ordering.
 
 Results
 -------
@@ -134,13 +136,14 @@ Results
    * - [71:68]
      - namespace (LOOKUP, COW; else 0)
    * - [67:61]
-     - version in which the mapping was found (LOOKUP); newest version (COW)
+     - version in which the mapping was found (LOOKUP MAPPED); newest
+       version (COW MAPPED, NODE_FULL, NO_SPACE); else 0
    * - [60]
      - in place (COW completed on the extent that it already had)
    * - [59:58]
      - 0
    * - [57:32]
-     - PEN (LOOKUP found, COW with status MAPPED)
+     - PEN (LOOKUP MAPPED, COW MAPPED); else 0
    * - [31:0]
      - LBA (LOOKUP, COW; else 0)
 
@@ -314,7 +317,9 @@ A COW of LBA x in namespace ns first reserves a free extent N when it is
 accepted. The free list is the on-chip ring together with the free stack in
 map memory. If both are empty the COW returns NO_SPACE at once and changes
 nothing. If the ring is empty while the stack is not, the COW waits at the
-dispatch (req_ready is 0) until a block has been read back. Otherwise it walks the path like a lookup and acts on what it finds.
+dispatch until a block has been read back, and the request port takes at
+most one more request meanwhile. Otherwise it walks the path like a lookup
+and acts on what it finds.
 
 .. list-table::
    :header-rows: 1
@@ -341,10 +346,12 @@ dispatch (req_ready is 0) until a block has been read back. Otherwise it walks t
 The new entry goes into the newest version's tree in the node where the walk
 would look for x: into the child node if the root holds a child entry that
 covers x, and into the root otherwise. It takes the lowest invalid entry of
-that node at the moment the entry is written. A count is only decreased from above 1, so with counts kept as stated it
-never reaches 0. If host software left a count too low and it reaches 0, the
-PEN returns to the free list. Counts that would pass 65,535 saturate and
-are reported nowhere; host software must keep counts below that.
+that node at the moment the entry is written. A count is only decreased
+from above 1, so with counts kept as stated it never reaches 0. A COW that
+finds a count of 0 in the newest version replaces the entry as for a count
+above 1, leaves the count at 0 and returns the PEN to the free list. Counts
+that would pass 65,535 saturate and are reported nowhere; host software must
+keep counts below that.
 
 A COW on an invalid namespace returns BAD and reserves nothing.
 
@@ -368,17 +375,19 @@ Flush and hold
 FLUSH waits until every accepted request has its result, then writes every
 dirty node and count line to map memory, invalidates both caches in every
 bank, writes the ring to the free stack in whole blocks and the depth and
-the remaining PENs to the state block, and returns DONE. The ring is then
+the remaining PENs to the state block, and returns DONE. Results of LOOKUPs
+accepted before the FLUSH are not ordered with its DONE. The ring is then
 empty, so the free list is entirely in map memory. The engine never reads
 the state block: host software returns the PENs of words 1 to 7 with
-FREE_PUSH after RESUME, or rebuilds the stack while held. A FREE_PUSH that
-is accepted between a FLUSH and its DONE may go to the stack or stay in the
-ring; the order is free, and the PEN is free either way. Requests accepted
-before the FLUSH are carried out as usual, including a COW that waits for a
-block of the free stack to be read back. From the FLUSH on, the engine is held:
-LOOKUP and COW are answered HELD and change nothing, while SET_NS, SET_VER,
-SET_BASE, FREE_PUSH, FLUSH and RESUME are carried out. RESUME ends the hold
-and returns DONE. The engine also starts held after rst_core_n.
+FREE_PUSH after RESUME, or rebuilds the stack while held. A FREE_PUSH
+accepted between a FLUSH and its DONE is carried out after the DONE, so its
+PEN is in neither the free stack nor the state block of that FLUSH. Requests
+accepted before the FLUSH are carried out as usual, including a COW that
+waits for a block of the free stack to be read back. From the FLUSH on, the
+engine is held: LOOKUP and COW are answered HELD and change nothing, while
+SET_NS, SET_VER, SET_BASE, FREE_PUSH, FLUSH and RESUME are carried out.
+RESUME ends the hold and returns DONE. The engine also starts held after
+rst_core_n.
 
 While the engine is held, host software may edit map memory (nodes, counts,
 the free stack and its depth, which it then writes with SET_BASE select 3).
@@ -394,9 +403,9 @@ Ordering
 
    * - Requests that meet
      - Outcome
-   * - LOOKUP then COW on one (ns, LBA)
+   * - LOOKUP then COW on one LBA (any namespaces)
      - The lookup returns the mapping before the write.
-   * - COW then LOOKUP on one (ns, LBA)
+   * - COW then LOOKUP on one LBA (any namespaces)
      - The lookup returns the mapping after the write.
    * - Two COW on one LBA (any namespaces)
      - They are carried out one after the other in acceptance order; the
@@ -441,9 +450,10 @@ Ordering
        after the first has its write response, so map memory keeps the newer
        data. Writes to different lanes of one block may overlap in time.
    * - Results of different requests
-     - Free, except that a COW result other than NO_SPACE follows the results
-       of every earlier request on the same LBA. NO_SPACE leaves from the
-       dispatch and is not ordered with other results.
+     - Free, except that a COW answered MAPPED or NODE_FULL follows the
+       results of every earlier LOOKUP or COW on the same LBA that was not
+       answered NO_SPACE, HELD or BAD. NO_SPACE, HELD and BAD results are not
+       ordered with other results.
 
 Resets
 ------
@@ -460,11 +470,14 @@ through a two-flop synchronizer. Both clocks must run during either reset.
    * - rst_core_n alone
      - 32 clk_core cycles
      - Clears the ingress, dispatch, banks, caches, CoW unit, free-list ring
-       and egress. The map in memory is inconsistent unless a FLUSH completed
+       and egress, and returns the configuration registers to their reset
+       values. The map in memory is inconsistent unless a FLUSH completed
        after the last COW. The mem side completes every AXI transaction
-       already issued and drops the read data. req_ready stays 0 until that
-       drain is done, at most 600 clk_mem cycles after the reset ends with
-       the memory model of the testbench. The engine then starts held.
+       already issued, may still issue transactions that were queued in the
+       bridge before the reset, and drops the read data. req_ready stays 0
+       until every transaction on m_axi is complete, at most 600 clk_mem
+       cycles after the reset ends when map memory answers every read and
+       write within 190 clk_mem cycles. The engine then starts held.
    * - rst_mem_n alone
      - 32 clk_mem cycles
      - Clears the mem side of the bridge and every two-clock FIFO. The core
@@ -477,7 +490,8 @@ through a two-flop synchronizer. Both clocks must run during either reset.
        is completed or discarded before rst_mem_n is released.
    * - both
      - 32 cycles of each clock
-     - As rst_core_n alone, with no drain.
+     - As rst_core_n alone, with no drain. req_ready rises within the same
+       bound.
 
 During a reset, the ports of that domain accept nothing, including in the
 cycle in which the reset is first seen: req_ready and rsp_valid for the core,
@@ -536,8 +550,9 @@ Performance
        rsp_valid is 1 with its result
    * - lookup rate
      - at least 980 per 1,000 cycles
-     - 90% node hits, two probes per lookup on average, 290 clk_core cycles
-       from a bank's refill request to its fill, rsp_ready held at 1
+     - 90% node hits, misses spread over the cache sets, two probes per
+       lookup on average, 290 clk_core cycles from a bank's refill request
+       to its fill, rsp_ready held at 1
    * - CoW rate
      - at least 245 per 1,000 cycles
      - COW writes that each replace an entry of count 2 (a decrement and a
