@@ -180,8 +180,8 @@ run during either reset.
      - Note
    * - rst_core_n (west edge)
      - 32 clk_core cycles
-     - req_ready stays 0 after the release until the mem side has drained
-       every AXI transaction already issued. The engine then starts held.
+     - req_ready stays 0 after the release until every transaction on m_axi
+       is complete. The engine then starts held.
    * - rst_mem_n (north edge)
      - 32 clk_mem cycles
      - It must also reset the AXI interconnect and memory port behind
@@ -192,6 +192,12 @@ run during either reset.
 
 Each reset input is bounded to one period of its clock (0.869 and 1.25 ns)
 from the port to its synchronizer, with the hold check cut.
+
+The two state machines of the bridge (bridge_state on the core side and
+side_state on the memory side) are not reset, and settle from any start
+state. A four-state gate-level simulation from power-up must initialize
+them. Otherwise req_ready, rsp_valid, m_axi_arvalid, m_axi_rready,
+m_axi_awvalid and m_axi_wvalid stay unknown.
 
 Port timing
 -----------
