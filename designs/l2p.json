@@ -73,6 +73,7 @@
       "+test=cow_rate",
       "+test=latency",
       "+test=collide",
+      "+test=crowded_set",
       "+test=reset_core",
       "+test=reset_mem",
       "+test=reset_both +seed=1",

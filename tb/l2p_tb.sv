@@ -2012,6 +2012,46 @@ module automatic l2p_tb;
     flush_and_check();
   endtask
 
+  // eight roots of bank 1 in one node-cache set, four inserting writes on each, sent together
+  task automatic test_crowded_set();
+    bit [15:0] base_step = make_step(30, 15);
+    bit [15:0] step = make_step(31, 15);
+    bit [27:0] roots[$];
+    bit [31:0] lbas[$];
+    bit [7:0] set = 8'd180;
+
+    set_version(30, '{base_step});
+    set_version(31, '{step, base_step});
+    set_namespace(2, 31);
+
+    for (int i = 0; i < (1 << 16) && roots.size() < 8; i++) begin
+      bit [31:0] lba = {14'd0, 16'(i), 2'd0};
+      bit [27:0] root = root_of(step, lba);
+      if (lba_bank(lba) != 2'd1 || node_cache_set(root) != set || root inside {roots})
+        continue;
+      roots.push_back(root);
+      lbas.push_back(lba);
+    end
+    if (roots.size() < 8)
+      fail("crowded set: no eight roots of one set");
+
+    u_memory.read_latency = 197;
+    u_memory.write_latency = 197;
+    rsp_ready_percent = 100;
+    start_engine(40, 1);
+
+    // other LBAs of one root differ by the same offset in both folded halves
+    for (int group = 0; group < 4; group++)
+      foreach (lbas[i]) begin
+        bit [31:0] lba = lbas[i] ^ (32'(group) << 2) ^ (32'(group) << 18);
+        if (root_of(step, lba) != roots[i] || lba_bank(lba) != 2'd1)
+          fail("crowded set: an LBA left its root");
+        cow(2, lba);
+      end
+    wait_idle(40_000);
+    flush_and_check();
+  endtask
+
   // traffic that a reset cuts off
   task automatic traffic_until_stopped(int cow_percent);
     traffic_stop = 0;
@@ -2279,6 +2319,7 @@ module automatic l2p_tb;
       "cow_rate": test_cow_rate();
       "latency": test_latency();
       "collide": test_collide();
+      "crowded_set": test_crowded_set();
       "reset_core": test_reset_core();
       "reset_mem": test_reset_mem();
       "reset_both": test_reset_both();
