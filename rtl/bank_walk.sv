@@ -179,6 +179,7 @@ module bank_walk
   logic [N-1:0] wait_set;
   logic [N-1:0] owner;
   logic [N-1:0] refill_request;
+  logic [N-1:0] line_owed;
   logic [4:0] busy_count [N];
 
   logic [N-1:0] busy;
@@ -250,6 +251,7 @@ module bank_walk
   logic [1:0] b_hit;
   logic [1:0] b_pending;
   logic [1:0] b_tag_state [2];
+  logic b_both_kept;
   logic [NODE_W-1:0] b_victim_node [2];
   logic b_lru;
   logic [LINE_W-1:0] b_data [2];
@@ -433,7 +435,7 @@ module bank_walk
         end else if (|b_pending) begin
           outcome = O_PARK;
         end else if (b_tag_state[0] == TAG_PENDING && b_tag_state[1] == TAG_PENDING) begin
-          outcome = O_PARK_SET;
+          outcome = b_both_kept ? O_RETRY : O_PARK_SET;
         end else if (victim_dirty && !wb_ok) begin
           outcome = O_RETRY;
         end else begin
@@ -488,14 +490,16 @@ module bank_walk
   logic wake_write;
   logic wake_data;
   logic wake_go;
-  logic write_in_flight;
+  logic wake_hold;
 
-  // one entry write at a time in the loop, so that two writes to one node never start from the same line
-  assign write_in_flight = (wake_valid && wake_write) || (a_valid && a_write) || (b_valid && b_write);
+  // One entry write at a time in the loop, so that two writes to one node never start from the same line.
+  // A picked writer waits in the wake register rather than being masked from the pick, so that the
+  // round robin cannot pass over it while other contexts miss in its set.
+  assign wake_hold = wake_write && ((a_valid && a_write) || (b_valid && b_write));
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      wake_request[i] = ((state[i] == C_READY) && (!write_mode[i] || !write_in_flight))
+      wake_request[i] = (state[i] == C_READY)
                         || (state[i] == C_DATA)
                         || ((state[i] == C_LOCK) && (wait_on[i] == '0));
     end
@@ -620,7 +624,7 @@ module bank_walk
   logic port_read;
   logic port_write;
 
-  assign wake_go = wake_valid && !b_continue && (wake_data || (!fill_node && !b_port));
+  assign wake_go = wake_valid && !wake_hold && !b_continue && (wake_data || (!fill_node && !b_port));
   assign wake_read = wake_go && !wake_data;
 
   // the first probe is read before the lock check is known and dropped if the lock is not granted
@@ -721,6 +725,21 @@ module bank_walk
   logic [NODE_W-1:0] a_next_root;
   logic a_next_root_valid;
   logic [LINE_W-1:0] a_line [2];
+  logic [1:0] a_owed;
+  logic [1:0] a_kept;
+
+  // A way filled for a writer that has not yet written it is shown as pending, so that no miss takes it
+  // as victim. The writer is woken in C_READY and must read the line again.
+  always_comb begin
+    a_owed = '0;
+    for (int w = 0; w < 2; w++) begin
+      for (int i = 0; i < N; i++) begin
+        if (line_owed[i] && wait_tag[i] == {1'(w), a_set}) begin
+          a_owed[w] = 1'b1;
+        end
+      end
+    end
+  end
 
   always_comb begin
     a_req = ctx_req[in_range(a_ctx)];
@@ -737,6 +756,9 @@ module bank_walk
     a_next_root_valid = (a_step != 3'd7) && a_req.path[a_next_step].valid;
     a_next_root = root_node(a_req.path[a_next_step].version, lba_bank(a_req.lba),
                             a_req.path[a_next_step].root_bits, a_req.lba);
+    for (int w = 0; w < 2; w++) begin
+      a_kept[w] = a_owed[w] && !a_flush && a_tag_state[w][1];
+    end
     a_line[0] = a_read ? data_rdata[0] : ctx_node[in_range(a_ctx)];
     a_line[1] = data_rdata[1];
   end
@@ -793,8 +815,9 @@ module bank_walk
       b_next_root <= a_next_root;
       b_next_root_set <= node_set(a_next_root);
       b_next_root_valid <= a_next_root_valid;
+      b_both_kept <= a_read && (&a_kept);
       for (int w = 0; w < 2; w++) begin
-        b_tag_state[w] <= a_read ? a_tag_state[w] : TAG_INVALID;
+        b_tag_state[w] <= !a_read ? TAG_INVALID : a_kept[w] ? TAG_PENDING : a_tag_state[w];
         b_victim_node[w] <= a_tag_node[w];
       end
     end
@@ -1078,6 +1101,7 @@ module bank_walk
         owner[i] <= 1'b0;
         refill_request[i] <= 1'b0;
         set_owed[i] <= 1'b0;
+        line_owed[i] <= 1'b0;
       end
     end else begin
       for (int i = 0; i < N; i++) begin
@@ -1097,6 +1121,7 @@ module bank_walk
           write_mode[i] <= 1'b0;
           cow_own[i] <= 1'b0;
           set_owed[i] <= 1'b0;
+          line_owed[i] <= 1'b0;
           probe_node[i] <= new_root;
           probe_set[i] <= new_set;
           cow_node[i] <= new_root;
@@ -1117,6 +1142,7 @@ module bank_walk
         if (fill_match[i]) begin
           owner[i] <= 1'b0;
           refill_request[i] <= 1'b0;
+          line_owed[i] <= write_mode[i];
           state[i] <= write_mode[i] ? C_READY : C_DATA;
         end
         if (fill_set_match[i]) begin
@@ -1128,6 +1154,10 @@ module bank_walk
         end
         if (restart && owner[i]) begin
           refill_request[i] <= 1'b1;
+        end
+
+        if (b_valid && b_ctx == id && outcome != O_RETRY) begin
+          line_owed[i] <= 1'b0;
         end
 
         if (b_valid && b_ctx == id) begin
