@@ -2012,44 +2012,155 @@ module automatic l2p_tb;
     flush_and_check();
   endtask
 
-  // eight roots of bank 1 in one node-cache set, four inserting writes on each, sent together
-  task automatic test_crowded_set();
-    bit [15:0] base_step = make_step(30, 15);
-    bit [15:0] step = make_step(31, 15);
+  // crowded sets: every case sends its COW writes together and ends with a flush and a check of the map
+  function automatic bit [25:0] count_set_pen(int bank, bit [7:0] set, int line, int lane);
+    return {14'(line), set, 2'(bank), 2'(lane)};
+  endfunction
+
+  // an entry of the newest tree that shares its extent with the base map, so that a COW replaces it
+  function automatic void shared_entry(bit [15:0] step, bit [15:0] base_step, bit [31:0] lba, bit [25:0] pen,
+                                       bit behind_child);
+    if (!host_mapping(step, lba, pen, behind_child) || !host_direct(base_step, lba, pen))
+      fail($sformatf("crowded set: no room for a shared entry of LBA %08h", lba));
+  endfunction
+
+  // roots of one bank in one node-cache set, and one LBA under each
+  function automatic void crowded_roots(bit [15:0] step, int bank, bit [7:0] set, int count,
+                                        ref bit [31:0] lbas[$]);
     bit [27:0] roots[$];
-    bit [31:0] lbas[$];
-    bit [7:0] set = 8'd180;
-
-    set_version(30, '{base_step});
-    set_version(31, '{step, base_step});
-    set_namespace(2, 31);
-
-    for (int i = 0; i < (1 << 16) && roots.size() < 8; i++) begin
+    for (int i = 0; i < (1 << 15) && roots.size() < count; i++) begin
       bit [31:0] lba = {14'd0, 16'(i), 2'd0};
       bit [27:0] root = root_of(step, lba);
-      if (lba_bank(lba) != 2'd1 || node_cache_set(root) != set || root inside {roots})
+      if (lba_bank(lba) != 2'(bank) || node_cache_set(root) != set || root inside {roots})
         continue;
       roots.push_back(root);
       lbas.push_back(lba);
     end
-    if (roots.size() < 8)
-      fail("crowded set: no eight roots of one set");
+    if (roots.size() < count)
+      fail($sformatf("crowded set: no %0d roots of bank %0d in set %0d", count, bank, set));
+  endfunction
 
-    u_memory.read_latency = 197;
-    u_memory.write_latency = 197;
-    rsp_ready_percent = 100;
-    start_engine(40, 1);
+  // other LBAs of one root differ by the same offset in both folded halves
+  function automatic bit [31:0] root_neighbour(bit [15:0] step, bit [31:0] lba, int offset);
+    bit [31:0] neighbour = lba ^ (32'(offset) << 2) ^ (32'(offset) << 18);
+    if (root_of(step, neighbour) != root_of(step, lba) || lba_bank(neighbour) != lba_bank(lba))
+      fail($sformatf("crowded set: LBA %08h left the root of %08h", neighbour, lba));
+    return neighbour;
+  endfunction
 
-    // other LBAs of one root differ by the same offset in both folded halves
-    for (int group = 0; group < 4; group++)
-      foreach (lbas[i]) begin
-        bit [31:0] lba = lbas[i] ^ (32'(group) << 2) ^ (32'(group) << 18);
-        if (root_of(step, lba) != roots[i] || lba_bank(lba) != 2'd1)
-          fail("crowded set: an LBA left its root");
-        cow(2, lba);
-      end
+  function automatic void crowded_versions(int base_version, bit [15:0] step, bit [15:0] base_step);
+    set_version(base_version, '{base_step});
+    set_version(base_version + 1, '{step, base_step});
+    set_namespace(2, base_version + 1);
+  endfunction
+
+  task automatic crowded_case(string name, int latency, bit [31:0] lbas[$]);
+    longint start = cycle;
+    int errors = total_errors();
+    u_memory.read_latency = latency;
+    u_memory.write_latency = latency;
+    foreach (lbas[i])
+      cow(2, lbas[i]);
     wait_idle(40_000);
     flush_and_check();
+    $display("crowded_set %s: %0d writes at latency %0d, %0d cycles, %0d errors", name, lbas.size(), latency,
+             cycle - start, total_errors() - errors);
+  endtask
+
+  task automatic test_crowded_set();
+    bit [31:0] lbas[$];
+    bit [31:0] root_lbas[$];
+    bit [15:0] base_step;
+    bit [15:0] step;
+    bit [27:0] child;
+    rsp_ready_percent = 100;
+
+    // new extents in ten count lines of bank 0, set 77, and the replaced ones in four more
+    base_step = make_step(50, 15);
+    step = make_step(51, 15);
+    crowded_versions(50, step, base_step);
+    for (int line = 0; line < 10; line++)
+      for (int lane = 0; lane < 4; lane++) begin
+        bit [25:0] pen = count_set_pen(0, 8'd77, 'h200 + line, lane);
+        host_count(pen, 0);
+        host_pushes.push_back(pen);
+      end
+    for (int i = 0; i < 32; i++) begin
+      bit [31:0] lba = {14'd0, 16'(i), 2'd0};
+      if (i < 8)
+        shared_entry(step, base_step, lba, count_set_pen(0, 8'd77, 'h210 + i / 2, i % 2), 0);
+      lbas.push_back(lba);
+    end
+    start_engine(0, 1);
+    crowded_case("new and old count lines", 10, lbas);
+
+    // replaced extents in six count lines of bank 3, set 200
+    base_step = make_step(52, 15);
+    step = make_step(53, 15);
+    crowded_versions(52, step, base_step);
+    lbas.delete();
+    for (int i = 0; i < 12; i++) begin
+      bit [31:0] lba = {14'd0, 16'(100 + i), 2'd0};
+      shared_entry(step, base_step, lba, count_set_pen(3, 8'd200, 'h220 + i / 2, i % 2), 0);
+      lbas.push_back(lba);
+    end
+    host_free(40, 1);
+    configure();
+    crowded_case("old count lines", 210, lbas);
+
+    // eight roots of bank 1 in set 180 with four inserting writes each
+    base_step = make_step(30, 15);
+    step = make_step(31, 15);
+    crowded_versions(30, step, base_step);
+    root_lbas.delete();
+    crowded_roots(step, 1, 8'd180, 8, root_lbas);
+    lbas.delete();
+    for (int offset = 0; offset < 4; offset++)
+      foreach (root_lbas[i])
+        lbas.push_back(root_neighbour(step, root_lbas[i], offset));
+    host_free(40, 1);
+    configure();
+    crowded_case("eight roots", 197, lbas);
+
+    // three roots of bank 2 in set 60, two replacing and two inserting writes each
+    base_step = make_step(54, 15);
+    step = make_step(55, 15);
+    crowded_versions(54, step, base_step);
+    root_lbas.delete();
+    crowded_roots(step, 2, 8'd60, 3, root_lbas);
+    lbas.delete();
+    for (int offset = 0; offset < 4; offset++)
+      foreach (root_lbas[i]) begin
+        bit [31:0] lba = root_neighbour(step, root_lbas[i], offset);
+        if (offset < 2)
+          shared_entry(step, base_step, lba, new_pen(), 0);
+        lbas.push_back(lba);
+      end
+    host_free(40, 1);
+    configure();
+    crowded_case("three roots", 10, lbas);
+
+    // six child nodes of bank 3 in set 90, one replacing and three inserting writes each
+    base_step = make_step(56, 15);
+    step = make_step(57, 15);
+    crowded_versions(56, step, base_step);
+    lbas.delete();
+    child = next_child;
+    for (int i = 0; i < 6; i++) begin
+      bit [31:0] group = {14'd0, 16'(200 + 4 * i), 2'd0};
+      while (lba_bank(group) != 2'd3)
+        group += 32'd4;
+      do
+        child++;
+      while (node_cache_set(child) != 8'd90 || model.nodes.exists(child));
+      next_child = child - 28'd1;
+      shared_entry(step, base_step, group, new_pen(), 1);
+      for (int lane = 0; lane < 4; lane++)
+        lbas.push_back(group | 32'(lane));
+    end
+    host_free(40, 1);
+    configure();
+    crowded_case("six child nodes", 210, lbas);
   endtask
 
   // traffic that a reset cuts off
