@@ -153,6 +153,7 @@ module bank_update
   logic [ENTRIES-1:0] entry_owner;
   logic [ENTRIES-1:0] entry_refill;
   logic [ENTRIES-1:0] entry_filled;
+  logic [ENTRIES-1:0] entry_owed;
   logic [63:0] entry_line [ENTRIES];
   logic [ENTRIES-1:0] entry_older [ENTRIES];
   logic [3:0] entry_ones [ENTRIES];
@@ -177,6 +178,9 @@ module bank_update
   logic [EW-1:0] install_index;
   logic ready_found;
   logic [EW-1:0] ready_index;
+  logic owed_found;
+  logic [EW-1:0] owed_index;
+  logic [EW-1:0] pick_index;
   logic free_found;
   logic [EW-1:0] free_index;
   logic [EW:0] free_count;
@@ -190,6 +194,8 @@ module bank_update
     free_found_now = 1'b0;
     install_index = '0;
     ready_index = '0;
+    owed_found = 1'b0;
+    owed_index = '0;
     free_index_now = '0;
     free_count_now = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
@@ -201,6 +207,10 @@ module bank_update
         ready_index = EW'(e);
         ready_found = 1'b1;
       end
+      if (entry_owed[e]) begin
+        owed_index = EW'(e);
+        owed_found = 1'b1;
+      end
       if (!entry_valid[e]) begin
         free_index_now = EW'(e);
         free_found_now = 1'b1;
@@ -210,6 +220,11 @@ module bank_update
       free_count_now = free_count_now + (EW+1)'(!entry_valid[e]);
     end
   end
+
+  // Entries that an install woke to read their line again go first, because a miss taken before
+  // them could evict that line, and in a crowded set each refill would then evict the next.
+  // An owed entry is always valid and ready.
+  assign pick_index = owed_found ? owed_index : ready_index;
 
   // lookup
   logic [63:0] install_line;
@@ -640,6 +655,8 @@ module bank_update
   logic [EW-1:0] next_install_index;
   logic next_ready_found;
   logic [EW-1:0] next_ready_index;
+  logic next_owed_found;
+  logic [EW-1:0] next_owed_index;
   logic next_fifo_found;
   upd_t next_fifo_op;
   logic wakes;
@@ -654,6 +671,8 @@ module bank_update
     next_install_index = '0;
     next_ready_found = 1'b0;
     next_ready_index = '0;
+    next_owed_found = 1'b0;
+    next_owed_index = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (entry_filled[e] && other_entries[e]) begin
         next_install_found = 1'b1;
@@ -663,6 +682,18 @@ module bank_update
         next_ready_found = 1'b1;
         next_ready_index = EW'(e);
       end
+      if (entry_owed[e] && other_entries[e]) begin
+        next_owed_found = 1'b1;
+        next_owed_index = EW'(e);
+      end
+    end
+
+    // The entries that an install wakes are marked only after it, so an install is followed at once
+    // by another install or an owed entry, never by another ready entry.
+    if (next_owed_found) begin
+      next_ready_index = next_owed_index;
+    end else if (source == SRC_INSTALL) begin
+      next_ready_found = 1'b0;
     end
     if (source == SRC_FIFO) begin
       next_fifo_found = (fifo_count > (FW+1)'(1));
@@ -690,6 +721,7 @@ module bank_update
       entry_owner <= '0;
       entry_refill <= '0;
       entry_filled <= '0;
+      entry_owed <= '0;
       lock_valid <= '0;
       lru <= '0;
     end else begin
@@ -726,8 +758,8 @@ module bank_update
             state <= U_READ;
           end else if (ready_found) begin
             source <= SRC_ENTRY;
-            current_entry <= ready_index;
-            op <= entry_op[ready_index];
+            current_entry <= pick_index;
+            op <= entry_op[pick_index];
             state <= U_READ;
           end else if (fifo_count != '0) begin
             source <= SRC_FIFO;
@@ -769,6 +801,9 @@ module bank_update
           reply_hold.dst_ctx <= op.src_ctx;
           reply_hold.code <= reply_code;
           reply_hold.pen <= op.pen;
+          if (source == SRC_ENTRY && decision != D_STALL) begin
+            entry_owed[current_entry] <= 1'b0;
+          end
           case (decision)
             D_INSTALL: begin
               lru[set] <= !install_tag[8];
@@ -783,6 +818,10 @@ module bank_update
                 if (entry_valid[e] && ((entry_wait[e] == W_FILL && entry_tag[e] == install_tag)
                                        || (entry_wait[e] == W_SET && entry_tag[e][7:0] == install_tag[7:0]))) begin
                   entry_wait[e] <= W_READY;
+                end
+                if (entry_valid[e] && entry_wait[e] == W_FILL && entry_tag[e] == install_tag
+                    && !(EW'(e) == current_entry && op.kind == UPD_FETCH)) begin
+                  entry_owed[e] <= 1'b1;
                 end
               end
             end
@@ -820,6 +859,7 @@ module bank_update
               entry_valid[park_index] <= 1'b1;
               entry_op[park_index] <= op;
               entry_ones[park_index] <= '0;
+              entry_owed[park_index] <= 1'b0;
               if (source == SRC_FIFO) begin
                 for (int e = 0; e < ENTRIES; e++) begin
                   entry_older[park_index][e] <= entry_valid[e];
