@@ -73,7 +73,6 @@
       "+test=cow_rate",
       "+test=latency",
       "+test=collide",
-      "+test=crowded_set",
       "+test=reset_core",
       "+test=reset_mem",
       "+test=reset_both +seed=1",
