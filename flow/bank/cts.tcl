@@ -22,7 +22,7 @@ estimate_parasitics -placement
 # repair at both corners
 run_hook repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -16,7 +16,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 run_hook repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -96,6 +96,10 @@ set cts_max_skew 30
 # extraction on the first routed bank, hence the hold margin.
 set setup_margin 15
 set hold_margin 25
+
+# Sign-off reads the setup of the fill_data port paths about 16 ps worse than the route
+# stage's extraction (runs 027 and 028), so the setup round on the routed bank aims further.
+set route_setup_margin 30
 set hold_buffer BUFx2_ASAP7_75t_R
 
 # routing
