@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=cow",
       "+test=lookup_rate",
-      "+test=cow_rate",
+      "+test=cow_rates",
       "+test=latency",
       "+test=collide",
       "+test=reset_core",

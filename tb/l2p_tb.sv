@@ -1325,6 +1325,203 @@ module automatic l2p_tb;
     check_point("refill cycles", refill, POINT_REFILL_CYCLES, 0);
   endtask
 
+  // CoW streams: every written LBA is a direct entry of a newest root and shares its PEN with one other
+  // LBA (count 2). An old count line holds one LBA of count 1 and three such pairs, in a bank drawn at
+  // random. Roots and old count lines are cached before the stream, and the old lines take the count
+  // sets below 128, the free extents those above. The rate is taken over the middle three quarters of
+  // the results, which leaves out the pipeline filling and draining.
+  localparam int STREAM_RATE_FLOOR = 245;
+
+  int stream_index = 0;
+  bit stream_recording = 0;
+  longint stream_result_cycles[$];
+  bit [31:0] stream_written[$];
+  bit [31:0] stream_singles[$];
+  bit [31:0] stream_roots[$];
+  bit [25:0] stream_free[$];
+  int stream_lines_in_bank[4];
+
+  always @(posedge clk_core)
+    if (rst_core_n && checking && stream_recording && rsp_valid && rsp_ready
+        && result_opcode(rsp_data) == OP_COW && result_status(rsp_data) == ST_MAPPED && !rsp_data[60])
+      stream_result_cycles.push_back(cycle);
+
+  // Each stream of a run has its own version, PENs and cache placement, and starts from a reset with
+  // the map that memory holds after the last flush and an empty free list.
+  function void stream_map(int writes, int free_total);
+    bit [6:0] version = 7'(10 + stream_index);
+    bit [15:0] step = make_step(version, 12);
+    bit [15:0] base_step = make_step(0, 4);
+    int lines = (writes + 2) / 3;
+    bit [31:0] slots[$];
+    bit [31:0] partners[$];
+
+    model.reset_core();
+    host_depth = 0;
+    host_pushes.delete();
+    foreach (kept_lines[bank, set])
+      kept_lines[bank][set] = 0;
+    stream_written.delete();
+    stream_singles.delete();
+    stream_roots.delete();
+    stream_free.delete();
+    stream_lines_in_bank = '{default: 0};
+    window_start = -1;
+    window_end = -1;
+    point_node_reads = 0;
+    point_count_reads = 0;
+    window_stalled = 0;
+    window_idle = 0;
+
+    // configure() sends the tables once the engine has been reset
+    host_version[0] = {112'd0, base_step};
+    host_version[version] = {96'd0, base_step, step};
+    host_ns_valid[0] = 1;
+    host_ns_newest[0] = version;
+
+    // The written and count-1 LBAs fill roots that stay cached, at most two to a node set. The roots of
+    // one version reach a quarter of the sets of a bank, 128 roots, so the other LBA of each pair goes
+    // to a root that the stream never reads.
+    for (int slot = 0; slot < 4096; slot++) begin
+      bit [31:0] lba = {18'd0, 12'(slot), 2'd0};
+      bit [7:0] set = node_cache_set(root_of(step, lba));
+      int bank = lba_bank(lba);
+      if (kept_lines[bank][set] < 2 && slots.size() < 4 * lines) begin
+        kept_lines[bank][set]++;
+        stream_roots.push_back(lba);
+        for (int low = 0; low < 4; low++)
+          slots.push_back(lba | 32'(low));
+      end else begin
+        for (int low = 0; low < 4; low++)
+          partners.push_back(lba | 32'(low));
+      end
+    end
+    if (slots.size() < 4 * lines || partners.size() < 3 * lines)
+      fail($sformatf("stream map: %0d LBAs in cached roots and %0d in others, %0d and %0d needed", slots.size(),
+                     partners.size(), 4 * lines, 3 * lines));
+    shuffle_lbas(slots);
+
+    // old count lines
+    for (int line = 0; line < lines && slots.size() >= 4 && partners.size() >= 3; line++) begin
+      int bank = random.below(4);
+      int unsigned index = stream_lines_in_bank[bank]++;
+      bit [21:0] number = 22'h3_0000 + 22'(stream_index * 'h1000 + (index / 128) * 256 + index % 128);
+      bit [25:0] pen = {number, 2'(bank), 2'd0};
+      if (index >= 256)
+        fail($sformatf("stream map: %0d old count lines in bank %0d", index + 1, bank));
+      stream_singles.push_back(slots[0]);
+      void'(host_direct(step, slots.pop_front(), pen));
+      for (int lane = 1; lane < 4; lane++) begin
+        stream_written.push_back(slots[0]);
+        void'(host_direct(step, slots.pop_front(), pen + 26'(lane)));
+        void'(host_direct(step, partners.pop_front(), pen + 26'(lane)));
+      end
+    end
+    while (stream_written.size() > writes)
+      void'(stream_written.pop_back());
+
+    // free extents, 16 consecutive PENs at a time
+    for (int i = 0; i < free_total; i++) begin
+      int line = i / 16;
+      bit [21:0] number = 22'h4_0000 + 22'(stream_index * 'h1000 + (line / 128) * 256 + 128 + line % 128);
+      bit [25:0] pen = {number, 4'(i % 16)};
+      host_count(pen, 0);
+      stream_free.push_back(pen);
+    end
+    $display("stream map: %0d roots, old count lines in banks 0 to 3: %0d %0d %0d %0d, %0d writes",
+             stream_roots.size(), stream_lines_in_bank[0], stream_lines_in_bank[1], stream_lines_in_bank[2],
+             stream_lines_in_bank[3], stream_written.size());
+  endfunction
+
+  // start held, push the free extents, resume and bring in the roots and old count lines
+  task automatic stream_start(int pushed);
+    repeat (pushed)
+      host_pushes.push_back(stream_free.pop_front());
+    u_memory.read_latency = POINT_READ_LATENCY;
+
+    // the reset of a later stream must not fall on a clock edge
+    #(0.3 * period_ns * 1ns);
+    start_engine(0);
+    foreach (stream_roots[i])
+      lookup(0, stream_roots[i]);
+    foreach (stream_singles[i])
+      cow(0, stream_singles[i]);
+    wait_idle(100_000);
+  endtask
+
+  task automatic stream_run(string name, bit push_each);
+    int total;
+    int first;
+    int last;
+    real rate;
+    stream_result_cycles.delete();
+    stream_recording = 1;
+    window_start = cycle;
+    window_end = cycle + 1_000_000;
+    foreach (stream_written[i]) begin
+      while (unsent() >= 4)
+        @(posedge clk_core);
+      cow(0, stream_written[i]);
+      if (push_each)
+        free_push(stream_free.pop_front());
+      @(posedge clk_core);
+    end
+    wait_idle(100_000);
+    window_end = cycle;
+    stream_recording = 0;
+    stream_index++;
+
+    total = stream_result_cycles.size();
+    if (total != stream_written.size())
+      fail($sformatf("%s: %0d of %0d writes replaced their entry", name, total, stream_written.size()));
+    if (total < 16) begin
+      fail($sformatf("%s: %0d results, too few to measure", name, total));
+      return;
+    end
+    first = total / 8;
+    last = total - 1 - total / 8;
+    rate = 1000.0 * (last - first) / (stream_result_cycles[last] - stream_result_cycles[first]);
+    $display("%s: results %0d to %0d of %0d in cycles %0d to %0d, %0d node reads, %0d count reads", name, first,
+             last, total, stream_result_cycles[first], stream_result_cycles[last], point_node_reads,
+             point_count_reads);
+    $display("%s: request port not ready in %0d of %0d cycles, bench idle in %0d", name, window_stalled,
+             window_end - window_start, window_idle);
+    $display("FIGURE cow_writes_per_kcycle %0d", int'($floor(rate)));
+    if (rate < STREAM_RATE_FLOOR)
+      fail($sformatf("%s: CoW rate %0.1f per 1,000 cycles, below %0d", name, rate, STREAM_RATE_FLOOR));
+    flush_and_check();
+  endtask
+
+  // free extents from the free stack: the ring spills down to 768 while held
+  task automatic test_cow_stack();
+    stream_map(1500, 1564);
+    stream_start(1564);
+    stream_run("cow_stack", 0);
+  endtask
+
+  // a free push after each write, 200 free extents in the ring at the start
+  task automatic test_cow_push();
+    stream_map(1500, 1700);
+    stream_start(200);
+    stream_run("cow_push", 1);
+  endtask
+
+  // free extents in the ring only, below the spill point
+  task automatic test_cow_ring();
+    stream_map(740, 752);
+    stream_start(752);
+    stream_run("cow_ring", 0);
+  endtask
+
+  // The bench takes twelve runs at most, so one run takes the operating point and the three streams in
+  // turn. The operating point goes first and gives the run's first CoW rate figure.
+  task automatic test_cow_rates();
+    test_cow_rate();
+    test_cow_stack();
+    test_cow_push();
+    test_cow_ring();
+  endtask
+
   // newest-version hits, one at a time, after the lines are warm
   task automatic test_latency();
     bit [15:0] step = make_step(1, 4);
@@ -2428,6 +2625,10 @@ module automatic l2p_tb;
       "cow": test_cow();
       "lookup_rate": test_lookup_rate();
       "cow_rate": test_cow_rate();
+      "cow_stack": test_cow_stack();
+      "cow_push": test_cow_push();
+      "cow_ring": test_cow_ring();
+      "cow_rates": test_cow_rates();
       "latency": test_latency();
       "collide": test_collide();
       "crowded_set": test_crowded_set();
