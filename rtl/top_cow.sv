@@ -89,6 +89,44 @@ module top_cow
     end
   end
 
+  // A bank has 16 physical locks. The unit counts a bank's locks from each COW_LOCK sent to it until
+  // its COW_DEC_RELEASE is sent or it is answered in place or busy, and answers a COW_LOCK beyond the
+  // count busy itself. The refused request then takes no turn of the bank's update pipeline, where
+  // retries would hold up the releases that free the locks.
+  localparam int LOCK_LIMIT = 16;
+
+  logic [4:0] locks_out [BANKS];
+  logic [BANKS-1:0] lock_full;
+  logic [BANKS-1:0] refuse;
+  logic [BANKS-1:0] busy_valid;
+  logic [CTX_W-1:0] busy_ctx [BANKS];
+  logic [BANKS-1:0] busy_send;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_lock_full
+    assign lock_full[b] = (locks_out[b] >= 5'(LOCK_LIMIT));
+  end
+
+  for (genvar s = 0; s < BANKS; s++) begin : g_refuse
+    assign refuse[s] = cow_head_valid[s] && cow_head[s].kind == COW_LOCK
+                       && lock_full[pen_bank(cow_head[s].pen)] && !busy_valid[s];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy_valid[s] <= 1'b0;
+      end else if (refuse[s]) begin
+        busy_valid[s] <= 1'b1;
+      end else if (busy_send[s]) begin
+        busy_valid[s] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (refuse[s]) begin
+        busy_ctx[s] <= cow_head[s].src_ctx;
+      end
+    end
+  end
+
   // update operations go to the bank that owns the extent
   logic [UPD_CREDITS == 0 ? 0 : $clog2(UPD_CREDITS+1)-1:0] upd_credits [BANKS];
   logic [BANKS-1:0] upd_grant [BANKS];
@@ -99,7 +137,8 @@ module top_cow
     logic fetch_send;
 
     for (genvar s = 0; s < BANKS; s++) begin : g_source
-      assign request[s] = cow_head_valid[s] && cow_head[s].kind != COW_FREE && pen_bank(cow_head[s].pen) == 2'(d) && upd_credits[d] != '0;
+      assign request[s] = cow_head_valid[s] && cow_head[s].kind != COW_FREE && pen_bank(cow_head[s].pen) == 2'(d) && upd_credits[d] != '0
+                          && !(cow_head[s].kind == COW_LOCK && lock_full[d]);
     end
 
     assign fetch_send = fetch_valid && pen_bank(fetch_pen) == 2'(d) && request == '0 && upd_credits[d] != '0;
@@ -221,11 +260,12 @@ module top_cow
       .clk(clk),
       .rst_n(rst_n),
       .request(request),
-      .advance(forced == '0),
+      .advance(forced == '0 && !busy_valid[d]),
       .grant(arbiter_grant)
     );
 
-    assign reply_grant[d] = (forced != '0) ? forced : arbiter_grant;
+    assign busy_send[d] = busy_valid[d] && forced == '0;
+    assign reply_grant[d] = (forced != '0) ? forced : (busy_valid[d] ? '0 : arbiter_grant);
 
     always_comb begin
       rep_in_t message;
@@ -234,6 +274,10 @@ module top_cow
         message.ctx = message.ctx | ({CTX_W{reply_grant[d][s]}} & rep_head[s].dst_ctx);
         message.code = message.code | ({2{reply_grant[d][s]}} & rep_head[s].code);
       end
+      if (busy_send[d]) begin
+        message.ctx = busy_ctx[d];
+        message.code = REP_BUSY;
+      end
       chosen = message;
     end
 
@@ -241,20 +285,46 @@ module top_cow
       if (!rst_n) begin
         reply_valid[d] <= 1'b0;
       end else begin
-        reply_valid[d] <= (reply_grant[d] != '0);
+        reply_valid[d] <= (reply_grant[d] != '0) || busy_send[d];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (reply_grant[d] != '0) begin
+      if (reply_grant[d] != '0 || busy_send[d]) begin
         reply_data[d] <= chosen;
+      end
+    end
+  end
+
+  // locks counted per bank
+  for (genvar d = 0; d < BANKS; d++) begin : g_locks
+    logic lock_sent;
+    logic release_sent;
+    logic lock_answered;
+
+    always_comb begin
+      lock_sent = 1'b0;
+      release_sent = 1'b0;
+      for (int s = 0; s < BANKS; s++) begin
+        lock_sent = lock_sent | (upd_grant[d][s] && cow_head[s].kind == COW_LOCK);
+        release_sent = release_sent | (upd_grant[d][s] && cow_head[s].kind == COW_DEC_RELEASE);
+      end
+    end
+
+    assign lock_answered = rep_pop[d] && (rep_head[d].code == REP_BUSY || rep_head[d].code == REP_IN_PLACE);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        locks_out[d] <= '0;
+      end else begin
+        locks_out[d] <= locks_out[d] + 5'(lock_sent) - 5'(release_sent) - 5'(lock_answered);
       end
     end
   end
 
   // pops and credit returns
   always_comb begin
-    cow_pop = free_grant & {BANKS{push_ready}};
+    cow_pop = (free_grant & {BANKS{push_ready}}) | refuse;
     rep_pop = '0;
     for (int d = 0; d < BANKS; d++) begin
       cow_pop = cow_pop | upd_grant[d];
@@ -272,7 +342,7 @@ module top_cow
     end
   end
 
-  assign idle = (cow_head_valid == '0) && (rep_head_valid == '0);
+  assign idle = (cow_head_valid == '0) && (rep_head_valid == '0) && (busy_valid == '0);
 
   // free list push
   always_comb begin
