@@ -62,8 +62,10 @@ module l2p
   localparam int NORTH_RELAY_STAGES = 2;
   localparam int FILL_RELAY_STAGES = 1;
 
-  // The ingress results need no more than two slots in the egress, because they are rare
-  // in traffic. Each slot is a 96-bit queue entry in the crowded east column.
+  // A slot returns five cycles after its result leaves the ingress, so two slots carry an
+  // ingress result every 2.5 cycles. That covers a FREE_PUSH after every COW up to 400 writes
+  // per 1,000 cycles, above what the update pipelines reach. Each slot is a 96-bit queue entry
+  // in the crowded east column.
   localparam int RESULT_SLOTS = 2;
 
   // resets
