@@ -1333,6 +1333,7 @@ module automatic l2p_tb;
   localparam int STREAM_RATE_FLOOR = 245;
 
   int stream_index = 0;
+  real stream_rate;
   bit stream_recording = 0;
   longint stream_result_cycles[$];
   bit [31:0] stream_written[$];
@@ -1454,6 +1455,7 @@ module automatic l2p_tb;
     int first;
     int last;
     real rate;
+    stream_rate = 0.0;
     stream_result_cycles.delete();
     stream_recording = 1;
     window_start = cycle;
@@ -1481,6 +1483,7 @@ module automatic l2p_tb;
     first = total / 8;
     last = total - 1 - total / 8;
     rate = 1000.0 * (last - first) / (stream_result_cycles[last] - stream_result_cycles[first]);
+    stream_rate = rate;
     $display("%s: results %0d to %0d of %0d in cycles %0d to %0d, %0d node reads, %0d count reads", name, first,
              last, total, stream_result_cycles[first], stream_result_cycles[last], point_node_reads,
              point_count_reads);
@@ -1514,12 +1517,19 @@ module automatic l2p_tb;
   endtask
 
   // The bench takes twelve runs at most, so one run takes the operating point and the three streams in
-  // turn. The operating point goes first and gives the run's first CoW rate figure.
+  // turn. Sign-off reads the last figure of a run, so the run ends with the lowest of the four rates.
   task automatic test_cow_rates();
+    real lowest;
     test_cow_rate();
+    lowest = 1000.0 * window_cows / (window_end - window_start);
     test_cow_stack();
+    lowest = stream_rate < lowest ? stream_rate : lowest;
     test_cow_push();
+    lowest = stream_rate < lowest ? stream_rate : lowest;
     test_cow_ring();
+    lowest = stream_rate < lowest ? stream_rate : lowest;
+    $display("cow_rates: lowest rate of the operating point and the three streams");
+    $display("FIGURE cow_writes_per_kcycle %0d", int'($floor(lowest)));
   endtask
 
   // newest-version hits, one at a time, after the lines are warm
