@@ -209,6 +209,20 @@ included, so every set lane is in the cache before the flush writes it back.
        cycles in which the context request port carries other requests or
        waits for a credit.
 
+**Lock admission.** A bank holds at most 16 physical locks, and a COW_LOCK
+that finds them all taken is answered REP_BUSY. The CoW unit counts the
+locks of each bank, from each COW_LOCK that it sends to the bank until the
+COW_DEC_RELEASE of that extent leaves for the bank, or until the bank answers
+the COW_LOCK in place or busy. A COW_LOCK at the head of a context request
+queue whose bank stands at 16 is taken out of the queue and answered
+REP_BUSY by the CoW unit itself, which changes no state, and its context
+sends it again as after a busy reply from the bank. A lock request parked in
+the bank stays counted until its own release, so the count never falls below
+the locks that the bank holds. Without the count, the retries of the most
+loaded bank took turns of its update pipeline ahead of the releases that
+free its locks, and its lock table stood full for more than half of a CoW
+stream (run 029).
+
 Sizing
 ------
 
@@ -373,6 +387,49 @@ each miss holds an entry for about 300 cycles, and 245 writes per 1,000
 cycles would keep about 0.245 x 0.35 x 300 = 26 entries busy, 6.5 in each
 bank against 16.
 
+**CoW streams.** The CoW rate must hold wherever the free extents come from
+and however the old extents fall over the banks, so three streams stand
+beside the operating point. Each writes LBAs held as direct entries of the
+newest version's roots, each LBA sharing its PEN with one other LBA (count
+2). An old count line holds one LBA of count 1 and three such pairs and lies
+in a bank drawn at random. Before the stream, a lookup of each root and a COW
+of each LBA of count 1 bring the roots and the old count lines into the
+caches (count sets 0 to 127, the free extents' lines in sets 128 to 255).
+Map memory answers after 180 clk_mem cycles and rsp_ready stays at 1. A
+stream fails when fewer than 245 writes per 1,000 cycles complete between
+the results at one eighth and at seven eighths of its writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Free extents
+     - Writes
+   * - test=cow_stack
+     - 1,564 pushed while held, so the ring spills down to 768 and the rest
+       is on the free stack
+     - 1,500 back to back
+   * - test=cow_push
+     - 200 pushed while held, then a FREE_PUSH after each write
+     - 1,500
+   * - test=cow_ring
+     - 752 pushed while held, below the spill point
+     - 740 back to back
+
+The node set index cancels the bank bits of a root slot, so the roots of one
+version with 10 or more root bits fall into a quarter of the node sets of
+each bank, and at most 128 roots a bank stay cached. The streams' versions
+have 12 root bits, and the second LBA of each pair lies in a root that the
+stream never reads. The bench takes at most twelve runs, so test=cow_rates
+runs the operating point and then the three streams, each from a reset with
+its own version and extents. Sign-off takes a figure from the last line that
+prints it in a run, and the run ends with the lowest of its four rates, so
+the CoW rate goal holds for each of them. With the lock admission the free-
+push stream gives 289 to 303 writes per 1,000 cycles over seeds 1 to 12 and
+the ring stream 293 to 317 over seeds 1 to 26, against 191 to 266 and 166 to
+280 without it. The free-stack stream gives 55 to 57, because the free list
+reads the stack one block at a time (run 029).
+
 **Stress runs.** The earlier streams stay in the testbench as stress runs
 (test=workload and test=cow), with their own figures. The workload run sends
 one lookup in ten to a cold group, and its hot set adds conflict misses, so
@@ -498,13 +555,15 @@ credits per bank cover the longer loop. The base addresses reach each bank
 through a register of their own, which delivers a new base ahead of the next
 request, because the ingress takes no request in the cycle that applies it.
 
-The ingress results cross to the egress in a cycle of their own. They are
-rare in traffic, so the egress holds two of them, and the ingress two result
-slots. The egress takes an ingress result out of its queue in the cycle after
-the grant, so the grant never reaches the queue's head register, and own
-results leave at most every other cycle. With these registers the workload's
-lookup rate over seeds 1 to 4 moved from a mean of 567 to 562 per 1,000
-cycles, well within the spread between seeds.
+The ingress results cross to the egress in a cycle of their own. The egress
+holds two of them, and the ingress two result slots. A slot returns five
+cycles after its result leaves the ingress, so the two carry an ingress
+result every 2.5 cycles, which covers a FREE_PUSH after every COW up to 400
+writes per 1,000 cycles. The egress takes an ingress result out of its queue
+in the cycle after the grant, so the grant never reaches the queue's head
+register, and own results leave at most every other cycle. With these
+registers the workload's lookup rate over seeds 1 to 4 moved from a mean of
+567 to 562 per 1,000 cycles, well within the spread between seeds.
 
 The memory request queues of the four banks lie along the north band, and
 each takes its own copy of the restart window flag, registered from the same

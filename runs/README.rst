@@ -361,3 +361,14 @@ one.
      - 0 both
      - 
      - 028-one-commit-whole-runs.rst
+   * - 029
+     - l2p
+     - bb86412, e223b90, d9b7fa7
+     - RTL only: CoW rate streams in the testbench and sign-off's bench group; not laid out
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 029-cow-rate-streams.rst

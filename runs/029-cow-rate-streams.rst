@@ -1,0 +1,133 @@
+029: CoW rate streams and the lock count in the CoW unit
+=======================================================
+
+The CoW rate was met only at the operating point, where the old extents lie
+evenly over the banks and the free extents come from pushes into the ring.
+Three streams were added to the top's testbench (doc/plan.rst, Sizing, CoW
+streams): free extents from the free stack (test=cow_stack), a FREE_PUSH
+after each write (test=cow_push) and free extents in the ring alone
+(test=cow_ring). The bench takes twelve runs at most, so test=cow_rates runs
+the operating point and the three streams in turn, in place of test=cow_rate.
+Each stream fails below 245 writes per 1,000 cycles, taken between the
+results at one eighth and seven eighths of its writes.
+
+Cause
+-----
+
+Counters on the ingress, the CoW unit and the banks' lock tables, in a copy
+of the testbench that was not committed, gave for the ring stream, seed 1,
+before the change:
+
+.. code-block:: text
+
+   ingress head: 3835 cycles, 740 advances, 2539 waiting for a bank credit
+   bank 0 update channel: 554 COW_LOCK, 183 COW_SET_ONE, 231 COW_DEC_RELEASE, 8 fetches
+   bank 0 locks: mean 14.7 of 16, all 16 taken in 2183 cycles
+   busy replies: 461
+
+Bank 0 held the old extents of 77 of the stream's 247 count lines. Its lock
+table stood full for 57% of the window, and each COW_LOCK that found it full
+was answered REP_BUSY and sent again 16 cycles later. The retries took 323
+turns of bank 0's update pipeline, three cycles each, ahead of the
+COW_DEC_RELEASEs that would have freed the locks, and a lock was held for
+about 250 cycles. The contexts of every bank then waited to send to the CoW
+unit, their input queues filled, and the ingress waited for a bank credit in
+66% of the window. In the free-push stream the ingress also waited for one of
+its two result slots in 15% of the window. With the change below, that
+stream gives 290 to 300 on seeds 1 to 6 with two slots and with four alike,
+so the slots stay at two.
+
+Fix
+---
+
+The CoW unit counts the locks of each bank, from each COW_LOCK that it sends
+until the extent's COW_DEC_RELEASE leaves for the bank or the bank answers
+the COW_LOCK in place or busy (commit e223b90). A COW_LOCK that finds its
+bank at 16 is taken out of its queue and answered REP_BUSY by the CoW unit.
+With it, every bank's COW_LOCKs equal its releases, and the ring stream on
+seed 1 gives:
+
+.. code-block:: text
+
+   ingress head: 2650 cycles, 740 advances, 1489 waiting for a bank credit
+   bank 0 update channel: 231 COW_LOCK, 183 COW_SET_ONE, 231 COW_DEC_RELEASE, 49 fetches
+   bank 0 locks: mean 13.3 of 16, all 16 taken in 640 cycles
+   busy replies: 504, all from the CoW unit
+
+Bank 0's update pipeline is now busy in 79% of the window, which bounds the
+stream. A cap of 24 to 64 COWs in flight at the ingress was tried before it
+and left out, because at 48 the CoW stress run fell from 152 to 77 to 82
+writes per 1,000 cycles and the operating point to 259 to 261. Queues in the
+CoW unit for each target bank, with the bank's four context request
+credits, gave 215 to 271 on the free-push stream and were left out too.
+
+Results
+-------
+
+The simulator ran each test alone from its own seed. The stream figures of
+test=cow_rates differ, because its streams draw from the random state that
+the operating point leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Seeds
+     - Before (commit bb86412)
+     - After (commit e223b90)
+   * - test=cow_push
+     - 1 to 4
+     - 246, 191, 228, 228
+     - 296, 290, 293, 300
+   * - test=cow_push
+     - 1 to 12
+     - 191 to 266, 7 below 245
+     - 289 to 303
+   * - test=cow_ring
+     - 1 to 4
+     - 202, 219, 229, 193
+     - 303, 314, 305, 299
+   * - test=cow_ring
+     - 1 to 26
+     - 166 to 280, 17 below 245
+     - 293 to 317
+   * - test=cow_stack
+     - 1 to 4, 1 to 8
+     - 57, 55, 57, 56
+     - 55 to 57
+   * - test=cow_rate
+     - 1 to 4
+     - 287, 286, 288, 289
+     - 289, 290, 294, 295
+   * - test=cow (stress)
+     - 1 to 4
+     - 152 (seed 1, sign-off)
+     - 154, 152, 152, 152
+
+Sign-off's bench group (``--only lock,design,bench,goals``) on commit
+d9b7fa7 passes every run but test=cow_rates, which fails on the free-stack
+stream at 55.7, and its goals find no CoW rate figure. A copy of that commit
+with the free-stack floor taken out passed every run and read
+bench_cow_writes_per_kcycle 311, the ring stream's rate and the last figure
+of the run: sign-off takes a figure from the last line of a run that prints
+it, and from passing runs only. test=cow_rates now ends with the lowest of
+its four rates, and the same copy of the later commit reads 55 and fails the
+goal. The twelve runs took 42 to 49 s together, against
+the 40 s that sign-off's note asks for, 11 s of it in test=cow_rates with
+the slow free-stack stream.
+
+The bank's own testbench passes its six runs on the unchanged bank.
+
+Not checked
+-----------
+
+- The free-stack stream still misses, 55 to 57 writes per 1,000 cycles. Its
+  cause is in the free list, which reads the stack one block of eight
+  extents at a time, and only while the ring holds fewer than 256.
+- The CoW protocol model does not hold the lock count, so the busy answer of
+  the CoW unit is covered by the testbench only, and the change had no
+  reading review.
+- The top was not synthesized or laid out with the change. The count adds
+  four 5-bit counters and a compare on each context request queue's head in
+  the north band, and its timing is not known.
+- Coverage, mutants and the gate-level runs were not run.
