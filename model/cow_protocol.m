@@ -8,6 +8,7 @@ const
   REQUESTS: 3;
   NODE_SLOTS: 1;
   LOCK_WAIT_ENTRIES: 1;
+  LOCK_LIMIT: 1;
   WORK_DEPTH: 2;
   LINK_DEPTH: 2;
   RESULT_DEPTH: 2;
@@ -144,6 +145,7 @@ var
   end;
   parked: array[bank_t] of array[0..LOCK_WAIT_ENTRIES-1] of parked_t;
   plock: array[pen_t] of plock_t;
+  locks_out: array[bank_t] of 0..BANKS*CONTEXTS;
 
   bank_results: array[bank_t] of record
     size: 0..RESULT_DEPTH;
@@ -465,6 +467,7 @@ begin
       undefine parked[b][e];
       parked[b][e].used := false;
     end;
+    locks_out[b] := 0;
   end;
   undefine top_results;
   top_results.size := 0;
@@ -740,17 +743,38 @@ begin
   endexists endexists;
 end;
 
+function lock_refused(m: cow_msg_t): boolean;
+begin
+  return m.kind = COW_LOCK & locks_out[pen_bank(m.pen)] >= LOCK_LIMIT;
+end;
+
+-- The CoW unit counts each bank's locks from a COW_LOCK until its release
+-- leaves or its in-place or busy reply returns, and answers a COW_LOCK
+-- beyond LOCK_LIMIT busy itself.
 ruleset b: bank_t do
   rule "route context request"
     cow_link[b].size > 0 &
-    (cow_link[b].item[0].kind = COW_FREE |
+    (cow_link[b].item[0].kind = COW_FREE | lock_refused(cow_link[b].item[0]) |
      upd_link[pen_bank(cow_link[b].item[0].pen)].size < LINK_DEPTH)
   ==>
   var m: upd_msg_t;
+      owner: bank_t;
   begin
+    owner := pen_bank(cow_link[b].item[0].pen);
     if cow_link[b].item[0].kind = COW_FREE then
       free_extent(cow_link[b].item[0].pen);
+    elsif lock_refused(cow_link[b].item[0]) then
+      alias t: ctx[b][cow_link[b].item[0].ctx] do
+        assert t.state = WAIT_REPLY & t.old_pen = cow_link[b].item[0].pen
+               "refused lock request that the context does not wait on";
+        t.state := SEND_LOCK;
+      end;
     else
+      if cow_link[b].item[0].kind = COW_LOCK then
+        locks_out[owner] := locks_out[owner] + 1;
+      elsif cow_link[b].item[0].kind = COW_DEC_RELEASE then
+        locks_out[owner] := locks_out[owner] - 1;
+      end;
       m.kind := cow_link[b].item[0].kind;
       m.src_bank := b;
       m.src_ctx := cow_link[b].item[0].ctx;
@@ -766,6 +790,9 @@ ruleset b: bank_t do
   ==>
   begin
     alias m: rep_link[b].item[0] do
+      if m.code = REP_IN_PLACE | m.code = REP_BUSY then
+        locks_out[b] := locks_out[b] - 1;
+      end;
       if m.code = REP_ZERO then
         free_extent(m.pen);
       else
@@ -796,8 +823,19 @@ end;
 
 -- update operations in the owning bank
 
+function locks_held(b: bank_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for p: pen_t do
+    if pen_bank(p) = b & plock[p].held then n := n + 1; end;
+  end;
+  return n;
+end;
+
 procedure try_lock(b: bank_t; src_bank: bank_t; src_ctx: ctx_t; p: pen_t);
 begin
+  assert locks_held(b) < LOCK_LIMIT "lock request finds the bank's locks all taken";
   if count[p] = 1 then
     push_rep(b, src_bank, src_ctx, REP_IN_PLACE, p);
   else
@@ -922,6 +960,38 @@ invariant "one holder of a logical lock"
          ctx[b][c].work.kind = COW & ctx[b][c].work.lba = x &
          !(b = lba_bank(x) & c = logical_lock[x]))
      endforall endforall)
+  endforall;
+
+function lock_count(b: bank_t): 0..4*BANKS*CONTEXTS;
+var n: 0..4*BANKS*CONTEXTS;
+begin
+  n := locks_held(b);
+  for e: 0..LOCK_WAIT_ENTRIES-1 do
+    if parked[b][e].used then n := n + 1; end;
+  end;
+  for i: 0..LINK_DEPTH-1 do
+    if i < upd_link[b].size & upd_link[b].item[i].kind = COW_LOCK then n := n + 1; end;
+    if i < rep_link[b].size &
+       (rep_link[b].item[i].code = REP_IN_PLACE | rep_link[b].item[i].code = REP_BUSY) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function releases_in_flight(b: bank_t): 0..LINK_DEPTH;
+var n: 0..LINK_DEPTH;
+begin
+  n := 0;
+  for i: 0..LINK_DEPTH-1 do
+    if i < upd_link[b].size & upd_link[b].item[i].kind = COW_DEC_RELEASE then n := n + 1; end;
+  end;
+  return n;
+end;
+
+invariant "the CoW unit's lock count"
+  forall b: bank_t do
+    locks_out[b] + releases_in_flight(b) = lock_count(b)
   endforall;
 
 -- data

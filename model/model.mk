@@ -1,4 +1,4 @@
-MODEL_NAMES := cow_protocol bank_pipeline bank_pipeline_split
+MODEL_NAMES := cow_protocol cow_protocol_wait bank_pipeline bank_pipeline_split
 MODEL_BUILD := build/model
 MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
@@ -12,6 +12,13 @@ model: $(MODEL_LOGS)
 $(MODEL_BUILD)/%.m: model/%.m
 	mkdir -p $(MODEL_BUILD)
 	cp $< $@
+
+# the CoW protocol with room for two locks a bank, so that a second lock
+# request on one extent parks in the bank instead of being refused
+$(MODEL_BUILD)/cow_protocol_wait.m: model/cow_protocol.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  LOCK_LIMIT: 1;/  LOCK_LIMIT: 2;/' $< > $@
+	grep -q '^  LOCK_LIMIT: 2;' $@
 
 # the bank pipeline with a count line for each extent, and two writers
 $(MODEL_BUILD)/bank_pipeline_split.m: model/bank_pipeline.m

@@ -118,15 +118,27 @@ the slow free-stack stream.
 
 The bank's own testbench passes its six runs on the unchanged bank.
 
+The CoW protocol model holds the count with LOCK_LIMIT at 1, so that the CoW
+unit refuses a second writer on an extent, and ``cow_protocol_wait`` sets it
+to 2, so that the second writer parks in the bank as before. ``make model``
+with a limit of 1,500 s on a machine shared with other jobs:
+
+.. code-block:: text
+
+   cow_protocol        No error found.  4064025 states, 14180967 rules fired in 326s.
+   cow_protocol_wait   No error found.  4237489 states, 14688679 rules fired in 333s.
+
+Both passed the five-minute limit of ``make model`` there. A copy that
+dropped the count's decrement on an in-place reply failed the invariant
+"the CoW unit's lock count" after 217,698 states.
+
 Not checked
 -----------
 
 - The free-stack stream still misses, 55 to 57 writes per 1,000 cycles. Its
   cause is in the free list, which reads the stack one block of eight
   extents at a time, and only while the ring holds fewer than 256.
-- The CoW protocol model does not hold the lock count, so the busy answer of
-  the CoW unit is covered by the testbench only, and the change had no
-  reading review.
+- The change had no reading review.
 - The top was not synthesized or laid out with the change. The count adds
   four 5-bit counters and a compare on each context request queue's head in
   the north band, and its timing is not known.
