@@ -96,6 +96,9 @@ module top_cow
   localparam int LOCK_LIMIT = 16;
 
   logic [4:0] locks_out [BANKS];
+  logic [BANKS-1:0] lock_sent_late;
+  logic [BANKS-1:0] release_sent_late;
+  logic [BANKS-1:0] lock_answered_late;
   logic [BANKS-1:0] lock_full;
   logic [BANKS-1:0] refuse;
   logic [BANKS-1:0] busy_valid;
@@ -103,7 +106,7 @@ module top_cow
   logic [BANKS-1:0] busy_send;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_lock_full
-    assign lock_full[b] = (locks_out[b] >= 5'(LOCK_LIMIT));
+    assign lock_full[b] = (locks_out[b] + 5'(lock_sent_late[b]) >= 5'(LOCK_LIMIT));
   end
 
   for (genvar s = 0; s < BANKS; s++) begin : g_refuse
@@ -297,6 +300,9 @@ module top_cow
   end
 
   // locks counted per bank
+  // The grants are registered before they change the count, which keeps the adder off the arbiter
+  // paths. A lock sent in the cycle before already counts for lock_full, and a release or an answer
+  // lowers the count a cycle late, so the count never falls below the bank's own.
   for (genvar d = 0; d < BANKS; d++) begin : g_locks
     logic lock_sent;
     logic release_sent;
@@ -315,9 +321,16 @@ module top_cow
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        lock_sent_late[d] <= 1'b0;
+        release_sent_late[d] <= 1'b0;
+        lock_answered_late[d] <= 1'b0;
         locks_out[d] <= '0;
       end else begin
-        locks_out[d] <= locks_out[d] + 5'(lock_sent) - 5'(release_sent) - 5'(lock_answered);
+        lock_sent_late[d] <= lock_sent;
+        release_sent_late[d] <= release_sent;
+        lock_answered_late[d] <= lock_answered;
+        locks_out[d] <= locks_out[d] + 5'(lock_sent_late[d]) - 5'(release_sent_late[d])
+                        - 5'(lock_answered_late[d]);
       end
     end
   end
