@@ -425,7 +425,7 @@ runs the operating point and then the three streams, each from a reset with
 its own version and extents. Sign-off takes a figure from the last line that
 prints it in a run, and the run ends with the lowest of its four rates, so
 the CoW rate goal holds for each of them. With the lock admission the free-
-push stream gives 289 to 303 writes per 1,000 cycles over seeds 1 to 12 and
+push stream gives 289 to 299 writes per 1,000 cycles over seeds 1 to 12 and
 the ring stream 293 to 317 over seeds 1 to 26, against 191 to 266 and 166 to
 280 without it. The free-stack stream gives 55 to 57, because the free list
 reads the stack one block at a time (run 029).

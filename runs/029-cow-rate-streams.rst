@@ -45,7 +45,7 @@ until the extent's COW_DEC_RELEASE leaves for the bank or the bank answers
 the COW_LOCK in place or busy (commit e223b90). A COW_LOCK that finds its
 bank at 16 is taken out of its queue and answered REP_BUSY by the CoW unit.
 With it, every bank's COW_LOCKs equal its releases, and the ring stream on
-seed 1 gives:
+seed 1 gives (commit e223b90):
 
 .. code-block:: text
 
@@ -61,6 +61,14 @@ writes per 1,000 cycles and the operating point to 259 to 261. Queues in the
 CoW unit for each target bank, with the bank's four context request
 credits, gave 215 to 271 on the free-push stream and were left out too.
 
+A synthesis of the CoW unit alone at SS, with ideal clocks and wires by
+fan-out, put the count's adder behind the update arbiter on the worst
+internal path, -17.7 ps against +12.0 ps for the unit before the change.
+Commit bc27b9c registers the grants, releases and answers before they
+change the count, and counts a lock sent in the cycle before at once, so
+the count is lowered a cycle late and never falls below the bank's own. The
+worst internal path is then +13.0 ps. The top was not synthesized whole.
+
 Results
 -------
 
@@ -74,47 +82,50 @@ the operating point leaves.
    * - Test
      - Seeds
      - Before (commit bb86412)
-     - After (commit e223b90)
+     - After (commit bc27b9c)
    * - test=cow_push
      - 1 to 4
      - 246, 191, 228, 228
-     - 296, 290, 293, 300
+     - 292, 289, 292, 297
    * - test=cow_push
      - 1 to 12
      - 191 to 266, 7 below 245
-     - 289 to 303
+     - 289 to 299
    * - test=cow_ring
      - 1 to 4
      - 202, 219, 229, 193
-     - 303, 314, 305, 299
+     - 293, 309, 307, 295
    * - test=cow_ring
      - 1 to 26
      - 166 to 280, 17 below 245
      - 293 to 317
    * - test=cow_stack
-     - 1 to 4, 1 to 8
+     - 1 to 4
      - 57, 55, 57, 56
-     - 55 to 57
+     - 57, 55, 55, 56
    * - test=cow_rate
      - 1 to 4
      - 287, 286, 288, 289
-     - 289, 290, 294, 295
+     - 293, 290, 289, 293
    * - test=cow (stress)
      - 1 to 4
      - 152 (seed 1, sign-off)
-     - 154, 152, 152, 152
+     - 150, 152, 154, 147
 
 Sign-off's bench group (``--only lock,design,bench,goals``) on commit
-d9b7fa7 passes every run but test=cow_rates, which fails on the free-stack
-stream at 55.7, and its goals find no CoW rate figure. A copy of that commit
+bc27b9c passes every run but test=cow_rates, which fails on the free-stack
+stream at 57.7 (the operating point 293, the free-push stream 293, the ring
+stream 303), and its goals find no CoW rate figure. Both stand as open items
+in signoff/pending. A copy of that commit
 with the free-stack floor taken out passed every run and read
 bench_cow_writes_per_kcycle 311, the ring stream's rate and the last figure
 of the run: sign-off takes a figure from the last line of a run that prints
 it, and from passing runs only. test=cow_rates now ends with the lowest of
 its four rates, and the same copy of the later commit reads 55 and fails the
-goal. The twelve runs took 42 to 49 s together, against
-the 40 s that sign-off's note asks for, 11 s of it in test=cow_rates with
-the slow free-stack stream.
+goal. In two of the group's runs on a machine shared with other jobs the
+twelve runs took 42 and 49 s together, over the 40 s that sign-off's note
+asks for, and in the last no note was given. test=cow_rates takes about
+11 s of it, most in the slow free-stack stream.
 
 The bank's own testbench passes its six runs on the unchanged bank.
 
@@ -139,7 +150,7 @@ Not checked
   cause is in the free list, which reads the stack one block of eight
   extents at a time, and only while the ring holds fewer than 256.
 - The change had no reading review.
-- The top was not synthesized or laid out with the change. The count adds
-  four 5-bit counters and a compare on each context request queue's head in
-  the north band, and its timing is not known.
+- The top was not synthesized or laid out with the change. Its timing rests
+  on the CoW unit's own synthesis above, with ideal clocks and no
+  placement.
 - Coverage, mutants and the gate-level runs were not run.

@@ -363,7 +363,7 @@ one.
      - 028-one-commit-whole-runs.rst
    * - 029
      - l2p
-     - bb86412, e223b90, d9b7fa7
+     - bb86412, e223b90, bc27b9c
      - RTL only: CoW rate streams in the testbench and sign-off's bench group; not laid out
      - 
      - 
