@@ -3,8 +3,8 @@
 
 The CoW rate was met only at the operating point, where the old extents lie
 evenly over the banks and the free extents come from pushes into the ring.
-Three streams were added to the top's testbench (doc/plan.rst, Sizing, CoW
-streams): free extents from the free stack (test=cow_stack), a FREE_PUSH
+Three streams were added to the top's testbench (implementation plan,
+Sizing, CoW streams): free extents from the free stack (test=cow_stack), a FREE_PUSH
 after each write (test=cow_push) and free extents in the ring alone
 (test=cow_ring). The bench takes twelve runs at most, so test=cow_rates runs
 the operating point and the three streams in turn, in place of test=cow_rate.
