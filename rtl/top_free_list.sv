@@ -40,15 +40,14 @@ module top_free_list
   localparam int PRE_W = $clog2(PREFETCH + 1);
   localparam int SPILL_ABOVE = 768;
   localparam int REFILL_BELOW = 256;
+  localparam int READS = 16;
+  localparam int READ_W = $clog2(READS + 1);
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     MEM_IDLE,
     MEM_COLLECT,
     MEM_WRITE_REQ,
     MEM_WRITE_WAIT,
-    MEM_READ_REQ,
-    MEM_READ_WAIT,
-    MEM_STREAM,
     MEM_REST,
     MEM_STATE_REQ,
     MEM_STATE_WAIT
@@ -58,7 +57,6 @@ module top_free_list
   logic flush_mode;
   logic [31:0] depth;
   logic depth_zero;
-  logic [ADDR_W-6:0] depth_less;
 
   logic [7:0] head_row;
   logic [7:0] tail_row;
@@ -71,22 +69,27 @@ module top_free_list
   logic [PRE_W-1:0] prefetch_count;
   logic [PEN_W-1:0] spill [8];
   logic [3:0] spill_count;
-  logic [PEN_W-1:0] refill [8];
-  logic [3:0] refill_count;
+
+  logic [1:0] landing_valid;
+  logic landing_head;
+  logic landing_tail;
+  logic landing_half;
+  logic [4:0] landing_count;
 
   logic [10:0] free_total;
+  logic [10:0] free_level;
   logic ring_empty;
   logic staged_valid;
   logic [PEN_W-1:0] staged_pen;
 
-  assign free_total = {ring_rows, 2'b00} + 11'(assembly_count) + 11'(prefetch_count) + (read_in_flight ? 11'd4 : 11'd0);
+  assign free_total = {ring_rows, 2'b00} + 11'(assembly_count) + 11'(prefetch_count) + (read_in_flight ? 11'd4 : 11'd0) + 11'(landing_count);
 
   // The ingress reads this in the cycle that it decides, across the die, so it takes
   // registered flags rather than the sums.
   assign ring_empty = (ring_rows == 9'd0) && (assembly_count == 3'd0) && (prefetch_count == '0) && !read_in_flight;
 
   // the stack counts too, with a block on its way in either direction
-  assign free_empty = ring_empty && !staged_valid && depth_zero && (spill_count == '0) && (refill_count == '0);
+  assign free_empty = ring_empty && !staged_valid && depth_zero && (spill_count == '0) && (landing_valid == '0);
 
   // prefetch ring, popped at its head and filled at its tail
   logic spilling;
@@ -103,7 +106,10 @@ module top_free_list
   assign spill_take = spilling && prefetch_count != '0 && spill_count != 4'd8;
   assign pop = reserve_take || spill_take;
 
-  // ring access, a full assembly row is written ahead of any read
+  // ring access
+  // A landed block goes first, so that the landing slots free as soon as they can, then a
+  // full assembly row, then a read.
+  logic fill_row;
   logic write_row;
   logic read_row;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -111,25 +117,37 @@ module top_free_list
   logic [63:0] ring_high;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [PEN_W-1:0] row_pen [4];
+  logic [PEN_W-1:0] landed [2][8];
+  logic [PEN_W-1:0] fill_pen [4];
+  logic [63:0] write_low;
+  logic [63:0] write_high;
 
-  assign write_row = (assembly_count == 3'd4) && (ring_rows != 9'd256);
-  assign read_row = !write_row && ring_rows != 9'd0 && !read_in_flight && prefetch_count <= PRE_W'(PREFETCH - 4);
+  assign fill_row = landing_valid[landing_head] && ring_rows != 9'd256;
+  assign write_row = !fill_row && (assembly_count == 3'd4) && (ring_rows != 9'd256);
+  assign read_row = !fill_row && !write_row && ring_rows != 9'd0 && !read_in_flight && prefetch_count <= PRE_W'(PREFETCH - 4);
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_fill_pen
+    assign fill_pen[lane] = landed[landing_head][landing_half ? lane + 4 : lane];
+  end
+
+  assign write_low = fill_row ? {6'd0, fill_pen[1], 6'd0, fill_pen[0]} : {6'd0, assembly[1], 6'd0, assembly[0]};
+  assign write_high = fill_row ? {6'd0, fill_pen[3], 6'd0, fill_pen[2]} : {6'd0, assembly[3], 6'd0, assembly[2]};
 
   l2p_sram_256x64 u_ring_low (
     .clk(clk),
-    .ce(write_row || read_row),
-    .we(write_row),
-    .addr(write_row ? tail_row : head_row),
-    .wdata({6'd0, assembly[1], 6'd0, assembly[0]}),
+    .ce(fill_row || write_row || read_row),
+    .we(fill_row || write_row),
+    .addr(read_row ? head_row : tail_row),
+    .wdata(write_low),
     .rdata(ring_low)
   );
 
   l2p_sram_256x64 u_ring_high (
     .clk(clk),
-    .ce(write_row || read_row),
-    .we(write_row),
-    .addr(write_row ? tail_row : head_row),
-    .wdata({6'd0, assembly[3], 6'd0, assembly[2]}),
+    .ce(fill_row || write_row || read_row),
+    .we(fill_row || write_row),
+    .addr(read_row ? head_row : tail_row),
+    .wdata(write_high),
     .rdata(ring_high)
   );
 
@@ -145,29 +163,25 @@ module top_free_list
       ring_rows <= '0;
       read_in_flight <= 1'b0;
     end else begin
-      if (write_row) begin
+      if (fill_row || write_row) begin
         tail_row <= tail_row + 1'b1;
       end
       if (read_row) begin
         head_row <= head_row + 1'b1;
       end
-      ring_rows <= ring_rows + (write_row ? 9'd1 : 9'd0) - (read_row ? 9'd1 : 9'd0);
+      ring_rows <= ring_rows + (fill_row || write_row ? 9'd1 : 9'd0) - (read_row ? 9'd1 : 9'd0);
       read_in_flight <= read_row;
     end
   end
 
-  // pushes: the copy-on-write unit first, then the host, then a refilled block
+  // pushes: the copy-on-write unit first, then the host
   logic staged_drain;
-  logic stream_valid;
   logic push_any;
   logic [PEN_W-1:0] push_pen;
-  logic [2:0] refill_index;
   logic direct;
   logic move;
   logic push_space;
 
-  assign refill_index = 3'(refill_count - 1'b1);
-  assign stream_valid = (mem_state == MEM_STREAM) && refill_count != 4'd0;
   assign direct = ring_rows == 9'd0 && assembly_count == 3'd0 && !read_in_flight && prefetch_count != PRE_W'(PREFETCH);
   assign move = ring_rows == 9'd0 && !read_in_flight && assembly_count != 3'd0 && assembly_count != 3'd4 && prefetch_count != PRE_W'(PREFETCH);
   assign push_space = direct || assembly_count != 3'd4;
@@ -175,8 +189,8 @@ module top_free_list
   assign cow_push_ready = push_space;
   assign staged_drain = staged_valid && push_space && !cow_push_valid;
   assign host_push_ready = !staged_valid || staged_drain;
-  assign push_any = push_space && (cow_push_valid || staged_valid || stream_valid);
-  assign push_pen = cow_push_valid ? cow_push_pen : (staged_valid ? staged_pen : refill[refill_index]);
+  assign push_any = push_space && (cow_push_valid || staged_valid);
+  assign push_pen = cow_push_valid ? cow_push_pen : staged_pen;
 
   // A host push waits a cycle in a register of its own, so that the ingress decision
   // does not also have to steer the ring entries at the far end of the die.
@@ -275,9 +289,8 @@ module top_free_list
     assign prefetch[entry] = entry_pen;
   end
 
-  // spill collector and refilled block
+  // spill collector
   logic spill_clk;
-  logic refill_load;
 
   l2p_clock_gate u_spill_gate (
     .clk(clk),
@@ -290,30 +303,157 @@ module top_free_list
     spill[spill_count[2:0]] <= reserve_pen;
   end
 
-  assign refill_load = (mem_state == MEM_READ_WAIT) && mem_resp_valid && !mem_resp_write;
+  // free stack reads
+  // Up to READS block reads are in flight, each for the block below the one before, and depth
+  // counts a block until it lands. Every read carries the same AXI ID, so the blocks return in
+  // the order of their reads, and the one that lands is always the top of the stack.
+  logic fetch_valid;
+  logic fetch_stale;
+  logic fetch_taken;
+  logic fetch_raise;
+  logic [1:0] fetch_wait;
+  logic fetch_low;
+  logic fetch_room;
+  logic [READ_W-1:0] fetch_live;
+  logic [READ_W-1:0] fetch_skip;
+  logic [READ_W-1:0] live_after;
+  logic [READ_W-1:0] skip_after;
+  logic read_none;
+  logic read_response;
+  logic skip_response;
+  logic live_response;
+  logic land;
+  logic drop;
+  logic retarget;
+  logic write_response;
+  logic reads_idle;
+  logic flush_go;
+  logic spill_go;
+
+  assign write_response = mem_resp_valid && mem_resp_write;
+  assign read_response = mem_resp_valid && !mem_resp_write;
+  assign skip_response = read_response && fetch_skip != '0;
+  assign live_response = read_response && fetch_skip == '0;
+  assign land = live_response && !landing_valid[landing_tail];
+
+  // A block that finds both landing slots full is dropped, and with it every later read, whose
+  // blocks lie below it. Their responses are skipped, and the reads start again at the top.
+  assign drop = live_response && landing_valid[landing_tail];
+  assign retarget = drop || depth_write || restart;
+
+  assign fetch_taken = fetch_valid && mem_req_ready;
+  assign reads_idle = !fetch_valid && fetch_live == '0 && fetch_skip == '0;
+  assign flush_go = flush_mode || flush_start;
+
+  // Reads and the state machine's writes never overlap, because a block written to the stack
+  // must have its response before it is read, and a block read must be off the stack before
+  // the next spill takes its place.
+  assign fetch_raise = !fetch_valid && fetch_wait == '0 && fetch_low && fetch_room && !read_none && !hold &&
+                       mem_state == MEM_IDLE && !flush_go && !spill_go;
+
+  assign live_after = fetch_live - READ_W'(live_response);
+  assign skip_after = fetch_skip - READ_W'(skip_response);
 
   always_ff @(posedge clk) begin
-    if (refill_load) begin
-      for (int index = 0; index < 8; index++) begin
-        refill[index] <= mem_resp_data[32*index +: PEN_W];
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_stale <= 1'b0;
+      fetch_wait <= '0;
+      fetch_live <= '0;
+      fetch_skip <= '0;
+    end else begin
+      if (fetch_taken) begin
+        fetch_valid <= 1'b0;
+        fetch_stale <= 1'b0;
+      end else if (fetch_raise) begin
+        fetch_valid <= 1'b1;
+        fetch_stale <= retarget;
+      end else if (retarget) begin
+        fetch_stale <= fetch_valid;
+      end
+
+      // read pacing
+      // The next read waits three cycles, until the registered flags below count the last one,
+      // and the gap spreads the blocks out for the landing slots.
+      if (fetch_taken || retarget || write_response) begin
+        fetch_wait <= 2'd3;
+      end else if (fetch_wait != '0) begin
+        fetch_wait <= fetch_wait - 1'b1;
+      end
+
+      if (restart) begin
+        fetch_live <= '0;
+        fetch_skip <= READ_W'(fetch_taken);
+      end else if (drop || depth_write) begin
+        fetch_live <= '0;
+        fetch_skip <= skip_after + live_after + READ_W'(fetch_taken);
+      end else begin
+        fetch_live <= live_after + READ_W'(fetch_taken && !fetch_stale);
+        fetch_skip <= skip_after + READ_W'(fetch_taken && fetch_stale);
       end
     end
   end
 
-  // free stack transactions, one at a time
-  logic response;
+  always_ff @(posedge clk) begin
+    free_level <= free_total;
+    spill_go <= free_total > 11'(SPILL_ABOVE);
+    // blocks in flight count toward the refill level
+    fetch_low <= (12'(free_level) + {4'd0, fetch_live, 3'd0}) < 12'(REFILL_BELOW);
+    fetch_room <= (6'(fetch_live) + 6'(fetch_skip)) < 6'(READS);
+    read_none <= depth[31:READ_W] == '0 && depth[READ_W-1:0] <= fetch_live;
+  end
 
-  assign response = mem_resp_valid && (mem_resp_write == (mem_state != MEM_READ_WAIT));
+  // landing slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landing_valid <= '0;
+      landing_head <= 1'b0;
+      landing_tail <= 1'b0;
+      landing_half <= 1'b0;
+      landing_count <= '0;
+    end else begin
+      landing_count <= landing_count + (land ? 5'd8 : 5'd0) - (fill_row ? 5'd4 : 5'd0);
+      for (int slot = 0; slot < 2; slot++) begin
+        if (land && landing_tail == 1'(slot)) begin
+          landing_valid[slot] <= 1'b1;
+        end else if (fill_row && landing_half && landing_head == 1'(slot)) begin
+          landing_valid[slot] <= 1'b0;
+        end
+      end
+      if (land) begin
+        landing_tail <= !landing_tail;
+      end
+      if (fill_row) begin
+        landing_half <= !landing_half;
+        if (landing_half) begin
+          landing_head <= !landing_head;
+        end
+      end
+    end
+  end
 
+  for (genvar slot = 0; slot < 2; slot++) begin : g_landing
+    logic [PEN_W-1:0] slot_pen [8];
+
+    always_ff @(posedge clk) begin
+      if (land && landing_tail == 1'(slot)) begin
+        for (int index = 0; index < 8; index++) begin
+          slot_pen[index] <= mem_resp_data[32*index +: PEN_W];
+        end
+      end
+    end
+
+    assign landed[slot] = slot_pen;
+  end
+
+  // free stack writes and the flush
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_state <= MEM_IDLE;
       flush_mode <= 1'b0;
       depth <= '0;
       depth_zero <= 1'b1;
-      depth_less <= '1;
       spill_count <= '0;
-      refill_count <= '0;
       flush_done <= 1'b0;
     end else begin
       flush_done <= 1'b0;
@@ -323,18 +463,13 @@ module top_free_list
       if (spill_take) begin
         spill_count <= spill_count + 1'b1;
       end
-      if (stream_valid && push_any && !cow_push_valid && !staged_valid) begin
-        refill_count <= refill_count - 1'b1;
-      end
 
       case (mem_state)
         MEM_IDLE: begin
-          if (flush_mode || flush_start) begin
+          if (reads_idle && flush_go) begin
             mem_state <= (free_total >= 11'd8) ? MEM_COLLECT : MEM_REST;
-          end else if (free_total > 11'(SPILL_ABOVE)) begin
+          end else if (reads_idle && spill_go) begin
             mem_state <= MEM_COLLECT;
-          end else if (free_total < 11'(REFILL_BELOW) && !depth_zero && !hold) begin
-            mem_state <= MEM_READ_REQ;
           end
         end
         MEM_COLLECT: begin
@@ -349,36 +484,21 @@ module top_free_list
             mem_state <= MEM_STATE_REQ;
           end
         end
-        MEM_WRITE_REQ, MEM_READ_REQ, MEM_STATE_REQ: begin
+        MEM_WRITE_REQ, MEM_STATE_REQ: begin
           if (mem_req_ready) begin
             mem_state <= mem_state_t'(mem_state + 1'b1);
           end
         end
         MEM_WRITE_WAIT: begin
-          if (response) begin
+          if (write_response) begin
             depth <= depth + 1'b1;
             depth_zero <= &depth;
-            depth_less <= (ADDR_W-5)'(depth + 1'b1) - 1'b1;
             spill_count <= '0;
             mem_state <= MEM_IDLE;
           end
         end
-        MEM_READ_WAIT: begin
-          if (response) begin
-            depth <= depth - 1'b1;
-            depth_zero <= (depth == 32'd1);
-            depth_less <= (ADDR_W-5)'(depth - 1'b1) - 1'b1;
-            refill_count <= 4'd8;
-            mem_state <= MEM_STREAM;
-          end
-        end
-        MEM_STREAM: begin
-          if (refill_count == 4'd0) begin
-            mem_state <= MEM_IDLE;
-          end
-        end
         MEM_STATE_WAIT: begin
-          if (response) begin
+          if (write_response) begin
             spill_count <= '0;
             flush_mode <= 1'b0;
             flush_done <= 1'b1;
@@ -390,9 +510,15 @@ module top_free_list
         end
       endcase
 
+      // a landed block leaves the top of the stack
+      if (land) begin
+        depth <= depth - 1'b1;
+        depth_zero <= (depth == 32'd1);
+      end
+
       // a map memory reset lost the outstanding transaction, so issue it again
       if (restart) begin
-        if (mem_state == MEM_WRITE_WAIT || mem_state == MEM_READ_WAIT || mem_state == MEM_STATE_WAIT) begin
+        if (mem_state == MEM_WRITE_WAIT || mem_state == MEM_STATE_WAIT) begin
           mem_state <= mem_state_t'(mem_state - 1'b1);
         end
       end
@@ -401,7 +527,6 @@ module top_free_list
       if (depth_write) begin
         depth <= depth_value;
         depth_zero <= (depth_value == '0);
-        depth_less <= (ADDR_W-5)'(depth_value) - 1'b1;
       end
     end
   end
@@ -411,22 +536,22 @@ module top_free_list
   logic [ADDR_W-6:0] top_line;
   logic [ADDR_W-6:0] state_line;
 
-  // The addresses settle a cycle after depth changes, while the request states are
-  // entered. depth_less follows depth - 1, so that each address is a sum of two.
+  // The write addresses settle a cycle after depth changes, while the request states are
+  // entered. The read line is loaded as its request is raised, at depth - 1 - fetch_live, the
+  // block below those in flight, which is added as the complement of fetch_live.
   always_ff @(posedge clk) begin
     stack_line <= base_free + 35'(depth);
-    top_line <= base_free + depth_less;
+    if (fetch_raise) begin
+      top_line <= base_free + (ADDR_W-5)'(depth) + {{(ADDR_W-5-READ_W){1'b1}}, ~fetch_live};
+    end
     state_line <= base_free - 1'b1;
   end
 
   always_comb begin
-    mem_req_valid = (mem_state == MEM_WRITE_REQ) || (mem_state == MEM_READ_REQ) || (mem_state == MEM_STATE_REQ);
-    mem_req_write = (mem_state != MEM_READ_REQ);
-    mem_req_line = stack_line;
+    mem_req_valid = fetch_valid || (mem_state == MEM_WRITE_REQ) || (mem_state == MEM_STATE_REQ);
+    mem_req_write = (mem_state != MEM_IDLE);
+    mem_req_line = top_line;
     mem_req_wdata = '0;
-    if (mem_state == MEM_READ_REQ) begin
-      mem_req_line = top_line;
-    end
     if (mem_state == MEM_STATE_REQ) begin
       mem_req_line = state_line;
       mem_req_wdata[31:0] = depth;
@@ -437,6 +562,7 @@ module top_free_list
       end
     end
     if (mem_state == MEM_WRITE_REQ) begin
+      mem_req_line = stack_line;
       for (int index = 0; index < 8; index++) begin
         mem_req_wdata[32*index +: PEN_W] = spill[index];
       end
