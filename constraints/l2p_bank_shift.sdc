@@ -6,9 +6,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Shift mode holds scan_en at 1, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -22,10 +19,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # scan ports
+# scan_en has no case analysis here, so that its paths to the scan enable of every scan flop
+# and the test enable of every clock gate are timed against the scan clock.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
-set_input_delay {*}$core -max 1000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -max 1000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 1000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
