@@ -10,9 +10,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Shift mode holds scan_en at 1, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -32,8 +29,10 @@ set mem [at_mean_arrival clk_mem]
 
 # scan ports
 # Chains 0 to 94 shift on clk_core and chain 95 on clk_mem, with 20% of the
-# scan period outside.
-set core_scan_in {}
+# scan period outside. scan_en has no case analysis here, so that its paths to the scan
+# enable of every scan flop, the test enable of every clock gate and the banks' scan_en
+# pins are timed against the scan clock.
+set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 set mem_scan_in {}
 set mem_scan_out {}
