@@ -18,8 +18,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {![info exists ::scan_en_free] || !$::scan_en_free} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # In the layout flow scan_en is left open for hold repair of the shift paths. Its setup
-    # to the scan enables belongs to shift mode, at 5 ns, not to this clock.
+    # The flow cuts the setup of the open scan_en against clk_core, because functional mode
+    # holds it at 0. Its setup is checked in sign-off's shift mode against the 5 ns scan clock.
     set_false_path -setup -from [get_ports scan_en]
 }
 
@@ -69,8 +69,7 @@ set_output_delay {*}$mem -min 0 $axi_outputs
 
 # scan ports
 # Chains 0 to 94 shift on clk_core (80 through the banks, 15 in the top) and chain 95 on
-# clk_mem. Scan inputs are timed at 20% of the period outside, so that the flow's timing
-# of the open scan enable stays within reach.
+# clk_mem. Scan inputs are timed at 20% of the period outside.
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 set mem_scan_in {}
