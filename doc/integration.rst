@@ -229,10 +229,15 @@ Ports are driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF.
      - clk_mem
      - 500 ps
      - 2,000 ps
-   * - scan_en, scan_in[94:0], scan_out[94:0]
+   * - scan_in[94:0] in, scan_out[94:0] out
      - see Scan
      - clk_core
      - 174 ps
+     - 1,000 ps
+   * - scan_en in
+     - south
+     - clk_core
+     - held at 0
      - 1,000 ps
    * - scan_in[95], scan_out[95]
      - south
@@ -247,10 +252,17 @@ and south edges. The positions are those of the top's layout of commit
 next, so the LEF of the delivered variant is the reference. The ECO keeps
 the baseline's pins.
 
+scan_en must be held at 0 in functional mode, where it is not timed. In
+shift mode its budget is timed for setup and hold against the scan clock,
+to the scan enable of every scan flop and the test enable of every clock
+gate. Inside the block it reaches each bank's scan_en pin, which is timed
+against the setup and hold of the bank's timing view.
+
 The bank's budgets, for timing it inside the top, are 521 ps outside for
-every functional port and 174 ps for its scan ports in functional mode, and
-3,000 and 1,000 ps in shift mode. Every bank input is on its west edge and
-every output on its east edge.
+every functional port and 174 ps for scan_in and scan_out in functional
+mode, and 3,000 and 1,000 ps in shift mode. Its scan_en has the same
+budgets as the top's. Every bank input is on its west edge and every output
+on its east edge.
 
 Scan
 ----
