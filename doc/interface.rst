@@ -363,7 +363,8 @@ in map memory. FREE_PUSH adds one PEN (host software fills the list this way
 or through the free stack). The engine takes one PEN for each accepted COW and
 returns PENs as stated above. When the ring holds more than 768 PENs it
 writes a block of eight to the top of the free stack, and when it holds fewer
-than 256 and the stack is not empty it reads the top block back. While the
+than 256, counting the blocks still being read, and the stack is not empty it
+reads the next block below the top, with up to 16 block reads in flight. While the
 engine is held it reads no block back, so a depth written with SET_BASE
 select 3 is the only record of the stack. Which free
 PEN a COW receives is not specified, only that it is free: not held by any
@@ -525,8 +526,10 @@ and addresses 32-byte aligned. A node or free stack block is written whole
 (WSTRB all ones); a count line is written as its own 8 bytes (WSTRB 0xFF
 shifted to the line's lane). AWID and ARID carry the source in bits [14:12]
 (banks 0 to 3, 4 for the free list) and the source's own tag. Read responses
-may return in any order; RRESP and BRESP other than OKAY are not expected and
-are counted nowhere. A source never issues a read of a block while its own
+of different IDs may return in any order, and those of one ID return in the
+order of their reads, as AXI4 requires. The free list issues every read with
+one ID. RRESP and BRESP other than OKAY are not expected and are counted
+nowhere. A source never issues a read of a block while its own
 write of that block is outstanding. Count blocks are shared by the four
 banks, one 8-byte lane each, so one bank can read a count block while
 another bank's write of its own lane of that block is outstanding. The

@@ -128,6 +128,16 @@ table gives them, so a test can place several lines in one set.
      - p[11:4]
      - p[25:12]
 
+A line that was filled for a context that must read it again stays in the
+cache until that context has read it, so that a set crowded with misses
+cannot evict it first. In the node cache this is a writer woken by the fill
+of its node: a miss sees that way as pending and takes the other, and a miss
+that finds both ways so held is retried. A picked writer waits in the wake
+register while another entry write is in the loop, rather than being passed
+over. In the count cache the operations that an install wakes are taken
+before any other ready operation, and no other ready operation follows an
+install at once.
+
 Update entries and lock waits
 -----------------------------
 
