@@ -212,8 +212,9 @@ set hold_margin 0
 # inputs of the banks, whose clock arrives late inside the bank.
 # Sign-off read setup 2.8 ps worse than the finish stage's own timing on the same extraction
 # (commit 4908a22: -2.7 against +0.1 ps, on two request inputs behind their hold buffers), so
-# the ECO repairs setup with a margin, and its hold repair keeps that margin.
-set eco_setup_margin 8
+# the ECO repairs setup with a margin, and its hold repair keeps that margin. The routes of
+# the repaired nets took 11 ps of it on the memory core's write data at a margin of 8 ps.
+set eco_setup_margin 20
 # Sign-off took another register as the port reference than the flow (build of commit
 # ca2e039) and read the request inputs 8 ps worse; the flow times every port budget 15 ps
 # tighter (see constraints/l2p_func.sdc).
