@@ -1,6 +1,7 @@
 # Holds the last checkpoint of a level to the flow's bars: constrained endpoints, legal
 # macros, connected supplies, routed nets, router DRC and slack. Misses that signoff/pending
-# lists under DESIGN-flow-CHECK are printed but do not fail.
+# lists under DESIGN-flow-CHECK are printed but do not fail, and a slack miss only down to
+# the figure that its row lists at that corner.
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_COMMON)/setup.tcl
 set stage $::env(STAGE)
@@ -22,15 +23,19 @@ if {$stage in {route finish}} {
 }
 
 set pending {}
-foreach line [split [read [open signoff/pending]] \n] {
-    lappend pending [lindex $line 0]
+set rows [open signoff/pending]
+foreach line [split [read $rows] \n] {
+    if {[regexp {^(\S+)\s*(.*)$} $line -> key text]} {
+        dict set pending $key $text
+    }
 }
+close $rows
 set failed 0
 proc judge {check ok text} {
     global design pending failed
     if {$ok} {
         puts "pass $check: $text"
-    } elseif {"$design-flow-$check" in $pending} {
+    } elseif {[dict exists $pending $design-flow-$check]} {
         puts "open $check: $text (listed in signoff/pending)"
     } else {
         puts "FAIL $check: $text"
@@ -100,11 +105,33 @@ if {$stage in {route finish}} {
 }
 
 # slack
+# A slack row begins with its figure at each corner that it allows, in the form
+# "-0.9 ps at SS and -2.4 ps at FF".
 foreach corner $corners {
-    set setup [worst_slack -max -corner $corner]
-    set hold [worst_slack -min -corner $corner]
-    judge setup [expr {$setup >= 0}] "worst setup slack [format %.1f $setup] ps at $corner"
-    judge hold [expr {$hold >= 0}] "worst hold slack [format %.1f $hold] ps at $corner"
+    set corner_name [dict get {slow SS typical TT fast FF} $corner]
+    foreach {check path} {setup max hold min} {
+        set slack [worst_slack -$path -corner $corner]
+        set figure [format %.1f $slack]
+        set text "worst $check slack $figure ps at $corner_name"
+        set listed {}
+        if {[dict exists $pending $design-flow-$check]} {
+            set rest [dict get $pending $design-flow-$check]
+            while {[regexp {^\s*(?:and\s+|,\s*)?(-?[0-9]+(?:\.[0-9]+)?) ps at ([A-Z]+)(.*)$} $rest -> value name rest]} {
+                dict set listed $name $value
+            }
+        }
+        if {$slack >= 0} {
+            puts "pass $check: $text"
+        } elseif {![dict exists $listed $corner_name]} {
+            puts "FAIL $check: $text, and signoff/pending lists no figure at $corner_name"
+            incr failed
+        } elseif {$figure < [dict get $listed $corner_name]} {
+            puts "FAIL $check: $text, worse than the [dict get $listed $corner_name] ps that signoff/pending lists"
+            incr failed
+        } else {
+            puts "open $check: $text (signoff/pending lists [dict get $listed $corner_name] ps)"
+        }
+    }
 }
 
 puts "$design $stage: [expr {$failed ? "$failed checks failed" : "all checks passed"}]"
