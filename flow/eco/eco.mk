@@ -7,7 +7,7 @@ ECO_PLATFORM_DIR = $(KIT_DIR)/asap7
 ECO_DIR := flow/eco
 ECO_STAGES := replace repair route final
 ECO_CHAIN := replace:finish repair:replace route:repair final:route
-ECO_INPUTS := $(ECO_DIR)/common.tcl scripts/eco_cell_map.py scripts/cell_counts.py flow/top/extract.tcl
+ECO_INPUTS := $(ECO_DIR)/common.tcl $(ECO_DIR)/l2p_bank.tcl scripts/eco_cell_map.py scripts/cell_counts.py flow/top/extract.tcl
 ECO_CHANGE_LIMIT_PCT := 15
 
 # content of the updated kit, as one line a file

@@ -25,13 +25,39 @@ report_stage final_in
 set eco_setup [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
 set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 remove_fillers
+set touched_all {}
+
+# clock delay on macros whose address and data inputs miss setup
+if {[file exists $::env(ECO_DIR)/$design.tcl]} {
+    source $::env(ECO_DIR)/$design.tcl
+}
+if {[info exists eco_macro_clock_buffer]} {
+    set before [snapshot_instances]
+    lassign $eco_macro_clock_buffer master buffer
+    set delayed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+                insert_buffer -buffer_cell $buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+                    -buffer_name eco_macro_clock -net_name eco_macro_clock
+                incr delayed
+            }
+        }
+    }
+    puts "final: $delayed clock pins of $master behind a $buffer"
+    legalize_changed $before
+    write_touched $before $results/final_0.touched
+    lappend touched_all final_0
+    route_changed [read_touched final_0]
+    report_stage final_0
+}
 
 # The routes of the repaired nets come out slower than the repair's estimate (+8 ps became
 # -1.9 ps at the bank), so the round repeats on each new extraction, three times at most.
 # A round also repeats on slew and capacitance: the buffers of the bank's second round left
 # three pins at 0.38 ns against 0.32 on their new wires, which no later round read (run 028).
 # The extraction after the last round is read too, and what it leaves open is printed.
-set touched_all {}
 set max_rounds 3
 for {set round 1} {1} {incr round} {
     if {$round > 1} {
