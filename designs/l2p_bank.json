@@ -60,6 +60,7 @@
       "+test=cow",
       "+test=latency",
       "+test=collide",
+      "+test=crowded_set",
       "+test=reset_core",
       "+test=reset_mem",
       "+test=reset_both +seed=1",
