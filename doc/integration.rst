@@ -1,13 +1,15 @@
 Quelea-L2P integration notes
 ============================
 
-``l2p`` is delivered as a hardened block of 399.6 x 732.24 um on ASAP7. It
-contains four instances of the hardened map bank ``l2p_bank`` (302.4 x
-151.2 um), stacked in one column, and 12 SRAM and register file macros of its
+``l2p`` is delivered as a hardened block of 400.032 x 740.88 um on ASAP7. It
+contains four instances of the hardened map bank ``l2p_bank`` (302.832 x
+153.36 um), stacked in one column, and 12 SRAM and register file macros of its
 own. The behaviour at the ports is specified in the Quelea-L2P interface
 document, and the floorplan and clocking are derived in the implementation
-plan. Both levels end SIGNOFF PASS in whole sign-off runs on the baseline
-kit (run 027). The open items at the end of this document say what is not
+plan. The bank's whole sign-off run on the baseline kit passes every check
+but its mutant check, a testbench measure (run 030). The top's layout of
+run 030 meets the flow's and the flat timing, but has had no whole
+sign-off run. The open items at the end of this document say what is not
 yet done.
 
 Views
@@ -102,9 +104,8 @@ its hold check cut.
 The latencies below are the clock arrival at the registers, midway between
 the early and late arrival (5% derate each way), over the flops, the macros
 and the banks' clock pins of each level. They are taken with the script of
-``make baseline-LEVEL-clock-latency`` on the bank's layout of commit fedb9a0
-and the top's layout of commit 7f7dfb0, with the parasitics of the hand-off
-(run 027).
+``make baseline-LEVEL-clock-latency`` on the layouts of run 030, with the
+parasitics of the hand-off (run 030).
 
 .. list-table::
    :header-rows: 1
@@ -115,40 +116,40 @@ and the top's layout of commit 7f7dfb0, with the parasitics of the hand-off
      - TT
      - FF
    * - l2p, clk_core
-     - 21,471 flops
-     - 653 (596 to 718)
-     - 521 (476 to 572)
-     - 451 (413 to 497)
+     - 21,731 flops
+     - 637 (559 to 700)
+     - 507 (450 to 555)
+     - 440 (393 to 483)
    * - l2p, clk_core
      - 9 macro clock pins
-     - 673 (613 to 730)
-     - 536 (490 to 582)
-     - 464 (426 to 505)
+     - 644 (579 to 695)
+     - 517 (464 to 561)
+     - 450 (405 to 492)
    * - l2p, clk_core
      - 4 bank clock pins
-     - 469 (413 to 520)
-     - 379 (333 to 424)
-     - 331 (291 to 374)
+     - 455 (409 to 499)
+     - 371 (330 to 408)
+     - 328 (290 to 364)
    * - l2p, clk_mem
      - 1,040 flops
-     - 168 (143 to 184)
-     - 128 (114 to 140)
-     - 107 (96 to 118)
+     - 174 (155 to 197)
+     - 133 (120 to 150)
+     - 112 (101 to 126)
    * - l2p, clk_mem
      - 3 macro clock pins
-     - 167 (153 to 182)
-     - 128 (118 to 139)
-     - 108 (99 to 117)
+     - 181 (167 to 194)
+     - 139 (129 to 150)
+     - 117 (109 to 127)
    * - l2p_bank, clk_core, from its own pin
-     - 27,151 flops
-     - 439 (391 to 513)
-     - 313 (277 to 376)
-     - 241 (212 to 297)
+     - 27,192 flops
+     - 405 (351 to 485)
+     - 290 (251 to 352)
+     - 226 (193 to 279)
    * - l2p_bank, clk_core, from its own pin
      - 9 SRAMs
-     - 411 (321 to 492)
-     - 301 (240 to 357)
-     - 239 (195 to 281)
+     - 405 (271 to 491)
+     - 298 (205 to 362)
+     - 238 (168 to 290)
 
 Figures are the mean latency in ps, with the earliest early and the latest
 late arrival in parentheses. The ECO variant has not been measured on
@@ -159,8 +160,8 @@ baseline's, from the heavier wires of the updated kit.
 Each bank's clock pin is fed by a buffered line of its own, set to arrive
 about 250 ps ahead of the mean arrival at the top's registers, because a
 bank's functional outputs change 546 to 668 ps after its clock pin at SS
-(the bank's view under the top's loads). On the top's layout of commit
-7f7dfb0 the bank pins lead the top's flops by 184 ps at SS. The bank's
+(the bank's view of run 027 under the top's loads). On the layouts of run
+030 the bank pins lead the top's flops by 182 ps at SS. The bank's
 Liberty arcs include the bank's own insertion from its clock pin, so a tool
 that times the top against the banks' views sees the bank registers at the
 sum of both.
@@ -247,8 +248,8 @@ Ports are driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF.
 
 In functional mode the scan outputs carry no function, and only their hold
 is timed. Pins are on M4 on the west and east edges and on M5 on the north
-and south edges. The positions are those of the top's layout of commit
-7f7dfb0. The pin placer may move a pin within its span from one build to the
+and south edges. The positions are those of the top's layout of run 030
+(commit 549ee02). The pin placer may move a pin within its span from one build to the
 next, so the LEF of the delivered variant is the reference. The ECO keeps
 the baseline's pins.
 
@@ -260,8 +261,11 @@ against the setup and hold of the bank's timing view.
 
 The bank's budgets, for timing it inside the top, are 521 ps outside for
 every functional port and 174 ps for scan_in and scan_out in functional
-mode, and 3,000 and 1,000 ps in shift mode. Its scan_en has the same
-budgets as the top's. Every bank input is on its west edge and every output
+mode, and 3,000 and 1,000 ps in shift mode. Its scan_en is held at 0 in
+functional mode and has 1,000 ps in shift mode. The top's scan_en reaches
+the banks' pins about 2.2 ns into the scan period at SS, later than that
+budget, and the top's sign-off judges that path by the setup and hold of
+the bank's view rather than by the budget. Every bank input is on its west edge and every output
 on its east edge.
 
 Scan
@@ -294,10 +298,10 @@ shift. For capture, scan_en is 0.
      - clk_mem
      - south edge
 
-A bank's 27,151 scan flops stand in 20 chains of at most 1,358 flops. The top's own 22,505 stand in 14 chains of 1,432 flops and
-one of 1,419 (chain 94) on clk_core and one of 1,038 on clk_mem (chain 95),
-so the longest chain holds 1,432 flops. These are the lengths of the bank's
-layout of commit fedb9a0 and the top's layout of commit 7f7dfb0, and the
+A bank's 27,192 scan flops stand in 20 chains of at most 1,360 flops. The
+top's own 22,765 stand in 14 chains of 1,449 flops and one of 1,441 (chain
+94) on clk_core and one of 1,038 on clk_mem (chain 95), so the longest chain
+holds 1,449 flops. These are the lengths of the layouts of run 030, and the
 chain lists of ``make handoff`` are the reference.
 
 No ASAP7 scan flop has a Q output, so each flop inverts the bit that it
@@ -330,9 +334,9 @@ Flat timing
 
 The top read flat, with the four banks' routed netlists and parasitics,
 meets setup and hold in both modes at SS and FF (the script of
-``make l2p-flat-MODE-CORNER`` on the bank's layout of commit fedb9a0 and the
-top's layout of commit 7f7dfb0): hold +26.7 ps at SS and +12.2 ps at FF in
-both modes, setup +2.1 ps in func mode at SS (run 027). A net that enters a bank has
+``make l2p-flat-MODE-CORNER`` on the layouts of run 030): setup +17.1 ps
+in func mode and +200.0 ps in shift mode at SS, and hold +27.8 ps at SS and
++10.1 ps at FF in both modes (run 030). A net that enters a bank has
 two parts, one in the top's parasitics and one in the bank's, and a flat
 analysis must join them. On the layout of commit e06efbc, a timer that kept
 only the top's part read hold at bank 3's fill input 52 as -5.8 ps, against
@@ -382,9 +386,12 @@ takes SRAM power as 6 mW per 256x128, 3 mW per other single-port macro and
 2 mW per register file, and the kit's SRAM views are typical only, so these
 drops are estimates. On the previous layouts, with a single point a bump
 and VDD rows at 14 + 40 j, the top dropped 3.31% on VDD at the register
-files along the north edge (run 026). On the current layouts the bank drops
-0.25% (run 027) and the top 2.04% on VDD and 2.17% on VSS (run 027), so each rail stays within 2.5% at
-the top and within 3% in all. Sign-off's
+files along the north edge (run 026). On the layouts of run 027 the bank
+dropped 0.25% and the top 2.04% on VDD and 2.17% on VSS (run 027), so each
+rail stayed within 2.5% at the top and within 3% in all. On the layouts of
+run 030 the bank drops 0.28% on VDD and 0.27% on VSS (run 030), and the
+top's drop has not been
+read. Sign-off's
 analysis draws each bank's current at the middle of its M6 supply pins, on
 the bank column's centre line, which is where the top's M7 pairs and bump
 columns stand.
@@ -408,9 +415,10 @@ applied: INVxp33, INVxp67 and every four-input AOI and OAI cell banned in
 all Vts, and 10% more wire capacitance on M1 to M7. The outline, macro
 placement and pins are those of the baseline, so the LEF of either variant
 fits the same place in the chip. The figures below are those of the ECO of
-the current layouts as commit 59e4a27 builds it, in sign-off's timing on
-the updated kit (``signoff run ... -D variant=eco --only timing``, stopped
-after the electrical, slack and corner checks had passed).
+the layouts of run 030, in the flow's own timing on the updated kit after
+the ECO's final stage (commit 3275340). The bank's ECO puts a buffer on the
+clock pin of each of the walk's four data macros, so their clock arrives
+later than on the baseline.
 
 .. list-table::
    :header-rows: 1
@@ -418,28 +426,26 @@ after the electrical, slack and corner checks had passed).
    * - Level
      - Banned cells before and after
      - Instances changed
-     - Setup at SS, hold at SS and FF after the ECO
+     - Setup at SS, hold at FF after the ECO
      - Record
    * - l2p_bank
-     - 2,484 to 0
-     - 4.78%
-     - +3.2 ps, +36.8 ps, +25.0 ps
-     - run 028
+     - 1,633 to 0
+     - 3.35%
+     - +0.6 ps, +25.0 ps
+     - run 030
    * - l2p
-     - 749 to 0
-     - 1.65%
-     - +9.1 ps, +26.7 ps, +11.8 ps
-     - run 028
+     - 1,144 to 0
+     - 2.51%
+     - +17.8 ps, +10.4 ps
+     - run 030
 
-Neither ECO of the current layouts as commit 59e4a27 builds it had a whole
-sign-off run. The bank's ECO as built before that commit had one on the
-updated kit, and failed on the slew of three pins (0.381 ns against 0.32,
-run 028); commit 59e4a27 repairs them in the ECO's final stage. ECO views
-built before that commit should not be used. On the
-previous layouts, with 16 walk contexts, the bank's ECO ended SIGNOFF PASS
-in a whole run on the updated kit, 28 checks, and the top's ECO SIGNOFF
-OPEN, 29 checks passed and only the throughput goals open (run 024). The
-frozen check reads a start that keeps every cell the updated kit defines.
+Neither ECO of these layouts has had a sign-off run on the updated kit, so
+the ECO views are not signed off. On the layouts of run 027 the ECOs
+passed sign-off's electrical, slack and corner checks on the updated kit
+(run 028), and on the layouts with 16 walk contexts the bank's ECO ended
+SIGNOFF PASS in a whole run on the updated kit and the top's SIGNOFF OPEN
+on the throughput goals alone (run 024). The frozen check reads a start
+that keeps every cell the updated kit defines.
 
 Open items
 ----------
@@ -455,11 +461,17 @@ Each item stands in the project's list of open items with its figure.
    * - planned cell counts
      - locked at twice the specification's estimates
      - None.
+   * - sign-off of the bank
+     - mutant check 83.3% against 85%, every other check passed (run 030)
+     - None on the views; the bank's timing, drop, DRC and LVS passed.
+   * - sign-off of the top
+     - no whole run of the layout of run 030; flat setup +17.1 ps, hold
+       +10.1 ps at FF
+     - The top's views are not signed off.
    * - kit update ECO
-     - bank: setup +3.2 ps, top: setup +9.1 ps in sign-off's timing on the
-       updated kit, electrical checks met (run 028); no whole run of the
-       current ECO
-     - The ECO views of the current layouts are not signed off.
+     - flow's setup on the updated kit: bank +0.6 ps, top +17.8 ps (run
+       030); no sign-off run
+     - The ECO views are not signed off.
 
 Not done for integration: test patterns (no ATPG has run on the chains) and
 a capture-mode simulation.

@@ -437,8 +437,9 @@ prints it in a run, and the run ends with the lowest of its four rates, so
 the CoW rate goal holds for each of them. With the lock admission the free-
 push stream gives 289 to 299 writes per 1,000 cycles over seeds 1 to 12 and
 the ring stream 293 to 317 over seeds 1 to 26, against 191 to 266 and 166 to
-280 without it. The free-stack stream gives 55 to 57, because the free list
-reads the stack one block at a time (run 029).
+280 without it (run 029). The free list keeps up to 16 reads of stack
+blocks in flight, so the free-stack stream gives 293 to 300 over seeds 1 to
+4 (run 030), against 55 to 57 when it read one block at a time.
 
 **Stress runs.** The earlier streams stay in the testbench as stress runs
 (test=workload and test=cow), with their own figures. The workload run sends
@@ -528,8 +529,9 @@ partition is at 62% utilization. The plan started from g = 1.15 and about
 buffers and repair added 29% to the cell area, so g was 1.30, and at 16 walk
 contexts the bank was 274.3 x 138.2 um (run 002). At 24 walk contexts the
 update repair spends more area, g is 1.37, and the bank was 301.968 x 151.2
-um (run 025). The early COW_SET_ONE reply brought synthesis to 87,643 cells (23 more), and the bank
-is 302.4 x 151.2 um (run 027). The macros stand in one row along the north
+um (run 025). The early COW_SET_ONE reply brought synthesis to 87,643 cells
+(23 more) and the bank to 302.4 x 151.2 um (run 027), and with the kept
+lines of both caches it is 89,265 cells and 302.832 x 153.36 um (run 030). The macros stand in one row along the north
 edge in mirrored pairs that share pin channels: node tags, node data for way
 0 and way 1, then the count tag and count data. The band below the row is
 about 35 um tall and cannot hold the context flops, so the contexts and the
@@ -542,8 +544,8 @@ Signals route on M1 to M6.
 routed bank's outline, a 52 um west column and a 41 um east column (sized by
 the wires that pass the tables and the egress) and a 91 um north band, the
 top was 371.5 x 680.4 um (run 003). Around the banks of 24 walk contexts it
-was 399.168 x 732.24 um (run 025), and it is 399.6 x 732.24 um around the
-banks of run 027. The four banks stand in
+was 399.168 x 732.24 um (run 025), 399.6 x 732.24 um around the banks of
+run 027, and it is 400.032 x 740.88 um around the banks of run 030. The four banks stand in
 one column with plain channels of at most 12 um. A west column holds the
 ingress, the namespace and version tables at mid-height and the dispatch and
 fill relays. An east column holds the result relays and the egress at

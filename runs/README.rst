@@ -372,3 +372,14 @@ one.
      - 
      - 
      - 029-cow-rate-streams.rst
+   * - 030
+     - both
+     - 4a53d46 (bank), 549ee02 (top)
+     - set-conflict and free-stack mends, scan_en in shift mode; both levels laid out again; bank whole run SIGNOFF FAIL on mutants alone (83.3%); top not signed off; ECOs meet the flow's timing on the updated kit
+     - 0.0113 bank; top flat 0.0171
+     - 0 bank
+     - 0.0248 bank (FF); top flat 0.0101 (FF)
+     - 
+     - 0 both
+     - 
+     - 030-set-conflicts-new-layouts.rst
