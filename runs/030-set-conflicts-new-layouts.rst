@@ -191,9 +191,18 @@ on VDD and 0.27% on VSS, DRC, LVS, equivalence, coverage, bench (14 runs)
 and gate-level simulation. The same five mutants survive in both runs: 15
 and 17 change the compare that keeps a filled way for its writers, 6 the
 order of results of different contexts, 18 a phase write that repeats the
-value held, and 19 a write of 0 over a 0. Mutants 15 and 17 leave every
-result right and only make a crowded set read a line again, which
-test=crowded_set does not measure. The five worst paths of each mode are
+value held, and 19 a write of 0 over a 0. Repeated by hand in the check's
+compiled bench (``mutants/bench0/test=crowded_set.sh`` with
+``+signoff_mutant=15`` and ``17``), test=crowded_set gives the same cycles
+and 165 memory reads with either mutant as without: the check mutates bank
+0, and the test's crowded walk cases stand in banks 1 to 3, so no case
+reaches the mutated compare. A trial copy of the test with the eight-root
+case also in bank 0, compiled by the same command, passes without a mutant
+(40 memory reads and 8,929 cycles in that case) and with either mutant
+(41 reads and 9,148 cycles with 15, 43 and 9,411 with 17): the mutants
+only make the bank read a crowded root again. A check that each crowded
+root is read once would catch them. Neither the case nor the check is
+committed, and the bank's whole run was not repeated. The five worst paths of each mode are
 runs/excerpts/l2p_bank-4a53d46-worst-paths.txt.
 
 Kit-update ECO
