@@ -186,7 +186,7 @@ the whole run on that commit gives:
            note: survivor 17 (all): rtl/bank_walk.sv:737: bit 8 of a constant inverted in 'wait_tag[i] == {1'(w), a_set}', in the logic of u_walk.a_owed
 
 with every other check that it had judged when this was written passed
-(23); its clocks, sdc, constrained and exceptions checks, which read the
+(21); its clocks, sdc, constrained and exceptions checks, which read the
 same timing session, were still running: setup +11.3 ps at SS (the
 fill_data port paths), hold +28.8 ps at SS and +24.8 ps at FF, drop 0.28%
 on VDD and 0.27% on VSS, DRC, LVS, equivalence, coverage, bench (14 runs)
