@@ -2274,6 +2274,97 @@ module automatic l2p_tb;
              cycle - start, total_errors() - errors);
   endtask
 
+  // Reads of crowded roots: a measurement, which judges only the results and the map as every test does.
+  // Roots of bank 0 in the first node-cache set that holds enough of them, each with inserting writes on
+  // LBAs of different groups, sent offset by offset or root by root. It prints, for each case, how often
+  // the roots were read, and the most reads of one root with no write of it between.
+  int unsigned watched_reads[bit [34:0]];
+  int unsigned watched_run[bit [34:0]];
+  int unsigned watched_most[bit [34:0]];
+
+  always @(posedge clk_mem)
+    if (rst_mem_n) begin
+      if (m_axi_arvalid && m_axi_arready && watched_reads.exists(m_axi_araddr[39:5])) begin
+        watched_reads[m_axi_araddr[39:5]]++;
+        watched_run[m_axi_araddr[39:5]]++;
+        if (watched_run[m_axi_araddr[39:5]] > watched_most[m_axi_araddr[39:5]])
+          watched_most[m_axi_araddr[39:5]] = watched_run[m_axi_araddr[39:5]];
+      end
+      if (m_axi_awvalid && m_axi_awready && watched_reads.exists(m_axi_awaddr[39:5]))
+        watched_run[m_axi_awaddr[39:5]] = 0;
+    end
+
+  task automatic crowded_reads_case(int base_version, int roots, int writes, int latency, bit root_major);
+    bit [31:0] lbas[$];
+    bit [31:0] root_lbas[$];
+    bit [15:0] base_step = make_step(7'(base_version), 15);
+    bit [15:0] step = make_step(7'(base_version + 1), 15);
+    int per_set[256];
+    bit [27:0] seen[$];
+    int set = 0;
+    int total = 0;
+    int most = 0;
+    crowded_versions(base_version, step, base_step);
+    for (int i = 0; i < (1 << 15); i++) begin
+      bit [31:0] lba = {14'd0, 16'(i), 2'd0};
+      bit [27:0] root = root_of(step, lba);
+      if (lba_bank(lba) != 2'd0 || root inside {seen})
+        continue;
+      seen.push_back(root);
+      per_set[node_cache_set(root)]++;
+    end
+    while (set < 255 && per_set[set] < roots)
+      set++;
+    crowded_roots(step, 0, 8'(set), roots, root_lbas);
+    watched_reads.delete();
+    watched_run.delete();
+    watched_most.delete();
+    foreach (root_lbas[i]) begin
+      bit [34:0] block = host_node_block(root_of(step, root_lbas[i]));
+      watched_reads[block] = 0;
+      watched_run[block] = 0;
+      watched_most[block] = 0;
+    end
+    if (root_major)
+      foreach (root_lbas[i])
+        for (int offset = 0; offset < writes; offset++)
+          lbas.push_back(root_neighbour(step, root_lbas[i], offset));
+    else
+      for (int offset = 0; offset < writes; offset++)
+        foreach (root_lbas[i])
+          lbas.push_back(root_neighbour(step, root_lbas[i], offset));
+    host_free(40, 1);
+    configure();
+    crowded_case($sformatf("%0d roots of bank 0 in set %0d, %0d writes each, %s", roots, set, writes,
+                           root_major ? "root by root" : "offset by offset"), latency, lbas);
+    foreach (watched_reads[block]) begin
+      total += watched_reads[block];
+      if (watched_most[block] > most)
+        most = watched_most[block];
+    end
+    $display("crowded_reads roots %0d writes %0d latency %0d %s: %0d reads, at most %0d of one root in a row",
+             roots, writes, latency, root_major ? "root by root" : "offset by offset", total, most);
+    watched_reads.delete();
+  endtask
+
+  task automatic test_crowded_reads();
+    int version = 62;
+    watchdog_end = 2_000_000;
+    rsp_ready_percent = 100;
+    start_engine(0, 1);
+    flush_and_check();
+    foreach (crowded_roots_counts[r])
+      for (int writes = 3; writes <= 4; writes++)
+        foreach (crowded_latencies[l])
+          for (int root_major = 0; root_major < 2; root_major++) begin
+            crowded_reads_case(version, crowded_roots_counts[r], writes, crowded_latencies[l], 1'(root_major));
+            version += 2;
+          end
+  endtask
+
+  int crowded_roots_counts[] = '{4, 6, 8};
+  int crowded_latencies[] = '{10, 60, 150, 197, 250};
+
   task automatic test_crowded_set();
     bit [31:0] lbas[$];
     bit [31:0] root_lbas[$];
@@ -2642,6 +2733,7 @@ module automatic l2p_tb;
       "latency": test_latency();
       "collide": test_collide();
       "crowded_set": test_crowded_set();
+      "crowded_reads": test_crowded_reads();
       "reset_core": test_reset_core();
       "reset_mem": test_reset_mem();
       "reset_both": test_reset_both();
