@@ -116,6 +116,7 @@ woken to read it, so that a crowded set no longer stops a bank, and the
 free list keeps up to 16 stack reads in flight. The shift constraints time
 scan_en, and CI takes the top through its finish stage. Both levels were
 laid out again with larger outlines. The bank's whole run of commit
-4a53d46 fails its mutant check (run 030), and the top
+9035984 holds its mutant check open and had not judged its clocks, sdc,
+constrained and exceptions checks when recorded (run 031), and the top
 and the kit-update ECOs of these layouts have had no sign-off run, so no
 release was cut from the current RTL and release 1.0 remains the last.

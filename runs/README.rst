@@ -383,3 +383,14 @@ one.
      - 0 both
      - 
      - 030-set-conflicts-new-layouts.rst
+   * - 031
+     - both
+     - 9035984
+     - test=crowded_reads weighs the kept-way mutants; bank whole run: mutants open (pending), 22 checks pass, four timing checks not ended; top timing group: slack passes
+     - 0.0113 bank; top 0.0176
+     - 0 bank
+     - 0.0248 bank (FF); top 0.0101 (FF)
+     - 
+     - 0 bank
+     - 
+     - 031-crowded-root-reads.rst
