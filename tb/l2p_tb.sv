@@ -1532,6 +1532,30 @@ module automatic l2p_tb;
     $display("FIGURE cow_writes_per_kcycle %0d", int'($floor(lowest)));
   endtask
 
+  // refill level: after RESUME with 100 blocks on the stack and an empty ring, the free list reads
+  // blocks until it holds 256 PENs, counting blocks in flight, which a flush writes back as 32 blocks
+  task automatic test_refill_level();
+    longint first_reads;
+    longint first_writes;
+    int reads;
+    int written;
+    build_standard_map();
+    first_reads = u_memory.source_reads[4];
+    start_engine(800);
+    tick(3000);
+    reads = int'(u_memory.source_reads[4] - first_reads);
+    $display("refill_level: %0d blocks read of %0d on the stack", reads, 100);
+    if (reads != 32)
+      fail($sformatf("refill_level: %0d blocks read after RESUME, 32 expected", reads));
+    first_writes = u_memory.source_writes[4];
+    flush_and_check();
+    // the state block is the flush's last free-list write
+    written = int'(u_memory.source_writes[4] - first_writes) - 1;
+    $display("refill_level: the flush writes %0d blocks of the ring, depth %0d", written, flushed_depth());
+    if (written != 32)
+      fail($sformatf("refill_level: the flush writes %0d blocks of the ring, 32 expected", written));
+  endtask
+
   // newest-version hits, one at a time, after the lines are warm
   task automatic test_latency();
     bit [15:0] step = make_step(1, 4);
@@ -2731,6 +2755,7 @@ module automatic l2p_tb;
       "cow_ring": test_cow_ring();
       "cow_rates": test_cow_rates();
       "latency": test_latency();
+      "refill_level": test_refill_level();
       "collide": test_collide();
       "crowded_set": test_crowded_set();
       "crowded_reads": test_crowded_reads();
