@@ -315,6 +315,7 @@ module top_free_list
   logic fetch_low;
   logic fetch_room;
   logic [READ_W-1:0] fetch_live;
+  logic [READ_W-1:0] live_level;
   logic [READ_W-1:0] fetch_skip;
   logic [READ_W-1:0] live_after;
   logic [READ_W-1:0] skip_after;
@@ -396,9 +397,12 @@ module top_free_list
 
   always_ff @(posedge clk) begin
     free_level <= free_total;
+    live_level <= fetch_live;
     spill_go <= free_total > 11'(SPILL_ABOVE);
     // blocks in flight count toward the refill level
-    fetch_low <= (12'(free_level) + {4'd0, fetch_live, 3'd0}) < 12'(REFILL_BELOW);
+    // Both terms are taken in the same cycle, because a landing block moves eight PENs from one
+    // to the other at one edge.
+    fetch_low <= (12'(free_level) + {4'd0, live_level, 3'd0}) < 12'(REFILL_BELOW);
     fetch_room <= (6'(fetch_live) + 6'(fetch_skip)) < 6'(READS);
     read_none <= depth[31:READ_W] == '0 && depth[READ_W-1:0] <= fetch_live;
   end
