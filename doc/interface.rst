@@ -343,6 +343,9 @@ and acts on what it finds.
      - not read
      - NODE_FULL, N returns to the free list, nothing else changes
 
+A PEN that a COW returns to the free list can reach it after that COW's
+result has left, so a COW accepted in between can return NO_SPACE.
+
 The new entry goes into the newest version's tree in the node where the walk
 would look for x: into the child node if the root holds a child entry that
 covers x, and into the root otherwise. It takes the lowest invalid entry of
@@ -361,14 +364,15 @@ Free list
 The free list is a ring of up to 1,024 PENs on chip, backed by the free stack
 in map memory. FREE_PUSH adds one PEN (host software fills the list this way
 or through the free stack). The engine takes one PEN for each accepted COW and
-returns PENs as stated above. When the ring holds more than 768 PENs it
-writes a block of eight to the top of the free stack, and when it holds fewer
-than 256, counting the blocks still being read, and the stack is not empty it
-reads the next block below the top, with up to 16 block reads in flight. While the
-engine is held it reads no block back, so a depth written with SET_BASE
-select 3 is the only record of the stack. Which free
-PEN a COW receives is not specified, only that it is free: not held by any
-map entry and not reserved by another COW.
+returns PENs as stated above. When the ring holds more than 768 PENs it writes
+a block of eight to the top of the free stack, and when it holds fewer than
+256, counting the blocks still being read, and the stack is not empty it reads
+the next block below the top, with up to 16 block reads in flight. A block
+whose data finds no room is dropped with the reads issued after it, and those
+blocks are read again. While the engine is held it reads no block back, so a
+depth written with SET_BASE select 3 is the only record of the stack. Which
+free PEN a COW receives is not specified, only that it is free: not held by
+any map entry and not reserved by another COW.
 
 Flush and hold
 --------------
@@ -484,8 +488,9 @@ through a two-flop synchronizer. Both clocks must run during either reset.
      - Clears the mem side of the bridge and every two-clock FIFO. The core
        side then issues once more every refill without data and every
        writeback without write response. Nothing else that the core side
-       issued or prepared before the reset reaches m_axi after it, so every
-       refill is filled exactly once. Requests keep being accepted and wait
+       issued or prepared before the reset reaches m_axi after it, except
+       at most one free stack read, whose data is dropped. Every refill is
+       therefore filled exactly once. Requests keep being accepted and wait
        for their refills. rst_mem_n must also reset the AXI interconnect and
        memory port behind m_axi, so that every transaction issued before it
        is completed or discarded before rst_mem_n is released.
