@@ -87,7 +87,8 @@ module automatic l2p_axi_memory
   write_t address_queue[$];
   beat_t data_queue[$];
   write_t response_queue[$];
-  int outstanding[bit [34:0]];
+  // writes without response, by source and block
+  int outstanding[bit [37:0]];
 
   // lanes of every write, and the writes of the same block still open when each AW was transferred
   class l2p_write_list;
@@ -253,8 +254,9 @@ module automatic l2p_axi_memory
         read.block = m_axi_araddr[ADDR_W-1:5];
         read.issued = cycle;
         read.due = cycle + longint'(read_latency) + jitter(read_jitter);
-        if (checking && outstanding.exists(read.block))
-          error($sformatf("read of block %010h while a write of it is outstanding", m_axi_araddr));
+        if (checking && outstanding.exists({m_axi_arid[14:12], read.block}))
+          error($sformatf("source %0d reads block %010h while its own write of it is outstanding",
+                          m_axi_arid[14:12], m_axi_araddr));
         if (checking && read.block == state_block)
           error($sformatf("read of the free stack state block %010h", m_axi_araddr));
         if (checking && held && m_axi_arid[14:12] == 3'd4)
@@ -280,7 +282,7 @@ module automatic l2p_axi_memory
         end
         open_writes[write.block].serials.push_back(write.serial);
         address_queue.push_back(write);
-        outstanding[write.block]++;
+        outstanding[{m_axi_awid[14:12], write.block}]++;
         source_writes[m_axi_awid[14:12]]++;
       end
       if (m_axi_wvalid && m_axi_wready) begin
@@ -323,9 +325,9 @@ module automatic l2p_axi_memory
       end
       if (m_axi_bvalid && m_axi_bready) begin
         response_busy = 0;
-        outstanding[response_current.block]--;
-        if (outstanding[response_current.block] == 0)
-          outstanding.delete(response_current.block);
+        outstanding[{response_current.id[14:12], response_current.block}]--;
+        if (outstanding[{response_current.id[14:12], response_current.block}] == 0)
+          outstanding.delete({response_current.id[14:12], response_current.block});
         begin
           automatic l2p_write_list still_open = open_writes[response_current.block];
           foreach (still_open.serials[i])
