@@ -1434,14 +1434,106 @@ module automatic l2p_tb;
              stream_lines_in_bank[3], stream_written.size());
   endfunction
 
+  // Scattered streams: a version of 8 root bits, four LBAs of four groups on each root slot of every
+  // bank, old count lines each in a random bank and count set, and free extents in blocks of 16
+  // consecutive PENs at random places.
+  function void scattered_map(int writes, int free_total);
+    bit [6:0] version = 7'(10 + stream_index);
+    bit [15:0] step = make_step(version, 8);
+    bit [15:0] base_step = make_step(0, 4);
+    int lines = (writes + 2) / 3;
+    int on_slot[4][256];
+    bit [31:0] lbas[$];
+    bit taken[bit [23:0]];
+
+    model.reset_core();
+    host_depth = 0;
+    host_pushes.delete();
+    stream_written.delete();
+    stream_singles.delete();
+    stream_roots.delete();
+    stream_free.delete();
+    stream_lines_in_bank = '{default: 0};
+    window_start = -1;
+    window_end = -1;
+    point_node_reads = 0;
+    point_count_reads = 0;
+    window_stalled = 0;
+    window_idle = 0;
+
+    host_version[0] = {112'd0, base_step};
+    host_version[version] = {96'd0, base_step, step};
+    host_ns_valid[0] = 1;
+    host_ns_newest[0] = version;
+
+    // roots and their LBAs
+    for (int group = 0; group < 8192 && lbas.size() < 4096; group++) begin
+      bit [31:0] lba = {group[29:0], 2'(random.below(4))};
+      int bank = lba_bank(lba);
+      int slot = int'(root_of(step, lba) & 28'hff);
+      if (on_slot[bank][slot] >= 4)
+        continue;
+      if (on_slot[bank][slot] == 0)
+        stream_roots.push_back(lba);
+      on_slot[bank][slot]++;
+      lbas.push_back(lba);
+    end
+    if (lbas.size() < 7 * lines)
+      fail($sformatf("scattered map: %0d LBAs on the roots, %0d needed", lbas.size(), 7 * lines));
+    shuffle_lbas(lbas);
+
+    // old count lines: one count-1 LBA and three PENs of two LBAs each
+    for (int line = 0; line < lines && lbas.size() >= 7; line++) begin
+      int bank = random.below(4);
+      bit [21:0] number;
+      bit [25:0] pen;
+      do
+        number = 22'h20_0000 + 22'(stream_index * 'h1000 + random.below('h1000));
+      while (taken.exists({number, 2'(bank)}));
+      taken[{number, 2'(bank)}] = 1;
+      stream_lines_in_bank[bank]++;
+      pen = {number, 2'(bank), 2'd0};
+      stream_singles.push_back(lbas[0]);
+      void'(host_direct(step, lbas.pop_front(), pen));
+      for (int lane = 1; lane < 4; lane++) begin
+        stream_written.push_back(lbas[0]);
+        void'(host_direct(step, lbas.pop_front(), pen + 26'(lane)));
+        void'(host_direct(step, lbas.pop_front(), pen + 26'(lane)));
+      end
+    end
+    shuffle_lbas(stream_written);
+    while (stream_written.size() > writes)
+      void'(stream_written.pop_back());
+
+    // free extents
+    taken.delete();
+    for (int block = 0; block < (free_total + 15) / 16; block++) begin
+      bit [21:0] number;
+      do
+        number = 22'h30_0000 + 22'(stream_index * 'h1000 + random.below('h1000));
+      while (taken.exists({2'd0, number}));
+      taken[{2'd0, number}] = 1;
+      for (int i = 0; i < 16 && stream_free.size() < free_total; i++) begin
+        bit [25:0] pen = {number, 4'(i)};
+        host_count(pen, 0);
+        stream_free.push_back(pen);
+      end
+    end
+    $display("scattered map: %0d roots, old count lines in banks 0 to 3: %0d %0d %0d %0d, %0d writes",
+             stream_roots.size(), stream_lines_in_bank[0], stream_lines_in_bank[1], stream_lines_in_bank[2],
+             stream_lines_in_bank[3], stream_written.size());
+  endfunction
+
   // start held, push the free extents, resume and bring in the roots and old count lines
   task automatic stream_start(int pushed);
     repeat (pushed)
       host_pushes.push_back(stream_free.pop_front());
     u_memory.read_latency = POINT_READ_LATENCY;
 
-    // the reset of a later stream must not fall on a clock edge
+    // the reset of a later stream must not fall on an edge of either clock
     #(0.3 * period_ns * 1ns);
+    while ((longint'($realtime / 1ps) - mem_phase_ps) % 625 < 40 || (longint'($realtime / 1ps) - mem_phase_ps) % 625 > 585)
+      #(50ps);
     start_engine(0);
     foreach (stream_roots[i])
       lookup(0, stream_roots[i]);
@@ -1516,8 +1608,31 @@ module automatic l2p_tb;
     stream_run("cow_ring", 0);
   endtask
 
-  // The bench takes twelve runs at most, so one run takes the operating point and the three streams in
-  // turn. Sign-off reads the last figure of a run, so the run ends with the lowest of the four rates.
+  // scattered streams, 52 placements a run unless +placements=N
+  task automatic test_cow_scattered(bit push_each, int placements = 52);
+    real lowest = 1.0e9;
+    void'($value$plusargs("placements=%d", placements));
+    // each placement runs about 20,000 cycles
+    if (watchdog_end < cycle + 40_000 * placements)
+      watchdog_end = cycle + 40_000 * placements;
+    for (int placement = 0; placement < placements; placement++) begin
+      scattered_map(1500, push_each ? 1700 : 1564);
+      u_memory.write_latency = 24;
+      u_memory.write_jitter = 16;
+      stream_start(push_each ? 200 : 1564);
+      // writes are answered as late as reads in the window
+      u_memory.write_latency = POINT_READ_LATENCY;
+      u_memory.write_jitter = 0;
+      stream_run(push_each ? "cow_scattered_push" : "cow_scattered_stack", push_each);
+      lowest = stream_rate < lowest ? stream_rate : lowest;
+    end
+    $display("cow_scattered: lowest rate of %0d placements", placements);
+    $display("FIGURE cow_writes_per_kcycle %0d", int'($floor(lowest)));
+  endtask
+
+  // The bench takes twelve runs at most, so one run takes the operating point, the three streams and
+  // one placement of each scattered stream in turn. Sign-off reads the last figure of a run, so the run
+  // ends with the lowest of the six rates.
   task automatic test_cow_rates();
     real lowest;
     test_cow_rate();
@@ -1528,7 +1643,11 @@ module automatic l2p_tb;
     lowest = stream_rate < lowest ? stream_rate : lowest;
     test_cow_ring();
     lowest = stream_rate < lowest ? stream_rate : lowest;
-    $display("cow_rates: lowest rate of the operating point and the three streams");
+    test_cow_scattered(1, 1);
+    lowest = stream_rate < lowest ? stream_rate : lowest;
+    test_cow_scattered(0, 1);
+    lowest = stream_rate < lowest ? stream_rate : lowest;
+    $display("cow_rates: lowest rate of the operating point and the five streams");
     $display("FIGURE cow_writes_per_kcycle %0d", int'($floor(lowest)));
   endtask
 
@@ -2754,6 +2873,8 @@ module automatic l2p_tb;
       "cow_push": test_cow_push();
       "cow_ring": test_cow_ring();
       "cow_rates": test_cow_rates();
+      "cow_scattered_push": test_cow_scattered(1);
+      "cow_scattered_stack": test_cow_scattered(0);
       "latency": test_latency();
       "refill_level": test_refill_level();
       "collide": test_collide();
