@@ -49,23 +49,93 @@ module top_cow
   logic [BANKS-1:0] free_request;
   logic [BANKS-1:0] free_grant;
 
+  // A source's requests may leave out of order, so that one whose bank has no credit does not hold up
+  // those behind it. The oldest request that can go now is offered, and requests to one bank keep
+  // their order.
+  logic [BANKS-1:0] lock_full;
+  logic [BANKS-1:0] busy_valid;
+  logic [UPD_CREDITS == 0 ? 0 : $clog2(UPD_CREDITS+1)-1:0] upd_credits [BANKS];
+  logic [BANKS-1:0] credit_left;
+
+  for (genvar d = 0; d < BANKS; d++) begin : g_credit_left
+    assign credit_left[d] = upd_credits[d] != '0;
+  end
+
   for (genvar s = 0; s < BANKS; s++) begin : g_cow_queue
-    logic [COW_W-1:0] head_bits;
-    logic [$clog2(COW_CREDITS+1)-1:0] count_unused;
+    logic [COW_CREDITS-1:0] slot_valid;
+    cow_t slot [COW_CREDITS];
+    logic [BANKS-1:0] slot_bank [COW_CREDITS];
+    logic [COW_CREDITS-1:0] slot_lock;
+    logic [COW_CREDITS-1:0] slot_free_kind;
+    logic [COW_CREDITS-1:0] slot_older [COW_CREDITS];
+    logic [COW_CREDITS-1:0] slot_ready;
+    logic [COW_CREDITS-1:0] slot_pick;
+    logic [COW_CREDITS-1:0] slot_oldest;
+    logic [COW_CREDITS-1:0] slot_take;
+    logic [COW_CREDITS-1:0] slot_left;
+    logic [COW_CREDITS-1:0] slot_fill;
+    cow_t incoming;
 
-    top_queue #(.DEPTH(COW_CREDITS), .WIDTH(COW_W)) u_queue (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .push(cow_valid[s]),
-      .push_data(cow_data[s]),
-      .pop(cow_pop[s]),
-      .head_valid(cow_head_valid[s]),
-      .head_data(head_bits),
-      .count(count_unused)
-    );
+    assign incoming = cow_data[s];
 
-    assign cow_head[s] = head_bits;
+    // a request can go when its bank has a credit, or when it is answered here or freed
+    always_comb begin
+      for (int e = 0; e < COW_CREDITS; e++) begin
+        slot_ready[e] = slot_valid[e] && (slot_free_kind[e] || (|(slot_bank[e] & credit_left))
+                                          || (slot_lock[e] && (|(slot_bank[e] & lock_full))));
+      end
+      for (int e = 0; e < COW_CREDITS; e++) begin
+        slot_pick[e] = slot_ready[e] && !(|(slot_ready & slot_older[e]));
+        slot_oldest[e] = slot_valid[e] && !(|(slot_valid & slot_older[e]));
+      end
+    end
+
+    assign slot_take = (slot_pick != '0) ? slot_pick : slot_oldest;
+
+    always_comb begin
+      cow_t chosen;
+      chosen = '0;
+      for (int e = 0; e < COW_CREDITS; e++) begin
+        chosen = chosen | ({COW_W{slot_take[e]}} & slot[e]);
+      end
+      cow_head[s] = chosen;
+    end
+
+    assign cow_head_valid[s] = slot_valid != '0;
+
+    // a new request takes the lowest free slot
+    always_comb begin
+      slot_left = slot_valid & ~({COW_CREDITS{cow_pop[s]}} & slot_take);
+      for (int e = 0; e < COW_CREDITS; e++) begin
+        logic [COW_CREDITS-1:0] below;
+        below = (COW_CREDITS'(1) << e) - 1'b1;
+        slot_fill[e] = cow_valid[s] && !slot_valid[e] && ((slot_valid & below) == below);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid <= '0;
+      end else begin
+        slot_valid <= slot_left | slot_fill;
+      end
+    end
+
+    // a new request is younger than every request that stays
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < COW_CREDITS; e++) begin
+        if (slot_fill[e]) begin
+          slot[e] <= incoming;
+          slot_bank[e] <= BANKS'(1) << pen_bank(incoming.pen);
+          slot_lock[e] <= incoming.kind == COW_LOCK;
+          slot_free_kind[e] <= incoming.kind == COW_FREE;
+          slot_older[e] <= slot_left;
+        end else begin
+          slot_older[e] <= slot_older[e] & ~slot_fill;
+        end
+      end
+    end
+
     assign free_request[s] = cow_head_valid[s] && cow_head[s].kind == COW_FREE;
   end
 
@@ -99,9 +169,7 @@ module top_cow
   logic [BANKS-1:0] lock_sent_late;
   logic [BANKS-1:0] release_sent_late;
   logic [BANKS-1:0] lock_answered_late;
-  logic [BANKS-1:0] lock_full;
   logic [BANKS-1:0] refuse;
-  logic [BANKS-1:0] busy_valid;
   logic [CTX_W-1:0] busy_ctx [BANKS];
   logic [BANKS-1:0] busy_send;
 
@@ -131,7 +199,6 @@ module top_cow
   end
 
   // update operations go to the bank that owns the extent
-  logic [UPD_CREDITS == 0 ? 0 : $clog2(UPD_CREDITS+1)-1:0] upd_credits [BANKS];
   logic [BANKS-1:0] upd_grant [BANKS];
 
   for (genvar d = 0; d < BANKS; d++) begin : g_upd
