@@ -48,8 +48,10 @@ module bank_writeback
   input  logic mem_credit
 );
 
-  localparam int ENTRIES = 8;
-  localparam int EW = 3;
+  // Four entries stay free for pushes in flight, and the others cover a count miss every 40 cycles
+  // of one bank while writes take 260 cycles to their response.
+  localparam int ENTRIES = 12;
+  localparam int EW = $clog2(ENTRIES);
   localparam int MEM_CREDITS_W = $clog2(MEM_CREDITS) + 1;
   localparam int OPEN_W = 11;
   // flushed lines go out with this tag, which no buffer entry uses
