@@ -219,12 +219,20 @@ included, so every set lane is in the cache before the flush writes it back.
        cycles in which the context request port carries other requests or
        waits for a credit.
 
+**Context request queues.** Each bank's context requests wait in four slots
+of the CoW unit, one for each of the bank's credits. The slots are not a
+FIFO: the unit offers the oldest request whose bank has an update credit, or
+that it answers or frees itself, so requests to one bank keep their order and
+a request for a bank whose channel is full does not hold up those behind it.
+With one queue in order, each head waited for a credit of a busy bank in
+about half of the cycles of a scattered stream (run 032).
+
 **Lock admission.** A bank holds at most 16 physical locks, and a COW_LOCK
 that finds them all taken is answered REP_BUSY. The CoW unit counts the
 locks of each bank, from each COW_LOCK that it sends to the bank until the
 COW_DEC_RELEASE of that extent leaves for the bank, or until the bank answers
-the COW_LOCK in place or busy. A COW_LOCK at the head of a context request
-queue whose bank stands at 16 is taken out of the queue and answered
+the COW_LOCK in place or busy. A COW_LOCK offered from a context request
+queue while its bank stands at 16 is taken out of the queue and answered
 REP_BUSY by the CoW unit itself, which changes no state, and its context
 sends it again as after a busy reply from the bank. A lock request parked in
 the bank stays counted until its own release, so the count never falls below
@@ -425,21 +433,36 @@ the results at one eighth and at seven eighths of its writes.
    * - test=cow_ring
      - 752 pushed while held, below the spill point
      - 740 back to back
+   * - test=cow_scattered_push
+     - as test=cow_push, in blocks of 16 consecutive PENs at random places
+     - 1,500 in each of 52 placements
+   * - test=cow_scattered_stack
+     - as test=cow_stack, in blocks of 16 consecutive PENs at random places
+     - 1,500 in each of 52 placements
+
+The scattered streams place each old count line in a random bank and count
+set, use a version of 8 root bits with four LBAs of four groups on every root
+slot, and have writes answered after 180 clk_mem cycles in the window. Each
+run draws 52 placements, and the stream fails on the lowest.
 
 The node set index cancels the bank bits of a root slot, so the roots of one
 version with 10 or more root bits fall into a quarter of the node sets of
 each bank, and at most 128 roots a bank stay cached. The streams' versions
 have 12 root bits, and the second LBA of each pair lies in a root that the
 stream never reads. The bench takes at most twelve runs, so test=cow_rates
-runs the operating point and then the three streams, each from a reset with
-its own version and extents. Sign-off takes a figure from the last line that
-prints it in a run, and the run ends with the lowest of its four rates, so
-the CoW rate goal holds for each of them. With the lock admission the free-
+runs the operating point, the three streams and one placement of each
+scattered stream, each from a reset with its own version and extents.
+Sign-off takes a figure from the last line that prints it in a run, and the
+run ends with the lowest of its six rates, so the CoW rate goal holds for
+each of them. With the lock admission the free-
 push stream gives 289 to 299 writes per 1,000 cycles over seeds 1 to 12 and
 the ring stream 293 to 317 over seeds 1 to 26, against 191 to 266 and 166 to
 280 without it (run 029). The free list keeps up to 16 reads of stack
 blocks in flight, so the free-stack stream gives 293 to 300 over seeds 1 to
-4 (run 030), against 55 to 57 when it read one block at a time.
+4 (run 030), against 55 to 57 when it read one block at a time. The
+scattered streams give 267 to 288 (free push) and 278 to 291 (free stack) as
+the lowest of 52 placements over seeds 1 to 6, against 239 and 236 at seeds 4
+and 3 with queues in order and 8 writeback entries (run 032).
 
 **Stress runs.** The earlier streams stay in the testbench as stress runs
 (test=workload and test=cow), with their own figures. The workload run sends
@@ -646,6 +669,14 @@ rests on their timing or power is an estimate. A miss chooses its victim and
 moves a dirty victim to the writeback buffer at once, so a returning refill
 never waits for a buffer entry, and a refill whose block matches a buffered
 writeback is served from the buffer.
+
+The writeback buffer has 12 entries in each bank, and four of them are kept
+for pushes in flight. A dirty victim holds its entry until its write
+response, about 260 core cycles when map memory answers writes after 180
+clk_mem cycles. The most loaded bank of a scattered CoW stream evicts a dirty
+count line about every 40 cycles, so it keeps about 6.5 entries busy beyond
+the four. With 8 entries its update pipeline stalled on a full buffer, and
+the scattered streams fell to 236 writes per 1,000 cycles (run 032).
 
 Kit update
 ----------
