@@ -378,8 +378,8 @@ l2p-pictures:
 	$(KLAYOUT_PYTHON) scripts/routed_picture.py --gds $(BUILD_DIR)/l2p/l2p.gds \
 		--lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --width 600 \
 		--show-layers 20/0,30/0,40/0,50/0,60/0,70/0 --out $(PICTURE_DIR)/l2p.png
-	$(PYTHON) scripts/drop_map.py --csv $(SIGNOFF_IR)/VDD.voltage.csv --supply 0.7 --die 400.032 740.88 \
+	$(PYTHON) scripts/drop_map.py --csv $(SIGNOFF_IR)/VDD.voltage.csv --supply 0.7 --die 406.08 749.52 \
 		--limit-pct 2.5 --out $(PICTURE_DIR)/l2p_drop_vdd.png
-	$(PYTHON) scripts/drop_map.py --csv $(SIGNOFF_IR)/VSS.voltage.csv --supply 0.7 --ground --die 400.032 740.88 \
+	$(PYTHON) scripts/drop_map.py --csv $(SIGNOFF_IR)/VSS.voltage.csv --supply 0.7 --ground --die 406.08 749.52 \
 		--limit-pct 2.5 --out $(PICTURE_DIR)/l2p_drop_vss.png
 .PHONY: l2p-pictures

@@ -11,7 +11,7 @@ import math
 import re
 import sys
 
-DIE_WIDTH, DIE_HEIGHT = 400.032, 740.88
+DIE_WIDTH, DIE_HEIGHT = 406.08, 749.52
 SETTINGS = "flow/top/settings.tcl"
 NAMES = ("bump_pitch", "bump_pad", "m9_strap_width", "vdd_bump_x", "vdd_bump_y", "vss_bump_x", "vss_bump_y")
 
