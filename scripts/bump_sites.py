@@ -37,7 +37,8 @@ def pad_offsets(pad, strap):
 
 
 def sites(first_x, first_y, pitch, pad, strap):
-    if not (0 < first_x < pitch and 0 < first_y < pitch):
+    # a rail's first row may sit a pitch up, where a pad below would leave the die
+    if not (0 < first_x < pitch and 0 < first_y < pitch + pad):
         sys.exit("bump_sites: the first site (%.3f, %.3f) is not within one pitch of the die's corner" % (first_x, first_y))
     if first_y < pad / 2:
         sys.exit("bump_sites: the first row's pad (%.3f um at %.3f um) leaves the die" % (pad, first_y))

@@ -105,21 +105,22 @@ set m9_strap_width 1.9
 set m9_strap [list $m9_strap_width 2.1]
 set m9_pitch 8.0
 # Bump sites, a 40 um grid for each rail: VDD columns 2 um west of the bank column's
-# centre line (204.984 um) and every 40 um from there, VSS columns 2 um east of it, each
+# centre line (208.44 um) and every 40 um from there, VSS columns 2 um east of it, each
 # rail's rows 40 um apart and the two rails' rows 20 um apart. The register files along
-# the north edge (centre 716 um) draw their current from below. With the VDD rows at
-# 14 + 40 j, 22 um under them, they dropped 3.31% on VDD (run 026). So the rows stand at
-# 26 + 40 j for VDD and 6 + 40 j for VSS, 10 um either side of the files, with VSS rows
-# on both die edges. A bump's 10 um pad lands on the M9 strap of its rail, so sign-off
-# feeds each site along 10 um of that strap (2.87% with the old rows, 2.04% with
-# these). The M9 straps run to the die edge to carry the outer pads.
-# scripts/bump_sites.py writes sign-off's sources from these lines.
+# the north edge (centre 733.28 um) draw their current from below. With the VDD rows
+# 22 um under them they dropped 3.31% on VDD (run 026), and 27 um under them 3.25%
+# (run 032). So the rows stand at 43.28 + 40 j for VDD and 23.28 + 40 j for VSS, 10 um
+# either side of the files. A bump's 10 um pad lands on the M9 strap of its rail, so
+# sign-off feeds each site along 10 um of that strap (2.87% with a single point a bump,
+# 2.04% with the pads, run 027). The M9 straps run to the die edge to carry the outer
+# pads. These lines follow the floorplan of run 032, and scripts/bump_sites.py writes
+# sign-off's sources from them.
 set bump_pitch 40.0
 set bump_pad 10.0
-set vdd_bump_x 2.984
-set vdd_bump_y 26.0
-set vss_bump_x 6.984
-set vss_bump_y 6.0
+set vdd_bump_x 6.44
+set vdd_bump_y 43.28
+set vss_bump_x 10.44
+set vss_bump_y 23.28
 set sram_grid_halo [list 2.0 1.08 2.0 1.08]
 set pin_edge_reach 0.1
 
