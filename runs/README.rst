@@ -394,3 +394,14 @@ one.
      - 0 bank
      - 
      - 031-crowded-root-reads.rst
+   * - 032
+     - both
+     - 9b4735f (RTL), 0737bf2 (bank run), 36c61af (top run)
+     - scattered CoW streams and the free list's refill level mended; both levels laid out again, the top twice for its drop; bank whole run stopped with mutants open and 22 checks passed, top whole run stopped with 24 checks passed; ECOs meet the flow's timing on the updated kit
+     - 0.0280 bank; 0.0126 top
+     - 0 both
+     - 0.0147 bank (FF); 0.0119 top (FF)
+     - bank 2,403 tracks over the adjusted capacity, top 4; no edge short of tracks
+     - 0 both (router)
+     - 
+     - 032-scattered-cow-streams.rst
