@@ -1,17 +1,19 @@
 Quelea-L2P integration notes
 ============================
 
-``l2p`` is delivered as a hardened block of 400.032 x 740.88 um on ASAP7. It
-contains four instances of the hardened map bank ``l2p_bank`` (302.832 x
-153.36 um), stacked in one column, and 12 SRAM and register file macros of its
+``l2p`` is delivered as a hardened block of 406.08 x 749.52 um on ASAP7. It
+contains four instances of the hardened map bank ``l2p_bank`` (308.88 x
+155.52 um), stacked in one column, and 12 SRAM and register file macros of its
 own. The behaviour at the ports is specified in the Quelea-L2P interface
 document, and the floorplan and clocking are derived in the implementation
-plan. The bank's whole sign-off run on the baseline kit holds its mutant
-check open, a testbench measure, and passed the other 22 checks that it had
-judged when this was written; its clocks, sdc, constrained and exceptions
-checks had not ended (run 031). The top's layout of run 030 meets the flow's and the flat
-timing, but has had no whole sign-off run. The open items at the end of this document say what is not
-yet done.
+plan. The bank's whole sign-off run on the baseline kit holds
+its mutant check open, a testbench measure, and passed the other 22 checks
+that it judged before it was stopped; its clocks, sdc, constrained and
+exceptions checks had not ended (run 032). The top's whole run on the layout of run 032
+passed every check that it had judged when it was stopped, timing, drop and
+LVS included, but had not judged DRC, routing or mutants, and has no
+verdict. The open items at
+the end of this document say what is not yet done.
 
 Views
 -----
@@ -89,11 +91,11 @@ Clocks
      - Functional mode
      - Shift mode
    * - clk_core
-     - clk_core, north edge, x = 210.0 um
+     - clk_core, north edge, x = 207.9 um
      - 0.869 ns (1.15 GHz)
      - 5.0 ns
    * - clk_mem
-     - clk_mem, north edge, x = 151.9 um
+     - clk_mem, north edge, x = 152.0 um
      - 1.25 ns (800 MHz), asynchronous to clk_core
      - 5.0 ns, from the same source as clk_core
 
@@ -105,8 +107,8 @@ its hold check cut.
 The latencies below are the clock arrival at the registers, midway between
 the early and late arrival (5% derate each way), over the flops, the macros
 and the banks' clock pins of each level. They are taken with the script of
-``make baseline-LEVEL-clock-latency`` on the layouts of run 030, with the
-parasitics of the hand-off (run 030).
+``make baseline-LEVEL-clock-latency`` on the layouts of run 032, with the
+parasitics of the hand-off (run 032).
 
 .. list-table::
    :header-rows: 1
@@ -117,40 +119,40 @@ parasitics of the hand-off (run 030).
      - TT
      - FF
    * - l2p, clk_core
-     - 21,731 flops
-     - 637 (559 to 700)
-     - 507 (450 to 555)
-     - 440 (393 to 483)
+     - 21,748 flops
+     - 610 (555 to 669)
+     - 484 (442 to 531)
+     - 417 (381 to 460)
    * - l2p, clk_core
      - 9 macro clock pins
-     - 644 (579 to 695)
-     - 517 (464 to 561)
-     - 450 (405 to 492)
+     - 633 (586 to 677)
+     - 501 (466 to 535)
+     - 432 (402 to 461)
    * - l2p, clk_core
      - 4 bank clock pins
-     - 455 (409 to 499)
-     - 371 (330 to 408)
-     - 328 (290 to 364)
+     - 426 (382 to 481)
+     - 347 (309 to 405)
+     - 306 (271 to 365)
    * - l2p, clk_mem
      - 1,040 flops
-     - 174 (155 to 197)
-     - 133 (120 to 150)
-     - 112 (101 to 126)
+     - 192 (174 to 211)
+     - 147 (134 to 162)
+     - 124 (112 to 137)
    * - l2p, clk_mem
      - 3 macro clock pins
-     - 181 (167 to 194)
-     - 139 (129 to 150)
-     - 117 (109 to 127)
+     - 198 (182 to 215)
+     - 152 (140 to 167)
+     - 129 (118 to 142)
    * - l2p_bank, clk_core, from its own pin
-     - 27,192 flops
-     - 405 (351 to 485)
-     - 290 (251 to 352)
-     - 226 (193 to 279)
+     - 28,468 flops
+     - 435 (380 to 510)
+     - 310 (270 to 369)
+     - 240 (209 to 289)
    * - l2p_bank, clk_core, from its own pin
      - 9 SRAMs
-     - 405 (271 to 491)
-     - 298 (205 to 362)
-     - 238 (168 to 290)
+     - 422 (328 to 496)
+     - 309 (245 to 358)
+     - 245 (199 to 281)
 
 Figures are the mean latency in ps, with the earliest early and the latest
 late arrival in parentheses. The ECO variant has not been measured on
@@ -217,17 +219,17 @@ Ports are driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF.
      - Functional mode
      - Shift mode
    * - req_valid, req_data[127:0] in, req_ready out
-     - west, y = 220.8 to 420.6 um
+     - west, y = 229.5 to 429.3 um
      - clk_core
      - 390 ps
      - 2,250 ps
    * - rsp_ready in, rsp_valid, rsp_data[95:0] out
-     - east, y = 227.6 to 271.0 um
+     - east, y = 263.3 to 308.5 um
      - clk_core
      - 435 ps
      - 2,250 ps
    * - m_axi_* (726 pins)
-     - north, x = 2.0 to 207.8 um
+     - north, x = 2.0 to 207.9 um
      - clk_mem
      - 500 ps
      - 2,000 ps
@@ -249,8 +251,8 @@ Ports are driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF.
 
 In functional mode the scan outputs carry no function, and only their hold
 is timed. Pins are on M4 on the west and east edges and on M5 on the north
-and south edges. The positions are those of the top's layout of run 030
-(commit 549ee02). The pin placer may move a pin within its span from one build to the
+and south edges. The positions are those of the top's layout of run 032
+(the RTL of commit 9b4735f). The pin placer may move a pin within its span from one build to the
 next, so the LEF of the delivered variant is the reference. The ECO keeps
 the baseline's pins.
 
@@ -299,10 +301,10 @@ shift. For capture, scan_en is 0.
      - clk_mem
      - south edge
 
-A bank's 27,192 scan flops stand in 20 chains of at most 1,360 flops. The
-top's own 22,765 stand in 14 chains of 1,449 flops and one of 1,441 (chain
+A bank's 28,468 scan flops stand in 20 chains of at most 1,424 flops. The
+top's own 22,782 stand in 14 chains of 1,450 flops and one of 1,444 (chain
 94) on clk_core and one of 1,038 on clk_mem (chain 95), so the longest chain
-holds 1,449 flops. These are the lengths of the layouts of run 030, and the
+holds 1,450 flops. These are the lengths of the layouts of run 032, and the
 chain lists of ``make handoff`` are the reference.
 
 No ASAP7 scan flop has a Q output, so each flop inverts the bit that it
@@ -335,9 +337,9 @@ Flat timing
 
 The top read flat, with the four banks' routed netlists and parasitics,
 meets setup and hold in both modes at SS and FF (the script of
-``make l2p-flat-MODE-CORNER`` on the layouts of run 030): setup +17.1 ps
-in func mode and +200.0 ps in shift mode at SS, and hold +27.8 ps at SS and
-+10.1 ps at FF in both modes (run 030). A net that enters a bank has
+``make l2p-flat-MODE-CORNER`` on the layouts of run 032): setup +12.3 ps
+in func mode and +360.6 ps in shift mode at SS, and hold +25.5 ps at SS and
++11.9 ps at FF in both modes (run 032). A net that enters a bank has
 two parts, one in the top's parasitics and one in the bank's, and a flat
 analysis must join them. On the layout of commit e06efbc, a timer that kept
 only the top's part read hold at bank 3's fill input 52 as -5.8 ps, against
@@ -362,7 +364,7 @@ its supply on M7, M8 and M9 and is fed from bump sites on M9.
      - 1.9 um, VDD and VSS alternating every 2.9 um
    * - M7
      - 0.544 um, a VDD and VSS pair every 5.4 um, one pair centred on the
-       bank column's centre line (x = 204.984 um)
+       bank column's centre line (x = 208.44 um)
    * - M6
      - 0.288 um, pitch 5.4 um, outside the banks
    * - M5
@@ -370,9 +372,9 @@ its supply on M7, M8 and M9 and is fed from bump sites on M9.
    * - M1, M2
      - rails, 0.018 um
 
-The bump sites stand on a 40 um grid for each rail: VDD at (2.984 + 40 i,
-26 + 40 j) um with j from 0 to 17, and VSS at (6.984 + 40 i, 6 + 40 j) um
-with j from 0 to 18, i from 0 to 9, so 180 VDD and 190 VSS sites. A VDD
+The bump sites stand on a 40 um grid for each rail: VDD at (6.44 + 40 i,
+43.28 + 40 j) um with j from 0 to 17, and VSS at (10.44 + 40 i, 23.28 + 40
+j) um with j from 0 to 18, i from 0 to 9, so 180 VDD and 190 VSS sites. A VDD
 column and a VSS column stand 2 um either side of the bank column's centre
 line, and each site lies on an M9 strap of its rail. The analysis takes a
 pad of 10 um on each site, joined to that strap along its length, so the
@@ -390,9 +392,12 @@ and VDD rows at 14 + 40 j, the top dropped 3.31% on VDD at the register
 files along the north edge (run 026). On the layouts of run 027 the bank
 dropped 0.25% and the top 2.04% on VDD and 2.17% on VSS (run 027), so each
 rail stayed within 2.5% at the top and within 3% in all. On the layouts of
-run 030 the bank drops 0.28% on VDD and 0.27% on VSS (run 030), and the
-top's drop has not been
-read. Sign-off's
+run 032 the bank drops 0.23% on VDD and 0.26% on VSS (run 032), and the
+top drops 2.29% on VDD and 1.91% on VSS (run 032), 2.52% and 2.17% in
+all. On the first top of run 032, whose bump
+rows had kept the settings of the former floorplan, the nearest VDD row
+stood 27 um under the register files, and the top dropped 3.25% on VDD, so
+the bump grid was set again for this floorplan. Sign-off's
 analysis draws each bank's current at the middle of its M6 supply pins, on
 the bank column's centre line, which is where the top's M7 pairs and bump
 columns stand.
@@ -416,8 +421,8 @@ applied: INVxp33, INVxp67 and every four-input AOI and OAI cell banned in
 all Vts, and 10% more wire capacitance on M1 to M7. The outline, macro
 placement and pins are those of the baseline, so the LEF of either variant
 fits the same place in the chip. The figures below are those of the ECO of
-the layouts of run 030, in the flow's own timing on the updated kit after
-the ECO's final stage (commit 3275340). The bank's ECO puts a buffer on the
+the layouts of run 032, in the flow's own timing on the updated kit after
+the ECO's final stage. The bank's ECO puts a buffer on the
 clock pin of each of the walk's four data macros, so their clock arrives
 later than on the baseline.
 
@@ -430,15 +435,15 @@ later than on the baseline.
      - Setup at SS, hold at FF after the ECO
      - Record
    * - l2p_bank
-     - 1,633 to 0
-     - 3.35%
-     - +0.6 ps, +25.0 ps
-     - run 030
+     - 2,667 to 0
+     - 4.79%
+     - +13.8 ps, +19.8 ps
+     - run 032
    * - l2p
-     - 1,144 to 0
-     - 2.51%
-     - +17.8 ps, +10.4 ps
-     - run 030
+     - 955 to 0
+     - 2.05%
+     - +15.2 ps, +11.8 ps
+     - run 032
 
 Neither ECO of these layouts has had a sign-off run on the updated kit, so
 the ECO views are not signed off. On the layouts of run 027 the ECOs
@@ -465,15 +470,15 @@ Each item stands in the project's list of open items with its figure.
    * - sign-off of the bank
      - mutant check 83.3% against 85%, listed as pending; its timing
        slack, drop, DRC and LVS passed, and its clocks, sdc, constrained
-       and exceptions checks were not yet judged (run 031)
+       and exceptions checks were not judged (run 032)
      - None on the views; the bank's timing, drop, DRC and LVS passed.
    * - sign-off of the top
-     - no whole run of the layout of run 030; flat setup +17.1 ps, hold
-       +10.1 ps at FF
+     - 24 checks passed in a whole run stopped before its DRC, routing
+       and mutant checks ended; levels waits on the bank (run 032)
      - The top's views are not signed off.
    * - kit update ECO
-     - flow's setup on the updated kit: bank +0.6 ps, top +17.8 ps (run
-       030); no sign-off run
+     - flow's setup on the updated kit: bank +13.8 ps, top +15.2 ps (run
+       032); no sign-off run
      - The ECO views are not signed off.
 
 Not done for integration: test patterns (no ATPG has run on the chains) and

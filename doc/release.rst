@@ -120,3 +120,14 @@ laid out again with larger outlines. The bank's whole run of commit
 constrained and exceptions checks when recorded (run 031), and the top
 and the kit-update ECOs of these layouts have had no sign-off run, so no
 release was cut from the current RTL and release 1.0 remains the last.
+
+Run 032 changed the RTL of both levels again: the CoW unit's request slots
+go out of order, a bank's writeback buffer has 12 entries, and the free
+list reads no block past its refill level. Both levels were laid out again
+with larger outlines, and the top's bump grid was set for the new
+floorplan. The bank's whole run of commit 0737bf2 holds its mutant check
+open and passed the 22 other checks that it judged before it was stopped
+with its clocks, sdc, constrained and exceptions checks unfinished, and
+the top's whole run passed the 24 checks that it judged before it was
+stopped with its DRC, routing and mutant checks unfinished, so no release was cut from the current RTL and release
+1.0 remains the last.
