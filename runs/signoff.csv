@@ -53,20 +53,17 @@ l2p-eco,timed_endpoints,97666
 l2p-eco,wire_length_um,1.50059e+06
 l2p_bank,bench_hit_latency_cycles,12
 l2p_bank,bench_stress_cow_writes_per_kcycle,152
-l2p_bank,bench_stress_lookups_per_kcycle,783
+l2p_bank,bench_stress_lookups_per_kcycle,771
 l2p_bank,bench_stress_refill_cycles,285
-l2p_bank,cell_area_um2,19398.3
-l2p_bank,core_area_um2,44747.8
-l2p_bank,die_area_um2,45722.9
-l2p_bank,excepted_endpoints,0
-l2p_bank,exceptions,2
-l2p_bank,hold_slack_ns,0.024143
+l2p_bank,cell_area_um2,20739.7
+l2p_bank,core_area_um2,47038.6
+l2p_bank,die_area_um2,48037
+l2p_bank,hold_slack_ns,0.014667
 l2p_bank,period_ns,0.869
-l2p_bank,power_mw,96.8201
-l2p_bank,setup_slack_ns,0.000804
-l2p_bank,synth_cells,87634
-l2p_bank,timed_endpoints,111394
-l2p_bank,wire_length_um,1.1782e+06
+l2p_bank,power_mw,97.6202
+l2p_bank,setup_slack_ns,0.028011
+l2p_bank,synth_cells,93371
+l2p_bank,wire_length_um,1.25905e+06
 l2p_bank-eco,bench_hit_latency_cycles,12
 l2p_bank-eco,bench_stress_cow_writes_per_kcycle,152
 l2p_bank-eco,bench_stress_lookups_per_kcycle,783

@@ -2,9 +2,13 @@
 # installed, eco the kit update's ECO of it on the updated kit (signoff run ... -D variant=eco).
 include = ["signoff/l2p_bank.limits.toml", "signoff/l2p_bank-$variant.toml"]
 design = "designs/l2p_bank.json"
-# The timing audit reads every endpoint with full parasitics, and it took over an hour
-# on a loaded machine.
-patience = 3
+# The clocks, sdc, constrained and exceptions checks trace each of the bank's 1,085 ports
+# on its own, in two passes, in one timing session a mode. On the layout of run 032 the
+# first pass took about two hours in each mode, and the second had reached 758 (func) and
+# 715 (shift) ports when the session's time-out of 180 minutes at patience 3 ended it
+# (run 033). Patience 5 gives each session 300 minutes for the about 215 that the two
+# passes need.
+patience = 5
 
 [vars]
 variant = "base"
