@@ -405,3 +405,14 @@ one.
      - 0 both (router)
      - 
      - 032-scattered-cow-streams.rst
+   * - 033
+     - both
+     - 722cac1 (layouts of run 032)
+     - bank whole run SIGNOFF FAIL: its four timing audit checks ended by the 180-minute time-out (patience now 5), 22 checks passed, mutants open; top whole run SIGNOFF FAIL on levels alone (the bank's report), 28 checks passed, DRC, routing and mutants included
+     - 0.0280 bank; 0.0126 top
+     - 0 both
+     - 0.0147 bank (FF); 0.0119 top (FF)
+     - as run 032
+     - bank sign-off 3 of 3 items; top sign-off 615 of 3,075 windows
+     - 
+     - 033-whole-runs-time-out.rst

@@ -1,30 +1,30 @@
 name,figure,value
-l2p,bench_cow_count_hit_pct,82.3
-l2p,bench_cow_node_hit_pct,90.1
+l2p,bench_cow_count_hit_pct,82.4
+l2p,bench_cow_node_hit_pct,90
 l2p,bench_cow_probes,2
 l2p,bench_cow_refill_cycles,291
-l2p,bench_cow_writes_per_kcycle,287
+l2p,bench_cow_writes_per_kcycle,303
 l2p,bench_hit_latency_cycles,12
 l2p,bench_lookup_node_hit_pct,90
 l2p,bench_lookup_probes,2
 l2p,bench_lookup_refill_cycles,291
 l2p,bench_lookups_per_kcycle,1000
 l2p,bench_stress_cow_writes_per_kcycle,152
-l2p,bench_stress_lookups_per_kcycle,783
+l2p,bench_stress_lookups_per_kcycle,771
 l2p,bench_stress_refill_cycles,285
-l2p,cell_area_um2,15436.3
-l2p,core_area_um2,287732
-l2p,die_area_um2,292603
+l2p,cell_area_um2,16152
+l2p,core_area_um2,299392
+l2p,die_area_um2,304365
 l2p,excepted_endpoints,364
-l2p,exceptions,19
-l2p,hold_slack_ns,0.012167
+l2p,exceptions,18
+l2p,hold_slack_ns,0.011853
 l2p,max_delays_ns,7.119
 l2p,period_ns,0.869
-l2p,power_mw,500.914
-l2p,setup_slack_ns,0.011431
-l2p,synth_cells,54475
-l2p,timed_endpoints,97730
-l2p,wire_length_um,1.61035e+06
+l2p,power_mw,507.069
+l2p,setup_slack_ns,0.012619
+l2p,synth_cells,56836
+l2p,timed_endpoints,121682
+l2p,wire_length_um,1.67464e+06
 l2p-eco,bench_cow_count_hit_pct,82.5
 l2p-eco,bench_cow_node_hit_pct,89.8
 l2p-eco,bench_cow_probes,2
