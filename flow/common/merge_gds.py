@@ -59,5 +59,9 @@ if missing:
     print("merge_gds: no GDS for %d cells, such as %s" % (len(missing), ", ".join(sorted(missing)[:5])))
     sys.exit(1)
 
-layout.write(out)
+# No time stamps in the library and structure headers, so that the same layout
+# always gives the same GDS bytes and the same input hashes in sign-off.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("merge_gds: wrote %s, %d cells from GDS" % (out, len(filled)))
