@@ -145,17 +145,20 @@ eco-changes-test:
 eco: l2p_bank-eco l2p-eco
 .PHONY: eco eco-changes-test $(LEVELS:%=%-eco-equiv) $(LEVELS:%=%-eco-frozen)
 
-# sign-off from a clean checkout: every level to GDS, then the command and the project's checks
+# sign-off from a clean checkout: every level to GDS, then the command and the project's checks.
+# Four cores a run: the bank's run at eight ran out of the machine's 47 GB (run 034).
+SIGNOFF_JOBS ?= 4
+
 signoff:
 	$(MAKE) l2p_bank-gds l2p_bank-views
 	$(MAKE) l2p-gds
 	$(MAKE) kit
 	$(MAKE) eco
 	rm -f $(BUILD_DIR)/signoff_failed
-	signoff run signoff/l2p_bank.toml || echo l2p_bank >> $(BUILD_DIR)/signoff_failed
-	signoff run signoff/l2p.toml || echo l2p >> $(BUILD_DIR)/signoff_failed
-	signoff run signoff/l2p_bank.toml -D variant=eco || echo l2p_bank-eco >> $(BUILD_DIR)/signoff_failed
-	signoff run signoff/l2p.toml -D variant=eco || echo l2p-eco >> $(BUILD_DIR)/signoff_failed
+	signoff run signoff/l2p_bank.toml -j $(SIGNOFF_JOBS) || echo l2p_bank >> $(BUILD_DIR)/signoff_failed
+	signoff run signoff/l2p.toml -j $(SIGNOFF_JOBS) || echo l2p >> $(BUILD_DIR)/signoff_failed
+	signoff run signoff/l2p_bank.toml -j $(SIGNOFF_JOBS) -D variant=eco || echo l2p_bank-eco >> $(BUILD_DIR)/signoff_failed
+	signoff run signoff/l2p.toml -j $(SIGNOFF_JOBS) -D variant=eco || echo l2p-eco >> $(BUILD_DIR)/signoff_failed
 	$(MAKE) -k checks || echo checks >> $(BUILD_DIR)/signoff_failed
 	@if [ -s $(BUILD_DIR)/signoff_failed ]; then echo "failed: $$(cat $(BUILD_DIR)/signoff_failed)"; exit 1; fi
 
