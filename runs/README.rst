@@ -416,3 +416,14 @@ one.
      - bank sign-off 3 of 3 items; top sign-off 615 of 3,075 windows
      - 
      - 033-whole-runs-time-out.rst
+   * - 034
+     - both
+     - f6030b0 and ee18944 (layouts of run 032)
+     - bank whole run on four cores SIGNOFF OPEN on mutants alone, 26 checks passed, timing audits included (on eight cores it ran out of memory); top levels check alone OPEN (the bank's report)
+     - 0.0280 bank
+     - 0 bank
+     - 0.0147 bank (FF)
+     - as run 032
+     - bank sign-off 3 of 3 items
+     - 
+     - 034-bank-whole-four-cores.rst

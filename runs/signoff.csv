@@ -58,11 +58,14 @@ l2p_bank,bench_stress_refill_cycles,285
 l2p_bank,cell_area_um2,20739.7
 l2p_bank,core_area_um2,47038.6
 l2p_bank,die_area_um2,48037
+l2p_bank,excepted_endpoints,0
+l2p_bank,exceptions,1
 l2p_bank,hold_slack_ns,0.014667
 l2p_bank,period_ns,0.869
 l2p_bank,power_mw,97.6202
 l2p_bank,setup_slack_ns,0.028011
 l2p_bank,synth_cells,93371
+l2p_bank,timed_endpoints,145218
 l2p_bank,wire_length_um,1.25905e+06
 l2p_bank-eco,bench_hit_latency_cycles,12
 l2p_bank-eco,bench_stress_cow_writes_per_kcycle,152
